@@ -1,0 +1,157 @@
+===========================
+ginseng-hdc plan review
+===========================
+
+The plan was reviewed before design work by reading it against the
+requirements: concrete cases were worked through it step by step, and each
+finding below comes with the case that fails. The plan and the specification
+(see *ginseng-hdc interface*) were changed as the fix column says. The
+"covered by" column names the testbench run (``+test=NAME``) or the flow run
+that shows the case.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The streamer sent the next line's planes 8, 9 and 0 from the buffer of
+       the line still firing, and could read a buffer that was half written
+       (four lanes, last boundary at sample 50, selection running to cycle 330).
+     - The pre-send reads the next line's buffer and waits for its selected
+       flag. The specification gives the minimum gap from the last boundary to
+       the line end and a zero-plane fallback 16 DAC periods before it.
+     - ``presend``: a last boundary before selection ends, and one at the
+       minimum gap, with every latched plane checked.
+   * - R2
+     - serious
+     - With eight lanes a 64-nozzle block arrives every 8 cycles but needs 10
+       writes to a single-port mask buffer.
+     - Two 640-bit collection registers, and with eight lanes eight rows are
+       taken in every ten cycles.
+     - ``workload`` at both lane counts against the reference model;
+       FIGURE select_cycles.
+   * - R3
+     - serious
+     - 3,437 cycles is not a whole number of DAC periods, so a free-running
+       divider slips against the line start and ``dac_sample`` changes off the
+       falling edge in three lines of four.
+     - The line period is programmed in DAC periods, and the line-start
+       strobe comes from sample 0 through the delay line.
+     - ``workload``: every ``dac_sample`` change and every strobe edge checked
+       over six lines.
+   * - R4
+     - serious
+     - Memories written by one unit and read by another sat on one unit's
+       clock gate, so a waveform loaded while idle was lost with OKAY.
+     - Every SRAM has its own gate, enabled when either user needs it.
+     - ``samples``: samples loaded while idle and read back; ``workload`` on the
+       gate-level netlist.
+   * - R5
+     - minor
+     - An AHB sample write on a channel's read cycle displaced the read or was
+       dropped.
+     - Host accesses take one of the three cycles in four that are not the
+       channel's read.
+     - ``samples``: memories written and read while printing, every DAC code
+       checked.
+   * - R6
+     - serious
+     - A core reset of minimum length let an aborted AHB write land after the
+       reset and left the handshake one transfer out of step.
+     - No new request until the acknowledge synchronizer reads low; the core
+       acts only on a request first seen low; the status and acknowledge
+       synchronizers on the ungated ``ahb_hclk``.
+     - ``reset_sweep``: a core reset of minimum length in each cycle of a
+       write and of a read, each followed by an access in the next cycle,
+       from random start states.
+   * - R7
+     - serious
+     - The first line of a sheet fired from a never-selected buffer, line 1
+       was always late, and a stop mid-pulse left a DC drive.
+     - A priming period, the late-codes bit armed from line 1, zero planes for
+       an unselected buffer, and a stop at the line end with zero planes and a
+       last strobe before the gates close.
+     - ``start_stop``: start from power-up, stop mid-line, restart.
+   * - R8
+     - serious
+     - Line buffers changed hands on the line timer, so one late line or a
+       core reset mid-line shifted every later line.
+     - Full and free flags, a ``line_last`` port, and a wrongly sized line
+       discarded with a status bit.
+     - ``lines``: a late line, a short and a long line, and a core reset in
+       mid-line, each followed by exact lines.
+   * - R9
+     - serious
+     - The line buffers stood on state bank 1's pin edge; ``A_DOUT[0]`` would
+       need about 550 um of unbuffered wire, 98 fF against a 64 fF limit.
+     - The line buffers are turned MX and face state bank 1 across one shared
+       pin channel.
+     - The floorplan check in CI (pin sides, orientation), and the slew and
+       capacitance figures of the placed runs.
+   * - R10
+     - minor
+     - A full spare cluster is about 134 um2, so covering every cell within
+       80 um with full clusters costs 2.4 to 3.0% of the cell area.
+     - Full clusters beside the lanes, streamer and core registers, lean ones
+       elsewhere, about 2.3% in all.
+     - The spare-cell check on every placed run.
+
+A status bit for a pre-send cut short was proposed and not taken, because that
+record is the second A1 metal change. A0 drops the rest of a late plane
+silently.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A stop while the last line fires leaves the next line selected, its
+       late beats awaited and a mask buffer marked selected. The next sheet's
+       first line is then taken as late beats, the pre-send reads stale
+       planes, and line 0 reads the older state bank.
+     - A stop clears the buffer flags, the late-line count, any partial line
+       and both selected flags, and READY tells the host when. The next
+       selection reads the state written by the last line that fired.
+     - ``stop_restart``: a stop with a line in flight, then a sheet whose
+       first line must print exactly.
+   * - S2
+     - serious
+     - A line of 79 beats was discarded, so the next line was taken as its
+       late codes, and every later line printed blank or one line early.
+     - A wrongly sized line ends as a full buffer of zero codes and keeps its
+       place in the sheet.
+     - ``lines``: one short line in mid-sheet, and only that line blank.
+   * - S3
+     - serious
+     - An AHB access in the first cycle after ``ahb_hresetn`` rose was missed
+       by address-phase registers still held by the synchronized reset, and
+       ended OKAY without effect.
+     - The address-phase and ready registers take ``ahb_hresetn`` directly, and
+       a captured access waits until the synchronized reset has ended.
+     - ``resets``: an access in the first cycle after each reset.
+   * - S4
+     - serious
+     - A core reset during a line left the latched switches closed while the
+       DAC code jumped to its reset value.
+     - After every core reset the block sends zero planes and a strobe before
+       ``dac_clk`` restarts and before START is taken.
+     - ``resets``: a core reset mid-line, checking the strobe and the zero
+       planes before the first ``dac_clk`` edge.

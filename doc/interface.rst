@@ -1,0 +1,542 @@
+=====================
+ginseng-hdc interface
+=====================
+
+ginseng-hdc turns each firing line of a 1,280-nozzle piezo head into drive
+waveforms and switch masks. Two-bit drop codes arrive on the line input, the
+selection lanes turn each code into a rail choice and an eight-segment switch
+mask, the streamer sends the masks to the head-data serializer one segment at a
+time, and four channels play trimmed waveforms to the DACs. This document gives
+what is seen at the ports and registers, fully enough to verify the block from.
+The plan (see *ginseng-hdc design plan*) gives the units, floorplan and clocks.
+
+All times are in cycles of ``core_clk`` unless a clock is named. "Edge" means a
+rising edge of ``core_clk``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 137.5 MHz (7.272 ns).
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a
+       synchronizer.
+   * - ``line_data[31:0]``
+     - in
+     - core
+     - One beat of 16 drop codes. Bits ``[2i+1:2i]`` hold the code of nozzle
+       ``16b + i`` of beat ``b``.
+   * - ``line_last``
+     - in
+     - core
+     - Marks the last beat of a line. A well-formed line has it on beat 79
+       only.
+   * - ``line_valid``
+     - in
+     - core
+     - A beat is offered.
+   * - ``line_ready``
+     - out
+     - core
+     - The block takes the beat in this cycle. A beat moves when
+       ``line_valid`` and ``line_ready`` are both high at an edge.
+   * - ``mask_data[63:0]``
+     - out
+     - core
+     - One beat of a mask plane: bit ``i`` belongs to nozzle ``64 x block + i``.
+   * - ``mask_plane[3:0]``
+     - out
+     - core
+     - The plane of the beat: 0 to 7 are segment masks, 8 and 9 the two rail
+       choice bits.
+   * - ``mask_valid``
+     - out
+     - core
+     - A beat is offered on ``mask_data`` and ``mask_plane``.
+   * - ``mask_ready``
+     - in
+     - core
+     - The serializer takes the beat. It may be held low for any time.
+   * - ``mask_latch``
+     - out
+     - core
+     - Latch strobe, high for exactly one cycle. The serializer latches the
+       planes that it has received since the previous strobe.
+   * - ``dac_clk``
+     - out
+     - core / 4
+     - DAC clock, ``core_clk`` divided by four. The DACs capture on its rising
+       edge.
+   * - ``dac_sample[47:0]``
+     - out
+     - ``dac_clk``
+     - Channel ``c`` drives bits ``[12c+11:12c]``, an unsigned 12-bit code.
+       Changes only on the edge at which ``dac_clk`` falls.
+   * - ``ahb_hclk``
+     - in
+     -
+     - Fabric clock, 50 MHz, asynchronous to ``core_clk``.
+   * - ``ahb_hresetn``
+     - in
+     - ahb
+     - Fabric reset, active low. Asserted asynchronously, released
+       synchronously to ``ahb_hclk``, as the fabric master's own reset is.
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - in
+     - ahb
+     - AHB-Lite slave inputs.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - ahb
+     - AHB-Lite slave outputs.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - Scan shift enable and test mode. Both are low in functional use.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - shift
+     - Eight scan chains. ``scan_out`` is low in the RTL; the chains are
+       stitched in the layout.
+
+Every output comes straight from a register, and every input goes first into
+a register placed next to its pin.
+
+Drop codes and nozzle state
+===========================
+
+A drop code is 0 (no drop) to 3 (the largest drop). Each nozzle keeps a state
+byte from line to line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[1:0]``
+     - previous code
+     - The code that the nozzle fired in the last selected line.
+   * - ``[3:2]``
+     - meniscus
+     - 0 ready, 1 settling, 2 recovering, 3 dry.
+   * - ``[7:4]``
+     - idle count
+     - Lines since the nozzle last fired a drop, saturating at 15.
+
+For every selected line, each nozzle with stored state (``p``, ``m``, ``n``) and
+new code ``c`` gets an advanced meniscus ``m'``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stored state
+     - ``m'``
+   * - ``p`` not 0, and ``m`` dry or recovering
+     - recovering
+   * - ``p`` not 0, and ``m`` ready or settling
+     - settling
+   * - ``p`` = 0, ``m`` ready
+     - dry if ``n >= DRY``, else ready
+   * - ``p`` = 0, ``m`` settling
+     - ready if ``n >= SETTLE``, else settling
+   * - ``p`` = 0, ``m`` recovering
+     - ready if ``n >= RECOVER``, else recovering
+   * - ``p`` = 0, ``m`` dry
+     - dry
+
+``SETTLE``, ``RECOVER`` and ``DRY`` are the fields of the THRESHOLDS register.
+The nozzle then reads table entry ``16p + 4c + m'``, and its state becomes
+(``c``, ``m'``, ``n'``) with ``n' = 0`` when ``c`` is not 0 and
+``n' = min(n + 1, 15)`` otherwise.
+
+When STATE_INIT is pending at a selection start, that line takes
+(``p``, ``m``, ``n``) = (0, ready, 0) for every nozzle instead of the stored
+state, and clears STATE_INIT. A STATE_INIT written in the cycle of a
+selection start stays pending for the next selection. The stored states are random after power-up, so
+the host sets STATE_INIT before the first start.
+
+A table entry holds a rail choice (``CHOICE``, 0 to 3) and a segment mask
+(``MASK``). Bit ``s`` of the mask closes the nozzle's switch in segment ``s``.
+The choice says which channel's waveform the nozzle follows for the whole line.
+
+Line input
+==========
+
+A line is 80 beats. Beat ``b`` carries nozzles ``16b`` to ``16b + 15``, and the
+beat with ``line_last`` ends the line. The block holds two line buffers, each
+either free or full. It writes a line into the next buffer in turn and raises
+``line_ready`` only while that buffer is free, in at most every other cycle and
+never while the core is in reset.
+
+When a line ends, the block does one of three things:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The line was selected late (see below)
+     - The line is discarded. The buffer stays free.
+   * - 80 beats, ``line_last`` on the last
+     - The buffer becomes full.
+   * - Any other length, while RUNNING
+     - LINE_LENGTH is set. The buffer becomes full with all-zero codes, so the
+       line keeps its place in the sheet and prints blank.
+   * - Any other length, while not RUNNING
+     - LINE_LENGTH is set and the line is discarded. The buffer stays free.
+
+Beats after the 80th of a line are taken and dropped until ``line_last``. So
+after a reset of either side the block realigns at the next ``line_last``.
+
+A buffer stays full until the selection of its line ends. If the next line's
+buffer is not full when its selection starts, the line is selected with all
+codes zero, LATE_CODES is set (not for line 0 of a sheet), and the next line to
+end at the input is taken as that line's late codes and discarded. A line that
+ends in the same cycle as its selection starts is late. More than one line may
+be late in this way (up to 255), and each late one is discarded in turn. A late
+line of the wrong length still sets LINE_LENGTH.
+
+Line schedule
+=============
+
+The line timer counts DAC periods (four cycles). A line lasts LINE_PERIOD DAC
+periods. Three lines are in flight at once: while line ``k`` fires, line
+``k + 1`` is selected and the codes of line ``k + 2`` arrive.
+
+Start
+-----
+
+START is taken only when READY is set. The priming period starts with the
+next channel read cycle, one to four cycles after the write. The block then
+runs one priming period of LINE_PERIOD DAC periods, in which line 0 is selected and its first planes
+are sent, the channels drive the REST level, and no strobe leaves. Line 0
+starts at the end of the priming period, line ``k`` ``(k + 1) x LINE_PERIOD``
+DAC periods after the priming period starts. At each line start the selection
+of the next line starts.
+
+Selection
+---------
+
+Selection of a line ends at most ``3,360 / LANES`` cycles after it starts (420
+with eight lanes, 840 with four). SELECT_MAX records the longest time, in
+cycles, from a selection start to the write of the last mask word. The result is
+a line's ten planes in one of the two mask buffers, whose selected flag is set
+by the last write.
+
+Firing
+------
+
+Each channel reads sample ``n`` of its memory ``n`` DAC periods after the line
+start. A sample is 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[11:0]``
+     - code
+   * - ``[12]``
+     - segment boundary (read only on channel 0)
+   * - ``[13]``
+     - end of waveform
+   * - ``[15:14]``
+     - reserved, ignored
+
+The channel drives ``clamp(floor(code x GAIN / 2048) + OFFSET, 0, 4095)``, with
+GAIN unsigned 1.11 and OFFSET signed. A channel reads until its end-of-waveform
+sample, which it still plays, and then holds its output until the next line
+start. A channel whose memory holds no end-of-waveform flag reads on to the
+line end.
+
+The output of sample ``n`` changes on ``dac_sample`` exactly five cycles after
+the edge at which the memory reads it, on an edge where ``dac_clk`` falls.
+``dac_clk`` rises two cycles later, so each code is stable for two cycles on
+either side of the rising edge.
+
+Boundaries and strobes
+----------------------
+
+Channel 0's samples with the boundary bit set are the boundaries of the line,
+counted from 0. Sample 0 is always boundary 0, whatever its bit. Each of
+boundaries 0 to 7 sends one strobe: ``mask_latch`` rises on the same edge as
+that sample's code on ``dac_sample`` and stays high for one cycle. Boundary 0
+latches planes 8, 9 and 0, and boundary ``b`` latches plane ``b``. Boundaries
+after the eighth, and boundaries at sample LINE_PERIOD - 16 or later, send no
+strobe. ``mask_valid`` is low in the cycle in which ``mask_latch`` is high, and
+a beat taken on the edge at which ``mask_latch`` rises belongs to that strobe.
+
+Mask stream
+-----------
+
+A plane is sent as 20 beats, blocks 0 to 19 in order, each with its plane
+number on ``mask_plane``. After the strobe of boundary ``b`` (0 to 6) the
+streamer sends plane ``b + 1`` of the same line. The planes for the next line's
+start (8, 9 and 0, 60 beats) follow the pre-send point, which is the first of:
+
+* the strobe of boundary 7,
+* the edge on which channel 0's end-of-waveform sample leaves,
+* the deadline, the edge on which sample LINE_PERIOD - 16 would leave, 64
+  cycles before the next line's boundary-0 strobe.
+
+Each pre-send point drops the rest of the plane being sent, as a strobe does.
+
+The pre-send waits until the next line's mask buffer is selected. If that
+buffer is still not selected at the deadline, the streamer
+sends 60 zero beats in its place, and the next line fires with zero planes
+throughout. In the priming period the pre-send point is the start.
+
+When a strobe leaves before a plane's 20 beats have been taken, the rest of
+that plane is dropped and the streamer goes on with the next plane. The block
+then drops the planes silently (the A1 stepping adds a status bit for it).
+
+The host keeps boundary 7, or channel 0's end-of-waveform sample where fewer
+boundaries are flagged, at least 20 DAC periods before the line end, and LINE_PERIOD at least 160. With
+``mask_ready`` low for at most 16 cycles during a pre-send, every line then
+fires with all its planes.
+
+Stop
+----
+
+STOP takes effect at the end of the line in progress (or of the priming
+period). No further line starts, the streamer drops any pre-send in progress
+and sends 60 zero beats (planes 8, 9 and 0) followed by a strobe one cycle
+after the last of them is taken, so that every switch opens. The channels hold
+their last code until then. On the first edge after the strobe at which
+``dac_clk`` falls, the channels drive the REST level, RUNNING clears, READY is
+set, and the block clears its line buffers, its late-line count, any partial
+line at the input and both selected flags. Only then does the host send the
+next sheet's codes.
+
+The state banks keep their contents over a stop. The first line after the next
+start reads the state written by the last line that fired.
+
+Core reset
+----------
+
+After ``core_rst_n`` is released, ``dac_clk`` stays low and the block sends 60
+zero beats and a strobe, as at a stop. ``dac_clk`` rises two cycles after the
+strobe and first falls four cycles after it. On that falling edge the channels
+drive the REST level (0 after reset) and READY is set. A latched switch never
+stays closed across a core reset longer than these 60 beats.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``core_rst_n``
+     - 4 periods of ``core_clk`` and 4 of ``ahb_hclk`` (80 ns)
+     - Everything in the core domain: registers, table, flags, timer and
+       channels. Memories keep their contents.
+   * - ``ahb_hresetn``
+     - 4 periods of ``ahb_hclk`` and 4 of ``core_clk`` (80 ns)
+     - The AHB slave and the AHB side of the register crossing.
+
+A core reset alone stops printing at once. While it is asserted, and until the
+AHB side has seen it end, every AHB access to the block gets an ERROR response,
+and an access that was waiting on the core ends with ERROR. No write lands
+in the core after the reset has begun. After the reset, ``line_ready`` and
+``mask_valid`` come up again as above.
+
+An AHB reset alone leaves the core printing. A transfer that it cuts off may or
+may not have taken effect in the core, and the core completes its side of the
+handshake on its own. The first access after ``ahb_hresetn`` rises, even in the
+first cycle, is taken and served normally; it waits until the slave's own
+synchronized reset has ended.
+
+AHB-Lite slave
+==============
+
+The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses.
+Every access to a mapped address crosses into the core domain and ends within
+16 ``ahb_hclk`` cycles of its address phase, with wait states. An access of
+another size gets an ERROR response and has no effect. An access to an
+unmapped address gets OKAY, reads zero and has no effect. IDLE and BUSY
+transfers get a zero-wait OKAY. ERROR takes the two cycles that AHB-Lite
+requires.
+
+Registers
+=========
+
+Offsets are byte addresses. Fields not listed read zero and ignore writes.
+W1 bits act when written with 1 and read zero; W1C bits clear when written
+with 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 10 8 44
+
+   * - Offset
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - CTRL
+     - [0] START
+     - W1
+     - 0
+     - Start printing. Ignored unless READY.
+   * -
+     -
+     - [1] STOP
+     - W1
+     - 0
+     - Stop at the end of the line in progress. Ignored unless RUNNING.
+   * -
+     -
+     - [2] STATE_INIT
+     - W1, R
+     - 0
+     - The next selection takes the reset state for every nozzle. Reads 1
+       while pending.
+   * - 0x0004
+     - STATUS
+     - [0] RUNNING
+     - R
+     - 0
+     - From an accepted START to the end of the stop.
+   * -
+     -
+     - [1] READY
+     - R
+     - 0
+     - Stopped, with the clearing strobe sent.
+   * -
+     -
+     - [2] PRIMING
+     - R
+     - 0
+     - In the priming period.
+   * -
+     -
+     - [8] LATE_CODES
+     - W1C
+     - 0
+     - A line's codes were not complete at its selection start.
+   * -
+     -
+     - [9] LINE_LENGTH
+     - W1C
+     - 0
+     - A line ended with other than 80 beats.
+   * -
+     -
+     - [10] SEGMENT_SHORT
+     - R
+     - 0
+     - Reserved for the A1 stepping. Reads 0.
+   * - 0x0008
+     - LINE_PERIOD
+     - [9:0]
+     - RW
+     - 859
+     - Line period in DAC periods (859 gives 40.01 kHz). At least 160.
+       Change it only while not RUNNING.
+   * - 0x000C
+     - THRESHOLDS
+     - [3:0] SETTLE, [7:4] RECOVER, [11:8] DRY
+     - RW
+     - 2, 4, 8
+     - Meniscus thresholds in lines.
+   * - 0x0010
+     - REST
+     - [11:0]
+     - RW
+     - 0
+     - Code that every channel drives outside printed lines, untrimmed.
+   * - 0x0014
+     - LINE_COUNT
+     - [15:0]
+     - R
+     - 0
+     - Lines started since the last START, wrapping.
+   * - 0x0018
+     - SELECT_MAX
+     - [15:0]
+     - R, W
+     - 0
+     - Longest selection in cycles. Any write clears it.
+   * - 0x001C
+     - CONFIG
+     - [3:0] LANES
+     - R
+     - LANES
+     - Number of selection lanes.
+   * - 0x0020 + 4c
+     - TRIM0 to TRIM3
+     - [11:0] GAIN, [27:16] OFFSET
+     - RW
+     - 0x800, 0
+     - Channel ``c`` gain (unsigned 1.11) and offset (signed).
+   * - 0x0100 + 4i
+     - TABLE0 to TABLE63
+     - [7:0] MASK, [9:8] CHOICE
+     - RW
+     - 0
+     - Drop table entry ``i``.
+   * - 0x2000 + 0x800c + 4k
+     - SAMPLES0 to SAMPLES3
+     - [15:0] sample 2k, [31:16] sample 2k+1
+     - RW
+     - none
+     - Sample memory of channel ``c``, ``k`` = 0 to 511. Not reset.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - AHB access to a sample memory while its channel reads
+     - The channel reads in one cycle of every four, and the access takes one
+       of the other three. Every DAC sample is the one that the schedule
+       names. Whether a sample written in the DAC period in which it is read
+       plays old or new is free.
+   * - Table write while lanes read the table
+     - The write takes effect one cycle after the core sees it. Which nozzles
+       of the line in selection see the new entry is free. The host writes the
+       table while not RUNNING when a line must use one table throughout.
+   * - THRESHOLDS, TRIM or REST write while RUNNING
+     - Takes effect one cycle after the core sees it. Which sample or nozzle
+       sees it first is free.
+   * - Line input against selection of the same buffer
+     - Never meet: the input writes only a free buffer, and a buffer becomes
+       free when its selection ends.
+   * - Transposer against streamer on one mask buffer
+     - Never meet: the streamer reads a buffer only once it is selected, and
+       the selection of a line starts only after the buffer's previous line has
+       fired.
+   * - STOP and START in one write
+     - START is ignored unless READY, STOP unless RUNNING, so only the one
+       that applies to the present state acts.
+   * - Core reset during an AHB access
+     - The access ends with ERROR. A register write is undone by the reset. A
+       sample-memory write may have landed before the reset began, and never
+       lands after it.
+   * - AHB reset during an AHB access
+     - The access may or may not take effect; its order against later
+       accesses is kept.

@@ -1,0 +1,183 @@
+=======================
+ginseng-hdc design plan
+=======================
+
+ginseng-hdc is the digital core of a print-bar driver chip. It drives one
+1,280-nozzle piezo head: each firing line, it turns every nozzle's two-bit drop
+code into a rail choice and an eight-segment switch mask, streams those masks to
+the head-data serializer one segment at a time, and plays four trimmed drive
+waveforms to the DACs at a quarter of the core clock. A latch strobe marks each
+segment boundary and leaves on the same core clock edge as the boundary-flagged
+DAC sample. Configuration arrives over AHB-Lite on the 50 MHz fabric clock.
+
+This plan is the specification's architecture: units, memories, clocks,
+floorplan and budgets. What the ports and registers do is in *ginseng-hdc
+interface*.
+
+Line schedule
+=============
+
+A line lasts LINE_PERIOD DAC periods of four core cycles, so every line starts
+on the same ``dac_clk`` phase. At 40 kHz that is 859 periods, 3,436 cycles.
+Three lines are in flight at once, each in its own buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - During line period k
+     - Unit
+     - Buffer
+   * - codes of line k+2 arrive
+     - line input
+     - the free line buffer
+   * - line k+1 is selected
+     - lanes, table, transposer
+     - the full line buffer, one state bank read and the other written, mask
+       buffer (k+1) mod 2
+   * - line k is fired
+     - channels, streamer
+     - mask buffer k mod 2, sample memories
+   * - after line k's last boundary
+     - streamer
+     - planes 8, 9 and 0 of line k+1 from mask buffer (k+1) mod 2
+
+Buffers change hands on flags, never on the line timer. A line buffer is full
+from its line's last beat until its selection ends, and a mask buffer is
+selected from its last write until its line has fired. With eight lanes the
+selection takes eight rows in every ten cycles, because each 64-nozzle block
+needs ten writes to the single-port mask buffer, so a line is selected in about
+200 cycles plus the pipeline, against a budget of 3,360 / LANES.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock branch
+   * - line input
+     - ``line_input``
+     - ``core_clk``, ungated
+   * - selection
+     - ``nozzle_select``, ``select_lane`` x LANES, ``drop_table``
+     - selection gate
+   * - transposer
+     - ``mask_transposer``
+     - transposer gate
+   * - streamer
+     - ``mask_streamer``
+     - streamer gate
+   * - channels
+     - ``wave_channel`` x 4
+     - channel gate
+   * - sequencer
+     - ``fire_sequencer``
+     - ``core_clk``, ungated
+   * - AHB slave
+     - ``ahb_slave``
+     - ``ahb_hclk``, gated behind the address phase
+   * - register crossing
+     - ``reg_crossing``
+     - both clocks, ungated on each side
+   * - core registers
+     - ``core_regs``
+     - configuration gate
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``sram_256x16``, ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Written by
+     - Read by
+   * - ``u_line_buf0``, ``u_line_buf1``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.8
+     - line input
+     - selection
+   * - ``u_state_bank0``, ``u_state_bank1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.5 x 118.8
+     - selection
+     - selection
+   * - ``u_mask_buf0``, ``u_mask_buf1``
+     - same
+     - 784.5 x 118.8
+     - transposer
+     - streamer
+   * - ``u_sample_mem0`` to ``u_sample_mem3``
+     - same
+     - 784.5 x 118.8
+     - core registers
+     - channels
+
+The ten macros take 801,700 um2. At the slow corner the kit gives a read
+access of 5.15 to 5.29 ns from ``A_CLK`` (slew and load), so with the 5% late
+derate, 0.218 ns of uncertainty and about 0.1 ns of setup, some 1.2 ns is left
+for wire. Every read data bus therefore goes straight into a register placed at
+the pins. The BIST pins are tied off and ``A_DLY`` is tied high in the wrappers.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup / hold uncertainty (ns)
+   * - ``core_clk``
+     - port ``core_clk``
+     - 7.272
+     - 0.218 / 0.05
+   * - ``ahb_hclk``
+     - port ``ahb_hclk``, asynchronous to ``core_clk``
+     - 20.0
+     - 0.60 / 0.05
+   * - ``dac_clk``
+     - divide-by-4 of ``core_clk``, forwarded on port ``dac_clk``
+     - 29.088
+     - 0.873 / 0.05
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are high and both clock ports run at 40 ns. Timing is signed off
+at slow_1p08V_125C with 5% OCV on cells and nets, and hold also at
+fast_1p32V_m40C.
+
+``dac_sample`` changes on the core edge at which ``dac_clk`` falls, and the DAC
+captures on the rising edge, so each code is stable for two core cycles on
+either side of the capture. The constraints state this with a multicycle path,
+and the testbench checks the edge of every change.
+
+Gating
+------
+
+``core_clk`` enters at the north centre and its root sits at the die centre.
+Root gates with a test enable (sg13g2_slgcp_1, TE from ``scan_en``) stand there,
+one for each of the selection, transposer, streamer, channel and configuration
+branches. The sequencer, the line input and the crossing's core side stay on
+the ungated branch. Each SRAM has a gate of its own, enabled when either of its
+users needs it, because every memory is written by one unit and read by
+another. The AHB side gates its branch behind its address-phase registers.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own
+synchronizer. The AHB side sees the core reset through a third synchronizer on
+its ungated branch. The AHB address-phase registers take ``ahb_hresetn``
+directly, whose release is synchronous to ``ahb_hclk`` and timed as an input, so
+an access in the first cycle after the reset is captured. The minimum reset
+lengths of the specification (80 ns) cover two synchronizer stages of the slower
+clock with margin.
