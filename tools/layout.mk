@@ -1,0 +1,112 @@
+# Layout with laypnr on the stock OpenROAD flow scripts
+#
+# The layout's own settings and scripts are in flow/. This include runs them
+# stage by stage. A stage is redone when the content of its inputs changes
+# (stamps as in tools/synth.mk), never after a mere touch, because the stock
+# makefile itself would redo every stage on each call.
+
+LAYOUT_DIR := build/layout
+LAYOUT_NETLIST_IN ?= build/synth/ginseng_hdc.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_THREADS := 8
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/ginseng_hdc/base
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/ginseng_hdc/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/summary
+LAYPNR := /usr/local/bin/laypnr
+
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	OPENROAD_EXE=$(LAYPNR) \
+	NUM_CORES=$(LAYOUT_THREADS)
+
+# Runs a stage's step of the stock flow and records its time
+define layout_step
+	@mkdir -p $(LAYOUT_REPORTS)
+	@start=$$(date +%s); \
+	$(LAYOUT_FLOW) $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -40 $(LAYOUT_DIR)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_REPORTS)/run_times.txt
+endef
+
+define layout_stamp
+	@mkdir -p $(dir $@)
+	@{ $(LAYPNR) -version 2>&1 | head -1; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan.tcl \
+	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
+PLACE_SCRIPTS := flow/config.mk flow/place.tcl flow/scan.tcl flow/spares.tcl
+REPORT_SCRIPTS := flow/report.tcl
+
+.PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-early FORCE
+
+layout: layout-place layout-picture layout-report layout-check
+layout-floorplan: $(LAYOUT_DIR)/floorplan.def
+layout-place: $(LAYOUT_DIR)/placed.def
+layout-report: $(LAYOUT_REPORTS)/placed.passed
+layout-picture: $(LAYOUT_DIR)/placed.png
+
+# Netlist and constraints
+$(LAYOUT_DIR)/stamps/synth.sha256: $(LAYOUT_NETLIST_IN) FORCE
+	$(call layout_stamp,$(LAYOUT_NETLIST_IN) $(LAYOUT_SDC) flow/config.mk)
+
+# The stock flow takes the netlist from its own synthesis results, so the
+# netlist and constraints are copied there under its names.
+$(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_DIR)/stamps/synth.sha256
+	@mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST_IN) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call layout_step,do-1_synth,1_synth)
+	@test -s $(LAYOUT_LOGS)/1_synth.log
+	@! grep -E '^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no objects|does nothing)' $(LAYOUT_LOGS)/1_synth.log
+
+# Floorplan: outline, scan flops, macros, pins, grid
+$(LAYOUT_DIR)/stamps/floorplan.sha256: FORCE
+	$(call layout_stamp,$(FLOORPLAN_SCRIPTS))
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_DIR)/stamps/floorplan.sha256
+	$(call layout_step,do-floorplan,2_floorplan)
+
+# Placement: global placement, spares, chains, repair, legalization
+$(LAYOUT_DIR)/stamps/place.sha256: FORCE
+	$(call layout_stamp,$(PLACE_SCRIPTS))
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/stamps/place.sha256
+	$(call layout_step,do-place,3_place)
+
+# Views for the open tools, which cannot read the router's database
+$(LAYOUT_DIR)/floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
+	echo 'read_db $<; write_def $@' > $(LAYOUT_DIR)/write_floorplan.tcl
+	$(LAYPNR) -exit $(LAYOUT_DIR)/write_floorplan.tcl > $(LAYOUT_DIR)/write_floorplan.log 2>&1
+
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
+	echo 'read_db $<; write_def $@; write_verilog -remove_cells {sg13g2_fill* sg13g2_decap*} $(LAYOUT_DIR)/ginseng_hdc.v' \
+		> $(LAYOUT_DIR)/write_placed.tcl
+	$(LAYPNR) -exit $(LAYOUT_DIR)/write_placed.tcl > $(LAYOUT_DIR)/write_placed.log 2>&1
+
+# Timing at the slow corner, supply and macro checks, global route
+$(LAYOUT_DIR)/stamps/report.sha256: FORCE
+	$(call layout_stamp,$(REPORT_SCRIPTS))
+
+$(LAYOUT_REPORTS)/placed.passed: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/stamps/report.sha256
+	rm -f $@
+	$(call layout_step,run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=3_6_report \
+		LAYOUT_SUMMARY=$(abspath $(LAYOUT_REPORTS)),3_6_report)
+	@cat $(LAYOUT_REPORTS)/placed.txt
+	@touch $@
+
+# Picture of the placed block
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) \
+		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# Floorplan and scan targets
+layout-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+	LAYOUT_FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/floorplan.def) LAYOUT_PLACED_DEF=$(abspath $(LAYOUT_DIR)/placed.def) \
+		openroad -no_init -exit checks/floorplan_check.tcl
+
+# Constraints and taps before routing
+layout-early: $(LAYOUT_DIR)/placed.def
+	signoff run signoff/ginseng_hdc.toml --early $(LAYOUT_DIR)/placed.def --out $(LAYOUT_DIR)/signoff_early -j $(LAYOUT_THREADS)
