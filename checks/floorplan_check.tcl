@@ -1,0 +1,505 @@
+# Floorplan and scan targets of the placed block (openroad -no_init -exit)
+
+# Floorplan and placed views, unless the environment names others
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set floorplan_def [expr {[info exists ::env(LAYOUT_FLOORPLAN_DEF)] ? $::env(LAYOUT_FLOORPLAN_DEF) : "$project/build/layout/floorplan.def"}]
+set placed_def [expr {[info exists ::env(LAYOUT_PLACED_DEF)] ? $::env(LAYOUT_PLACED_DEF) : "$project/build/layout/placed.def"}]
+
+set failures 0
+proc result {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+# Targets
+set start_utilization 52.0
+set utilization_tolerance 1.0
+set aspect_target 1.5
+set aspect_tolerance 0.01
+set halo 40.0
+set pin_edge_clearance 50.0
+set chain_count 8
+set spare_reach 80.0
+set spare_share_plan 2.0
+set max_fanout 8
+set orientation {
+  u_line_buf0 MX u_line_buf1 MX
+  u_state_bank0 MX u_state_bank1 R0
+  u_mask_buf0 MX u_mask_buf1 R0
+  u_sample_mem0 MX u_sample_mem1 R0
+  u_sample_mem2 MX u_sample_mem3 R0
+}
+set pin_sides {
+  west {line_*}
+  east {mask_*}
+  south {dac_*}
+  north {ahb_* core_clk core_rst_n scan_* test_mode}
+}
+
+# Flow settings
+set settings {}
+set config [open $project/flow/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+result [expr {[dict exists $settings MIN_ROUTING_LAYER] && [dict get $settings MIN_ROUTING_LAYER] eq "Metal2"
+  && [dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
+  "signal routing on Metal2 to Metal5 in the flow settings"
+set grid_script [open $project/flow/pdn.tcl]
+set grid_text [regsub -all -line {^\s*#.*$} [read $grid_script] {}]
+close $grid_script
+result [expr {![string match *TopMetal2* $grid_text] && [string match {*-pins TopMetal1*} $grid_text]}] \
+  "supply pins on TopMetal1 and no TopMetal2 in the grid"
+
+# Layouts
+set dbu 1000.0
+proc read_layout {def} {
+  global dbu
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+  if {![file readable $def]} {
+    error "cannot read $def"
+  }
+  set db [odb::dbDatabase_create]
+  foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
+      $sram_views/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist.lef] {
+    odb::read_lef $db $lef
+  }
+  set chip [odb::read_def [$db getTech] $def]
+  if {$chip eq "NULL"} {
+    error "cannot read $def"
+  }
+  set block [$chip getBlock]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  return $block
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / $dbu}]
+}
+
+proc area_um2 {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc is_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![string match sg13g2_fill* [$master getName]] \
+    && ![string match sg13g2_decap* [$master getName]]}]
+}
+
+# Start utilization and outline, from the floorplan
+set block [read_layout $floorplan_def]
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area_um2 [$inst getMaster]]}]
+}
+set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
+result [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}] \
+  [format "start utilization %.1f%%, cells with scan and macros (target %.0f%%)" $utilization $start_utilization]
+set aspect [expr {double([$core dx]) / [$core dy]}]
+result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
+  [format "core %.2f x %.2f um, %.3f to 1 (target 3:2)" [um [$core dx]] [um [$core dy]] $aspect]
+
+# Placed design
+set block [read_layout $placed_def]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# Macro orientation
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+dict for {name expected} $orientation {
+  set found ""
+  foreach inst $macros {
+    if {[regexp "^${name}(\[./\]|$)" [$inst getName]]} {
+      set found $inst
+    }
+  }
+  if {$found eq ""} {
+    result 0 "$name is not in the layout"
+  } else {
+    result [expr {[$found getOrient] eq $expected}] "$name turned [$found getOrient] (plan: $expected)"
+  }
+}
+result [expr {[llength $macros] == [dict size $orientation]}] "[llength $macros] macros (plan: [dict size $orientation])"
+
+# Pin edges, keep-outs and the other macros
+# In R0 every pin of these memories lies on the south edge, in MX on the north.
+proc pin_edge {inst} {
+  return [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[is_cell $inst]} {
+    lappend cells $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set edge [pin_edge $inst]
+
+  # Nothing in front of the pin edge but the channel
+  if {$edge eq "south"} {
+    set front [list [$box xMin] [expr {[$box yMin] - $pin_edge_clearance * $dbu}] [$box xMax] [$box yMin]]
+  } else {
+    set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_edge_clearance * $dbu}]]
+  }
+  set blocked {}
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [lindex $front 0] < [$other_box xMax] && [$other_box xMin] < [lindex $front 2] \
+        && [lindex $front 1] < [$other_box yMax] && [$other_box yMin] < [lindex $front 3]} {
+      lappend blocked [$other getName]
+    }
+  }
+  result [expr {$blocked eq ""}] "[$inst getName]: pin edge $edge clear of macros for $pin_edge_clearance um $blocked"
+
+  # Halo on the edges without pins
+  set keepout [list \
+    [expr {[$box xMin] - $halo * $dbu}] [expr {$edge eq "north" ? [$box yMin] - $halo * $dbu : [$box yMin]}] \
+    [expr {[$box xMax] + $halo * $dbu}] [expr {$edge eq "south" ? [$box yMax] + $halo * $dbu : [$box yMax]}]]
+  set intruders 0
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[lindex $keepout 0] < [$cell_box xMax] && [$cell_box xMin] < [lindex $keepout 2] \
+        && [lindex $keepout 1] < [$cell_box yMax] && [$cell_box yMin] < [lindex $keepout 3]} {
+      incr intruders
+    }
+  }
+  result [expr {$intruders == 0}] "[$inst getName]: $intruders cells within the $halo um halo of the edges without pins"
+
+  # Flush with the core edge, or at least a row's width from it
+  foreach {gap side} [list \
+      [um [expr {[$box xMin] - [$core xMin]}]] west [um [expr {[$core xMax] - [$box xMax]}]] east \
+      [um [expr {[$box yMin] - [$core yMin]}]] south [um [expr {[$core yMax] - [$box yMax]}]] north] {
+    if {$gap > 0.5 && $gap < 14.0} {
+      result 0 "[$inst getName]: [format %.2f $gap] um from the $side core edge, neither flush nor 14 um"
+    }
+  }
+}
+
+# Pin sides and bus order
+proc port_side {block bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+    [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+  set nearest [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+  return [list $nearest $x $y]
+}
+set misplaced {}
+set buses {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  dict for {side patterns} $pin_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  if {[$bterm getBPins] eq ""} {
+    lappend misplaced "$name (unplaced)"
+    continue
+  }
+  lassign [port_side $block $bterm] side x y
+  if {$side ne $expected} {
+    lappend misplaced "$name ($side)"
+  }
+  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+    dict lappend buses $bus [list $bit [expr {$side in {north south} ? $x : $y}]]
+  }
+}
+result [expr {$misplaced eq ""}] "every port on its plan edge [lrange $misplaced 0 9]"
+set disordered {}
+dict for {bus bits} $buses {
+  set positions [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+  if {$positions ne [lsort -integer $positions] && $positions ne [lsort -integer -decreasing $positions]} {
+    lappend disordered $bus
+  }
+}
+result [expr {$disordered eq ""}] "every bus in bit order along its edge $disordered"
+
+# Routing layers of the pins and the grid
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$layer ne "TopMetal1"} {
+          lappend high_pins "[$bterm getName] on $layer"
+        }
+      } elseif {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
+        lappend high_pins "[$bterm getName] on $layer"
+      }
+    }
+  }
+}
+result [expr {$high_pins eq ""}] "signal pins on Metal2 to Metal5, supply pins on TopMetal1 [lrange $high_pins 0 4]"
+set top_wires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+        incr top_wires
+      }
+    }
+  }
+}
+result [expr {$top_wires == 0}] "$top_wires grid shapes on TopMetal2"
+
+# Scan chains
+# Each chain is followed from its scan input through buffers to the next
+# flop's scan data pin, flop by flop, to its scan output.
+proc is_port {object} {
+  return [string match *dbBTerm $object]
+}
+# Repair keeps each function, so a path through inverters to a scan pin has
+# an even count of them.
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+proc buffer_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  return $output
+}
+proc is_flop {inst} {
+  return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+}
+
+# Pins that a net reaches through buffers
+proc loads_through_buffers {net} {
+  set loads {}
+  set nets [list $net]
+  while {$nets ne ""} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set output [buffer_output $inst]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads $bterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock port behind a clock pin
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+set stitched {}
+set chains_found 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    result 0 "scan_in\[$chain\] is not a port"
+    continue
+  }
+  set net [$port getNet]
+  set flops {}
+  set problem ""
+  while {1} {
+    set next [lmap load [loads_through_buffers $net] {
+      expr {[is_port $load] ? ([string match scan_out* [$load getName]] ? $load : [continue]) \
+        : ([[$load getMTerm] getName] eq "SCD" ? $load : [continue])}
+    }]
+    if {[llength $next] != 1} {
+      set problem "[llength $next] scan loads after [llength $flops] flops"
+      break
+    }
+    set load [lindex $next 0]
+    if {[is_port $load]} {
+      if {[$load getName] ne "scan_out\[$chain\]"} {
+        set problem "ends on [$load getName]"
+      }
+      break
+    }
+    set flop [$load getInst]
+    if {[dict exists $stitched [$flop getName]]} {
+      set problem "meets [$flop getName] twice"
+      break
+    }
+    dict set stitched [$flop getName] $chain
+    lappend flops $flop
+    set net [[$flop findITerm Q] getNet]
+  }
+  if {$problem ne ""} {
+    result 0 "chain $chain: $problem"
+    continue
+  }
+  incr chains_found
+
+  # One clock, and no first synchronizer stage that feeds anything but its
+  # own second stage
+  set clocks [lsort -unique [lmap flop $flops {clock_source [$flop findITerm CLK]}]]
+  result [expr {[llength $clocks] == 1 && $clocks ne "{}"}] "chain $chain: [llength $flops] flops on $clocks"
+  set index 0
+  foreach flop $flops {
+    if {[regexp {(^|[./])meta([^A-Za-z_]|$)} [$flop getName]]} {
+      set follower [lindex $flops [expr {$index + 1}]]
+      set feeds_follower 0
+      if {$follower ne ""} {
+        foreach load [loads_through_buffers [[$flop findITerm Q] getNet]] {
+          if {![is_port $load] && [$load getInst] eq $follower && [[$load getMTerm] getName] eq "D"} {
+            set feeds_follower 1
+          }
+        }
+      }
+      result $feeds_follower "chain $chain: synchronizer stage [$flop getName] is followed by its second stage"
+    }
+    incr index
+  }
+}
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    incr flop_count
+    if {![dict exists $stitched [$inst getName]]} {
+      result 0 "[$inst getName] is in no chain"
+    }
+  }
+  if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+    result 0 "[$inst getName] has no scan twin"
+  }
+}
+result [expr {$chains_found == $chain_count && [dict size $stitched] == $flop_count}] \
+  "$chains_found chains of $chain_count hold [dict size $stitched] of $flop_count flops"
+
+# scan_en on a buffer tree
+set scan_enable [[$block findBTerm scan_en] getNet]
+set reached 0
+set widest 0
+set nets [list $scan_enable]
+while {$nets ne ""} {
+  set nets [lassign $nets current]
+  set fanout 0
+  foreach iterm [$current getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[is_buffer $inst]} {
+      lappend nets [[buffer_output $inst] getNet]
+    } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SCE"} {
+      incr reached
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+result [expr {$reached == $flop_count && $widest <= $max_fanout}] \
+  "scan_en reaches $reached of $flop_count flops through buffers, largest fanout $widest (limit $max_fanout)"
+
+# Spare clusters
+set spares {}
+set spare_area 0.0
+set cell_area 0.0
+foreach cell $cells {
+  set area [area_um2 [$cell getMaster]]
+  if {[string match spare_* [$cell getName]]} {
+    set box [$cell getBBox]
+    lappend spares [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {![string match sg13g2_tie* [[$cell getMaster] getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+set buckets {}
+set bucket [expr {$spare_reach * $dbu}]
+foreach spare $spares {
+  lassign $spare x y
+  dict lappend buckets [list [expr {int($x / $bucket)}] [expr {int($y / $bucket)}]] $spare
+}
+set farthest 0.0
+foreach cell $cells {
+  if {[string match spare_* [$cell getName]]} {
+    continue
+  }
+  set box [$cell getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest Inf
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [list [expr {int($x / $bucket) + $i}] [expr {int($y / $bucket) + $j}]]
+      if {[dict exists $buckets $key]} {
+        foreach spare [dict get $buckets $key] {
+          set nearest [expr {min($nearest, hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y))}]
+        }
+      }
+    }
+  }
+  set farthest [expr {max($farthest, [um $nearest])}]
+}
+result [expr {$farthest <= $spare_reach}] [format "every cell within %.1f um of a spare cell (limit %.0f um)" $farthest $spare_reach]
+set share [expr {100.0 * $spare_area / $cell_area}]
+puts [format "note  spare cells %.0f um2 in %d clusters, %.2f%% of the cell area (planned about %.0f%%)" \
+  $spare_area [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] spare_*_flop]] $share $spare_share_plan]
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: passed"}]
+exit [expr {$failures ? 1 : 0}]

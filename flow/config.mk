@@ -1,0 +1,66 @@
+# Layout settings for ginseng_hdc on ihp-sg13g2
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = ginseng_hdc
+export DESIGN_NICKNAME = ginseng_hdc
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = \
+	$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+	$(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = \
+	$(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds \
+	$(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+export ADDITIONAL_SLOW_LIBS = \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+# Corners
+# Repairs see both, so setup is held at the slow corner and hold at the fast.
+export CORNERS = slow fast
+
+# Floorplan
+# The outline is derived in the floorplan script from the netlist's cell area
+# with every flop counted as its scan twin, plus the macros.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 10
+# The memories are placed by script, with their own keep-outs. The automatic
+# placer still runs over them and would add blockages of this width on every
+# edge, pin edges and channels included.
+export MACRO_PLACE_HALO = 0 0
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# The free rows are only about a third full, so a fixed target density would
+# pack the logic near the centre crossing and crowd the routes there. The
+# target follows the netlist instead, a little above the least that fits.
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Clock tree
+# The kit's cells allow a fanout of 8, the clock tree included.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
