@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something; its record is named
+in the last column. Slack is setup at the slow corner (5% derates), hold at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-4
+     - synthesis, 4 lanes
+     - -0.536
+     - -8.18
+     - not run
+     - not run
+     - not run
+     - 349,650
+     - 01_synth_lanes
+   * - synth-8
+     - synthesis, 8 lanes
+     - -0.236
+     - -0.77
+     - not run
+     - not run
+     - not run
+     - 388,362
+     - 01_synth_lanes
+   * - place-1
+     - global route
+     - +0.693
+     - 0
+     - not run
+     - 0
+     - not run
+     - 494,431
+     - 02_place_first
