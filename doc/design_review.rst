@@ -29,16 +29,16 @@ First review
      - The pre-send reads the next line's buffer and waits for its selected
        flag. The specification gives the minimum gap from the last boundary to
        the line end and a zero-plane fallback 16 DAC periods before it.
-     - ``presend``: a last boundary before selection ends, and one at the
-       minimum gap, with every latched plane checked.
+     - ``boundaries``: a last boundary before selection ends, and boundary 7
+       at the minimum gap with 16 stall cycles, every latched plane checked.
    * - R2
      - serious
      - With eight lanes a 64-nozzle block arrives every 8 cycles but needs 10
        writes to a single-port mask buffer.
      - Two 640-bit collection registers, and with eight lanes eight rows are
        taken in every ten cycles.
-     - ``workload`` at both lane counts against the reference model;
-       FIGURE select_cycles.
+     - ``workload`` against the reference model at eight lanes (and at four
+       in a scratch build); FIGURE select_cycles.
    * - R3
      - serious
      - 3,437 cycles is not a whole number of DAC periods, so a free-running
@@ -47,14 +47,14 @@ First review
      - The line period is programmed in DAC periods, and the line-start
        strobe comes from sample 0 through the delay line.
      - ``workload``: every ``dac_sample`` change and every strobe edge checked
-       over six lines.
+       over seven lines.
    * - R4
      - serious
      - Memories written by one unit and read by another sat on one unit's
        clock gate, so a waveform loaded while idle was lost with OKAY.
      - Every SRAM has its own gate, enabled when either user needs it.
-     - ``samples``: samples loaded while idle and read back; ``workload`` on the
-       gate-level netlist.
+     - ``samples``: samples loaded while idle and read back; every run on the
+       gate-level netlists in the sign-off gatesim check.
    * - R5
      - minor
      - An AHB sample write on a channel's read cycle displaced the read or was
@@ -70,9 +70,9 @@ First review
      - No new request until the acknowledge synchronizer reads low; the core
        acts only on a request first seen low; the status and acknowledge
        synchronizers on the ungated ``ahb_hclk``.
-     - ``reset_sweep``: a core reset of minimum length in each cycle of a
-       write and of a read, each followed by an access in the next cycle,
-       from random start states.
+     - ``access_reset``: a core reset of minimum length in each cycle of a
+       sample write, a register write and a register read, each followed by
+       an access in the first cycle after, from a random start state.
    * - R7
      - serious
      - The first line of a sheet fired from a never-selected buffer, line 1
@@ -80,7 +80,7 @@ First review
      - A priming period, the late-codes bit armed from line 1, zero planes for
        an unselected buffer, and a stop at the line end with zero planes and a
        last strobe before the gates close.
-     - ``start_stop``: start from power-up, stop mid-line, restart.
+     - ``restart``: start from a random power-up, stop mid-line, restart.
    * - R8
      - serious
      - Line buffers changed hands on the line timer, so one late line or a
@@ -130,8 +130,8 @@ Second review
      - A stop clears the buffer flags, the late-line count, any partial line
        and both selected flags, and READY tells the host when. The next
        selection reads the state written by the last line that fired.
-     - ``stop_restart``: a stop with a line in flight, then a sheet whose
-       first line must print exactly.
+     - ``restart``: a stop with a line in flight, then a sheet whose first
+       line must print exactly from the newest state bank.
    * - S2
      - serious
      - A line of 79 beats was discarded, so the next line was taken as its
@@ -146,12 +146,14 @@ Second review
        ended OKAY without effect.
      - The address-phase and ready registers take ``ahb_hresetn`` directly, and
        a captured access waits until the synchronized reset has ended.
-     - ``resets``: an access in the first cycle after each reset.
+     - ``ahb_reset``: an AHB reset cutting writes, and an access in the
+       first cycle after it ends.
    * - S4
      - serious
      - A core reset during a line left the latched switches closed while the
        DAC code jumped to its reset value.
      - After every core reset the block sends zero planes and a strobe before
        ``dac_clk`` restarts and before START is taken.
-     - ``resets``: a core reset mid-line, checking the strobe and the zero
-       planes before the first ``dac_clk`` edge.
+     - ``core_reset``: a core reset mid-line, checking the zero planes and
+       the strobe before the first ``dac_clk`` edge, and START ignored until
+       READY.

@@ -521,8 +521,9 @@ Shared resources
        of the line in selection see the new entry is free. The host writes the
        table while not RUNNING when a line must use one table throughout.
    * - THRESHOLDS, TRIM or REST write while RUNNING
-     - Takes effect one cycle after the core sees it. Which sample or nozzle
-       sees it first is free.
+     - Takes effect within two cycles after the core sees it, and never in
+       the middle of one sample's computation. Which sample or nozzle sees it
+       first is free.
    * - Line input against selection of the same buffer
      - Never meet: the input writes only a free buffer, and a buffer becomes
        free when its selection ends.

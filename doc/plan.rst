@@ -181,3 +181,116 @@ directly, whose release is synchronous to ``ahb_hclk`` and timed as an input, so
 an access in the first cycle after the reset is captured. The minimum reset
 lengths of the specification (80 ns) cover two synchronizer stages of the slower
 clock with margin.
+
+Floorplan
+=========
+
+The core is sized from the synthesized netlist: standard-cell area with every
+flop counted as its scan twin, plus the 801,700 um2 of memories, divided by the
+52% starting utilization, at 3:2. In the first placement (run ``place-1``) that
+was 498,251 um2 of cells, so
+
+.. math::
+
+   A_{core} = (498{,}251 + 801{,}698) / 0.52 = 2.500\ \mathrm{mm^2},
+   \qquad w = \sqrt{A_{core} / 0.6667} = 1{,}936.8\ \mathrm{um},
+   \qquad h = 1{,}292.8\ \mathrm{um}
+
+rounded up to whole sites (0.48 um) and rows (3.78 um). A 10 um margin gives a
+die of 1,956.96 x 1,315.44 um. The floorplan script recomputes the outline from
+the netlist on every run until RTL freeze, when these numbers are fixed.
+
+::
+
+                          north: ahb_*, core_clk, core_rst_n, scan
+   +--------------------------------------------------------------------+
+   | top strip 120 um: core registers, AHB slave, crossing               |
+   | [ u_state_bank1  R0, pins S ]  |          | [ u_mask_buf1  R0 ]      |
+   |   pin channel 60 um            |          |                          |
+   |   [LB0 MX][LB1 MX], centred    |  centre  |  transposer channel      |
+   W|  selection channel, 339 um    |  column  |  557.6 um, streamer     E|
+   |   lanes 0..3, drop table band, |  367.5 um|                          |
+   |   lanes 4..7                   |          |                          |
+   | [ u_state_bank0  MX, pins N ]  |          | [ u_mask_buf0  MX ]      |
+   | [ u_sample_mem1  R0, pins S ]  |          | [ u_sample_mem3  R0 ]    |
+   |   DAC channel 100 um: channels 0, 1      |   channels 2, 3          |
+   | [ u_sample_mem0  MX, pins N ]  |          | [ u_sample_mem2  MX ]    |
+   +--------------------------------------------------------------------+
+                          south: dac_clk, dac_sample
+
+Two columns of memories stand flush with the west and east core edges, 784.5
+um wide, with the centre column between them. Every memory has all its pins on
+one edge (south in R0, north in MX), so the rows alternate R0 and MX and each
+pair faces one channel of logic, with no memory on another's pin edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Height (um)
+     - Holds
+   * - top strip
+     - 120
+     - core registers, AHB slave, crossing; the north pins
+   * - pin channel
+     - 60
+     - state bank 1's and the line buffers' read registers, the line input
+   * - selection
+     - 338.9
+     - eight lanes, the drop table fenced in a band between lanes 0 to 3 and
+       4 to 7, state bank 0's pins
+   * - transposer
+     - 557.6
+     - transposer, streamer and both mask buffers' pins
+   * - DAC
+     - 100
+     - sample memories' read registers and the four channels
+   * - centre column
+     - 367.5 wide
+     - sequencer, clock root gates, the lane result bus east, the strobe to
+       the streamer, the sample write bus south
+
+The line buffers stand centred under state bank 1, 40 um apart, so that the
+buses of the shared pin channel reach the selection channel through three open
+columns. Edges without pins keep a 40 um halo, and pin edges two rows. Each
+channel mouth at the centre column has a 30 um soft blockage, because the
+placer otherwise fills the mouths and the buses that turn there overflow.
+Pins sit on their plan edges in bus order.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. TopMetal1 straps, 2.2 um wide at a 75.6 um pitch,
+are the block's supply pins and drop straight to the rails. The memories take
+their supply on Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``), so Metal5 straps,
+2 um at a 28 um pitch, cross every memory strip and join TopMetal1. That leaves
+about two thirds of Metal5 over the memories for signals. TopMetal2 is left to
+the chip. Signals route on Metal2 to Metal5.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Register to register, ``core_clk``
+     - 7.272 ns less 0.218 ns uncertainty and 5% derate, about 6.7 ns of
+       logic and wire; the lanes' table read and the channels' multiply
+       stages are the deepest logic
+   * - SRAM read into its register
+     - 5.29 ns access at most, about 1.2 ns left for wire and setup
+   * - Input port into its register
+     - 7.272 - 2.6 (line), 3.3 (mask) ns, less uncertainty, from the mean
+       clock arrival
+   * - Register to output port
+     - the same, and 3.6 ns against ``dac_clk`` at its pin for ``dac_sample``,
+       two core periods after the launching edge
+   * - Crossings and ``core_rst_n``
+     - bounded at one core period (7.272 ns) each
+
+Clock insertion at the slow corner is held to 3.0 ns, root gates counted. With
+about 4,500 flops, fan-out 8 per buffer gives five levels of buffers under the
+root gate, about 0.25 ns each at the slow corner plus the gate (0.3 ns) and the
+trunk from the north centre (about 0.6 mm), some 2.0 to 2.6 ns in all.
