@@ -233,7 +233,9 @@ Selection
 ---------
 
 Selection of a line ends at most ``3,360 / LANES`` cycles after it starts (420
-with eight lanes, 840 with four). SELECT_MAX records the longest time, in
+with eight lanes, 840 with four). Every selection takes the same time, 213
+cycles with eight lanes and 335 with four, whatever its codes, so SELECT_MAX
+reads either 0 or that value. SELECT_MAX records the longest time, in
 cycles, from a selection start to the write of the last mask word. The result is
 a line's ten planes in one of the two mask buffers, whose selected flag is set
 by the last write.
@@ -330,7 +332,9 @@ Core reset
 ----------
 
 After ``core_rst_n`` is released, ``dac_clk`` stays low and the block sends 60
-zero beats and a strobe, as at a stop. ``dac_clk`` rises two cycles after the
+zero beats and a strobe, as at a stop. The first of these beats is offered
+(``mask_valid`` rises) on the fourth edge after the first edge that samples
+``core_rst_n`` high. ``dac_clk`` rises two cycles after the
 strobe and first falls four cycles after it. On that falling edge the channels
 drive the REST level (0 after reset) and READY is set. A latched switch never
 stays closed across a core reset longer than these 60 beats.
@@ -373,7 +377,11 @@ Every access to a mapped address crosses into the core domain and ends within
 another size gets an ERROR response and has no effect. An access to an
 unmapped address gets OKAY, reads zero and has no effect. IDLE and BUSY
 transfers get a zero-wait OKAY. ERROR takes the two cycles that AHB-Lite
-requires.
+requires. An access that the slave answers on its own (an unmapped address, or
+a size other than 2) has exactly one wait state before its OKAY or its two
+ERROR cycles. In the first cycle after ``ahb_hresetn`` rises such an access
+has four wait states, because the slave answers nothing before its
+synchronized reset has ended.
 
 Registers
 =========

@@ -19,6 +19,22 @@ module ginseng_hdc_tb;
   // Lines that end this near a selection start make the stimulus ambiguous
   localparam int SELECT_MARGIN = 8;
   localparam int ACCESS_LIMIT = 16;
+
+  // Every selection takes the same time, so SELECT_MAX has one value per lane count
+  localparam int SELECT_CYCLES_EIGHT = 213;
+  localparam int SELECT_CYCLES_FOUR = 335;
+
+  // First clearing beat after a core reset, counted from the first edge that samples
+  // core_rst_n high
+  localparam int CLEAR_OFFER_EDGES = 4;
+
+  // Data phase of an access that the AHB side answers alone (unmapped, or of another size up
+  // to its first ERROR cycle), and the wait added in the first cycle after ahb_hresetn rises
+  localparam int DECIDE_CYCLES = 2;
+  localparam int RESET_SETTLE_CYCLES = 3;
+
+  localparam bit [15:0] UNMAPPED_ADDRESS = 16'h0040;
+
   localparam realtime RESET_LENGTH = 80.0;
   localparam realtime WATCHDOG_NS = 2_500_000.0;
 
@@ -136,6 +152,7 @@ module ginseng_hdc_tb;
   phase_t phase = PHASE_UNKNOWN;
   int lanes = 4;
   int select_bound = 840;
+  int select_cycles = SELECT_CYCLES_FOUR;
   int run_period = 859;
   longint start_begin_edge = -1;
   longint start_end_edge = -1;
@@ -225,6 +242,8 @@ module ginseng_hdc_tb;
   int core_resets = 0;
   realtime core_reset_time = -1.0;
   realtime core_release_time = -1.0;
+  longint core_release_edge = -1;
+  bit clear_offer_due = 1'b0;
   realtime final_cycle_time = 0.0;
   int access_cycles = 0;
   bit read_unknown = 1'b0;
@@ -261,8 +280,14 @@ module ginseng_hdc_tb;
   initial
     forever #(ahb_period / 2.0) ahb_hclk = ~ahb_hclk;
 
-  always @(posedge core_clk)
+  // Edge count, and the first edge that samples core_rst_n high
+  always @(posedge core_clk) begin
     core_edge = core_edge + 1;
+    if (core_rst_n !== 1'b1)
+      core_release_edge = -1;
+    else if (core_release_edge < 0)
+      core_release_edge = core_edge;
+  end
 
   always @(posedge ahb_hclk)
     ahb_rise_time = $realtime;
@@ -320,6 +345,12 @@ module ginseng_hdc_tb;
     if (mask_valid === 1'b1 && $isunknown({mask_plane, mask_data}))
       fail("mask beat with unknown bits");
     check_line_ready(at_edge);
+    if (clear_offer_due && mask_valid === 1'b1) begin
+      clear_offer_due = 1'b0;
+      if (at_edge - core_release_edge != CLEAR_OFFER_EDGES)
+        fail($sformatf("first clearing beat offered %0d edges after the first edge with core_rst_n high, not %0d",
+                       at_edge - core_release_edge, CLEAR_OFFER_EDGES));
+    end
     dac_falls = prev_dac_clk === 1'b1 && dac_clk === 1'b0;
     dac_rises = prev_dac_clk === 1'b0 && dac_clk === 1'b1;
     check_dac_clock(at_edge, dac_rises);
@@ -401,6 +432,7 @@ module ginseng_hdc_tb;
   function automatic void leave_reset(longint at_edge);
     mask_group clearing;
     phase = PHASE_CLEARING;
+    clear_offer_due = 1'b1;
     clearing = new(null, -1, 0, at_edge);
     clearing.clearing = 1'b1;
     groups.push_back(clearing);
@@ -1066,6 +1098,17 @@ module ginseng_hdc_tb;
       fail($sformatf("STATUS.%s reads %0d, expected %0d", name, data[position], value));
   endfunction
 
+  // Read value of a plain read-write register
+  function automatic bit [31:0] setting(bit [15:0] address);
+    if (address == LINE_PERIOD_ADDRESS)
+      return {22'b0, model.line_period};
+    if (address == THRESHOLDS_ADDRESS)
+      return {20'b0, model.dry, model.recover, model.settle};
+    if (address >= TRIM_ADDRESS && address < TRIM_ADDRESS + 16)
+      return {4'b0, model.offset[(address - TRIM_ADDRESS) / 4], 4'b0, model.gain[(address - TRIM_ADDRESS) / 4]};
+    return {22'b0, model.drop_table[(address - TABLE_ADDRESS) / 4]};
+  endfunction
+
   function automatic void judge_read(bit [15:0] address, bit [31:0] data, longint begin_edge,
                                      longint end_edge);
     if (is_samples(address)) begin
@@ -1076,12 +1119,9 @@ module ginseng_hdc_tb;
     end else if (!is_mapped(address)) begin
       compare_field($sformatf("unmapped address %h", address), data, '0, '1);
     end else if (address >= TABLE_ADDRESS && address < TABLE_ADDRESS + 4 * TABLE_DEPTH) begin
-      compare_field($sformatf("TABLE%0d", (address - TABLE_ADDRESS) / 4), data,
-                    {22'b0, model.drop_table[(address - TABLE_ADDRESS) / 4]}, '1);
+      compare_field($sformatf("TABLE%0d", (address - TABLE_ADDRESS) / 4), data, setting(address), '1);
     end else if (address >= TRIM_ADDRESS && address < TRIM_ADDRESS + 16) begin
-      int c;
-      c = (address - TRIM_ADDRESS) / 4;
-      compare_field($sformatf("TRIM%0d", c), data, {4'b0, model.offset[c], 4'b0, model.gain[c]}, '1);
+      compare_field($sformatf("TRIM%0d", (address - TRIM_ADDRESS) / 4), data, setting(address), '1);
     end else begin
       case (address)
         CTRL_ADDRESS: begin
@@ -1102,9 +1142,9 @@ module ginseng_hdc_tb;
             fail("READY set before dac_clk started");
         end
         LINE_PERIOD_ADDRESS:
-          compare_field("LINE_PERIOD", data, {22'b0, model.line_period}, '1);
+          compare_field("LINE_PERIOD", data, setting(address), '1);
         THRESHOLDS_ADDRESS:
-          compare_field("THRESHOLDS", data, {20'b0, model.dry, model.recover, model.settle}, '1);
+          compare_field("THRESHOLDS", data, setting(address), '1);
         REST_ADDRESS:
           compare_field("REST", data, {20'b0, model.rest}, '1);
         LINE_COUNT_ADDRESS: begin
@@ -1120,6 +1160,8 @@ module ginseng_hdc_tb;
           compare_field("SELECT_MAX", data, '0, 32'hFFFF_0000);
           if (data[15:0] > select_bound)
             fail($sformatf("SELECT_MAX reads %0d, over the limit of %0d cycles", data[15:0], select_bound));
+          if (data[15:0] != 0 && data[15:0] != select_cycles)
+            fail($sformatf("SELECT_MAX reads %0d, every selection takes %0d cycles", data[15:0], select_cycles));
           if (selections_since_clear == 0 && data[15:0] != 0)
             fail($sformatf("SELECT_MAX reads %0d with no selection since it was cleared", data[15:0]));
           if (selections_since_clear > 0 && last_select_start + select_bound + 4 < begin_edge
@@ -1340,9 +1382,9 @@ module ginseng_hdc_tb;
 
   // A transfer with no effect on the model, for other sizes
   task automatic raw_access(input bit write, input bit [15:0] address, input bit [31:0] data,
-                            input bit [2:0] size, output int response);
+                            input bit [2:0] size, output int response, input bit now = 1'b0);
     bus_result_t result;
-    bus_call(REQUEST_RAW, write, address, data, size, ALLOW_EITHER, 1'b0, result);
+    bus_call(REQUEST_RAW, write, address, data, size, ALLOW_EITHER, now, result);
     response = result.response;
   endtask
 
@@ -1416,6 +1458,7 @@ module ginseng_hdc_tb;
     if (data[3:0] == 4 || data[3:0] == 8)
       lanes = data[3:0];
     select_bound = SELECT_BUDGET / lanes;
+    select_cycles = lanes == 8 ? SELECT_CYCLES_EIGHT : SELECT_CYCLES_FOUR;
   endtask
 
   // Both resets from power-up, at their minimum length
@@ -1562,6 +1605,7 @@ module ginseng_hdc_tb;
     wait_tag(first + 1);
     start_printing();
     stop_in_line(stop_line, 4 * run_period / 3);
+    check_register(SELECT_MAX_ADDRESS);
   endtask
 
   task automatic common_setup(int period);
@@ -1582,13 +1626,14 @@ module ginseng_hdc_tb;
   endtask
 
   // The shortest line period, and the usual one, that leave room for a selection at the
-  // lane count's limit and a pre-send with 16 stall cycles
+  // lane count's limit and a pre-send with 16 stall cycles. The usual one has bit 2 set, which
+  // neither 160 nor 859 has.
   function automatic int short_period();
     return lanes == 8 ? 160 : 248;
   endfunction
 
   function automatic int usual_period();
-    return lanes == 8 ? 240 : 256;
+    return lanes == 8 ? 244 : 260;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -2045,8 +2090,36 @@ module ginseng_hdc_tb;
     pulse_ahb_reset();
     bus_read(STATUS_ADDRESS, ALLOW_OKAY, 1'b1, response, data);
     check_register(LINE_COUNT_ADDRESS);
+
+    // Accesses that the AHB side answers alone, at other times and in the first cycle after
+    // an AHB reset, where they wait for the synchronized reset
+    timed_access(1'b1, UNMAPPED_ADDRESS, 3'd2, 1'b0);
+    timed_access(1'b0, REST_ADDRESS, 3'd1, 1'b0);
+    timed_access(1'b1, UNMAPPED_ADDRESS, 3'd2, 1'b1);
+    timed_access(1'b0, UNMAPPED_ADDRESS, 3'd2, 1'b1);
+    timed_access(1'b1, REST_ADDRESS, 3'd0, 1'b1);
+    check_register(REST_ADDRESS);
     stop_in_line(4, 200);
     check_register(REST_ADDRESS);
+  endtask
+
+  // An access decided on the AHB side, its data phase counted exactly
+  task automatic timed_access(bit write, bit [15:0] address, bit [2:0] size, bit after_reset);
+    int response;
+    int expected_response;
+    int expected_cycles;
+
+    if (after_reset)
+      pulse_ahb_reset();
+    raw_access(write, address, $urandom(), size, response, after_reset);
+    expected_response = size == 3'd2 ? OKAY : ERROR;
+    expected_cycles = DECIDE_CYCLES + (after_reset ? RESET_SETTLE_CYCLES : 0) + (size == 3'd2 ? 0 : 1);
+    if (response != expected_response)
+      fail($sformatf("access to %h of size %0d ends %s", address, size, response_name(response)));
+    else if (access_cycles != expected_cycles)
+      fail($sformatf("access to %h of size %0d%s takes %0d cycles of ahb_hclk, not %0d", address, size,
+                     after_reset ? " in the first cycle after the AHB reset" : "", access_cycles,
+                     expected_cycles));
   endtask
 
   // Both resets together, from a random start and in mid-traffic
@@ -2100,6 +2173,105 @@ module ginseng_hdc_tb;
     print_sheet(4, 2, 150);
   endtask
 
+  // Back-to-back transfers of a pipelining master: each address phase is presented during the
+  // wait states of the transfer before, at once or after some IDLE cycles
+  task automatic pipelined_transfers(int count);
+    bit writes [$];
+    bit [15:0] addresses [$];
+    bit [31:0] values [$];
+    int next;
+    int active;
+    bit presented;
+    bit ready;
+    int cycles;
+
+    // Writes and reads in turn, the model following the writes in their order
+    for (int i = 0; i < count; i++) begin
+      bit write;
+      bit [15:0] address;
+      bit [31:0] value;
+      write = i % 2 == 0;
+      if (!write && $urandom_range(2) != 0) begin
+        address = addresses[i - 1];
+      end else begin
+        case ($urandom_range(5))
+          0: address = LINE_PERIOD_ADDRESS;
+          1: address = THRESHOLDS_ADDRESS;
+          2: address = TRIM_ADDRESS + 16'(4 * $urandom_range(CHANNELS - 1));
+          3: address = UNMAPPED_ADDRESS;
+          default: address = TABLE_ADDRESS + 16'(4 * $urandom_range(TABLE_DEPTH - 1));
+        endcase
+      end
+      value = $urandom();
+      if (write && address != UNMAPPED_ADDRESS)
+        write_effect(address, value, core_edge, core_edge);
+      if (!write)
+        value = (address == UNMAPPED_ADDRESS) ? '0 : setting(address);
+      writes.push_back(write);
+      addresses.push_back(address);
+      values.push_back(value);
+    end
+
+    ahb_busy = 1'b1;
+    @(negedge ahb_hclk);
+    next = 0;
+    active = -1;
+    presented = 1'b0;
+    cycles = 0;
+    while (active >= 0 || next < count) begin
+
+      // Address phase of the next transfer, or IDLE
+      if (!presented && next < count && (active < 0 || $urandom_range(2) != 0)) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = addresses[next];
+        ahb_hwrite = writes[next];
+        ahb_hsize = 3'd2;
+        presented = 1'b1;
+      end else if (!presented) begin
+        ahb_hsel = 1'($urandom_range(1));
+        ahb_htrans = 2'b00;
+        ahb_haddr = $urandom();
+        ahb_hwrite = 1'($urandom_range(1));
+      end
+      if (active < 0 || !writes[active])
+        ahb_hwdata = $urandom();
+
+      // The slave's outputs in this cycle decide the coming edge
+      ready = ahb_hreadyout === 1'b1;
+      if (active >= 0) begin
+        cycles++;
+        if (ahb_hresp !== 1'b0)
+          fail($sformatf("pipelined transfer %0d to %h answered with ERROR", active, addresses[active]));
+        if (cycles > ACCESS_LIMIT) begin
+          fail($sformatf("pipelined transfer %0d to %h never ends", active, addresses[active]));
+          break;
+        end
+        if (ready && !writes[active] && ahb_hrdata !== values[active])
+          fail($sformatf("pipelined read %0d of %h returns %h, expected %h", active, addresses[active],
+                         ahb_hrdata, values[active]));
+      end else if (!ready) begin
+        fail("slave not ready with no transfer in its data phase");
+      end
+      @(negedge ahb_hclk);
+
+      // Data phase of the transfer taken on that edge
+      if (ready) begin
+        active = -1;
+        if (presented) begin
+          active = next;
+          next++;
+          presented = 1'b0;
+          cycles = 0;
+          ahb_hwdata = writes[active] ? values[active] : $urandom();
+        end
+      end
+    end
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_busy = 1'b0;
+  endtask
+
   // Registers, responses and reset values
   task automatic test_registers();
     bit [31:0] data;
@@ -2140,6 +2312,9 @@ module ginseng_hdc_tb;
       write_register(TABLE_ADDRESS + 16'(4 * i), $urandom());
     for (int i = 0; i < TABLE_DEPTH; i++)
       check_register(TABLE_ADDRESS + 16'(4 * i));
+    pipelined_transfers(60);
+    check_register(THRESHOLDS_ADDRESS);
+    check_register(LINE_PERIOD_ADDRESS);
     write_register(LINE_COUNT_ADDRESS, 32'hFFFF_FFFF);
     write_register(CONFIG_ADDRESS, 32'hFFFF_FFFF);
     check_register(LINE_COUNT_ADDRESS);
