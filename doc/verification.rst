@@ -1,0 +1,86 @@
+=========================
+ginseng-hdc verification
+=========================
+
+The self-checking testbench ``ginseng_hdc_tb`` drives the block from an AHB-Lite
+master, a line source and a serializer model, and compares every mask beat,
+every latched plane, every DAC code and every register read with the reference
+model ``ginseng_model``, both written from *ginseng-hdc interface*. It also
+checks the edge of every ``dac_sample`` change (only where ``dac_clk`` falls),
+the edge of every strobe (with its boundary sample's code) and every AHB
+response. A watchdog ends a run that hangs.
+
+Runs
+====
+
+Each run is one plusargs entry of ``design.json``; all eleven take about 12 s
+in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Seven lines at 40 kHz (LINE_PERIOD 859), eight boundaries and one past
+       them, ``mask_ready`` stalls, clamping trims; prints FIGURE
+       select_cycles and FIGURE lanes; the full-load activity for power
+   * - ``idle``
+     - Stopped and READY with clocks running, the idle activity
+   * - ``boundaries``
+     - A last boundary before selection ends, boundary 7 at the minimum gap
+       with 16 stall cycles, no end-of-waveform flag, a boundary in the last
+       16 periods, a stall long enough to drop the rest of a plane
+   * - ``samples``
+     - Samples loaded while idle and read back; rewritten and read while
+       printing, with every DAC code checked
+   * - ``access_reset``
+     - An 80 ns core reset in each cycle of a sample write, a register write
+       and a register read, each followed by an access in the next cycle,
+       from a random start state
+   * - ``restart``
+     - Start from a random power-up, stop in mid-sheet, a new sheet from the
+       newest state bank, START and STOP in one write
+   * - ``lines``
+     - Short, long and late lines, a malformed line in mid-sheet, a late line
+       0, the idle count saturating
+   * - ``core_reset``
+     - A core reset in mid-line and mid-access, the clearing planes before
+       ``dac_clk`` restarts, START ignored until READY
+   * - ``ahb_reset``
+     - AHB resets cutting writes, the first-cycle access, exact wait states
+   * - ``resets``
+     - Both resets together from a random start state and in mid-traffic
+   * - ``registers``
+     - Reset values, read-only and unused bits, unmapped addresses, other
+       sizes, W1C bits, 60 pipelined transfers
+
+Coverage and mutants
+====================
+
+The runs reach 100% of the RTL's lines and 99.1% of its branches. The one
+branch not reached is a SELECT_MAX write in the same cycle as a selection
+ends (``core_regs``).
+
+Of the mutants that the sign-off check draws, 28 of 30 and 19 of 20 in
+control logic are caught. Three survive, and no legal input shows them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - ``host_start`` stuck at 1 as the load enable of the crossing's held
+       direction bit
+     - The held bits reload only while the AHB side's gated clock runs, which
+       is while a transfer is in flight, and then ``ahb_hready`` is low and
+       the bus holds no new transfer. The one visible case is an AHB reset
+       cutting a write as the core picks it up, where the specification
+       allows the write to land or not.
+   * - ``flag_slot_deadline`` without reset
+     - A pipeline register loaded from a reset register. The synchronized
+       reset spans at least two edges, so it is cleared before it is read;
+       only ``test_mode`` could show it.
+   * - ``rest_level`` without reset
+     - It acts only when a DAC output loads. After a reset the divider stays
+       stopped until the clearing strobe, and that edge sets it.
