@@ -20,10 +20,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan shift is off and the reset synchronizers are in use, so the scan muxes
-# and the reset bypass carry no timed path.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow sets SCAN_PORTS_FREE and leaves both test ports free, so
+# that its hold repair also sees the shift paths. Sign-off and synthesis read
+# the case analysis below.
+if {![info exists ::env(SCAN_PORTS_FREE)]} {
+  # Scan shift is off and the reset synchronizers are in use, so the scan
+  # muxes and the reset bypass carry no timed path.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # Drive and load
 set clock_ports [get_ports {core_clk ahb_hclk}]
@@ -66,6 +71,8 @@ set_output_delay -clock dac_clk -min 0.0 $dac_outputs
 
 # dac_sample changes on the core edge at which dac_clk falls, two core periods
 # before the DAC captures on the rising edge, so setup gets two core periods.
+# The RTL asserts that the channels load their outputs only on that edge, and
+# the testbench checks the edge of every dac_sample change in every run.
 set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to $dac_outputs
 
 # The next change comes two core periods after that rising edge, so hold is

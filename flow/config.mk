@@ -9,6 +9,12 @@ export DESIGN_NICKNAME = ginseng_hdc
 export PLATFORM = ihp-sg13g2
 
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# The stock flow unsets SDC_FILE after synthesis, and the tree's step reads
+# the constraints again under this name.
+export FLOW_SDC = $(SDC_FILE)
+# The functional constraints leave scan_en and test_mode free under this
+# variable, so that hold repair also covers the shift paths.
+export SCAN_PORTS_FREE = 1
 
 # Macros
 export ADDITIONAL_LEFS = \
@@ -52,15 +58,30 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # pack the logic near the centre crossing and crowd the routes there. The
 # target follows the netlist instead, a little above the least that fits.
 export PLACE_DENSITY_LB_ADDON = 0.10
-export POST_RESIZE_TCL = $(FLOW_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+
+# Clock tree
+# The kit's cells allow a fanout of 8, the clock tree included. Timing is
+# repaired in POST_CTS_TCL, once the constraints follow the tree.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Hold into the memories is short by up to 0.1 ns at sign-off unless the
+# repairs keep that much margin. Setup keeps some too, because sign-off
+# reads the slow corner with wider wire values than the estimates.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.15
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+# A few edges at the drop table's fence stay one track over after the stock
+# 30 rounds of rerouting, and clear with more.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
-# Clock tree
-# The kit's cells allow a fanout of 8, the clock tree included.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.1
+# Fill
+# Decap cells break the kit's rule M1.b, so the rows are filled with plain
+# fill cells only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -157,7 +157,8 @@ foreach {bottom top side} $channels {
 # The table's flops form a band across the middle of the selection channel,
 # with the lanes' read muxes above and below it, so that each entry reaches
 # the eight muxes over a short wire and the entries leave the band over its
-# long edges. The fence holds the flops only, at about 60% of its rows.
+# long edges. The fence holds the flops only, at about half of its rows, so
+# that the entries have room to leave it on Metal2.
 set table_flops {}
 foreach inst [$block getInsts] {
   if {[string match u_drop_table.* [$inst getName]]} {
@@ -174,7 +175,7 @@ foreach inst $table_flops {
 }
 set table_left $core_left
 set table_right [expr {$west_column_right - $mouth}]
-set table_height [expr {ceil($table_area / 0.6 / ($table_right - $table_left) / $row_height) * $row_height}]
+set table_height [expr {ceil($table_area / 0.5 / ($table_right - $table_left) / $row_height) * $row_height}]
 set channel_middle [expr {([dict get $strip_top middle_row] + $line_y - $halo) / 2}]
 set table_bottom [snap [expr {$channel_middle - $table_height / 2}] $core_bottom $row_height]
 set region [odb::dbRegion_create $block drop_table]
@@ -190,3 +191,6 @@ utl::info FLW 912 [format "Macros: selection channel %.1f um, transposer channel
   $selection_height \
   [expr {[dict get $row_y north_row] - [dict get $row_y middle_row] - $strip_height}] \
   [expr {$east_x - $core_left - $wide_width}]]
+
+# Clock gates
+source [file join [file dirname [info script]] clock_gates.tcl]

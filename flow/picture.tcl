@@ -10,7 +10,8 @@ read_def $::env(LAYOUT_DEF)
 
 # The grid's straps on TopMetal1 and Metal5 are left out, as they would hide
 # the cells and memories.
-save_image -width 1600 \
+set width [expr {[info exists ::env(LAYOUT_IMAGE_WIDTH)] ? $::env(LAYOUT_IMAGE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/Metal5 false} \
   $::env(LAYOUT_IMAGE)

@@ -90,6 +90,31 @@ proc port_inner_net {port} {
   return $net
 }
 
+# Net behind an input port's buffer. An input that only the chains use has
+# none from the netlist, so one is put in at the port.
+proc buffered_input_net {block port} {
+  set inner [port_inner_net $port]
+  set bterm [$block findBTerm $port]
+  if {$inner ne [$bterm getNet]} {
+    return $inner
+  }
+  set name [string map {[ _ ] ""} $port]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
+  foreach iterm [[$bterm getNet] getITerms] {
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "${name}_buffer"]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm X] connect $inner
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
+}
+
 proc flop_location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -220,7 +245,7 @@ proc stitch_scan_chains {chain_count} {
       }
 
       # Stitch
-      set previous [port_inner_net "scan_in\[$chain\]"]
+      set previous [buffered_input_net $block "scan_in\[$chain\]"]
       foreach inst $flops {
         [$inst findITerm SCD] connect $previous
         [$inst findITerm SCE] connect $scan_enable
