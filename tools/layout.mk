@@ -14,12 +14,20 @@ LAYOUT_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/ginseng_hdc/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/summary
 LAYPNR := /usr/local/bin/laypnr
 
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it,
+# and port registers must stay near the mean arrival. Its arguments replace
+# the flow's CTS_CLUSTER_SIZE, which they repeat. It also needs no
+# CTS_BUF_DISTANCE on this kit: one of 100 um deepened the tree to 36 levels
+# and 2.5 ns.
+LAYOUT_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.15
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	OPENROAD_EXE=$(LAYPNR) \
-	NUM_CORES=$(LAYOUT_THREADS)
+	NUM_CORES=$(LAYOUT_THREADS) \
+	CTS_ARGS="$(LAYOUT_CTS_ARGS)"
 
 # Runs a stage's step of the stock flow and records its time
 define layout_step
@@ -35,18 +43,25 @@ define layout_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS := flow/config.mk flow/place.tcl flow/scan.tcl flow/spares.tcl
 REPORT_SCRIPTS := flow/report.tcl
+CTS_SCRIPTS := flow/config.mk flow/cts.tcl $(LAYOUT_SDC)
+GLOBAL_ROUTE_SCRIPTS := flow/config.mk flow/fastroute.tcl flow/global_route.tcl
+ROUTE_SCRIPTS := flow/config.mk
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-early FORCE
+.PHONY: layout-cts layout-route layout-final
 
 layout: layout-place layout-picture layout-report layout-check
 layout-floorplan: $(LAYOUT_DIR)/floorplan.def
 layout-place: $(LAYOUT_DIR)/placed.def
 layout-report: $(LAYOUT_REPORTS)/placed.passed
 layout-picture: $(LAYOUT_DIR)/placed.png
+layout-cts: $(LAYOUT_RESULTS)/4_cts.odb
+layout-route: $(LAYOUT_RESULTS)/5_route.odb
+layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.png
 
 # Netlist and constraints
 $(LAYOUT_DIR)/stamps/synth.sha256: $(LAYOUT_NETLIST_IN) FORCE
@@ -75,6 +90,60 @@ $(LAYOUT_DIR)/stamps/place.sha256: FORCE
 
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/stamps/place.sha256
 	$(call layout_step,do-place,3_place)
+
+# Clock tree, and the timing repair on it
+$(LAYOUT_DIR)/stamps/cts.sha256: FORCE
+	$(call layout_stamp,$(CTS_SCRIPTS))
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_DIR)/stamps/cts.sha256
+	$(call layout_step,do-cts,4_cts)
+
+# Global route, repairs on its wires, antenna repair
+$(LAYOUT_DIR)/stamps/global_route.sha256: FORCE
+	$(call layout_stamp,$(GLOBAL_ROUTE_SCRIPTS))
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_DIR)/stamps/global_route.sha256
+	$(call layout_step,do-5_1_grt,5_1_grt)
+	@cat $(LAYOUT_DIR)/reports/ihp-sg13g2/ginseng_hdc/base/global_route_summary.txt
+
+# Detailed route, and its own check of the rules
+# The router ends with the markers that it could not clear in its report;
+# the stage fails on any.
+LAYOUT_ROUTE_DRC := $(LAYOUT_DIR)/reports/ihp-sg13g2/ginseng_hdc/base/5_route_drc.rpt
+
+$(LAYOUT_DIR)/stamps/route.sha256: FORCE
+	$(call layout_stamp,$(ROUTE_SCRIPTS))
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_DIR)/stamps/route.sha256
+	$(call layout_step,do-5_2_route,5_2_route)
+	@count=$$(grep -c 'violation type' $(LAYOUT_ROUTE_DRC) || true); \
+	echo "detailed route: $$count markers" | tee $(LAYOUT_REPORTS)/route.txt; \
+	test "$$count" -eq 0 || { rm -f $@; exit 1; }
+
+# Fill cells, then the final database, DEF, netlist and extracted reports
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
+	$(call layout_step,do-5_3_fillcell do-5_route do-5_route.sdc,5_3_fillcell)
+
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb
+	$(call layout_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_report)
+
+# GDS with the memories' layouts merged in
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def
+	$(call layout_step,do-gds,6_gds)
+
+# Final views under fixed names, for sign-off and hand-off
+$(LAYOUT_DIR)/final.def: $(LAYOUT_RESULTS)/6_final.def
+	cp $< $@
+
+$(LAYOUT_DIR)/final.v: $(LAYOUT_RESULTS)/6_final.def
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_RESULTS)/6_final.gds
+	cp $< $@
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_IMAGE_WIDTH=800 \
+		openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
 
 # Views for the open tools, which cannot read the router's database
 $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
