@@ -19,7 +19,7 @@ endif
 SIGNOFF_CONFIG := signoff/ginseng_hdc.toml
 SIGNOFF_THREADS := 8
 
-.PHONY: function ci signoff
+.PHONY: function ci signoff clock-insertion topmetal2 own-checks
 
 # Testbench on the RTL, design rules and mutants
 function:
@@ -30,3 +30,25 @@ function:
 ci: function synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
+
+# Core clock insertion delay at the slow corner, on the final layout
+clock-insertion: layout-final
+	openroad -no_init -exit checks/clock_insertion.tcl
+
+# No TopMetal2 in the block's GDS, so the kit's TM2.bR spacing has nothing to hold
+PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+topmetal2: layout-final
+	$(PYTHON_KLAYOUT) checks/topmetal2.py build/layout/final.gds
+
+# The project's own checks of targets that the sign-off command does not measure
+own-checks: reset-x layout-check clock-insertion topmetal2
+
+# Every result from a clean checkout to GDS, then the whole sign-off and the
+# project's own checks. A failing check fails the target after all have run.
+signoff:
+	$(MAKE) synth equiv layout-final equiv-layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ginseng_hdc -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
