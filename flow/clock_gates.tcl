@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set site [[lindex [$block getRows] 0] getSite]
