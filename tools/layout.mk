@@ -39,7 +39,7 @@ endef
 
 define layout_stamp
 	@mkdir -p $(dir $@)
-	@{ $(LAYPNR) -version 2>&1 | head -1; sha256sum $(1); } > $@.new
+	@{ $(LAYPNR) -version 2>&1 | head -1; $(if $(2),echo '$(2)';) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -93,7 +93,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_DIR)/s
 
 # Clock tree, and the timing repair on it
 $(LAYOUT_DIR)/stamps/cts.sha256: FORCE
-	$(call layout_stamp,$(CTS_SCRIPTS))
+	$(call layout_stamp,$(CTS_SCRIPTS),$(LAYOUT_CTS_ARGS))
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_DIR)/stamps/cts.sha256
 	$(call layout_step,do-cts,4_cts)
@@ -121,14 +121,14 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(LAYOUT_DIR)/sta
 	test "$$count" -eq 0 || { rm -f $@; exit 1; }
 
 # Fill cells, then the final database, DEF, netlist and extracted reports
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb $(LAYOUT_DIR)/stamps/route.sha256
 	$(call layout_step,do-5_3_fillcell do-5_route do-5_route.sdc,5_3_fillcell)
 
-$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb
+$(LAYOUT_RESULTS)/6_final.def: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_DIR)/stamps/route.sha256
 	$(call layout_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6_report)
 
 # GDS with the memories' layouts merged in
-$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DIR)/stamps/route.sha256
 	$(call layout_step,do-gds,6_gds)
 
 # Final views under fixed names, for sign-off and hand-off
