@@ -250,12 +250,59 @@ pair faces one channel of logic, with no memory on another's pin edge:
      - sequencer, clock root gates, the lane result bus east, the strobe to
        the streamer, the sample write bus south
 
-The line buffers stand centred under state bank 1, 40 um apart, so that the
+The drop table's flops are fenced into a band across the middle of the
+selection channel, filled to about 50%, so that each table bit runs a short way
+to the eight lanes' read muxes. The line buffers stand centred under state
+bank 1, 40 um apart, so that the
 buses of the shared pin channel reach the selection channel through three open
 columns. Edges without pins keep a 40 um halo, and pin edges two rows. Each
 channel mouth at the centre column has a 30 um soft blockage, because the
 placer otherwise fills the mouths and the buses that turn there overflow.
 Pins sit on their plan edges in bus order.
+
+Spare cells
+-----------
+
+Spare clusters stand on staggered rows fitted to each band of cells between
+the memory strips, so that every cell lies within 80 um of one. A full cluster
+(and4, or2, nor2b, nand2, nor2, inv, mux2 and a scan flop) stands beside each
+lane, the streamer and the core registers; a lean one (nand2, nor2, inv, mux2
+and a scan flop) serves elsewhere. Each spare flop is clocked from its nearest
+leaf and stitched into a chain. In run ``route-1`` the count came to 106
+clusters (10 full, 96 lean), 11,097 um2 or 2.0% of the cell area, with every
+cell within 77.8 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - West
+     - Centre column
+     - East
+   * - Top strip
+     - 5
+     - 2
+     - 5
+   * - Upper memory row
+     -
+     - 5
+     -
+   * - Selection (west), transposer (east)
+     - 28
+     - 11
+     - 27
+   * - Lower memory rows
+     -
+     - 7
+     -
+   * - DAC channel
+     - 5
+     - 3
+     - 5
+   * - South memory row
+     -
+     - 3
+     -
 
 Power grid
 ----------

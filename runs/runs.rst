@@ -45,3 +45,21 @@ the fast corner.
      - not run
      - 494,431
      - 02_place_first
+   * - place-2
+     - global route, CI flow
+     - +0.396
+     - 0
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - 03_signoff_first
+   * - route-1
+     - GDS, whole sign-off
+     - +0.740
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 576,039
+     - 03_signoff_first
