@@ -84,3 +84,42 @@ control logic are caught. Three survive, and no legal input shows them:
    * - ``rest_level`` without reset
      - It acts only when a DAC output loads. After a reset the divider stays
        stopped until the clearing strobe, and that edge sets it.
+
+Own checks
+==========
+
+The sign-off command makes most checks. These are the project's own, for
+targets that it does not measure. Each was run once on a bad input and seen to
+fail, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - What it holds
+     - Seen to fail on
+   * - ``tb/reset_x_tb.sv``
+     - ``reset-x``
+     - No control output unknown after reset, in a four-state simulation of
+       the RTL from an unknown start
+     - a copy of the RTL whose DAC divider had lost its reset (400 unknown
+       ``dac_clk`` samples)
+   * - ``checks/floorplan_check.tcl``
+     - ``layout-check``
+     - Start utilization, 3:2 outline, keep-outs, pin sides and order, macro
+       orientation, routing layers, eight chains with one clock each and no
+       chain ending on a synchronizer's first stage, the ``scan_en`` tree,
+       spare reach and share
+     - a placed DEF with ``u_state_bank1`` turned MX
+   * - ``checks/clock_insertion.tcl``
+     - ``clock-insertion``
+     - Core clock insertion at the slow corner, extracted, at most 3.0 ns
+     - the same layout against a limit of 0.9 ns
+   * - ``checks/topmetal2.py``
+     - ``topmetal2``
+     - No TopMetal2 shape in the GDS, so TM2.bR has nothing to hold
+     - a copy of the GDS with one TopMetal2 box added
+
+The SDC sets no clock-path slew limit, so no clock-slew check of the project's
+own is needed; the sign-off command holds clock-pin slew at the typical corner.
