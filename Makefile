@@ -42,7 +42,7 @@ topmetal2: layout-final
 	$(PYTHON_KLAYOUT) checks/topmetal2.py build/layout/final.gds
 
 # The project's own checks of targets that the sign-off command does not measure
-own-checks: reset-x layout-check clock-insertion topmetal2
+own-checks: reset-x layout-check clock-insertion topmetal2 scan-shift
 
 # Every result from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks. A failing check fails the target after all have run.
