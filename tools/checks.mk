@@ -17,3 +17,25 @@ build/checks/reset_x.log: tb/reset_x_tb.sv $(RTL_FILES)
 	poppy sim +define+FUNCTIONAL $(KIT_SIM_MODELS) $(RTL_FILES) tb/reset_x_tb.sv --top reset_x_tb > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	@grep -q '^RESET-X PASS' $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+.PHONY: scan-shift
+
+# Shift through every chain of the final netlist at 25 MHz. The run takes its
+# delays from an SDF of the final layout at the slow corner, so that clock
+# skew and hold on the shift paths are simulated, not assumed. Failed timing
+# checks turn the flop's output unknown, which the testbench catches.
+SCAN_NETLIST ?= build/layout/final.v
+SCAN_DIR ?= build/scan
+SCAN_SPEF = $(LAYOUT_RESULTS)/6_final.spef
+
+scan-shift: layout-final
+	@mkdir -p $(SCAN_DIR)
+	SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) SCAN_SPEF=$(abspath $(SCAN_SPEF)) SCAN_DIR=$(abspath $(SCAN_DIR)) \
+		openroad -no_init -exit -threads 4 checks/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL) ' $(SCAN_DIR)/chains.log; \
+		test $$status -eq 0 && grep -q '^pass  every scan chain traced' $(SCAN_DIR)/chains.log || { tail -5 $(SCAN_DIR)/chains.log; exit 1; }
+	poppy sim --threads 4 --violations error +define+FUNCTIONAL $(KIT_SIM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+		-I $(SCAN_DIR) --top scan_shift_tb -sdf max:scan_shift_tb.dut=$(SCAN_DIR)/final.sdf > $(SCAN_DIR)/shift.log 2>&1 \
+		|| { cat $(SCAN_DIR)/shift.log; exit 1; }
+	@grep -E '^chain [0-9]+:' $(SCAN_DIR)/shift.log
+	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/shift.log || { cat $(SCAN_DIR)/shift.log; exit 1; }
