@@ -19,7 +19,7 @@ endif
 SIGNOFF_CONFIG := signoff/ginseng_hdc.toml
 SIGNOFF_THREADS := 8
 
-.PHONY: function ci signoff clock-insertion topmetal2 own-checks
+.PHONY: function ci signoff clock-insertion topmetal2 idle-power own-checks
 
 # Testbench on the RTL, design rules and mutants
 function:
@@ -41,13 +41,32 @@ PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 topmetal2: layout-final
 	$(PYTHON_KLAYOUT) checks/topmetal2.py build/layout/final.gds
 
-# The project's own checks of targets that the sign-off command does not measure
-own-checks: reset-x layout-check clock-insertion topmetal2 scan-shift
+# Idle against full-load standard-cell power at the typical corner, each from
+# its own run of the final netlist over a steady window
+IDLE_RATIO_LIMIT ?= 0.15
 
-# Every result from a clean checkout to GDS, then the whole sign-off and the
-# project's own checks. A failing check fails the target after all have run.
+build/power/%_window.vcd: build/power/%.vcd checks/idle_power_window.py
+	python3 checks/idle_power_window.py $< $* $@
+
+.INTERMEDIATE: build/power/workload.vcd build/power/idle.vcd
+
+idle-power: build/power/workload_window.vcd build/power/idle_window.vcd layout-final
+	WORKLOAD_ACTIVITY=build/power/workload_window.vcd IDLE_ACTIVITY=build/power/idle_window.vcd \
+	IDLE_RATIO_LIMIT=$(IDLE_RATIO_LIMIT) \
+	openroad -no_init -no_splash -threads 4 -exit checks/idle_power.tcl > build/power/idle_power.log 2>&1; \
+	status=$$?; \
+	grep -E '^(workload|idle|ratio|PASS|FAIL)' build/power/idle_power.log; \
+	test $$status -eq 0 && grep -q '^PASS' build/power/idle_power.log
+
+# The project's own checks of targets that the sign-off command does not measure
+own-checks: reset-x layout-check clock-insertion topmetal2 idle-power scan-shift
+
+# Every result from a clean checkout to GDS and the hand-off views, then the
+# whole sign-off and the project's own checks. A failing check fails the
+# target after all have run.
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout
+	$(MAKE) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ginseng_hdc -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+"""Cut the block's nets out of a testbench VCD over a steady window of one run."""
+
+import argparse
+import sys
+
+SCOPE = ("ginseng_hdc_tb", "dut")
+
+# Settling time kept clear of the events that bound each window, in ps
+GUARD_PS = 1_000_000
+
+
+def read_header(stream):
+    """Declarations under the block, its cells' scopes included, and the ports' codes."""
+    declarations = []
+    scope = []
+    block_ids = set()
+    ports = {}
+    for line in stream:
+        words = line.split()
+        if not words:
+            continue
+        inside = tuple(scope[:len(SCOPE)]) == SCOPE
+        if words[0] == "$scope":
+            scope.append(words[2])
+            if len(scope) > len(SCOPE) and tuple(scope[:len(SCOPE)]) == SCOPE:
+                declarations.append(line)
+        elif words[0] == "$upscope":
+            if len(scope) > len(SCOPE) and inside:
+                declarations.append(line)
+            scope.pop()
+        elif words[0] == "$var" and inside:
+            declarations.append(line)
+            block_ids.add(words[3])
+            if tuple(scope) == SCOPE:
+                ports[words[4]] = words[3]
+        elif words[0] == "$enddefinitions":
+            return declarations, block_ids, ports
+    raise SystemExit("no $enddefinitions in the VCD")
+
+
+def port_id(ports, name):
+    if name not in ports:
+        raise SystemExit(f"port {name} not found under {'.'.join(SCOPE)}")
+    return ports[name]
+
+
+def scalar_changes(path, codes):
+    """Times at which each of the given 1-bit (or bus) signals changes, with the new value."""
+    changes = {code: [] for code in codes}
+    time = 0
+    with open(path) as stream:
+        read_header(stream)
+        for line in stream:
+            first = line[0]
+            if first == "#":
+                time = int(line[1:])
+            elif first in "01xz":
+                code = line[1:].rstrip("\n")
+                if code in changes:
+                    changes[code].append((time, first))
+            elif first == "b":
+                value, code = line[1:].split()
+                if code in changes:
+                    changes[code].append((time, value))
+    return changes, time
+
+
+def find_window(path, run, ports):
+    strobe = port_id(ports, "mask_latch")
+    transfer = port_id(ports, "ahb_htrans")
+    changes, last_time = scalar_changes(path, [strobe, transfer])
+    rises = [time for time, value in changes[strobe] if value == "1"]
+
+    # Printing: from the first line's strobe to the last line's strobe; the
+    # clearing strobe after reset comes first and is left out
+    if run == "workload":
+        if len(rises) < 3:
+            raise SystemExit(f"workload: {len(rises)} strobes, printing not seen")
+        return rises[1], rises[-1]
+
+    # Idle: after the clearing strobe and before the closing register read
+    start = (rises[-1] if rises else 0) + GUARD_PS
+    end = last_time
+    for time, value in changes[transfer]:
+        if time > start and value.lstrip("0") not in ("", "x", "z"):
+            end = time
+            break
+    end -= GUARD_PS
+    if end - start < 5_000_000:
+        raise SystemExit(f"idle: window {start} to {end} ps is under 5 us")
+    return start, end
+
+
+def write_window(path, out_path, start, end):
+    state = {}
+    with open(path) as stream, open(out_path, "w") as out:
+        declarations, block_ids, _ = read_header(stream)
+        out.write("$timescale 1 ps $end\n")
+        out.write(f"$scope module {SCOPE[0]} $end\n$scope module {SCOPE[1]} $end\n")
+        out.writelines(declarations)
+        out.write("$upscope $end\n$upscope $end\n$enddefinitions $end\n")
+
+        time = 0
+        inside = False
+        for line in stream:
+            first = line[0]
+            if first == "#":
+                time = int(line[1:])
+                if not inside and time > start:
+                    inside = True
+                    out.write("#0\n$dumpvars\n")
+                    out.writelines(state.values())
+                    out.write("$end\n")
+                if time > end:
+                    break
+                if inside:
+                    out.write(f"#{time - start}\n")
+                continue
+            if first in "01xz":
+                code = line[1:].rstrip("\n")
+            elif first == "b":
+                code = line.split()[1]
+            else:
+                continue
+            if code not in block_ids:
+                continue
+            if inside:
+                out.write(line)
+            else:
+                state[code] = line
+        out.write(f"#{end - start}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("vcd")
+    parser.add_argument("run", choices=["workload", "idle"])
+    parser.add_argument("out")
+    args = parser.parse_args()
+
+    with open(args.vcd) as stream:
+        _, _, ports = read_header(stream)
+    start, end = find_window(args.vcd, args.run, ports)
+    write_window(args.vcd, args.out, start, end)
+    print(f"WINDOW {args.run} {start / 1e6:.3f} {end / 1e6:.3f} us")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
