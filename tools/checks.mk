@@ -39,3 +39,11 @@ scan-shift: layout-final
 		|| { cat $(SCAN_DIR)/shift.log; exit 1; }
 	@grep -E '^chain [0-9]+:' $(SCAN_DIR)/shift.log
 	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/shift.log || { cat $(SCAN_DIR)/shift.log; exit 1; }
+
+# Gate-level activity of the final netlist for the idle power check
+POWER_DIR := build/power
+
+$(POWER_DIR)/%.vcd: build/layout/final.v tb/ginseng_model.sv tb/ginseng_hdc_tb.sv
+	@mkdir -p $(dir $@)
+	poppy sim +define+FUNCTIONAL -nospecify --threads 4 $(KIT_SIM_MODELS) rtl/ginseng_pkg.sv build/layout/final.v tb/ginseng_model.sv tb/ginseng_hdc_tb.sv --top ginseng_hdc_tb -vcd $@ +test=$* > $(POWER_DIR)/$*_sim.log 2>&1 || { cat $(POWER_DIR)/$*_sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/$*_sim.log || { cat $(POWER_DIR)/$*_sim.log; exit 1; }
