@@ -121,5 +121,20 @@ fail, as the last column says.
      - No TopMetal2 shape in the GDS, so TM2.bR has nothing to hold
      - a copy of the GDS with one TopMetal2 box added
 
+   * - ``checks/scan_chains.tcl``, ``tb/scan_shift_tb.sv``
+     - ``scan-shift``
+     - Every chain traced from ``scan_in`` to ``scan_out`` on one clock, then
+       patterns shifted through all eight at 25 MHz with the layout's delays
+     - a netlist with two chain links swapped, and a wrong expected length
+   * - ``checks/idle_power.tcl``
+     - ``idle-power``
+     - Idle standard-cell power at most 15% of printing power, each from its
+       own run of the final netlist; fails today at 20.06%
+     - the two activities swapped (498%)
+   * - ``flow/handoff_check.tcl``
+     - ``handoff``
+     - Every hand-off view reads back, and no loaded net lacks parasitics
+     - not yet run on a bad view
+
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 First routed layout and whole sign-off
-=====================================
+======================================
 
 The eight-lane RTL (with the registered ``mask_ready`` and ``line_valid``
 inputs, the carry-free first multiply stage and the crossing's immediate

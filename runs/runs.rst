@@ -63,3 +63,12 @@ the fast corner.
      - 0
      - 576,039
      - 03_signoff_first
+   * - power-1
+     - idle-power check on route-1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 576,039
+     - 04_idle_power
