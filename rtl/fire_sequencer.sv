@@ -4,12 +4,25 @@
 // through a delay line that puts each strobe on the edge at which its sample
 // leaves. It also runs the start, the priming period, the stop and the
 // clearing after a reset.
+//
+// The line timer, the line count, the selection registers and the strobe
+// pipeline run on sequence_clk, whose gate opens while a sheet is active
+// (priming, firing or clearing), on a start command, during the core reset and
+// while any of the pipeline's one-bit stages still holds a one. With the gate
+// closed the sheet is idle, so no slot is counted and no selection starts, and
+// every pipeline stage and every source feeding one (flag_valid, mask_written)
+// is zero: each register so clocked would load the value it holds. The
+// divider, the sheet state, the state-init request and the strobe index stay on
+// clk, since they change or follow values that change outside a sheet.
 
 module fire_sequencer
   import ginseng_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_in_reset,
+  input  logic        sequence_clk,
+  output logic        sequence_enable,
 
   // Configuration and commands
   input  logic [9:0]  cfg_line_period,
@@ -106,6 +119,18 @@ module fire_sequencer
   logic [2:0] strobe_pending_index;
   logic       presend_pending;
   logic       deadline_pending;
+  logic       pipeline_busy;
+
+  // Gate of sequence_clk
+  assign pipeline_busy = selection_start | event_late_codes | select_busy | select_done
+                       | read_slot_first | read_slot_window | read_slot_deadline | read_slot_prime
+                       | word_slot_first | word_slot_window | word_slot_deadline | word_slot_prime
+                       | boundary | waveform_end
+                       | flag_slot_first | flag_slot_window | flag_slot_deadline | flag_slot_prime
+                       | strobe_pending | presend_pending | deadline_pending
+                       | strobe | presend | deadline;
+  assign sequence_enable = engine_active | cmd_start | pipeline_busy | flag_valid | mask_written
+                         | core_in_reset;
 
   // Divider, held low until the clearing strobe after a reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,7 +214,7 @@ module fire_sequencer
   assign status_priming = (sheet_state == SHEET_PRIMING);
 
   // Line timer in DAC periods
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_index <= '0;
       slots_left <= '0;
@@ -205,7 +230,7 @@ module fire_sequencer
   assign sample_read = (dac_phase == 2'd2) & (sheet_state == SHEET_FIRING);
 
   // Line count and state bank
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_count <= '0;
       state_read_bank <= 1'b0;
@@ -218,14 +243,13 @@ module fire_sequencer
   end
 
   // Selection start
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       selection_start <= 1'b0;
       select_state_init <= 1'b0;
       select_state_bank <= 1'b0;
       select_mask_buffer <= 1'b0;
       select_armed <= 1'b0;
-      status_state_init <= 1'b0;
     end else begin
       selection_start <= slot_first;
       if (slot_first) begin
@@ -239,16 +263,21 @@ module fire_sequencer
           select_mask_buffer <= line_count[0];
         end
       end
-
-      if (cmd_state_init) begin
-        status_state_init <= 1'b1;
-      end else if (slot_first) begin
-        status_state_init <= 1'b0;
-      end
     end
   end
 
+  // State-init request, set by a command at any time
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_state_init <= 1'b0;
+    end else if (cmd_state_init) begin
+      status_state_init <= 1'b1;
+    end else if (slot_first) begin
+      status_state_init <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_late_codes <= 1'b0;
     end else begin
@@ -257,7 +286,7 @@ module fire_sequencer
   end
 
   // Selection time and selected flags
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_busy <= 1'b0;
       select_counter <= '0;
@@ -292,7 +321,7 @@ module fire_sequencer
     !slot_first || !select_busy);
 
   // Slot tags at the read edge and the read register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot_first <= 1'b0;
       read_slot_window <= 1'b0;
@@ -315,7 +344,7 @@ module fire_sequencer
   end
 
   // Flag capture from channel 0's read register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary <= 1'b0;
       waveform_end <= 1'b0;
@@ -338,7 +367,7 @@ module fire_sequencer
   assign presend_next = (flag_slot_prime | (strobe_next & ~flag_slot_first & (boundary_count == 4'd7)) | waveform_end | flag_slot_deadline)
                       & (flag_slot_first | ~presend_done);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_count <= '0;
       presend_done <= 1'b0;
@@ -359,27 +388,35 @@ module fire_sequencer
 
   // Strobe delay, so that mask_latch rises on the edge at which the sample
   // leaves, five edges after its read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_pending <= 1'b0;
-      strobe_pending_index <= '0;
       presend_pending <= 1'b0;
       deadline_pending <= 1'b0;
       strobe <= 1'b0;
-      strobe_index <= '0;
       presend <= 1'b0;
       presend_buffer <= 1'b0;
       deadline <= 1'b0;
     end else begin
       strobe_pending <= strobe_next;
-      strobe_pending_index <= flag_slot_first ? 3'd0 : boundary_count[2:0];
       presend_pending <= presend_next;
       deadline_pending <= flag_slot_deadline;
       strobe <= strobe_pending;
-      strobe_index <= strobe_pending_index;
       presend <= presend_pending;
       presend_buffer <= line_count[0];
       deadline <= deadline_pending;
+    end
+  end
+
+  // The strobe index follows the boundary count, which holds any value while
+  // idle, so it stays on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_pending_index <= '0;
+      strobe_index <= '0;
+    end else begin
+      strobe_pending_index <= flag_slot_first ? 3'd0 : boundary_count[2:0];
+      strobe_index <= strobe_pending_index;
     end
   end
 

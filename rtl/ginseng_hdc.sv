@@ -79,6 +79,12 @@ module ginseng_hdc
   logic              stream_clk;
   logic              channel_clk;
   logic              table_clk;
+  logic              sequence_clk;
+  logic              sequence_enable;
+  logic              capture_clk;
+  logic              capture_enable;
+  logic              access_clk;
+  logic              access_enable;
 
   // Sequencer
   logic              sample_read;
@@ -250,6 +256,8 @@ module ginseng_hdc
     .host_rdata(host_rdata),
     .core_clk(core_clk),
     .core_rst_n(core_rst_sync_n),
+    .access_clk(access_clk),
+    .access_enable(access_enable),
     .reg_access(reg_access),
     .reg_busy(reg_busy),
     .reg_write(reg_write),
@@ -257,6 +265,14 @@ module ginseng_hdc
     .reg_wdata(reg_wdata),
     .reg_done(reg_done),
     .reg_rdata(reg_rdata)
+  );
+
+  // The crossing's copies of request and response load only in an access.
+  clock_gate u_access_gate (
+    .clk(core_clk),
+    .enable(access_enable),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
   );
 
   // Core registers
@@ -348,9 +364,19 @@ module ginseng_hdc
   );
 
   // Sequencer
+  clock_gate u_sequence_gate (
+    .clk(core_clk),
+    .enable(sequence_enable),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
   fire_sequencer u_fire_sequencer (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .core_in_reset(core_in_reset),
+    .sequence_clk(sequence_clk),
+    .sequence_enable(sequence_enable),
     .cfg_line_period(cfg_line_period),
     .cmd_start(cmd_start),
     .cmd_stop(cmd_stop),
@@ -390,9 +416,18 @@ module ginseng_hdc
   );
 
   // Line input
+  clock_gate u_capture_gate (
+    .clk(core_clk),
+    .enable(capture_enable),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
   line_input u_line_input (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .capture_clk(capture_clk),
+    .capture_enable(capture_enable),
     .line_data(line_data),
     .line_last(line_last),
     .line_valid(line_valid),

@@ -9,6 +9,8 @@ module line_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        capture_clk,
+  output logic        capture_enable,
 
   // Line stream
   input  logic [31:0] line_data,
@@ -54,9 +56,14 @@ module line_input
   logic [LATE_BITS-1:0] late_count;
   logic        late_discard;
 
-  // Input registers, loaded while line_ready is high
-  always_ff @(posedge clk) begin
-    if (line_ready) begin
+  // Input registers, loaded with a beat that line_ready accepts. They run on
+  // capture_clk, whose gate opens only for such a beat, so an idle stream
+  // stops their clock. They are read only while beat_busy is high, which
+  // follows an accepted beat.
+  assign capture_enable = line_ready & line_valid;
+
+  always_ff @(posedge capture_clk) begin
+    if (capture_enable) begin
       input_data <= line_data;
       input_last <= line_last;
     end

@@ -26,6 +26,8 @@ module reg_crossing (
   // Core side
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        access_clk,
+  output logic        access_enable,
   output logic        reg_access,
   output logic        reg_busy,
   output logic        reg_write,
@@ -144,8 +146,12 @@ module reg_crossing (
     end
   end
 
+  // The copies of the request and the response run on access_clk, whose gate
+  // opens only in the cycles that load one of them.
+  assign access_enable = take | (reg_busy & reg_done);
+
   // Copy of the held request
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (take) begin
       reg_write <= held_write;
       reg_addr <= held_addr;
@@ -154,7 +160,7 @@ module reg_crossing (
   end
 
   // Held response
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (reg_busy && reg_done) begin
       response <= reg_rdata;
     end
