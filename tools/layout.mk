@@ -6,6 +6,7 @@
 # makefile itself would redo every stage on each call.
 
 LAYOUT_DIR := build/layout
+DESIGN_TOP := ginseng_hdc
 LAYOUT_NETLIST_IN ?= build/synth/ginseng_hdc.v
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_THREADS := 8
@@ -154,6 +155,12 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_RESULTS)/3_place.odb
 	echo 'read_db $<; write_def $@; write_verilog -remove_cells {sg13g2_fill* sg13g2_decap*} $(LAYOUT_DIR)/ginseng_hdc.v' \
 		> $(LAYOUT_DIR)/write_placed.tcl
 	$(LAYPNR) -exit $(LAYOUT_DIR)/write_placed.tcl > $(LAYOUT_DIR)/write_placed.log 2>&1
+
+# The placed netlist, written together with the placed DEF. Its own rule
+# makes the layout's equivalence check wait for a placement of the present
+# netlist instead of reading an older one.
+$(LAYOUT_DIR)/$(DESIGN_TOP).v: $(LAYOUT_DIR)/placed.def
+	@test -s $@
 
 # Timing at the slow corner, supply and macro checks, global route
 $(LAYOUT_DIR)/stamps/report.sha256: FORCE
