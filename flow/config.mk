@@ -38,11 +38,17 @@ export ADDITIONAL_TYP_LIBS = \
 export CORNERS = slow fast
 
 # Floorplan
-# The outline is derived in the floorplan script from the netlist's cell area
-# with every flop counted as its scan twin, plus the macros.
+# The outline is fixed at RTL freeze. It is the one that the floorplan script
+# derived from the frozen netlist: cell area with every flop counted as its
+# scan twin, plus the macros, at 52% start utilization and 3:2 (see the design
+# plan, Floorplan). The script still computes that outline on every run and
+# reports how far the netlist has moved from it; the floorplan check holds the
+# start utilization within one point of 52%.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 10
+export FROZEN_CORE_WIDTH = 1942.08
+export FROZEN_CORE_HEIGHT = 1296.54
 # The memories are placed by script, with their own keep-outs. The automatic
 # placer still runs over them and would add blockages of this width on every
 # edge, pin edges and channels included.

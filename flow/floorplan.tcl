@@ -34,8 +34,24 @@ foreach inst [$block getInsts] {
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set derived_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set derived_height [expr {ceil($derived_width * $aspect / $row_height) * $row_height}]
+puts [format "Outline derived from this netlist: core %.2f x %.2f um" $derived_width $derived_height]
+
+# The frozen outline, where one is set, replaces the derived one.
+if {[info exists ::env(FROZEN_CORE_WIDTH)] && $::env(FROZEN_CORE_WIDTH) ne ""} {
+  set core_width $::env(FROZEN_CORE_WIDTH)
+  set core_height $::env(FROZEN_CORE_HEIGHT)
+  foreach {value step name} [list $core_width $site_width width $core_height $row_height height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+      utl::error FLW 960 "Frozen core $name $value um is not a whole number of sites or rows."
+    }
+  }
+  puts [format "Outline frozen: core %.2f x %.2f um" $core_width $core_height]
+} else {
+  set core_width $derived_width
+  set core_height $derived_height
+}
 
 # Die
 # The margin is rounded to whole sites and rows so that the rows start on the

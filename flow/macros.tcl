@@ -153,6 +153,24 @@ foreach {bottom top side} $channels {
   }
 }
 
+# Top strip
+# The top strip holds the core registers, the AHB slave and the crossing, under
+# the north ports, which sit over the centre column and up to about 200 um
+# either side of it. Left open along its whole length, the strip drew
+# selection cells above state bank 1, whose wires to the selection channel
+# then ran round the bank through the 10 um die margin and overflowed there
+# (run route-2, first try). The strip is blocked above each north memory
+# beyond that span.
+set strip_reach 200.0
+set strip_bottom [expr {[dict get $row_y north_row] + $strip_height}]
+foreach {left right} [list \
+  $core_left [expr {$west_column_right - $strip_reach}] \
+  [expr {$east_x + $strip_reach}] $core_right] {
+  odb::dbBlockage_create $block \
+    [expr {round($left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($core_top * $dbu)}]
+}
+
 # Drop table
 # The table's flops form a band across the middle of the selection channel,
 # with the lanes' read muxes above and below it, so that each entry reaches
