@@ -42,20 +42,26 @@ topmetal2: layout-final
 	$(PYTHON_KLAYOUT) checks/topmetal2.py build/layout/final.gds
 
 # Idle against full-load standard-cell power at the typical corner, each from
-# its own run of the final netlist over a steady window
+# its own run of the final netlist over a steady window: idle after reset from
+# the idle run, idle between sheets from the workload run's stopped tail
 IDLE_RATIO_LIMIT ?= 0.15
 
 build/power/%_window.vcd: build/power/%.vcd checks/idle_power_window.py
 	python3 checks/idle_power_window.py $< $* $@
 
+# Between sheets: the stopped tail of the workload run
+build/power/between_window.vcd: build/power/workload.vcd checks/idle_power_window.py
+	python3 checks/idle_power_window.py $< between $@
+
 .INTERMEDIATE: build/power/workload.vcd build/power/idle.vcd
 
-idle-power: build/power/workload_window.vcd build/power/idle_window.vcd layout-final
+idle-power: build/power/workload_window.vcd build/power/idle_window.vcd build/power/between_window.vcd layout-final
 	WORKLOAD_ACTIVITY=build/power/workload_window.vcd IDLE_ACTIVITY=build/power/idle_window.vcd \
+	BETWEEN_ACTIVITY=build/power/between_window.vcd \
 	IDLE_RATIO_LIMIT=$(IDLE_RATIO_LIMIT) \
 	openroad -no_init -no_splash -threads 4 -exit checks/idle_power.tcl > build/power/idle_power.log 2>&1; \
 	status=$$?; \
-	grep -E '^(workload|idle|ratio|PASS|FAIL)' build/power/idle_power.log; \
+	grep -E '^(workload|idle|between|ratio|PASS|FAIL)' build/power/idle_power.log; \
 	test $$status -eq 0 && grep -q '^PASS' build/power/idle_power.log
 
 # The project's own checks of targets that the sign-off command does not measure

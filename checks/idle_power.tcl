@@ -1,11 +1,14 @@
 # Idle against full-load standard-cell power, typical corner (openroad -no_init -exit)
+# Idle is read twice: after reset with nothing loaded, and between sheets, in
+# the stopped tail of the workload run.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$project/build/layout/final.def"}]
 set ratio_limit [expr {[info exists ::env(IDLE_RATIO_LIMIT)] ? $::env(IDLE_RATIO_LIMIT) : 0.15}]
 set activity_files [dict create \
   workload $::env(WORKLOAD_ACTIVITY) \
-  idle $::env(IDLE_ACTIVITY)]
+  idle $::env(IDLE_ACTIVITY) \
+  between $::env(BETWEEN_ACTIVITY)]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -86,10 +89,17 @@ dict for {run file} $activity_files {
   }
 }
 
-set ratio [expr {[dict get $power idle] / [dict get $power workload]}]
-puts [format "ratio     %8.2f%%  (limit %.2f%%)" [expr {$ratio * 100}] [expr {$ratio_limit * 100}]]
-if {$ratio > $ratio_limit} {
-  puts "FAIL  idle standard-cell power over the limit"
+# Idle after reset and idle between sheets, each against printing
+set failed 0
+foreach run {idle between} {
+  set ratio [expr {[dict get $power $run] / [dict get $power workload]}]
+  puts [format "ratio     %-8s %6.2f%%  (limit %.2f%%)" $run [expr {$ratio * 100}] [expr {$ratio_limit * 100}]]
+  if {$ratio > $ratio_limit} {
+    puts "FAIL  $run standard-cell power over the limit"
+    set failed 1
+  }
+}
+if {$failed} {
   exit 1
 }
 puts "PASS  idle standard-cell power"

@@ -79,16 +79,30 @@ def find_window(path, run, ports):
             raise SystemExit(f"workload: {len(rises)} strobes, printing not seen")
         return rises[1], rises[-1]
 
-    # Idle: after the clearing strobe and before the closing register read
-    start = (rises[-1] if rises else 0) + GUARD_PS
-    end = last_time
+    # Idle (after reset) and between sheets (the workload run's tail): the
+    # longest stretch without an AHB transfer after the last strobe, which is
+    # the clearing strobe after reset or after the stop
+    start = rises[-1] if rises else 0
+    quiet = []
+    busy = False
     for time, value in changes[transfer]:
-        if time > start and value.lstrip("0") not in ("", "x", "z"):
-            end = time
-            break
+        if time <= start:
+            continue
+        active = value.lstrip("0") not in ("", "x", "z")
+        if active and not busy:
+            quiet.append((start, time))
+        elif not active and busy:
+            start = time
+        busy = active
+    if not busy:
+        quiet.append((start, last_time))
+    if not quiet:
+        raise SystemExit(f"{run}: no stretch without transfers after the last strobe")
+    start, end = max(quiet, key=lambda span: span[1] - span[0])
+    start += GUARD_PS
     end -= GUARD_PS
     if end - start < 5_000_000:
-        raise SystemExit(f"idle: window {start} to {end} ps is under 5 us")
+        raise SystemExit(f"{run}: window {start} to {end} ps is under 5 us")
     return start, end
 
 
@@ -135,7 +149,7 @@ def write_window(path, out_path, start, end):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
-    parser.add_argument("run", choices=["workload", "idle"])
+    parser.add_argument("run", choices=["workload", "idle", "between"])
     parser.add_argument("out")
     args = parser.parse_args()
 

@@ -1666,6 +1666,11 @@ module ginseng_hdc_tb;
     $display("FIGURE lanes %0d", data[3:0]);
     check_register(LINE_COUNT_ADDRESS);
     stall_per_mille = 0;
+
+    // The head idles between sheets: stopped, with clocks running and no
+    // traffic, before the closing status read
+    #(20_000.0);
+    check_register(STATUS_ADDRESS);
   endtask
 
   // Stopped and READY with clocks running and no traffic
