@@ -159,7 +159,7 @@ foreach {bottom top side} $channels {
 # either side of it. Left open along its whole length, the strip drew
 # selection cells above state bank 1, whose wires to the selection channel
 # then ran round the bank through the 10 um die margin and overflowed there
-# (run route-2, first try). The strip is blocked above each north memory
+# (run route-2a). The strip is blocked above each north memory
 # beyond that span.
 set strip_reach 200.0
 set strip_bottom [expr {[dict get $row_y north_row] + $strip_height}]

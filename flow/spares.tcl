@@ -481,19 +481,65 @@ dict for {unit unit_cells} $unit_places {
 }
 
 # Clock leaves of the core clock's flops
+# A spare flop takes the leaf of the nearest flop of the core clock. Where the
+# ungated branch already reaches, within the spare reach of an ungated flop,
+# it takes that branch instead, because a change may need a register that
+# runs in every state, idle included. Hanging every spare flop there would
+# spread the ungated tree over the whole die (run route-3: idle power rose
+# from 8.3% to 16.6% of printing).
+proc spares::is_ungated {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] core_clk] >= 0} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set spares::leaves {}
+set spares::ungated_leaves {}
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst] && [clock_source [$inst findITerm CLK]] eq "core_clk"} {
-    lappend spares::leaves [list [[$inst findITerm CLK] getNet] {*}[flop_location $inst]]
+    set leaf [list [[$inst findITerm CLK] getNet] {*}[flop_location $inst]]
+    lappend spares::leaves $leaf
+    if {[spares::is_ungated [$inst findITerm CLK]]} {
+      lappend spares::ungated_leaves $leaf
+    }
   }
+}
+
+proc spares::nearest_leaf {leaves x y} {
+  set nearest ""
+  set nearest_distance Inf
+  foreach leaf $leaves {
+    set distance [expr {hypot([lindex $leaf 1] - $x, [lindex $leaf 2] - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [lindex $leaf 0]
+      set nearest_distance $distance
+    }
+  }
+  return [list $nearest $nearest_distance]
 }
 
 # Clusters
 # Every input is tied low and every cell is kept from the repairs, except the
-# flop, which the tree builder must be free to reach. The flop takes the leaf
-# of the nearest flop of the core clock.
+# flop, which the tree builder must be free to reach.
 proc spares::add_cluster {index x y kinds} {
   variable leaves
+  variable ungated_leaves
+  variable reach
   set block [ord::get_db_block]
   set prefix "spare_$index"
   set low [odb::dbNet_create $block "${prefix}_low"]
@@ -514,14 +560,9 @@ proc spares::add_cluster {index x y kinds} {
       sdfrbpq_* {
         [$member findITerm D] connect $low
         [$member findITerm RESET_B] connect $high
-        set nearest ""
-        set nearest_distance Inf
-        foreach leaf $leaves {
-          set distance [expr {hypot([lindex $leaf 1] - $x, [lindex $leaf 2] - $y)}]
-          if {$distance < $nearest_distance} {
-            set nearest [lindex $leaf 0]
-            set nearest_distance $distance
-          }
+        lassign [nearest_leaf $ungated_leaves $x $y] nearest distance
+        if {$distance > $reach} {
+          lassign [nearest_leaf $leaves $x $y] nearest distance
         }
         [$member findITerm CLK] connect $nearest
       }
@@ -562,8 +603,8 @@ set spares::count [llength $kept]
 # cells of their own. Every cell that then lies farther than the aim from all
 # spare cells gets a lean cluster, at the open place nearest the far cell that
 # has most far cells within the aim. Its flop joins the chain just ahead of
-# the nearest flop of the core clock and shares that flop's clock leaf, and
-# the scan_en tree is repaired again for the new load.
+# the nearest flop of the core clock, and the scan_en tree is repaired again
+# for the new load.
 proc spares::far_cells {} {
   variable reach
   set block [ord::get_db_block]
@@ -646,7 +687,6 @@ proc spares::splice_into_chain {flop} {
   }
   [$flop findITerm SCD] connect [[$next findITerm SCD] getNet]
   [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
-  [$flop findITerm CLK] connect [[$next findITerm CLK] getNet]
   set link [odb::dbNet_create $block "[$flop getName]_scan"]
   [$flop findITerm Q] connect $link
   [$next findITerm SCD] connect $link
