@@ -1,4 +1,5 @@
-# Core clock insertion delay at the slow corner (openroad -no_init -exit)
+# Core clock insertion delay at the slow corner, and the spare flops' leaves
+# (openroad -no_init -exit)
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$project/build/layout/final.def"}]
@@ -74,3 +75,100 @@ if {$latest > $insertion_limit} {
   exit 1
 }
 puts [format "pass  insertion %.3f ns within %.1f ns" $latest $insertion_limit]
+
+# Spare flops on leaves
+# Each spare flop's clock must come from a buffer of the core clock's tree.
+# Where an ungated register lies within the spare reach, the flop must be on
+# the ungated branch too, so that a change can use it in every state.
+set spare_reach 80.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_path {iterm} {
+  set first_driver ""
+  set gated 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return [list "" $first_driver $gated]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $first_driver $gated]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $first_driver $gated]
+    }
+    set master [[$driver getInst] getMaster]
+    if {$first_driver eq ""} {
+      set first_driver [$master getName]
+    }
+    set next [[$driver getInst] findITerm A]
+    if {$next eq "NULL"} {
+      set next [[$driver getInst] findITerm CLK]
+      set gated 1
+    }
+    if {$next eq "NULL"} {
+      return [list "" $first_driver $gated]
+    }
+    set iterm $next
+  }
+  return [list "" $first_driver $gated]
+}
+
+set spares {}
+set ungated_registers {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  lassign [clock_path $clock_pin] source first_driver gated
+  set box [$inst getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[string match spare_*_flop [$inst getName]]} {
+    lappend spares [list [$inst getName] $source $first_driver $gated {*}$place]
+  } elseif {$source eq "core_clk" && !$gated} {
+    lappend ungated_registers $place
+  }
+}
+if {$spares eq ""} {
+  puts "FAIL  no spare flop found"
+  exit 1
+}
+
+set off_leaf {}
+set gated_near {}
+set ungated_count 0
+foreach spare $spares {
+  lassign $spare name source first_driver gated x y
+  if {$source ne "core_clk" || ![regexp {^sg13g2_(buf|inv)_} $first_driver]} {
+    lappend off_leaf $name
+    continue
+  }
+  if {!$gated} {
+    incr ungated_count
+    continue
+  }
+  foreach place $ungated_registers {
+    if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) <= $spare_reach} {
+      lappend gated_near $name
+      break
+    }
+  }
+}
+set failed 0
+if {$off_leaf ne ""} {
+  puts "FAIL  [llength $off_leaf] spare flops not on a leaf of the core clock's tree: [lrange $off_leaf 0 9]"
+  set failed 1
+}
+if {$gated_near ne ""} {
+  puts "FAIL  [llength $gated_near] spare flops behind a gate within $spare_reach um of an ungated register: [lrange $gated_near 0 9]"
+  set failed 1
+}
+if {$failed} {
+  exit 1
+}
+puts "pass  [llength $spares] spare flops on leaves of the core clock, $ungated_count of them on the ungated branch"
