@@ -18,12 +18,14 @@ endif
 # Sign-off
 SIGNOFF_CONFIG := signoff/ginseng_hdc.toml
 SIGNOFF_THREADS := 8
+# More options for the whole run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: function ci signoff clock-insertion topmetal2 idle-power own-checks
 
-# Testbench on the RTL, design rules and mutants
+# Testbench on the RTL, design rules, mutants, and coverage since RTL freeze
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_THREADS)
 
 # Continuous integration: function, synthesis and its proof, the layout
 # through global placement with its checks, and the early constraint run
@@ -74,6 +76,6 @@ signoff:
 	$(MAKE) synth equiv layout-final equiv-layout
 	$(MAKE) handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ginseng_hdc -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ginseng_hdc -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
