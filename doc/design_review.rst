@@ -157,3 +157,61 @@ Second review
      - ``core_reset``: a core reset mid-line, checking the zero planes and
        the strobe before the first ``dac_clk`` edge, and START ignored until
        READY.
+
+Review of the idle clock gating
+===============================
+
+The sequence, capture and access gates changed the clock plan, so the plan's
+Gating section was reviewed again against the requirements and the
+specification, with the same method. Four findings came back, each tied to an
+implementation choice that the plan had left open. Cases found sound:
+START in the first cycle after a core reset, stop and restart, a line arriving
+while stopped, back-to-back AHB accesses, an access during a core reset, scan
+shift and capture, clock insertion with the extra root loads, and the enables'
+own timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - A host write to SELECT_MAX or a LATE_CODES clear while idle would be
+       lost if those registers sat behind the sequence gate, whose enable does
+       not include a register write.
+     - None needed in the design: SELECT_MAX and the event bits are kept in
+       the core registers on the ungated branch. The plan now says so.
+     - ``registers``: SELECT_MAX cleared by a write while READY. ``lines``
+       clears LATE_CODES while running only; no run clears it while idle.
+   * - G2
+     - medium
+     - A START pending for up to four cycles, or the clearing after a core
+       reset, would find the sequence gate closed at the edge on which the
+       sheet state moves, if either were a state outside the enable.
+     - None needed in the design: the sheet state moves to priming on the edge
+       after START, on which the START term holds the gate open, and the
+       clearing after reset is a sheet state inside the enable.
+     - ``restart`` and ``core_reset``; ``resets`` with random starts.
+   * - G3
+     - medium
+     - Spare flops took the leaf of the nearest flop, which after the change
+       was behind a gate in 96 of 99 cases (run ``route-2``). The sticky status
+       bit of a later metal change must be set while printing and cleared
+       while idle, which no gated leaf serves.
+     - Spare flops hang on the ungated core clock, and the tree builder gives
+       each its nearest leaf of that branch.
+     - ``clock-insertion`` fails where a spare flop's leaf is behind a gate
+       (seen on ``route-2``).
+   * - G4
+     - low
+     - ``line_valid`` now also reaches the capture gate's enable at the die
+       centre, about 1.4 mm from its pin, which the specification's rule that
+       every input first enters a register next to its pin did not allow.
+     - The specification names this one exception and the plan gives its
+       budget. The path has about 2 ns of slack by estimate.
+     - Sign-off ``slack`` and ``constrained`` on every layout.

@@ -13,6 +13,18 @@ The plan (see *ginseng-hdc design plan*) gives the units, floorplan and clocks.
 All times are in cycles of ``core_clk`` unless a clock is named. "Edge" means a
 rising edge of ``core_clk``.
 
+RTL freeze
+==========
+
+The RTL is frozen as of commit f604f8f, which added the sequence, capture and
+access clock gates (see *ginseng-hdc design plan*, Gating). The outline is
+frozen with it: a die of **1,962.24 x 1,319.22 um (2.589 mm2)** around a core
+of 1,942.08 x 1,296.54 um, derived in *ginseng-hdc design plan*, Floorplan,
+from 52% start utilization at 3:2. A later RTL change needs a reason from a
+report, a review or a failing test, recorded here with the change.
+
+Changes since the freeze: none.
+
 Ports
 =====
 
@@ -114,7 +126,9 @@ Ports
        stitched in the layout.
 
 Every output comes straight from a register, and every input goes first into
-a register placed next to its pin.
+a register placed next to its pin. The one exception is ``line_valid``, which
+also enables the clock of the line input's registers, so that they take no
+clock edge while no beat is offered.
 
 Drop codes and nozzle state
 ===========================

@@ -59,7 +59,7 @@ Units
      - Clock branch
    * - line input
      - ``line_input``
-     - ``core_clk``, ungated
+     - ``core_clk`` ungated; input registers on the capture gate
    * - selection
      - ``nozzle_select``, ``select_lane`` x LANES, ``drop_table``
      - selection gate
@@ -74,13 +74,15 @@ Units
      - channel gate
    * - sequencer
      - ``fire_sequencer``
-     - ``core_clk``, ungated
+     - ``core_clk`` ungated for the divider, sheet state and strobe index;
+       the rest on the sequence gate
    * - AHB slave
      - ``ahb_slave``
      - ``ahb_hclk``, gated behind the address phase
    * - register crossing
      - ``reg_crossing``
-     - both clocks, ungated on each side
+     - both clocks, ungated for the handshake on each side; the core-side
+       copies of request and response on the access gate
    * - core registers
      - ``core_regs``
      - configuration gate
@@ -166,8 +168,23 @@ Gating
 ``core_clk`` enters at the north centre and its root sits at the die centre.
 Root gates with a test enable (sg13g2_slgcp_1, TE from ``scan_en``) stand there,
 one for each of the selection, transposer, streamer, channel and configuration
-branches. The sequencer, the line input and the crossing's core side stay on
-the ungated branch. Each SRAM has a gate of its own, enabled when either of its
+branches, and three more that keep the core clock's idle load small:
+
+* the sequence gate, for the sequencer's line timer, line count, selection
+  registers and strobe pipeline, open while a sheet is active, on a start
+  command, during the core reset and while a pipeline stage still holds a one;
+* the capture gate, for the line input's 33 input registers, open for a beat
+  that ``line_ready`` accepts;
+* the access gate, for the crossing's core-side copies of request and
+  response, open in the cycles that load them.
+
+The divider, the sheet state, the state-init request, the strobe index, the
+line input's beat and buffer flags, the crossing's handshake and the core
+registers' status, event and SELECT_MAX bits stay on the ungated branch, since
+they change outside a sheet. A spare flop joins this branch wherever an
+ungated register lies within 80 um, so that a metal change can use it for
+logic that runs in every state; elsewhere it takes the leaf of its nearest
+flop. Each SRAM has a gate of its own, enabled when either of its
 users needs it, because every memory is written by one unit and read by
 another. The AHB side gates its branch behind its address-phase registers.
 
@@ -197,8 +214,24 @@ was 498,251 um2 of cells, so
    \qquad h = 1{,}292.8\ \mathrm{um}
 
 rounded up to whole sites (0.48 um) and rows (3.78 um). A 10 um margin gives a
-die of 1,956.96 x 1,315.44 um. The floorplan script recomputes the outline from
-the netlist on every run until RTL freeze, when these numbers are fixed.
+die of 1,956.96 x 1,315.44 um.
+
+At RTL freeze the same derivation, from the frozen netlist of run ``route-4``
+(505,349 um2 of cells with scan), gives the fixed outline:
+
+.. math::
+
+   A_{core} = (505{,}349 + 801{,}698) / 0.52 = 2.514\ \mathrm{mm^2},
+   \qquad w = \sqrt{A_{core} / 0.6667} = 1{,}941.7\ \mathrm{um}
+
+rounded up to 4,046 sites (1,942.08 um), and h = 0.6667 w = 1,294.8 um rounded
+up to 343 rows: a core of 1,942.08 x 1,296.54 um
+(2.518 mm2, 1.498:1). The margin, rounded to whole sites and rows (10.08 um
+east and west, 11.34 um north and south), gives the **frozen die of
+1,962.24 x 1,319.22 um, 2.589 mm2**. The layout settings hold these numbers;
+the floorplan script still derives the outline from each netlist and prints
+both, and the floorplan check holds the start utilization within a point of
+52%.
 
 ::
 
@@ -268,9 +301,10 @@ the memory strips, so that every cell lies within 80 um of one. A full cluster
 (and4, or2, nor2b, nand2, nor2, inv, mux2 and a scan flop) stands beside each
 lane, the streamer and the core registers; a lean one (nand2, nor2, inv, mux2
 and a scan flop) serves elsewhere. Each spare flop is clocked from its nearest
-leaf and stitched into a chain. In run ``route-1`` the count came to 106
-clusters (10 full, 96 lean), 11,097 um2 or 2.0% of the cell area, with every
-cell within 77.8 um:
+leaf, on the ungated branch where an ungated register lies within 80 um (see
+Gating), and stitched into a chain. In run ``route-4`` the count came to 99
+clusters (10 full, 89 lean), 10,386 um2 or 1.9% of the cell area, with every
+cell within 77.2 um and 15 spare flops on the ungated branch:
 
 .. list-table::
    :header-rows: 1
@@ -279,17 +313,13 @@ cell within 77.8 um:
      - West
      - Centre column
      - East
-   * - Top strip
-     - 5
-     - 2
-     - 5
-   * - Upper memory row
-     -
-     - 5
-     -
+   * - Upper memory row and top strip
+     - 1
+     - 6
+     - 1
    * - Selection (west), transposer (east)
-     - 28
-     - 11
+     - 29
+     - 12
      - 27
    * - Lower memory rows
      -
@@ -331,6 +361,10 @@ Timing budgets
    * - Input port into its register
      - 7.272 - 2.6 (line), 3.3 (mask) ns, less uncertainty, from the mean
        clock arrival
+   * - ``line_valid`` into the capture gate's enable
+     - 7.272 - 2.6 ns less uncertainty, against the gate's clock at the die
+       centre, about 1.5 ns earlier than the mean arrival; about 1.4 mm of
+       wire from the west pins
    * - Register to output port
      - the same, and 3.6 ns against ``dac_clk`` at its pin for ``dac_sample``,
        two core periods after the launching edge

@@ -24,9 +24,10 @@ in Verilator.
    * - ``workload``
      - Seven lines at 40 kHz (LINE_PERIOD 859), eight boundaries and one past
        them, ``mask_ready`` stalls, clamping trims; prints FIGURE
-       select_cycles and FIGURE lanes; the full-load activity for power
+       select_cycles and FIGURE lanes; the full-load activity for power, then
+       20 us stopped, the idle activity between sheets
    * - ``idle``
-     - Stopped and READY with clocks running, the idle activity
+     - Stopped and READY with clocks running, the idle activity after reset
    * - ``boundaries``
      - A last boundary before selection ends, boundary 7 at the minimum gap
        with 16 stall cycles, no end-of-waveform flag, a boundary in the last
@@ -58,12 +59,16 @@ in Verilator.
 Coverage and mutants
 ====================
 
-The runs reach 100% of the RTL's lines and 99.1% of its branches. The one
-branch not reached is a SELECT_MAX write in the same cycle as a selection
-ends (``core_regs``).
+The runs reach 100% of the RTL's lines and 98.8% of its branches (run
+``route-4``). The four branches not reached are a SELECT_MAX write in the same
+cycle as a selection ends (``core_regs``), the hold branches of the drop table
+and of the line input's input registers, which their clock gates never clock
+without a load, and the reset synchronizer's ``test_mode`` bypass.
 
-Of the mutants that the sign-off check draws, 28 of 30 and 19 of 20 in
-control logic are caught. Three survive, and no legal input shows them:
+Of the mutants that the sign-off check draws, 29 of 30 and 19 of 20 in
+control logic are caught (run ``route-4``). Two more were proved to change no
+output and replaced: the sequence gate's enable stuck at 1, and an address bit
+of a TRIM write decode. Two survive, and no legal input shows them:
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +82,6 @@ control logic are caught. Three survive, and no legal input shows them:
        the bus holds no new transfer. The one visible case is an AHB reset
        cutting a write as the core picks it up, where the specification
        allows the write to land or not.
-   * - ``flag_slot_deadline`` without reset
-     - A pipeline register loaded from a reset register. The synchronized
-       reset spans at least two edges, so it is cleared before it is read;
-       only ``test_mode`` could show it.
    * - ``rest_level`` without reset
      - It acts only when a DAC output loads. After a reset the divider stays
        stopped until the clearing strobe, and that edge sets it.
@@ -114,8 +115,12 @@ fail, as the last column says.
      - a placed DEF with ``u_state_bank1`` turned MX
    * - ``checks/clock_insertion.tcl``
      - ``clock-insertion``
-     - Core clock insertion at the slow corner, extracted, at most 3.0 ns
-     - the same layout against a limit of 0.9 ns
+     - Core clock insertion at the slow corner, extracted, at most 3.0 ns;
+       every spare flop on a leaf of the core clock's tree, and on the ungated
+       branch where an ungated register lies within 80 um
+     - the same layout against a limit of 0.9 ns; a copy of the layout with
+       one spare flop moved behind the sequence gate and one hung on the
+       clock port's net
    * - ``checks/topmetal2.py``
      - ``topmetal2``
      - No TopMetal2 shape in the GDS, so TM2.bR has nothing to hold
@@ -129,8 +134,9 @@ fail, as the last column says.
    * - ``checks/idle_power.tcl``
      - ``idle-power``
      - Idle standard-cell power at most 15% of printing power, each from its
-       own run of the final netlist; fails today at 20.06%
-     - the two activities swapped (498%)
+       own run of the final netlist, both after reset and between sheets
+     - the two activities swapped (498%); the layout of run ``route-3``
+       (16.57%)
    * - ``flow/handoff_check.tcl``
      - ``handoff``
      - Every hand-off view reads back, and no loaded net lacks parasitics

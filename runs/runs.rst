@@ -72,3 +72,39 @@ the fast corner.
      - not run
      - 576,039
      - 04_idle_power
+   * - route-2a
+     - GDS, three new clock gates
+     - +0.426 (router)
+     - 0
+     - +0.100 (router)
+     - 2 (placed stage)
+     - 0
+     - not recorded
+     - 05_idle_gating
+   * - route-2
+     - GDS, whole sign-off, top strip blocked
+     - +0.874
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 566,460
+     - 05_idle_gating
+   * - route-3
+     - GDS, own checks, every spare flop ungated
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - 05_idle_gating
+   * - route-4
+     - GDS, whole sign-off, frozen A0
+     - +1.063
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 568,123
+     - 06_signoff_frozen
