@@ -66,6 +66,11 @@ idle-power: build/power/workload_window.vcd build/power/idle_window.vcd build/po
 	grep -E '^(workload|idle|between|ratio|PASS|FAIL)' build/power/idle_power.log; \
 	test $$status -eq 0 && grep -q '^PASS' build/power/idle_power.log
 
+# The README's layout picture, reduced from the final layout's picture
+.PHONY: runs-picture
+runs-picture: layout-final
+	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/06_routed.png
+
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x layout-check clock-insertion topmetal2 idle-power scan-shift
 

@@ -18,6 +18,8 @@ Every own check passed in the same run, so A0 is signed off.
 .. image:: 06_routed.png
    :width: 480
 
+The picture is made by ``make runs-picture`` from the final layout.
+
 Timing, from the sign-off report
 ================================
 
