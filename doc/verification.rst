@@ -139,8 +139,13 @@ fail, as the last column says.
        (16.57%)
    * - ``flow/handoff_check.tcl``
      - ``handoff``
-     - Every hand-off view reads back, and no loaded net lacks parasitics
-     - not yet run on a bad view
+     - Every hand-off view reads back with every pin of the abstract, and no
+       loaded net lacks parasitics at either corner
+     - copies of the views with ``line_valid`` renamed in the fast Liberty
+       view, and with its net taken out of the slow and then the fast SPEF.
+       The first runs showed that a port net without parasitics stopped the
+       script with an error, and that the fast corner's count read the slow
+       parasitics; both are mended
 
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.

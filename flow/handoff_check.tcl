@@ -93,12 +93,13 @@ foreach corner {slow typ fast} {
 # Parasitics on the final layout
 read_def $layout_def
 foreach corner {slow fast} {
-  if {[catch {read_spef -corner $corner $views/ginseng_hdc_$corner.spef} message]} {
+  if {[catch {read_spef -name $corner -corner $corner $views/ginseng_hdc_$corner.spef} message]} {
     fail "parasitics $corner not read: $message"
     continue
   }
   set report $reports/annotation_$corner.txt
-  tee -file $report -quiet [list report_parasitic_annotation -report_unannotated]
+  # Without -name the report reads the first corner's parasitics only.
+  tee -file $report -quiet [list report_parasitic_annotation -name $corner -report_unannotated]
   set channel [open $report]
   set text [read $channel]
   close $channel
@@ -112,11 +113,13 @@ foreach corner {slow fast} {
   set loaded {}
   foreach name [lrange [split [string trim $text] \n] 1 $unannotated] {
     set name [string trim $name]
-    set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {$driver eq ""} {
-      set driver [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set driver [get_pins -quiet $pattern]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set net [get_nets -quiet $pattern]
     }
-    set net [get_nets -quiet -of_objects $driver]
     if {$net eq ""} {
       continue
     }
