@@ -19,7 +19,7 @@ HANDOFF_KIT_VIEWS := \
 	$(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef) \
 	$(wildcard $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
 	/opt/signoff/sdc.tcl
-HANDOFF_VIEW_INPUTS := $(HANDOFF_LAYOUT)/final.def constraints/func.sdc flow/handoff.tcl $(HANDOFF_KIT_VIEWS)
+HANDOFF_VIEW_INPUTS := $(HANDOFF_LAYOUT)/final.def constraints/func.sdc flow/handoff.tcl tools/handoff.mk $(HANDOFF_KIT_VIEWS)
 HANDOFF_VIEWS := \
 	$(HANDOFF_DIR)/ginseng_hdc.gds \
 	$(HANDOFF_DIR)/ginseng_hdc.v \
@@ -83,10 +83,15 @@ $(HANDOFF_DIR)/%.sdc: $(HANDOFF_WORK)/stamps/%.sha256
 # Constraints for the timing views
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are written without the drivers, which the chip's own netlist
-# supplies.
+# supplies. With dac_clk declared at its own port, the views gave that port
+# arcs from itself, which Liberty readers drop; without the declaration and
+# the DAC outputs' delays against it, dac_clk and dac_sample get arcs from
+# core_clk, and the chip declares dac_clk at the block's pin as
+# constraints/func.sdc does.
 $(HANDOFF_WORK)/timing.sdc: $(HANDOFF_WORK)/stamps/views.sha256
-	sed '/^set_driving_cell/d' constraints/func.sdc > $@
-	@! grep -q set_driving_cell $@
+	sed -e '/^set_driving_cell/d' -e '/create_generated_clock -name dac_clk/d' \
+		-e '/get_clocks dac_clk/d' -e '/-clock dac_clk/d' constraints/func.sdc > $@
+	@! grep -v '^#' $@ | grep -q -e set_driving_cell -e dac_clk
 
 # Abstract, timing views and parasitics; the typical parasitics serve its
 # timing view only
