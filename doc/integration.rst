@@ -23,7 +23,9 @@ Views
    * - ``ginseng_hdc.lef``
      - Abstract for the chip floorplan
    * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing views, one written per session and corner
+     - Timing views, one written per session and corner. ``dac_clk`` and
+       ``dac_sample`` have arcs from ``core_clk``; the chip's constraints
+       declare ``dac_clk`` at the block's pin as ``func.sdc`` does
    * - ``ginseng_hdc.v``
      - Final netlist, scan stitched
    * - ``ginseng_hdc_slow.spef``, ``_fast.spef``

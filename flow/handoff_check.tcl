@@ -120,7 +120,8 @@ foreach corner {slow fast} {
     } else {
       set net [get_nets -quiet $pattern]
     }
-    if {$net eq ""} {
+    # An output pin with no net drives nothing
+    if {$net in {"" NULL}} {
       continue
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
