@@ -77,6 +77,22 @@ were written in the same run and read back::
 
     abstract: 1962.24 x 1319.22 um, 267 signal pins, 2 supply pins
     timing view slow: 367 arc sets, 0 of the abstract's signal pins missing
+    parasitics slow: 427 drivers without parasitics, 0 of them loaded, 0 partly annotated
     views: all read back
 
-Not run in this record: the hand-off read-back check on a faulty view.
+The 427 drivers without parasitics are the spare cells' outputs and unused input
+ports, which drive no wire.
+
+As a probe outside the flow, the kit's antenna deck was also run on the final
+GDS in a stricter form, with every protection diode left out of the ratios (a
+copy edited at run time, not kept in the project). It took 12 minutes and
+found no violation; the layout holds no antenna diode, so the kit's own deck
+and the strict one judge the same gates.
+
+The hand-off read-back check was later seen failing on doctored copies of the
+views (see *ginseng-hdc verification*, Own checks), which also showed that its
+fast-corner parasitics count had read the slow parasitics. The same views of
+``route-4``, read again with the mended check, pass at both corners. The
+timing views were then rewritten without ``dac_clk`` declared at its port,
+which had given that port arcs from itself that the read-back dropped; they now
+hold 366 arc sets, with ``dac_clk`` and ``dac_sample`` timed from ``core_clk``.
