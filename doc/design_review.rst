@@ -186,8 +186,9 @@ own timing.
        not include a register write.
      - None needed in the design: SELECT_MAX and the event bits are kept in
        the core registers on the ungated branch. The plan now says so.
-     - ``registers``: SELECT_MAX cleared by a write while READY. ``lines``
-       clears LATE_CODES while running only; no run clears it while idle.
+     - ``registers``: SELECT_MAX cleared by a write while READY. ``lines``:
+       LATE_CODES cleared while running, and set by a late line in mid-sheet
+       and cleared while stopped.
    * - G2
      - medium
      - A START pending for up to four cycles, or the clearing after a core

@@ -44,7 +44,8 @@ in Verilator.
        newest state bank, START and STOP in one write
    * - ``lines``
      - Short, long and late lines, a malformed line in mid-sheet, a late line
-       0, the idle count saturating
+       0, the idle count saturating, LATE_CODES cleared while running and
+       while stopped
    * - ``core_reset``
      - A core reset in mid-line and mid-access, the clearing planes before
        ``dac_clk`` restarts, START ignored until READY

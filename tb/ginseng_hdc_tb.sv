@@ -1966,6 +1966,24 @@ module ginseng_hdc_tb;
     check_register(STATUS_ADDRESS);
     stop_in_line(3, 200);
     read_register(STATUS_ADDRESS, data);
+
+    // Line 2 late in mid-sheet, then LATE_CODES cleared while stopped
+    first = next_tag;
+    for (int i = 0; i < 2; i++)
+      void'(queue_line(random_codes(450, 23), LINE_BEATS, 150, 0));
+    wait_tag(first + 1);
+    start_printing();
+    wait_line(0, 10);
+    void'(queue_line(random_codes(450, 23), LINE_BEATS, 0, first_start + 4 * longint'(run_period) + 100));
+    for (int i = 3; i < 6; i++)
+      void'(queue_line(random_codes(450, 23), LINE_BEATS, 150, 0));
+    stop_in_line(4, 200);
+    check_register(STATUS_ADDRESS);
+    read_register(STATUS_ADDRESS, data);
+    if (!data[LATE_CODES_BIT])
+      fail("LATE_CODES not set by a late line in mid-sheet");
+    write_register(STATUS_ADDRESS, 32'h1 << LATE_CODES_BIT);
+    check_register(STATUS_ADDRESS);
   endtask
 
   // Core reset alone in mid-line, mid-traffic, then a new sheet
