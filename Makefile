@@ -48,8 +48,14 @@ topmetal2: layout-final
 # the idle run, idle between sheets from the workload run's stopped tail
 IDLE_RATIO_LIMIT ?= 0.15
 
-build/power/%_window.vcd: build/power/%.vcd checks/idle_power_window.py
-	python3 checks/idle_power_window.py $< $* $@
+# Each window has an explicit rule: a pattern rule for them lost to the
+# simulation's own pattern rule in a clean build, which then ran a test named
+# after the window.
+build/power/workload_window.vcd: build/power/workload.vcd checks/idle_power_window.py
+	python3 checks/idle_power_window.py $< workload $@
+
+build/power/idle_window.vcd: build/power/idle.vcd checks/idle_power_window.py
+	python3 checks/idle_power_window.py $< idle $@
 
 # Between sheets: the stopped tail of the workload run
 build/power/between_window.vcd: build/power/workload.vcd checks/idle_power_window.py

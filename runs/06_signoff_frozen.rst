@@ -83,6 +83,23 @@ were written in the same run and read back::
 The 427 drivers without parasitics are the spare cells' outputs and unused input
 ports, which drive no wire.
 
+Rebuilt from a clean checkout
+=============================
+
+``make signoff`` was then run on a fresh clone of commit 15f2e0e with an empty
+``build/``. It rebuilt everything in 43 minutes and the sign-off run gave the
+same figures (the record check compared all 19 with ``runs/signoff.csv``)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ginseng_hdc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+One own check failed there and not in the cached build: the idle-power
+windows were made by the simulation's pattern rule, which ran tests named
+``workload_window`` and ``idle_window`` and stopped with BENCH FAIL. The
+windows now have explicit rules; ``make idle-power`` in that clone, from an
+empty ``build/power``, then gave the same 10.05% and passed. The other own
+checks passed in the clean build.
+
 As a probe outside the flow, the kit's antenna deck was also run on the final
 GDS in a stricter form, with every protection diode left out of the ratios (a
 copy edited at run time, not kept in the project). It took 12 minutes and
