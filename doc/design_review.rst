@@ -216,3 +216,98 @@ own timing.
      - The specification names this one exception and the plan gives its
        budget. The path has about 2 ns of slack by estimate.
      - Sign-off ``slack`` and ``constrained`` on every layout.
+
+Review of the A1 plan
+=====================
+
+The plan's A1 stepping section was reviewed against the requirements and the
+specification before any A1 work. The fixes below are in the plan and in the
+specification's A1 section; the "covered by" column names what the A1 work
+must show, since none of it runs yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The event's ``mask_ready`` term either read a registered copy, one
+       cycle late, setting the bit for a last beat taken on the strobe's edge
+       and missing one dropped there, or ran from the port to a flop in the
+       top strip, against the port rule and budget.
+     - The term is the output register's own load enable, and the event is
+       registered beside the output registers; only that flop's output
+       crosses to the top strip.
+     - A1 runs with a beat taken on the strobe's edge and one held by a stall
+       across it; sign-off port checks on A1.
+   * - E2
+     - medium
+     - ``strobe`` was not pinned to an edge: read as ``mask_latch`` it sees the
+       next plane's reads and sets the bit on every line.
+     - The streamer's strobe input, one cycle ahead of ``mask_latch``.
+     - The same A1 runs; a full sheet without stalls leaves the bit clear.
+   * - E3
+     - medium
+     - A read issued in the cycle before the strobe might sit in no listed
+       stage, so its beat is dropped unseen.
+     - The stages are named: reads to issue, a read issued last cycle, the
+       read register and queue, the output register.
+     - Strobes at the shortest boundary gap with ``mask_ready`` high.
+   * - E4
+     - medium
+     - ``p`` and ``c`` taken from the stored state or the raw codes would
+       override a line under STATE_INIT or a blank line.
+     - Both are taken where they enter the index register, after the
+       substitutions.
+     - A1 runs with STATE_INIT and a blank line over stored codes of 3.
+   * - E5
+     - medium
+     - A constant STATUS[10] read bit could have been removed in synthesis,
+       leaving no net to reconnect.
+     - A0 keeps a kit tie cell on that net (``u_segment_short_tie``); the
+       STATUS write decode is found in the A0 netlist or built from two more
+       gates.
+     - The A1 testbench reads and clears the bit.
+   * - E6
+     - medium
+     - Antenna repair on the rerouted nets would add diodes, new instances
+       that fail the XOR.
+     - Repair by layer changes only.
+     - A1 sign-off antenna check and the XOR.
+   * - E7
+     - medium
+     - The specification described no A1 behaviour to verify against.
+     - A1 section in the specification, with the same-cycle outcomes.
+     - The A1 testbench written from it.
+   * - E8
+     - low
+     - The ``clear_pending`` term was needless: no strobe comes during a
+       clearing, and its own strobe follows the last zero beat taken.
+     - Dropped.
+     - Stop and core reset runs on A1.
+   * - E9
+     - low
+     - The first change uses every lane cluster's and4, nor2b and or2, and
+       the streamer was placed in the wrong channel.
+     - The second change takes lean clusters' kinds; the streamer stands in
+       the east transposer channel.
+     - The ECO script's gate list.
+   * - E10
+     - low
+     - "A pre-send point does not set the bit" also read as excluding the
+       boundary-7 strobe, which latches the cut plane.
+     - "A pre-send point that is not a strobe".
+     - A1 run cutting plane 7.
+   * - E11
+     - low
+     - The checks left out the scan shift and four-state runs on A1, named
+       the raw reset, and put both changes in one ECO step although the first
+       waits on the ink's qualification.
+     - All own checks run on A1, the reset is the synchronized one, and each
+       change is an ECO step of its own.
+     - A1 ``make signoff``.

@@ -468,7 +468,7 @@ with 1.
      - [10] SEGMENT_SHORT
      - R
      - 0
-     - Reserved for the A1 stepping. Reads 0.
+     - Reserved for the A1 stepping (see A1 stepping). Reads 0 in A0.
    * - 0x0008
      - LINE_PERIOD
      - [9:0]
@@ -563,3 +563,28 @@ Shared resources
    * - AHB reset during an AHB access
      - The access may or may not take effect; its order against later
        accesses is kept.
+
+A1 stepping
+===========
+
+The A1 stepping differs from A0 in two ways, and in nothing else at the ports
+and registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - A1 behaviour
+   * - Meniscus override
+     - A nozzle whose previous code ``p`` and new code ``c`` are both 3 reads
+       table entry 61 (meniscus settling), whatever ``m'`` is. Its state still
+       becomes (``c``, ``m'``, ``n'``). ``p`` and ``c`` are the values that the
+       selection uses, so a line under STATE_INIT (``p`` = 0) and a blank line
+       (``c`` = 0) never take the override.
+   * - STATUS[10] SEGMENT_SHORT
+     - W1C, reset 0 by the core reset. Set one cycle after a strobe leaves
+       while a beat of the plane that it latches has not been taken; a beat
+       taken on the strobe's own edge counts as taken. A pre-send point that
+       is not a strobe, and the clearing strobe after a stop or a core reset,
+       never set it. A set and a clear in the same cycle leave it set, and a
+       read in the cycle of a set may see either value.

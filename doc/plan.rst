@@ -375,3 +375,126 @@ Clock insertion at the slow corner is held to 3.0 ns, root gates counted. With
 about 4,500 flops, fan-out 8 per buffer gives five levels of buffers under the
 root gate, about 0.25 ns each at the slow corner plus the gate (0.3 ns) and the
 trunk from the north centre (about 0.6 mm), some 2.0 to 2.6 ns in all.
+
+A1 stepping
+===========
+
+A1 ships beside A0 and differs from it in metal alone: no instance is added,
+moved or resized, and every layer up to Cont matches A0 by layout XOR. It takes
+two changes, each under 30 gates, built from the spare clusters and tie cells
+of A0. Neither change is implemented yet; this section fixes what they do and
+how they are built, so that the work can start from the frozen A0 database.
+What they do at the registers is in *ginseng-hdc interface*, A1 stepping.
+
+Meniscus override
+-----------------
+
+When a nozzle's previous code ``p`` and its new code ``c`` are both 3, its lane
+indexes the table with meniscus 1 (settling), whatever ``m'`` is; the entry
+read is ``16p + 4c + 1`` = 61. The stored state still takes ``m'``. With
+``p`` not 0, ``m'`` is already settling unless the stored meniscus was
+recovering or dry, so only those nozzles read another entry than in A0.
+
+Each lane's index register loads the meniscus bits apart from the state
+write-back, so the change cuts only the two nets from ``m'`` into that
+register and puts three gates of the lane's full spare cluster between them.
+``p`` and ``c`` are taken where they enter the same register, after the
+STATE_INIT and blank-line substitutions and in the same pipeline stage as
+``m'``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Function
+   * - and4
+     - ``both = p[1] & p[0] & c[1] & c[0]``
+   * - nor2b
+     - index bit 1 = ``m'[1] & ~both``
+   * - or2
+     - index bit 0 = ``m'[0] | both``
+
+That is 24 gates over the eight lanes. The and4 runs beside the meniscus
+logic, so the index path gains the nor2b or the or2 and some wire, in the
+lanes' crowded table-read region.
+
+SEGMENT_SHORT
+-------------
+
+STATUS[10] becomes SEGMENT_SHORT, write 1 to clear, cleared by the core reset.
+It is set when a strobe leaves while a beat of the plane that it latches is
+unsent. The streamer sees each strobe one cycle ahead of ``mask_latch`` and
+drops the rest of the plane on the edge E on which ``mask_latch`` rises. A beat
+is unsent at E when any of these holds in the cycle before E:
+
+* reads of the plane are still to be issued (``job_active``),
+* a read was issued in the last cycle (``fetch_valid``),
+* a word is in the read register or the queue (``offer_valid``),
+* the output register holds a beat that ``mask_ready`` does not take at E
+  (``mask_valid`` and not the output register's load enable).
+
+A beat taken at E counts as sent. Zero beats (the deadline fallback) pass the
+same stages. A pre-send point that is not a strobe does not set the bit: after
+the line's last boundary the plane being sent is never latched, and the next
+line's planes 8, 9 and 0 are judged at its boundary-0 strobe. No strobe comes
+during the clearing after a stop or a reset, whose own strobe follows the last
+zero beat taken. A set and a clear in the same cycle leave the bit set, as for
+the other status bits.
+
+The last term depends on ``mask_ready`` in its own cycle, through the output
+register's load enable at the east edge, so the event is registered there, in
+a spare flop beside the output registers, and only that flop's output crosses
+to the top strip. That flop may hang on the streamer's gate, which is open from
+a sheet's start to the end of its clearing, so the registered pulse always
+returns to zero. SEGMENT_SHORT is therefore set on the edge after E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates (east, beside the output registers)
+     - Function
+   * - nor2b
+     - ``mask_valid & ~load_enable``
+   * - nor2, nor2, nand2
+     - any beat unsent, and with the strobe
+   * - spare scan flop
+     - the registered event
+   * - **Gates (top strip, beside the core registers)**
+     - 
+   * - nand2, inv
+     - clear: the STATUS write decode with ``reg_wdata[10]``, where the A0
+       netlist holds that decode on one net; else two gates more
+   * - or2 or nand2 pair, mux2
+     - next state: set wins, else clear, else hold
+   * - spare scan flop
+     - the bit, its reset pin moved from the tie to the synchronized core
+       reset
+
+About ten gates in all, from lean clusters where the full clusters' kinds are
+used by the first change. The bit's flop output replaces the tie cell
+``u_segment_short_tie`` on the STATUS[10] read net, which A0 keeps for this;
+the tie cell stays in place, unconnected. Both flops keep their scan
+connections.
+
+Implementation and checks
+-------------------------
+
+* The RTL and testbench changes stand as patches in ``eco/``, one for each
+  change, which make applies to a copy; ``rtl/`` and ``tb/`` stay those of A0.
+* Each change is an ECO step of its own on the routed A0 database, so that the
+  second can be signed off without the first, which waits on the ink's
+  qualification. A step reconnects the spares and tie nets, destroys the wires
+  of each changed net and routes them again incrementally.
+* Antenna faults on the rerouted nets are mended by layer changes in the
+  routing only; a diode would be a new instance and fail the XOR.
+* A sign-off configuration of its own holds A1 to the same limits, with a
+  frozen table that compares A1 with the A0 layout (ports, placement, base
+  layers, pins, outline; spares and their nets excepted). Its testbench runs
+  check the override and SEGMENT_SHORT against the reference model, with
+  directed cases for a beat taken on the strobe's edge, a beat held by a stall
+  across it, a plane cut by the pre-send point, and a clear while idle.
+* The layout XOR of A0 and A1 on every layer up to Cont must be empty; the
+  project's own script runs it with KLayout.
+* The scan shift simulation, the four-state reset check and the other own
+  checks run on A1 too, and A1 meets every target of A0, the idle-power limit
+  included.
