@@ -269,9 +269,10 @@ must show, since none of it runs yet.
      - medium
      - A constant STATUS[10] read bit could have been removed in synthesis,
        leaving no net to reconnect.
-     - A0 keeps a kit tie cell on that net (``u_segment_short_tie``); the
-       STATUS write decode is found in the A0 netlist or built from two more
-       gates.
+     - A0 keeps a kit tie cell on that net (``u_segment_short_tie``, renamed
+       by the layout's tie repair, found in run ``route-4`` on the read
+       gate); the clear is an and4 of the STATUS decode, the write strobe and
+       the data bit, nets that the clears of bits 8 and 9 use.
      - The A1 testbench reads and clears the bit.
    * - E6
      - medium

@@ -461,9 +461,8 @@ returns to zero. SEGMENT_SHORT is therefore set on the edge after E.
      - the registered event
    * - **Gates (top strip, beside the core registers)**
      - 
-   * - nand2, inv
-     - clear: the STATUS write decode with ``reg_wdata[10]``, where the A0
-       netlist holds that decode on one net; else two gates more
+   * - and4 with a tie high
+     - clear: the STATUS decode, the write strobe and ``reg_wdata[10]``
    * - or2 or nand2 pair, mux2
      - next state: set wins, else clear, else hold
    * - spare scan flop
@@ -471,10 +470,14 @@ returns to zero. SEGMENT_SHORT is therefore set on the edge after E.
        reset
 
 About ten gates in all, from lean clusters where the full clusters' kinds are
-used by the first change. The bit's flop output replaces the tie cell
-``u_segment_short_tie`` on the STATUS[10] read net, which A0 keeps for this;
-the tie cell stays in place, unconnected. Both flops keep their scan
-connections.
+used by the first change. The bit's flop output replaces the tie on the
+STATUS[10] read net, which A0 keeps for this: ``u_segment_short_tie`` in the
+synthesized netlist, which the layout's tie repair replaced by a tie of its own
+beside the read gate (in run ``route-4``, an a22oi whose other input pair is
+the STATUS read decode). The tie cell stays in place, unconnected. The same
+decode net also gates the clears of bits 8 and 9, with the write strobe and
+the data bit on nets of their own, so the clear of bit 10 is an and of three
+nets. Both flops keep their scan connections.
 
 Implementation and checks
 -------------------------
