@@ -94,3 +94,7 @@ max = 840
 figure = "select_cycles_per_lane_budget"
 value = "bench_select_cycles * bench_lanes"
 max = 3360
+
+[[goal]]
+figure = "die_area_um2"
+max = 2589000
