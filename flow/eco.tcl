@@ -1,0 +1,584 @@
+# Metal-only ECO: procedures shared by the A1 change steps
+#
+# A step reads the routed database of the step before it, joins spare cells of
+# A0 into the design by their pins alone, destroys the wires of every net
+# whose pins changed and routes those nets again. No instance is added,
+# removed, moved, resized or swapped. The spares and the nets they join are
+# found by query: a spare is the nearest free one of its kind to the nets it
+# joins, and a signal is taken from the copy of it (the net itself or one
+# behind buffers) that lies nearest.
+
+namespace eval eco {
+  variable block [ord::get_db_block]
+  variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  variable used {}
+  variable touched {}
+  variable log {}
+  variable start_cells {}
+}
+
+proc eco::block {} {
+  return [ord::get_db_block]
+}
+
+proc eco::fail {message} {
+  utl::error FLW 960 "ECO: $message"
+}
+
+proc eco::note {text} {
+  variable log
+  lappend log $text
+  puts "ECO: $text"
+}
+
+proc eco::um {value} {
+  variable dbu
+  return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+# Centre of an instance
+proc eco::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc eco::distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+proc eco::centroid {points} {
+  if {$points eq ""} {
+    eco::fail "no points to centre on"
+  }
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+proc eco::output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A register of the RTL by its name, as synthesis kept it (NAME or NAME$...);
+# the tie cells that the layout's tie repair names after a register are not
+proc eco::register {name} {
+  variable block
+  set found {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {($inst_name eq $name || [string first "${name}\$" $inst_name] == 0)
+        && [[$inst getMaster] findMTerm Q] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    eco::fail "register $name matches [llength $found] instances: [lmap inst $found {$inst getName}]"
+  }
+  return [lindex $found 0]
+}
+
+proc eco::q_net {name} {
+  set net [[[eco::register $name] findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    eco::fail "register $name drives no net"
+  }
+  return $net
+}
+
+proc eco::is_buffer {master} {
+  return [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]
+}
+
+proc eco::is_inverter {master} {
+  return [regexp {^sg13g2_inv_[0-9]+$} [$master getName]]
+}
+
+# Copies of a signal: the net and every net behind buffers and inverters
+# from it, each with its polarity (0 true, 1 inverted)
+proc eco::copies {net} {
+  set result [list [list $net 0]]
+  set queue [list [list $net 0]]
+  while {$queue ne ""} {
+    set queue [lassign $queue item]
+    lassign $item current polarity
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set flip -1
+      if {[eco::is_buffer $master]} {
+        set flip 0
+      } elseif {[eco::is_inverter $master]} {
+        set flip 1
+      }
+      if {$flip < 0} {
+        continue
+      }
+      set out [[eco::output_iterm $inst] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set item [list $out [expr {$polarity ^ $flip}]]
+      lappend result $item
+      lappend queue $item
+    }
+  }
+  return $result
+}
+
+# Distance from a place to the nearest pin of a net
+proc eco::net_distance {net place} {
+  set best Inf
+  foreach iterm [$net getITerms] {
+    set best [expr {min($best, [eco::distance [eco::centre [$iterm getInst]] $place])}]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set best [expr {min($best, [eco::distance $point $place])}]
+      }
+    }
+  }
+  return $best
+}
+
+# Nearest copy of a signal to a place, of the polarity asked for, or of
+# either with polarity "any"; returns {net polarity}. A copy counts each
+# buffer or inverter stage behind the signal as stage_um of wire, since a
+# stage costs about as much delay as that much wire, and a copy whose driver
+# already has the kit's fanout limit of loads is passed over.
+set eco::stage_um 250.0
+set eco::max_fanout 8
+
+proc eco::copy_near {net place {polarity 0}} {
+  variable dbu
+  variable stage_um
+  variable max_fanout
+  set best ""
+  set best_cost Inf
+  foreach item [eco::copies_with_depth $net] {
+    lassign $item copy copy_polarity depth
+    if {$polarity ne "any" && $copy_polarity != $polarity} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $max_fanout} {
+      continue
+    }
+    set cost [expr {[eco::net_distance $copy $place] + $depth * $stage_um * $dbu}]
+    if {$cost < $best_cost} {
+      set best [list $copy $copy_polarity]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    eco::fail "no copy of [$net getName] with polarity $polarity and room for a load"
+  }
+  return $best
+}
+
+# Copies with the count of stages behind the signal
+proc eco::copies_with_depth {net} {
+  set result [list [list $net 0 0]]
+  set queue [list [list $net 0 0]]
+  while {$queue ne ""} {
+    set queue [lassign $queue item]
+    lassign $item current polarity depth
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[eco::is_buffer $master]} {
+        set flip 0
+      } elseif {[eco::is_inverter $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set out [[eco::output_iterm $inst] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set item [list $out [expr {$polarity ^ $flip}] [expr {$depth + 1}]]
+      lappend result $item
+      lappend queue $item
+    }
+  }
+  return $result
+}
+
+# Spares
+# A spare is free while every input still sits on its cluster's tie net and
+# its output drives nothing. A spare flop is free while its D is tied; its Q
+# already drives the next flop of its scan chain, which it keeps.
+proc eco::spare_cluster {inst} {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+    return ""
+  }
+  return $cluster
+}
+
+proc eco::is_free {inst} {
+  variable used
+  if {[lsearch -exact $used [$inst getName]] >= 0} {
+    return 0
+  }
+  set cluster [eco::spare_cluster $inst]
+  if {$cluster eq ""} {
+    return 0
+  }
+  set flop [string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {!$flop && $net ne "NULL"} {
+        return 0
+      }
+      continue
+    }
+    if {![$iterm isInputSignal] || ($flop && $pin ne "D")} {
+      continue
+    }
+    if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The clock that reaches a clock pin: the port, or the clock gate behind the
+# tree's buffers and inverters
+proc eco::clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return "port [$bterm getName]"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![eco::is_buffer $master] && ![eco::is_inverter $master]} {
+      return "gate [$inst getName]"
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Nearest free spare of a kind (sg13g2_KIND) to a place; for a flop, only
+# one whose clock comes from the given root
+proc eco::take {kind place {clock ""}} {
+  variable block
+  variable used
+  set best NULL
+  set best_distance Inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_$kind" || ![eco::is_free $inst]} {
+      continue
+    }
+    if {$clock ne "" && [eco::clock_root [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    set distance [eco::distance [eco::centre $inst] $place]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    eco::fail "no free spare sg13g2_$kind[expr {$clock ne {} ? " on $clock" : {}}]"
+  }
+  lappend used [$best getName]
+  lassign [eco::centre $best] x y
+  eco::note "takes [$best getName] (sg13g2_$kind) at [eco::um $x], [eco::um $y] um, [eco::um $best_distance] um from its nets"
+  return $best
+}
+
+# The tie-high net of a spare's own cluster
+proc eco::tie_high {inst} {
+  variable block
+  set net [$block findNet "[eco::spare_cluster $inst]_high"]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"
+      || [[[$net getFirstOutput] getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_tiehi]} {
+    eco::fail "no tie-high net in the cluster of [$inst getName]"
+  }
+  return $net
+}
+
+# Connections
+proc eco::mark {net} {
+  variable touched
+  if {$net ne "NULL" && [lsearch -exact $touched [$net getName]] < 0} {
+    lappend touched [$net getName]
+  }
+}
+
+proc eco::connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco::fail "[$inst getName] has no pin $pin"
+  }
+  # Spare cells are kept from the repairs (dont_touch), which also bars
+  # their pins from a change: the mark is lifted for the edit alone.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco::mark $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco::mark $net
+  $inst setDoNotTouch $kept
+}
+
+proc eco::new_net {name} {
+  variable block
+  if {[$block findNet $name] ne "NULL"} {
+    eco::fail "net $name exists already"
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# Output of a spare gate onto a new net
+proc eco::drive {inst name} {
+  set net [eco::new_net $name]
+  eco::connect $inst [[[eco::output_iterm $inst] getMTerm] getName] $net
+  return $net
+}
+
+# Start and end of a step
+# The step records every instance with its master, place and orientation,
+# and at its end fails if any of them differs or if the count changed.
+proc eco::begin {} {
+  variable block
+  variable start_cells
+  set start_cells {}
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  global_route -start_incremental
+}
+
+proc eco::route {drc_report} {
+  variable block
+  variable touched
+  variable used
+  variable start_cells
+  # Wires of the changed nets go, and the incremental global route gives
+  # them new guides.
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  # Antenna faults may only be cured by layer changes in the routing: a
+  # diode or a repeater would be a new instance. ECO_ROUTE_ARGS holds the
+  # router's options that ask for that, and ECO_ROUTE_HOOK a script that
+  # checks the wiring after the route (both from the make include).
+  detailed_route -output_drc $drc_report -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+  set markers [eco::markers $drc_report]
+  set antennas [check_antennas]
+  set opens 0
+  if {[info exists ::env(ECO_ROUTE_HOOK)] && $::env(ECO_ROUTE_HOOK) ne ""} {
+    set opens [source $::env(ECO_ROUTE_HOOK)]
+  }
+  set cells [llength [$block getInsts]]
+  eco::note "nets rerouted [llength $touched], route markers $markers, antenna violations $antennas, wiring faults $opens"
+  if {$cells != [dict size $start_cells]} {
+    eco::fail "the instance count changed from [dict size $start_cells] to $cells"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+      eco::fail "new instance $name"
+    }
+    if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      eco::fail "instance $name changed master, place or orientation"
+    }
+  }
+  if {$markers != 0 || $antennas != 0 || $opens != 0} {
+    eco::fail "the route ends with $markers markers, $antennas antenna violations and $opens wiring faults"
+  }
+}
+
+# Markers in a route report; a report that is missing fails
+proc eco::markers {file} {
+  if {![file exists $file]} {
+    eco::fail "no route report $file"
+  }
+  set channel [open $file]
+  set count [regexp -all -line {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Gates used by a change, counted and held under the limit
+proc eco::count {change limit} {
+  variable used
+  set gates [llength $used]
+  eco::note "$change uses $gates spare cells: [join [lsort $used] {, }]"
+  if {$gates >= $limit} {
+    eco::fail "$change uses $gates spare cells, at or over the limit of $limit"
+  }
+  return $gates
+}
+
+proc eco::write_log {file} {
+  variable log
+  set channel [open $file w]
+  puts $channel [join $log \n]
+  close $channel
+}
+
+# Nearest pin of a net to a place
+proc eco::pin_near {net place} {
+  set best ""
+  set best_distance Inf
+  foreach iterm [$net getITerms] {
+    set point [eco::centre [$iterm getInst]]
+    set distance [eco::distance $point $place]
+    if {$distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    eco::fail "net [$net getName] has no pin"
+  }
+  return $best
+}
+
+# Place that a gate aims at: the centre of the nearest pins of the nets it
+# joins, and of any fixed points given
+proc eco::aim {nets anchor {points {}}} {
+  set all $points
+  foreach net $nets {
+    lappend all [eco::pin_near $net $anchor]
+  }
+  return [eco::centroid $all]
+}
+
+# The net from which a signal is buffered: back through buffers and
+# inverters; returns {net polarity}
+proc eco::source_of {net} {
+  set polarity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list $net $polarity]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[eco::is_inverter $master]} {
+      set polarity [expr {!$polarity}]
+    } elseif {![eco::is_buffer $master]} {
+      return [list $net $polarity]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  eco::fail "no source for net [$net getName]"
+}
+
+# The copy of a register's reset net nearest a place
+proc eco::reset_near {register place} {
+  lassign [eco::source_of [[$register findITerm RESET_B] getNet]] root polarity
+  return [lindex [eco::copy_near $root $place $polarity] 0]
+}
+
+# Nets of the copies of a signal with a polarity
+proc eco::copy_nets {net polarity} {
+  set nets {}
+  foreach item [eco::copies $net] {
+    if {[lindex $item 1] == $polarity} {
+      lappend nets [[lindex $item 0] getName]
+    }
+  }
+  return $nets
+}
+
+# A gate of the design whose inputs sit on the given nets, one on each set
+# (a set is a list of net names), with the master matching a pattern;
+# returns its output net
+proc eco::gate_on {pattern sets} {
+  variable block
+  set found {}
+  set first [lindex $sets 0]
+  foreach name $first {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp $pattern [[$inst getMaster] getName]] || [lsearch -exact $found $inst] >= 0} {
+        continue
+      }
+      set inputs {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend inputs [[$pin getNet] getName]
+        }
+      }
+      set all 1
+      foreach set $sets {
+        set hit 0
+        foreach input $inputs {
+          if {[lsearch -exact $set $input] >= 0} {
+            set hit 1
+          }
+        }
+        if {!$hit} {
+          set all 0
+        }
+      }
+      if {$all} {
+        lappend found $inst
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    eco::fail "[llength $found] gates $pattern sit on the nets asked for"
+  }
+  return [[eco::output_iterm [lindex $found 0]] getNet]
+}
+
+# Points for the timing records: nets and pins whose paths the change
+# touched, written for the timing script
+proc eco::write_points {file points} {
+  set channel [open $file w]
+  foreach point $points {
+    puts $channel $point
+  }
+  close $channel
+}

@@ -1,0 +1,187 @@
+# A1 change 2, SEGMENT_SHORT: STATUS[10] becomes a sticky bit, set one cycle
+# after a strobe leaves while a beat of the plane that it latches is unsent,
+# and cleared by writing 1 through the register crossing (design plan, A1
+# stepping). Metal-only: spares and ties of A0 alone.
+#
+# East, beside the streamer's output registers:
+#   quiet   = nor2(job_active, fetch_valid)
+#   held    = nor2(word_valid, mask_valid & ~mask_ready)
+#   drained = and4(quiet, held, offer count zero, tie high)   no beat unsent
+#   event   = strobe & ~drained                               nor2b, or nor2 on ~strobe
+#   a spare flop on the streamer's clock, reset by the core reset, holds it.
+# By the core registers:
+#   clear   = and4(STATUS decode, register write, reg_wdata[10], tie high)
+#   keep    = nor2b(clear, bit)                                bit & ~clear
+#   next    = or2(event, keep)                                 set wins
+#   a spare flop on the ungated core clock, reset by the core reset, holds
+#   the bit, and its output takes the place of the tie on the STATUS[10] read.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
+source [file join [file dirname [info script]] fastroute.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+
+set limit $::env(ECO_GATE_LIMIT)
+eco::begin
+
+# East
+set output_register [eco::register u_mask_streamer.mask_valid]
+set stream_clock [eco::clock_root [$output_register findITerm CLK]]
+set event_flop [eco::take sdfrbpq_1 [eco::centre $output_register] $stream_clock]
+set east [eco::centre $event_flop]
+
+set job_active [eco::q_net u_mask_streamer.job_active]
+set fetch_valid [eco::q_net u_mask_streamer.fetch_valid]
+set word_valid [eco::q_net u_mask_streamer.word_valid]
+set strobe [eco::q_net u_fire_sequencer.strobe]
+
+# mask_valid & ~mask_ready, the output register's held beat (~output_take)
+set mask_ready [[eco::block] findNet mask_ready]
+set held_beat [eco::gate_on {^sg13g2_nor2_[0-9]+$} [list \
+  [eco::copy_nets [eco::q_net u_mask_streamer.mask_valid] 1] [eco::copy_nets $mask_ready 0]]]
+# Offer count zero: the queue holds no word once the retiring one is counted
+set count_zero [eco::gate_on {^sg13g2_nor3_[0-9]+$} [list \
+  [eco::copy_nets [eco::q_net {u_mask_streamer.queue_count\[1\]}] 0] \
+  [eco::copy_nets [eco::q_net {u_mask_streamer.queue_count\[2\]}] 0]]]
+eco::note "held beat on [$held_beat getName], offer count zero on [$count_zero getName]"
+
+set sources [list $job_active $fetch_valid]
+set quiet_gate [eco::take nor2_1 [eco::aim $sources $east [list $east]]]
+set quiet [eco::drive $quiet_gate a1_segment_quiet]
+foreach pin {A B} net $sources {
+  eco::connect $quiet_gate $pin [lindex [eco::copy_near $net [eco::centre $quiet_gate]] 0]
+}
+
+set sources [list $word_valid $held_beat]
+set held_gate [eco::take nor2_1 [eco::aim $sources $east [list $east]]]
+set held [eco::drive $held_gate a1_segment_held]
+foreach pin {A B} net $sources {
+  eco::connect $held_gate $pin [lindex [eco::copy_near $net [eco::centre $held_gate]] 0]
+}
+
+set drained_gate [eco::take and4_1 [eco::aim [list $count_zero] $east \
+  [list $east [eco::centre $quiet_gate] [eco::centre $held_gate]]]]
+set drained [eco::drive $drained_gate a1_segment_drained]
+eco::connect $drained_gate A $quiet
+eco::connect $drained_gate B $held
+eco::connect $drained_gate C [lindex [eco::copy_near $count_zero [eco::centre $drained_gate]] 0]
+eco::connect $drained_gate D [eco::tie_high $drained_gate]
+
+# The strobe's nearest copy decides the gate: nor2b on the strobe, or nor2
+# on its complement
+lassign [eco::copy_near $strobe [eco::aim {} $east [list $east [eco::centre $drained_gate]]] any] \
+  strobe_copy strobe_polarity
+if {$strobe_polarity == 0} {
+  set event_gate [eco::take nor2b_1 [eco::aim [list $strobe_copy] $east [list $east [eco::centre $drained_gate]]]]
+  eco::connect $event_gate A $drained
+  eco::connect $event_gate B_N $strobe_copy
+} else {
+  set event_gate [eco::take nor2_1 [eco::aim [list $strobe_copy] $east [list $east [eco::centre $drained_gate]]]]
+  eco::connect $event_gate A $drained
+  eco::connect $event_gate B $strobe_copy
+}
+set event [eco::drive $event_gate a1_segment_event]
+eco::connect $event_flop D $event
+eco::connect $event_flop RESET_B [eco::reset_near $output_register $east]
+set event_q [[$event_flop findITerm Q] getNet]
+
+# By the core registers
+# The clears of STATUS[8] and [9] share two nets, the STATUS decode and the
+# register write; the read gate of STATUS[10] is the one that takes the
+# decode and a tie.
+proc cone_inputs {register} {
+  set names {}
+  set d_driver [[[$register findITerm D] getNet] getFirstOutput]
+  foreach iterm [[$d_driver getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend names [[$input getNet] getName]
+      }
+    }
+  }
+  return $names
+}
+set late_codes [eco::register u_core_regs.late_codes]
+set shared {}
+set line_length_inputs [cone_inputs [eco::register u_core_regs.line_length]]
+foreach name [cone_inputs $late_codes] {
+  if {[lsearch -exact $line_length_inputs $name] >= 0 && [lsearch -exact $shared $name] < 0} {
+    lappend shared $name
+  }
+}
+if {[llength $shared] != 2} {
+  eco::fail "the clears of STATUS\[8\] and \[9\] share [llength $shared] nets, not two: $shared"
+}
+set read_pins {}
+foreach name $shared {
+  foreach iterm [[[eco::block] findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      if {[[[[$net getFirstOutput] getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        lappend read_pins $pin
+      }
+    }
+  }
+}
+if {[llength $read_pins] != 1} {
+  eco::fail "[llength $read_pins] tie inputs sit on gates of the STATUS decode, not one"
+}
+set read_pin [lindex $read_pins 0]
+set read_gate [$read_pin getInst]
+set status_tie [[[[$read_pin getNet] getFirstOutput] getInst] getName]
+eco::note "STATUS\[10\] read gate [$read_gate getName] pin [[$read_pin getMTerm] getName], tie $status_tie"
+
+set core_clock [eco::clock_root [$late_codes findITerm CLK]]
+set bit_flop [eco::take sdfrbpq_1 [eco::centre $read_gate] $core_clock]
+set top [eco::centre $bit_flop]
+set bit [[$bit_flop findITerm Q] getNet]
+set wdata [eco::q_net {u_reg_crossing.reg_wdata\[10\]}]
+
+set sources [concat [lmap name $shared {[eco::block] findNet $name}] [list $wdata]]
+# The bit's next-state gates stand beside its flop, in the core registers'
+# cluster, and fetch their inputs from there.
+set clear_gate [eco::take and4_1 $top]
+set clear [eco::drive $clear_gate a1_segment_clear]
+foreach pin {A B C} net $sources {
+  eco::connect $clear_gate $pin [lindex [eco::copy_near $net [eco::centre $clear_gate]] 0]
+}
+eco::connect $clear_gate D [eco::tie_high $clear_gate]
+
+set keep_gate [eco::take nor2b_1 $top]
+set keep [eco::drive $keep_gate a1_segment_keep]
+eco::connect $keep_gate A $clear
+eco::connect $keep_gate B_N $bit
+
+set next_gate [eco::take or2_1 $top]
+set next [eco::drive $next_gate a1_segment_next]
+eco::connect $next_gate A $event_q
+eco::connect $next_gate B $keep
+eco::connect $bit_flop D $next
+eco::connect $bit_flop RESET_B [eco::reset_near $late_codes $top]
+eco::connect $read_gate [[$read_pin getMTerm] getName] $bit
+
+set gates [eco::count "SEGMENT_SHORT" $limit]
+
+# Points whose paths the change touched, for the timing records
+eco::write_points $::env(ECO_POINTS) [list \
+  "pin [$event_flop getName]/D" "pin [$bit_flop getName]/D" \
+  "net [$job_active getName]" "net [$fetch_valid getName]" "net [$word_valid getName]" \
+  "net [$held_beat getName]" "net [$count_zero getName]" "net [$strobe getName]" \
+  "net [[[$output_register findITerm Q] getNet] getName]" \
+  "pin [$read_gate getName]/[[$read_pin getMTerm] getName]" \
+  "net [$wdata getName]" "net [lindex $shared 0]" "net [lindex $shared 1]"]
+
+eco::route $::env(REPORTS_DIR)/eco_segment_short_drc.rpt
+eco::write_log $::env(ECO_LOG)
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
