@@ -4,8 +4,10 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
+# Synthesis and layout first: the other includes use their variables
 include tools/synth.mk
-include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
+include $(wildcard tools/layout.mk)
+include $(filter-out tools/synth.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
