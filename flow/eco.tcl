@@ -94,6 +94,37 @@ proc eco::q_net {name} {
   return $net
 }
 
+# Whether a register's flop holds the complement of its value: one that the
+# RTL sets on reset (synthesis names it ..$_DFF_PP1_ and the like) on a flop
+# that only resets
+proc eco::q_inverted {name} {
+  set inst [eco::register $name]
+  if {![regexp {\$_(S?DFFE?|DFFSRE?)_[NP][NP]([01])} [$inst getName] -> kind value]} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {$value == 1 && [$master findMTerm RESET_B] ne "NULL" && [$master findMTerm SET_B] eq "NULL"} {
+    return 1
+  }
+  return 0
+}
+
+# Nearest copy of a register's value to a place: {net polarity}, polarity
+# against the register's value
+proc eco::value_near {name place {polarity 0}} {
+  set inverted [eco::q_inverted $name]
+  if {$polarity eq "any"} {
+    lassign [eco::copy_near [eco::q_net $name] $place any] net copy_polarity
+    return [list $net [expr {$copy_polarity ^ $inverted}]]
+  }
+  return [list [lindex [eco::copy_near [eco::q_net $name] $place [expr {$polarity ^ $inverted}]] 0] $polarity]
+}
+
+# Nets that carry a register's value at a polarity
+proc eco::value_nets {name polarity} {
+  return [eco::copy_nets [eco::q_net $name] [expr {$polarity ^ [eco::q_inverted $name]}]]
+}
+
 proc eco::is_buffer {master} {
   return [regexp {^sg13g2_buf_[0-9]+$} [$master getName]]
 }

@@ -90,6 +90,11 @@ foreach lane $lanes {
     lappend registers [eco::register "${prefix}\\\[$bit\\\]"]
   }
   set q [lmap register $registers {[$register findITerm Q] getNet}]
+  foreach register $registers {
+    if {[eco::q_inverted [$register getName]]} {
+      eco::fail "lane $lane: [$register getName] holds the complement of its value"
+    }
+  }
   set places [lmap register $registers {eco::centre $register}]
 
   # The read loads of bits 1 and 0, found before any spare joins

@@ -4,9 +4,9 @@
 # stepping). Metal-only: spares and ties of A0 alone.
 #
 # East, beside the streamer's output registers:
-#   quiet   = nor2(job_active, fetch_valid)
-#   held    = nor2(word_valid, mask_valid & ~mask_ready)
-#   drained = and4(quiet, held, offer count zero, tie high)   no beat unsent
+#   idle    = nor2(fetch_valid, word_valid)
+#   taken   = inv(mask_valid & ~mask_ready)                  the output's load enable
+#   drained = and4(~job_active, idle, taken, offer count zero)   no beat unsent
 #   event   = strobe & ~drained                               nor2b, or nor2 on ~strobe
 #   a spare flop on the streamer's clock, reset by the core reset, holds it.
 # By the core registers:
@@ -30,46 +30,44 @@ set stream_clock [eco::clock_root [$output_register findITerm CLK]]
 set event_flop [eco::take sdfrbpq_1 [eco::centre $output_register] $stream_clock]
 set east [eco::centre $event_flop]
 
-set job_active [eco::q_net u_mask_streamer.job_active]
-set fetch_valid [eco::q_net u_mask_streamer.fetch_valid]
-set word_valid [eco::q_net u_mask_streamer.word_valid]
-set strobe [eco::q_net u_fire_sequencer.strobe]
+# Registers are read by their value: a flop that holds the complement (a
+# register set on reset) is read through a copy of the other polarity.
+set job_active u_mask_streamer.job_active
+set fetch_valid u_mask_streamer.fetch_valid
+set word_valid u_mask_streamer.word_valid
+set strobe u_fire_sequencer.strobe
 
 # mask_valid & ~mask_ready, the output register's held beat (~output_take)
 set mask_ready [[eco::block] findNet mask_ready]
 set held_beat [eco::gate_on {^sg13g2_nor2_[0-9]+$} [list \
-  [eco::copy_nets [eco::q_net u_mask_streamer.mask_valid] 1] [eco::copy_nets $mask_ready 0]]]
+  [eco::value_nets u_mask_streamer.mask_valid 1] [eco::copy_nets $mask_ready 0]]]
 # Offer count zero: the queue holds no word once the retiring one is counted
 set count_zero [eco::gate_on {^sg13g2_nor3_[0-9]+$} [list \
-  [eco::copy_nets [eco::q_net {u_mask_streamer.queue_count\[1\]}] 0] \
-  [eco::copy_nets [eco::q_net {u_mask_streamer.queue_count\[2\]}] 0]]]
+  [eco::value_nets {u_mask_streamer.queue_count\[1\]} 0] \
+  [eco::value_nets {u_mask_streamer.queue_count\[2\]} 0]]]
 eco::note "held beat on [$held_beat getName], offer count zero on [$count_zero getName]"
 
-set sources [list $job_active $fetch_valid]
-set quiet_gate [eco::take nor2_1 [eco::aim $sources $east [list $east]]]
-set quiet [eco::drive $quiet_gate a1_segment_quiet]
-foreach pin {A B} net $sources {
-  eco::connect $quiet_gate $pin [lindex [eco::copy_near $net [eco::centre $quiet_gate]] 0]
+set idle_gate [eco::take nor2_1 [eco::aim [list [eco::q_net $fetch_valid] [eco::q_net $word_valid]] $east [list $east]]]
+set idle [eco::drive $idle_gate a1_segment_idle]
+foreach pin {A B} register [list $fetch_valid $word_valid] {
+  eco::connect $idle_gate $pin [lindex [eco::value_near $register [eco::centre $idle_gate]] 0]
 }
 
-set sources [list $word_valid $held_beat]
-set held_gate [eco::take nor2_1 [eco::aim $sources $east [list $east]]]
-set held [eco::drive $held_gate a1_segment_held]
-foreach pin {A B} net $sources {
-  eco::connect $held_gate $pin [lindex [eco::copy_near $net [eco::centre $held_gate]] 0]
-}
+set taken_gate [eco::take inv_1 [eco::aim [list $held_beat] $east [list $east]]]
+set taken [eco::drive $taken_gate a1_segment_taken]
+eco::connect $taken_gate A [lindex [eco::copy_near $held_beat [eco::centre $taken_gate]] 0]
 
-set drained_gate [eco::take and4_1 [eco::aim [list $count_zero] $east \
-  [list $east [eco::centre $quiet_gate] [eco::centre $held_gate]]]]
+set drained_gate [eco::take and4_1 [eco::aim [list [eco::q_net $job_active] $count_zero] $east \
+  [list $east [eco::centre $idle_gate] [eco::centre $taken_gate]]]]
 set drained [eco::drive $drained_gate a1_segment_drained]
-eco::connect $drained_gate A $quiet
-eco::connect $drained_gate B $held
-eco::connect $drained_gate C [lindex [eco::copy_near $count_zero [eco::centre $drained_gate]] 0]
-eco::connect $drained_gate D [eco::tie_high $drained_gate]
+eco::connect $drained_gate A [lindex [eco::value_near $job_active [eco::centre $drained_gate] 1] 0]
+eco::connect $drained_gate B $idle
+eco::connect $drained_gate C $taken
+eco::connect $drained_gate D [lindex [eco::copy_near $count_zero [eco::centre $drained_gate]] 0]
 
 # The strobe's nearest copy decides the gate: nor2b on the strobe, or nor2
 # on its complement
-lassign [eco::copy_near $strobe [eco::aim {} $east [list $east [eco::centre $drained_gate]]] any] \
+lassign [eco::value_near $strobe [eco::aim {} $east [list $east [eco::centre $drained_gate]]] any] \
   strobe_copy strobe_polarity
 if {$strobe_polarity == 0} {
   set event_gate [eco::take nor2b_1 [eco::aim [list $strobe_copy] $east [list $east [eco::centre $drained_gate]]]]
@@ -146,16 +144,16 @@ set core_clock [eco::clock_root [$late_codes findITerm CLK]]
 set bit_flop [eco::take sdfrbpq_1 [eco::centre $read_gate] $core_clock]
 set top [eco::centre $bit_flop]
 set bit [[$bit_flop findITerm Q] getNet]
-set wdata [eco::q_net {u_reg_crossing.reg_wdata\[10\]}]
+set wdata {u_reg_crossing.reg_wdata\[10\]}
 
-set sources [concat [lmap name $shared {[eco::block] findNet $name}] [list $wdata]]
 # The bit's next-state gates stand beside its flop, in the core registers'
 # cluster, and fetch their inputs from there.
 set clear_gate [eco::take and4_1 $top]
 set clear [eco::drive $clear_gate a1_segment_clear]
-foreach pin {A B C} net $sources {
-  eco::connect $clear_gate $pin [lindex [eco::copy_near $net [eco::centre $clear_gate]] 0]
+foreach pin {A B} name $shared {
+  eco::connect $clear_gate $pin [lindex [eco::copy_near [[eco::block] findNet $name] [eco::centre $clear_gate]] 0]
 }
+eco::connect $clear_gate C [lindex [eco::value_near $wdata [eco::centre $clear_gate]] 0]
 eco::connect $clear_gate D [eco::tie_high $clear_gate]
 
 set keep_gate [eco::take nor2b_1 $top]
@@ -176,11 +174,12 @@ set gates [eco::count "SEGMENT_SHORT" $limit]
 # Points whose paths the change touched, for the timing records
 eco::write_points $::env(ECO_POINTS) [list \
   "pin [$event_flop getName]/D" "pin [$bit_flop getName]/D" \
-  "net [$job_active getName]" "net [$fetch_valid getName]" "net [$word_valid getName]" \
-  "net [$held_beat getName]" "net [$count_zero getName]" "net [$strobe getName]" \
+  "net [[eco::q_net $job_active] getName]" "net [[eco::q_net $fetch_valid] getName]" \
+  "net [[eco::q_net $word_valid] getName]" "net [$held_beat getName]" "net [$count_zero getName]" \
+  "net [[eco::q_net $strobe] getName]" \
   "net [[[$output_register findITerm Q] getNet] getName]" \
   "pin [$read_gate getName]/[[$read_pin getMTerm] getName]" \
-  "net [$wdata getName]" "net [lindex $shared 0]" "net [lindex $shared 1]"]
+  "net [[eco::q_net $wdata] getName]" "net [lindex $shared 0]" "net [lindex $shared 1]"]
 
 eco::route $::env(REPORTS_DIR)/eco_segment_short_drc.rpt
 eco::write_log $::env(ECO_LOG)
