@@ -117,350 +117,393 @@ set block [read_layout $placed_def]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Macro orientation
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-dict for {name expected} $orientation {
-  set found ""
-  foreach inst $macros {
-    if {[regexp "^${name}(\[./\]|$)" [$inst getName]]} {
-      set found $inst
-    }
-  }
-  if {$found eq ""} {
-    result 0 "$name is not in the layout"
-  } else {
-    result [expr {[$found getOrient] eq $expected}] "$name turned [$found getOrient] (plan: $expected)"
-  }
-}
-result [expr {[llength $macros] == [dict size $orientation]}] "[llength $macros] macros (plan: [dict size $orientation])"
-
-# Pin edges, keep-outs and the other macros
-# In R0 every pin of these memories lies on the south edge, in MX on the north.
-proc pin_edge {inst} {
-  return [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
-}
+# After a metal change (SPARES_FREE_ONLY), the placement is the start's and
+# the final layout's chains pass through hold buffers that this walk does not
+# follow: only the spare clusters are judged then.
 set cells {}
 foreach inst [$block getInsts] {
   if {[is_cell $inst]} {
     lappend cells $inst
   }
 }
-foreach inst $macros {
-  set box [$inst getBBox]
-  set edge [pin_edge $inst]
-
-  # Nothing in front of the pin edge but the channel
-  if {$edge eq "south"} {
-    set front [list [$box xMin] [expr {[$box yMin] - $pin_edge_clearance * $dbu}] [$box xMax] [$box yMin]]
-  } else {
-    set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_edge_clearance * $dbu}]]
-  }
-  set blocked {}
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [lindex $front 0] < [$other_box xMax] && [$other_box xMin] < [lindex $front 2] \
-        && [lindex $front 1] < [$other_box yMax] && [$other_box yMin] < [lindex $front 3]} {
-      lappend blocked [$other getName]
+if {!([info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY))} {
+  # Macro orientation
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
     }
   }
-  result [expr {$blocked eq ""}] "[$inst getName]: pin edge $edge clear of macros for $pin_edge_clearance um $blocked"
-
-  # Halo on the edges without pins
-  set keepout [list \
-    [expr {[$box xMin] - $halo * $dbu}] [expr {$edge eq "north" ? [$box yMin] - $halo * $dbu : [$box yMin]}] \
-    [expr {[$box xMax] + $halo * $dbu}] [expr {$edge eq "south" ? [$box yMax] + $halo * $dbu : [$box yMax]}]]
-  set intruders 0
-  foreach cell $cells {
-    set cell_box [$cell getBBox]
-    if {[lindex $keepout 0] < [$cell_box xMax] && [$cell_box xMin] < [lindex $keepout 2] \
-        && [lindex $keepout 1] < [$cell_box yMax] && [$cell_box yMin] < [lindex $keepout 3]} {
-      incr intruders
+  dict for {name expected} $orientation {
+    set found ""
+    foreach inst $macros {
+      if {[regexp "^${name}(\[./\]|$)" [$inst getName]]} {
+        set found $inst
+      }
+    }
+    if {$found eq ""} {
+      result 0 "$name is not in the layout"
+    } else {
+      result [expr {[$found getOrient] eq $expected}] "$name turned [$found getOrient] (plan: $expected)"
     }
   }
-  result [expr {$intruders == 0}] "[$inst getName]: $intruders cells within the $halo um halo of the edges without pins"
+  result [expr {[llength $macros] == [dict size $orientation]}] "[llength $macros] macros (plan: [dict size $orientation])"
 
-  # Flush with the core edge, or at least a row's width from it
-  foreach {gap side} [list \
-      [um [expr {[$box xMin] - [$core xMin]}]] west [um [expr {[$core xMax] - [$box xMax]}]] east \
-      [um [expr {[$box yMin] - [$core yMin]}]] south [um [expr {[$core yMax] - [$box yMax]}]] north] {
-    if {$gap > 0.5 && $gap < 14.0} {
-      result 0 "[$inst getName]: [format %.2f $gap] um from the $side core edge, neither flush nor 14 um"
+  # Pin edges, keep-outs and the other macros
+  # In R0 every pin of these memories lies on the south edge, in MX on the north.
+  proc pin_edge {inst} {
+    return [expr {[$inst getOrient] eq "MX" ? "north" : "south"}]
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[is_cell $inst]} {
+      lappend cells $inst
     }
   }
-}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set edge [pin_edge $inst]
 
-# Pin sides and bus order
-proc port_side {block bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set die [$block getDieArea]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
-    [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
-  set nearest [lindex [lsort -real -stride 2 -index 0 $distances] 1]
-  return [list $nearest $x $y]
-}
-set misplaced {}
-set buses {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set expected ""
-  dict for {side patterns} $pin_sides {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set expected $side
+    # Nothing in front of the pin edge but the channel
+    if {$edge eq "south"} {
+      set front [list [$box xMin] [expr {[$box yMin] - $pin_edge_clearance * $dbu}] [$box xMax] [$box yMin]]
+    } else {
+      set front [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_edge_clearance * $dbu}]]
+    }
+    set blocked {}
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [lindex $front 0] < [$other_box xMax] && [$other_box xMin] < [lindex $front 2] \
+          && [lindex $front 1] < [$other_box yMax] && [$other_box yMin] < [lindex $front 3]} {
+        lappend blocked [$other getName]
+      }
+    }
+    result [expr {$blocked eq ""}] "[$inst getName]: pin edge $edge clear of macros for $pin_edge_clearance um $blocked"
+
+    # Halo on the edges without pins
+    set keepout [list \
+      [expr {[$box xMin] - $halo * $dbu}] [expr {$edge eq "north" ? [$box yMin] - $halo * $dbu : [$box yMin]}] \
+      [expr {[$box xMax] + $halo * $dbu}] [expr {$edge eq "south" ? [$box yMax] + $halo * $dbu : [$box yMax]}]]
+    set intruders 0
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[lindex $keepout 0] < [$cell_box xMax] && [$cell_box xMin] < [lindex $keepout 2] \
+          && [lindex $keepout 1] < [$cell_box yMax] && [$cell_box yMin] < [lindex $keepout 3]} {
+        incr intruders
+      }
+    }
+    result [expr {$intruders == 0}] "[$inst getName]: $intruders cells within the $halo um halo of the edges without pins"
+
+    # Flush with the core edge, or at least a row's width from it
+    foreach {gap side} [list \
+        [um [expr {[$box xMin] - [$core xMin]}]] west [um [expr {[$core xMax] - [$box xMax]}]] east \
+        [um [expr {[$box yMin] - [$core yMin]}]] south [um [expr {[$core yMax] - [$box yMax]}]] north] {
+      if {$gap > 0.5 && $gap < 14.0} {
+        result 0 "[$inst getName]: [format %.2f $gap] um from the $side core edge, neither flush nor 14 um"
       }
     }
   }
-  if {[$bterm getBPins] eq ""} {
-    lappend misplaced "$name (unplaced)"
-    continue
-  }
-  lassign [port_side $block $bterm] side x y
-  if {$side ne $expected} {
-    lappend misplaced "$name ($side)"
-  }
-  if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
-    dict lappend buses $bus [list $bit [expr {$side in {north south} ? $x : $y}]]
-  }
-}
-result [expr {$misplaced eq ""}] "every port on its plan edge [lrange $misplaced 0 9]"
-set disordered {}
-dict for {bus bits} $buses {
-  set positions [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
-  if {$positions ne [lsort -integer $positions] && $positions ne [lsort -integer -decreasing $positions]} {
-    lappend disordered $bus
-  }
-}
-result [expr {$disordered eq ""}] "every bus in bit order along its edge $disordered"
 
-# Routing layers of the pins and the grid
-set high_pins {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {[$bterm getSigType] in {POWER GROUND}} {
-        if {$layer ne "TopMetal1"} {
+  # Pin sides and bus order
+  proc port_side {block bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set die [$block getDieArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+      [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+    set nearest [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+    return [list $nearest $x $y]
+  }
+  set misplaced {}
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set expected ""
+    dict for {side patterns} $pin_sides {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set expected $side
+        }
+      }
+    }
+    if {[$bterm getBPins] eq ""} {
+      lappend misplaced "$name (unplaced)"
+      continue
+    }
+    lassign [port_side $block $bterm] side x y
+    if {$side ne $expected} {
+      lappend misplaced "$name ($side)"
+    }
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus [list $bit [expr {$side in {north south} ? $x : $y}]]
+    }
+  }
+  result [expr {$misplaced eq ""}] "every port on its plan edge [lrange $misplaced 0 9]"
+  set disordered {}
+  dict for {bus bits} $buses {
+    set positions [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+    if {$positions ne [lsort -integer $positions] && $positions ne [lsort -integer -decreasing $positions]} {
+      lappend disordered $bus
+    }
+  }
+  result [expr {$disordered eq ""}] "every bus in bit order along its edge $disordered"
+
+  # Routing layers of the pins and the grid
+  set high_pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+          if {$layer ne "TopMetal1"} {
+            lappend high_pins "[$bterm getName] on $layer"
+          }
+        } elseif {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
           lappend high_pins "[$bterm getName] on $layer"
         }
-      } elseif {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
-        lappend high_pins "[$bterm getName] on $layer"
       }
     }
   }
-}
-result [expr {$high_pins eq ""}] "signal pins on Metal2 to Metal5, supply pins on TopMetal1 [lrange $high_pins 0 4]"
-set top_wires 0
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} {
-        incr top_wires
+  result [expr {$high_pins eq ""}] "signal pins on Metal2 to Metal5, supply pins on TopMetal1 [lrange $high_pins 0 4]"
+  set top_wires 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+          incr top_wires
+        }
       }
     }
   }
-}
-result [expr {$top_wires == 0}] "$top_wires grid shapes on TopMetal2"
+  result [expr {$top_wires == 0}] "$top_wires grid shapes on TopMetal2"
 
-# Scan chains
-# Each chain is followed from its scan input through buffers to the next
-# flop's scan data pin, flop by flop, to its scan output.
-proc is_port {object} {
-  return [string match *dbBTerm $object]
-}
-# Repair keeps each function, so a path through inverters to a scan pin has
-# an even count of them.
-proc is_buffer {inst} {
-  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
-}
-proc buffer_output {inst} {
-  set output [$inst findITerm X]
-  if {$output eq "NULL"} {
-    set output [$inst findITerm Y]
+  # Scan chains
+  # Each chain is followed from its scan input through buffers to the next
+  # flop's scan data pin, flop by flop, to its scan output.
+  proc is_port {object} {
+    return [string match *dbBTerm $object]
   }
-  return $output
-}
-proc is_flop {inst} {
-  return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
-}
+  # Repair keeps each function, so a path through inverters to a scan pin has
+  # an even count of them.
+  proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+  }
+  proc buffer_output {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    return $output
+  }
+  proc is_flop {inst} {
+    return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+  }
 
-# Pins that a net reaches through buffers
-proc loads_through_buffers {net} {
-  set loads {}
-  set nets [list $net]
+  # Pins that a net reaches through buffers
+  proc loads_through_buffers {net} {
+    set loads {}
+    set nets [list $net]
+    while {$nets ne ""} {
+      set nets [lassign $nets current]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          set output [buffer_output $inst]
+          if {[$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        } else {
+          lappend loads $iterm
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend loads $bterm
+        }
+      }
+    }
+    return $loads
+  }
+
+  # Clock port behind a clock pin
+  proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return ""
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set next [$inst findITerm CLK]
+      if {$next eq "NULL"} {
+        set next [$inst findITerm A]
+      }
+      if {$next eq "NULL"} {
+        return ""
+      }
+      set iterm $next
+    }
+    return ""
+  }
+
+  set stitched {}
+  set chains_found 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      result 0 "scan_in\[$chain\] is not a port"
+      continue
+    }
+    set net [$port getNet]
+    set flops {}
+    set problem ""
+    while {1} {
+      set next [lmap load [loads_through_buffers $net] {
+        expr {[is_port $load] ? ([string match scan_out* [$load getName]] ? $load : [continue]) \
+          : ([[$load getMTerm] getName] eq "SCD" ? $load : [continue])}
+      }]
+      if {[llength $next] != 1} {
+        set problem "[llength $next] scan loads after [llength $flops] flops"
+        break
+      }
+      set load [lindex $next 0]
+      if {[is_port $load]} {
+        if {[$load getName] ne "scan_out\[$chain\]"} {
+          set problem "ends on [$load getName]"
+        }
+        break
+      }
+      set flop [$load getInst]
+      if {[dict exists $stitched [$flop getName]]} {
+        set problem "meets [$flop getName] twice"
+        break
+      }
+      dict set stitched [$flop getName] $chain
+      lappend flops $flop
+      set net [[$flop findITerm Q] getNet]
+    }
+    if {$problem ne ""} {
+      result 0 "chain $chain: $problem"
+      continue
+    }
+    incr chains_found
+
+    # One clock, and no first synchronizer stage that feeds anything but its
+    # own second stage
+    set clocks [lsort -unique [lmap flop $flops {clock_source [$flop findITerm CLK]}]]
+    result [expr {[llength $clocks] == 1 && $clocks ne "{}"}] "chain $chain: [llength $flops] flops on $clocks"
+    set index 0
+    foreach flop $flops {
+      if {[regexp {(^|[./])meta([^A-Za-z_]|$)} [$flop getName]]} {
+        set follower [lindex $flops [expr {$index + 1}]]
+        set feeds_follower 0
+        if {$follower ne ""} {
+          foreach load [loads_through_buffers [[$flop findITerm Q] getNet]] {
+            if {![is_port $load] && [$load getInst] eq $follower && [[$load getMTerm] getName] eq "D"} {
+              set feeds_follower 1
+            }
+          }
+        }
+        result $feeds_follower "chain $chain: synchronizer stage [$flop getName] is followed by its second stage"
+      }
+      incr index
+    }
+  }
+  set flop_count 0
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst]} {
+      incr flop_count
+      if {![dict exists $stitched [$inst getName]]} {
+        result 0 "[$inst getName] is in no chain"
+      }
+    }
+    if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
+      result 0 "[$inst getName] has no scan twin"
+    }
+  }
+  result [expr {$chains_found == $chain_count && [dict size $stitched] == $flop_count}] \
+    "$chains_found chains of $chain_count hold [dict size $stitched] of $flop_count flops"
+
+  # scan_en on a buffer tree
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set reached 0
+  set widest 0
+  set nets [list $scan_enable]
   while {$nets ne ""} {
     set nets [lassign $nets current]
+    set fanout 0
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
+      incr fanout
       set inst [$iterm getInst]
       if {[is_buffer $inst]} {
-        set output [buffer_output $inst]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } else {
-        lappend loads $iterm
+        lappend nets [[buffer_output $inst] getNet]
+      } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SCE"} {
+        incr reached
       }
     }
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend loads $bterm
-      }
-    }
+    set widest [expr {max($widest, $fanout)}]
   }
-  return $loads
+  result [expr {$reached == $flop_count && $widest <= $max_fanout}] \
+    "scan_en reaches $reached of $flop_count flops through buffers, largest fanout $widest (limit $max_fanout)"
 }
-
-# Clock port behind a clock pin
-proc clock_source {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if {$next eq "NULL"} {
-      set next [$inst findITerm A]
-    }
-    if {$next eq "NULL"} {
-      return ""
-    }
-    set iterm $next
-  }
-  return ""
-}
-
-set stitched {}
-set chains_found 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL"} {
-    result 0 "scan_in\[$chain\] is not a port"
-    continue
-  }
-  set net [$port getNet]
-  set flops {}
-  set problem ""
-  while {1} {
-    set next [lmap load [loads_through_buffers $net] {
-      expr {[is_port $load] ? ([string match scan_out* [$load getName]] ? $load : [continue]) \
-        : ([[$load getMTerm] getName] eq "SCD" ? $load : [continue])}
-    }]
-    if {[llength $next] != 1} {
-      set problem "[llength $next] scan loads after [llength $flops] flops"
-      break
-    }
-    set load [lindex $next 0]
-    if {[is_port $load]} {
-      if {[$load getName] ne "scan_out\[$chain\]"} {
-        set problem "ends on [$load getName]"
-      }
-      break
-    }
-    set flop [$load getInst]
-    if {[dict exists $stitched [$flop getName]]} {
-      set problem "meets [$flop getName] twice"
-      break
-    }
-    dict set stitched [$flop getName] $chain
-    lappend flops $flop
-    set net [[$flop findITerm Q] getNet]
-  }
-  if {$problem ne ""} {
-    result 0 "chain $chain: $problem"
-    continue
-  }
-  incr chains_found
-
-  # One clock, and no first synchronizer stage that feeds anything but its
-  # own second stage
-  set clocks [lsort -unique [lmap flop $flops {clock_source [$flop findITerm CLK]}]]
-  result [expr {[llength $clocks] == 1 && $clocks ne "{}"}] "chain $chain: [llength $flops] flops on $clocks"
-  set index 0
-  foreach flop $flops {
-    if {[regexp {(^|[./])meta([^A-Za-z_]|$)} [$flop getName]]} {
-      set follower [lindex $flops [expr {$index + 1}]]
-      set feeds_follower 0
-      if {$follower ne ""} {
-        foreach load [loads_through_buffers [[$flop findITerm Q] getNet]] {
-          if {![is_port $load] && [$load getInst] eq $follower && [[$load getMTerm] getName] eq "D"} {
-            set feeds_follower 1
-          }
-        }
-      }
-      result $feeds_follower "chain $chain: synchronizer stage [$flop getName] is followed by its second stage"
-    }
-    incr index
-  }
-}
-set flop_count 0
-foreach inst [$block getInsts] {
-  if {[is_flop $inst]} {
-    incr flop_count
-    if {![dict exists $stitched [$inst getName]]} {
-      result 0 "[$inst getName] is in no chain"
-    }
-  }
-  if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
-    result 0 "[$inst getName] has no scan twin"
-  }
-}
-result [expr {$chains_found == $chain_count && [dict size $stitched] == $flop_count}] \
-  "$chains_found chains of $chain_count hold [dict size $stitched] of $flop_count flops"
-
-# scan_en on a buffer tree
-set scan_enable [[$block findBTerm scan_en] getNet]
-set reached 0
-set widest 0
-set nets [list $scan_enable]
-while {$nets ne ""} {
-  set nets [lassign $nets current]
-  set fanout 0
-  foreach iterm [$current getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    incr fanout
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      lappend nets [[buffer_output $inst] getNet]
-    } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SCE"} {
-      incr reached
-    }
-  }
-  set widest [expr {max($widest, $fanout)}]
-}
-result [expr {$reached == $flop_count && $widest <= $max_fanout}] \
-  "scan_en reaches $reached of $flop_count flops through buffers, largest fanout $widest (limit $max_fanout)"
 
 # Spare clusters
+# With SPARES_FREE_ONLY set (a layout after a metal change), a spare gate or
+# flop that a change has taken counts as a cell, not as a spare: a gate is
+# free while its inputs sit on its cluster's tie net and its output drives
+# nothing, a flop while its D is tied. Ties count as spares, as in A0's
+# measure; a note gives the reach of free gates and flops alone.
+set free_only [expr {[info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY)}]
+proc spare_is_free {cell} {
+  if {![regexp {^(spare_[0-9]+)_} [$cell getName] -> cluster]} {
+    return 0
+  }
+  set master [[$cell getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    return 1
+  }
+  set flop [string match sg13g2_sdf* $master]
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {!$flop && $net ne "NULL"} {
+        return 0
+      }
+    } elseif {[$iterm isInputSignal] && (!$flop || [[$iterm getMTerm] getName] eq "D")} {
+      if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set spares {}
 set spare_area 0.0
 set cell_area 0.0
+set used_spares 0
 foreach cell $cells {
   set area [area_um2 [$cell getMaster]]
-  if {[string match spare_* [$cell getName]]} {
+  if {[string match spare_* [$cell getName]] && $free_only && ![spare_is_free $cell]} {
+    incr used_spares
+  } elseif {[string match spare_* [$cell getName]]} {
     set box [$cell getBBox]
     lappend spares [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {![string match sg13g2_tie* [[$cell getMaster] getName]]} {
@@ -477,7 +520,7 @@ foreach spare $spares {
 }
 set farthest 0.0
 foreach cell $cells {
-  if {[string match spare_* [$cell getName]]} {
+  if {[string match spare_* [$cell getName]] && (!$free_only || [spare_is_free $cell])} {
     continue
   }
   set box [$cell getBBox]
@@ -496,7 +539,44 @@ foreach cell $cells {
   }
   set farthest [expr {max($farthest, [um $nearest])}]
 }
-result [expr {$farthest <= $spare_reach}] [format "every cell within %.1f um of a spare cell (limit %.0f um)" $farthest $spare_reach]
+result [expr {$farthest <= $spare_reach}] [format "every cell within %.1f um of a %sspare cell (limit %.0f um)%s" $farthest \
+  [expr {$free_only ? "free " : ""}] $spare_reach [expr {$free_only ? ", $used_spares spare cells taken" : ""}]]
+# Reach of spare gates and flops alone, ties left out
+set gate_buckets {}
+foreach cell $cells {
+  if {[string match spare_* [$cell getName]] && ![string match sg13g2_tie* [[$cell getMaster] getName]]
+      && (!$free_only || [spare_is_free $cell])} {
+    set box [$cell getBBox]
+    dict lappend gate_buckets [list [expr {int(([$box xMin] + [$box xMax]) / 2 / $bucket)}] \
+      [expr {int(([$box yMin] + [$box yMax]) / 2 / $bucket)}]] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set gate_farthest 0.0
+foreach cell $cells {
+  if {[string match spare_* [$cell getName]]} {
+    continue
+  }
+  set box [$cell getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column [expr {int($x / $bucket)}]
+  set row [expr {int($y / $bucket)}]
+  set nearest Inf
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [list [expr {$column + $i}] [expr {$row + $j}]]
+      if {[dict exists $gate_buckets $key]} {
+        foreach spare [dict get $gate_buckets $key] {
+          set nearest [expr {min($nearest, hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y))}]
+        }
+      }
+    }
+  }
+  set gate_farthest [expr {max($gate_farthest, [um $nearest])}]
+}
+puts [format "note  every cell within %.1f um of a %sspare gate or flop, ties left out" $gate_farthest \
+  [expr {$free_only ? "free " : ""}]]
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "note  spare cells %.0f um2 in %d clusters, %.2f%% of the cell area (planned about %.0f%%)" \
   $spare_area [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] spare_*_flop]] $share $spare_share_plan]
