@@ -4,10 +4,40 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-# Synthesis and layout first: the other includes use their variables
+# Synthesis, layout and A1 first: the revision below and the other
+# includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk)
-include $(filter-out tools/synth.mk tools/layout.mk,$(sort $(wildcard tools/*.mk)))
+include $(wildcard tools/layout.mk tools/eco.mk)
+
+# Revision that the own checks judge: a0 (default) or a1, e.g. make
+# own-checks REV=a1. A1's views come from make a1, its results go to build/a1.
+REV ?= a0
+ifeq ($(REV),a0)
+REV_OUT := build
+REV_DEF := build/layout/final.def
+REV_GDS := build/layout/final.gds
+REV_NETLIST := build/layout/final.v
+REV_SPEF := $(LAYOUT_RESULTS)/6_final.spef
+REV_RTL := $(RTL_FILES)
+REV_TB := tb
+REV_LAYOUT := layout-final
+REV_SOURCES :=
+else ifeq ($(REV),a1)
+REV_OUT := build/a1
+REV_DEF := build/a1/final.def
+REV_GDS := build/a1/final.gds
+REV_NETLIST := build/a1/final.v
+REV_SPEF := build/a1/final.spef
+REV_RTL := $(A1_RTL_FILES)
+REV_TB := $(A1_SRC)/tb
+REV_LAYOUT := a1-layout
+REV_SOURCES := $(A1_SRC)/applied
+else
+$(error REV is a0 or a1, not $(REV))
+endif
+POWER_DIR := $(REV_OUT)/power
+
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -36,14 +66,14 @@ ci: function synth equiv reset-x
 	$(MAKE) equiv-layout layout-early
 
 # Core clock insertion delay at the slow corner, on the final layout
-clock-insertion: layout-final
-	openroad -no_init -exit checks/clock_insertion.tcl
+clock-insertion: $(REV_LAYOUT)
+	LAYOUT_DEF=$(abspath $(REV_DEF)) openroad -no_init -exit checks/clock_insertion.tcl
 
 # No TopMetal2 in the block's GDS, so the kit's TM2.bR spacing has nothing to hold
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-topmetal2: layout-final
-	$(PYTHON_KLAYOUT) checks/topmetal2.py build/layout/final.gds
+topmetal2: $(REV_LAYOUT)
+	$(PYTHON_KLAYOUT) checks/topmetal2.py $(REV_GDS)
 
 # Idle against full-load standard-cell power at the typical corner, each from
 # its own run of the final netlist over a steady window: idle after reset from
@@ -53,34 +83,45 @@ IDLE_RATIO_LIMIT ?= 0.15
 # Each window has an explicit rule: a pattern rule for them lost to the
 # simulation's own pattern rule in a clean build, which then ran a test named
 # after the window.
-build/power/workload_window.vcd: build/power/workload.vcd checks/idle_power_window.py
+$(POWER_DIR)/workload_window.vcd: $(POWER_DIR)/workload.vcd checks/idle_power_window.py
 	python3 checks/idle_power_window.py $< workload $@
 
-build/power/idle_window.vcd: build/power/idle.vcd checks/idle_power_window.py
+$(POWER_DIR)/idle_window.vcd: $(POWER_DIR)/idle.vcd checks/idle_power_window.py
 	python3 checks/idle_power_window.py $< idle $@
 
 # Between sheets: the stopped tail of the workload run
-build/power/between_window.vcd: build/power/workload.vcd checks/idle_power_window.py
+$(POWER_DIR)/between_window.vcd: $(POWER_DIR)/workload.vcd checks/idle_power_window.py
 	python3 checks/idle_power_window.py $< between $@
 
-.INTERMEDIATE: build/power/workload.vcd build/power/idle.vcd
+.INTERMEDIATE: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd
 
-idle-power: build/power/workload_window.vcd build/power/idle_window.vcd build/power/between_window.vcd layout-final
-	WORKLOAD_ACTIVITY=build/power/workload_window.vcd IDLE_ACTIVITY=build/power/idle_window.vcd \
-	BETWEEN_ACTIVITY=build/power/between_window.vcd \
+idle-power: $(POWER_DIR)/workload_window.vcd $(POWER_DIR)/idle_window.vcd $(POWER_DIR)/between_window.vcd $(REV_LAYOUT)
+	LAYOUT_DEF=$(abspath $(REV_DEF)) WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_window.vcd IDLE_ACTIVITY=$(POWER_DIR)/idle_window.vcd \
+	BETWEEN_ACTIVITY=$(POWER_DIR)/between_window.vcd \
 	IDLE_RATIO_LIMIT=$(IDLE_RATIO_LIMIT) \
-	openroad -no_init -no_splash -threads 4 -exit checks/idle_power.tcl > build/power/idle_power.log 2>&1; \
+	openroad -no_init -no_splash -threads 4 -exit checks/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1; \
 	status=$$?; \
-	grep -E '^(workload|idle|between|ratio|PASS|FAIL)' build/power/idle_power.log; \
-	test $$status -eq 0 && grep -q '^PASS' build/power/idle_power.log
+	grep -E '^(workload|idle|between|ratio|PASS|FAIL)' $(POWER_DIR)/idle_power.log; \
+	test $$status -eq 0 && grep -q '^PASS' $(POWER_DIR)/idle_power.log
 
 # The README's layout picture, reduced from the final layout's picture
 .PHONY: runs-picture
 runs-picture: layout-final
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/06_routed.png
 
+# Spare reach: on A0 with the floorplan check; on A1, whose placement is A0's,
+# the free spares of the final layout (the used ones count as cells)
+.PHONY: spare-reach
+ifeq ($(REV),a1)
+spare-reach: a1-layout $(LAYOUT_DIR)/floorplan.def
+	SPARES_FREE_ONLY=1 LAYOUT_FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/floorplan.def) LAYOUT_PLACED_DEF=$(abspath $(REV_DEF)) \
+		openroad -no_init -exit checks/floorplan_check.tcl
+else
+spare-reach: layout-check
+endif
+
 # The project's own checks of targets that the sign-off command does not measure
-own-checks: reset-x layout-check clock-insertion topmetal2 idle-power scan-shift
+own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift
 
 # Every result from a clean checkout to GDS and the hand-off views, then the
 # whole sign-off and the project's own checks. A failing check fails the

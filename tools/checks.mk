@@ -10,11 +10,11 @@ KIT_SIM_MODELS = \
 .PHONY: reset-x
 
 # No control output unknown after reset, four-state, on the RTL
-reset-x: build/checks/reset_x.log
+reset-x: $(REV_OUT)/checks/reset_x.log
 
-build/checks/reset_x.log: tb/reset_x_tb.sv $(RTL_FILES)
+$(REV_OUT)/checks/reset_x.log: $(REV_SOURCES) $(REV_TB)/reset_x_tb.sv $(REV_RTL)
 	@mkdir -p $(dir $@)
-	poppy sim +define+FUNCTIONAL $(KIT_SIM_MODELS) $(RTL_FILES) tb/reset_x_tb.sv --top reset_x_tb > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
+	poppy sim +define+FUNCTIONAL $(KIT_SIM_MODELS) $(REV_RTL) $(REV_TB)/reset_x_tb.sv --top reset_x_tb > $@.tmp 2>&1 || { cat $@.tmp; exit 1; }
 	@grep -q '^RESET-X PASS' $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
@@ -24,11 +24,11 @@ build/checks/reset_x.log: tb/reset_x_tb.sv $(RTL_FILES)
 # delays from an SDF of the final layout at the slow corner, so that clock
 # skew and hold on the shift paths are simulated, not assumed. Failed timing
 # checks turn the flop's output unknown, which the testbench catches.
-SCAN_NETLIST ?= build/layout/final.v
-SCAN_DIR ?= build/scan
-SCAN_SPEF = $(LAYOUT_RESULTS)/6_final.spef
+SCAN_NETLIST ?= $(REV_NETLIST)
+SCAN_DIR ?= $(REV_OUT)/scan
+SCAN_SPEF = $(REV_SPEF)
 
-scan-shift: layout-final
+scan-shift: $(REV_LAYOUT)
 	@mkdir -p $(SCAN_DIR)
 	SCAN_NETLIST=$(abspath $(SCAN_NETLIST)) SCAN_SPEF=$(abspath $(SCAN_SPEF)) SCAN_DIR=$(abspath $(SCAN_DIR)) \
 		openroad -no_init -exit -threads 4 checks/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1; \
@@ -41,9 +41,8 @@ scan-shift: layout-final
 	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/shift.log || { cat $(SCAN_DIR)/shift.log; exit 1; }
 
 # Gate-level activity of the final netlist for the idle power check
-POWER_DIR := build/power
-
-$(POWER_DIR)/%.vcd: build/layout/final.v tb/ginseng_model.sv tb/ginseng_hdc_tb.sv
+# (POWER_DIR is the revision's, from the Makefile)
+$(POWER_DIR)/%.vcd: $(REV_NETLIST) $(REV_TB)/ginseng_model.sv $(REV_TB)/ginseng_hdc_tb.sv
 	@mkdir -p $(dir $@)
-	poppy sim +define+FUNCTIONAL -nospecify --threads 4 $(KIT_SIM_MODELS) rtl/ginseng_pkg.sv build/layout/final.v tb/ginseng_model.sv tb/ginseng_hdc_tb.sv --top ginseng_hdc_tb -vcd $@ +test=$* > $(POWER_DIR)/$*_sim.log 2>&1 || { cat $(POWER_DIR)/$*_sim.log; exit 1; }
+	poppy sim +define+FUNCTIONAL -nospecify --threads 4 $(KIT_SIM_MODELS) $(firstword $(REV_RTL)) $(REV_NETLIST) $(REV_TB)/ginseng_model.sv $(REV_TB)/ginseng_hdc_tb.sv --top ginseng_hdc_tb -vcd $@ +test=$* > $(POWER_DIR)/$*_sim.log 2>&1 || { cat $(POWER_DIR)/$*_sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_DIR)/$*_sim.log || { cat $(POWER_DIR)/$*_sim.log; exit 1; }

@@ -173,3 +173,15 @@ $(A1_DIR)/$(1)/timing.txt: $(ECO_RESULTS_ROOT)/$(ECO_VARIANT_$(1))/6_final.gds f
 endef
 
 $(foreach change,$(ECO_ORDER),$(eval $(call eco_timing,$(change))))
+
+# A0's final netlist against rtl/, as A1's is against the patched RTL
+.PHONY: a0-equiv
+a0-equiv: $(LAYOUT_DIR)/equiv_final/passed
+
+$(LAYOUT_DIR)/stamps/equiv_final.sha256: $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,eqcheck --version; gatesyn --version,tools/equiv.sh $(LAYOUT_DIR)/final.v $(SYNTH_NETLIST) $(RTL_FILES))
+
+$(LAYOUT_DIR)/equiv_final/passed: $(LAYOUT_DIR)/stamps/equiv_final.sha256
+	rm -f $@
+	tools/equiv.sh layout $(LAYOUT_DIR)/final.v $(SYNTH_DIR) $(LAYOUT_DIR)/equiv_final $(RTL_FILES)
+	touch $@
