@@ -59,11 +59,19 @@ SIGNOFF_ARGS ?=
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(SIGNOFF_THREADS)
 
-# Continuous integration: function, synthesis and its proof, the layout
-# through global placement with its checks, and the early constraint run
-ci: function synth equiv reset-x
+# A1's testbench on the patched RTL, with the design rules
+A1_SIGNOFF_CONFIG := signoff/ginseng_hdc_a1.toml
+.PHONY: a1-function
+a1-function: a1-sources
+	signoff run $(A1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/a1_function -j $(SIGNOFF_THREADS)
+
+# Continuous integration: function on A0 and A1, synthesis and its proof, the
+# layout through global placement with its checks, the early constraint run,
+# then the routed A0, the A1 steps on it and the proof of A1's netlist
+ci: function a1-function synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
+	$(MAKE) layout-final a1-layout a1-equiv
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -103,6 +111,16 @@ idle-power: $(POWER_DIR)/workload_window.vcd $(POWER_DIR)/idle_window.vcd $(POWE
 	status=$$?; \
 	grep -E '^(workload|idle|between|ratio|PASS|FAIL)' $(POWER_DIR)/idle_power.log; \
 	test $$status -eq 0 && grep -q '^PASS' $(POWER_DIR)/idle_power.log
+
+# Every layer up to Cont of A1's GDS equal to A0's, from the same make run
+.PHONY: base-layer-xor
+base-layer-xor: build/a1/base_layer_xor.txt
+
+build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/base_layer_xor.py
+	$(PYTHON_KLAYOUT) checks/base_layer_xor.py build/layout/final.gds build/a1/final.gds --report $@.tmp > build/a1/base_layer_xor.log 2>&1 \
+		|| { tail -30 build/a1/base_layer_xor.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	tail -3 build/a1/base_layer_xor.log
 
 # The README's layout picture, reduced from the final layout's picture
 .PHONY: runs-picture
