@@ -382,9 +382,9 @@ A1 stepping
 A1 ships beside A0 and differs from it in metal alone: no instance is added,
 moved or resized, and every layer up to Cont matches A0 by layout XOR. It takes
 two changes, each under 30 gates, built from the spare clusters and tie cells
-of A0. Neither change is implemented yet; this section fixes what they do and
-how they are built, so that the work can start from the frozen A0 database.
-What they do at the registers is in *ginseng-hdc interface*, A1 stepping.
+of A0. What they do at the registers is in *ginseng-hdc interface*, A1
+stepping. Both are built (``make a1``); this section gives what each does and
+how it is built, with the gates that the ECO steps took in the present build.
 
 Meniscus override
 -----------------
@@ -395,12 +395,12 @@ read is ``16p + 4c + 1`` = 61. The stored state still takes ``m'``. With
 ``p`` not 0, ``m'`` is already settling unless the stored meniscus was
 recovering or dry, so only those nozzles read another entry than in A0.
 
-Each lane's index register loads the meniscus bits apart from the state
-write-back, so the change cuts only the two nets from ``m'`` into that
-register and puts three gates of the lane's full spare cluster between them.
-``p`` and ``c`` are taken where they enter the same register, after the
-STATE_INIT and blank-line substitutions and in the same pipeline stage as
-``m'``:
+The plan first put the override at the index register's inputs. In the routed
+A0 the register's input value of ``p`` exists only inverted in six of the
+eight lanes (the enable mux takes it through an a22oi or an o21ai), so the
+and4 of true values would have needed an inverter or two per lane, past 30
+gates. The override is therefore applied where the index register is read:
+the register loads ``{p, c, m'}`` as in A0, and the table read takes
 
 .. list-table::
    :header-rows: 1
@@ -408,15 +408,21 @@ STATE_INIT and blank-line substitutions and in the same pipeline stage as
    * - Gate
      - Function
    * - and4
-     - ``both = p[1] & p[0] & c[1] & c[0]``
+     - ``both = index[5] & index[4] & index[3] & index[2]`` (``p`` and ``c``
+       as loaded)
    * - nor2b
-     - index bit 1 = ``m'[1] & ~both``
+     - read index bit 1 = ``index[1] & ~both``
    * - or2
-     - index bit 0 = ``m'[0] | both``
+     - read index bit 0 = ``index[0] | both``
 
-That is 24 gates over the eight lanes. The and4 runs beside the meniscus
-logic, so the index path gains the nor2b or the or2 and some wire, in the
-lanes' crowded table-read region.
+The register's outputs are true in every lane, and the values are those that
+entered the register, after the STATE_INIT and blank-line substitutions, in
+the same pipeline stage, so the table reads the same entry as the plan's form
+in every cycle. The read loads of ``index[1:0]`` move to the new gates; the
+register's own enable feedback and its scan connection stay on its output.
+That is 24 gates over the eight lanes, one full cluster's and4, nor2b and or2
+for each lane, which add two gates and the wire to the cluster to the table
+read.
 
 SEGMENT_SHORT
 -------------
@@ -443,61 +449,86 @@ the other status bits.
 
 The last term depends on ``mask_ready`` in its own cycle, through the output
 register's load enable at the east edge, so the event is registered there, in
-a spare flop beside the output registers, and only that flop's output crosses
-to the top strip. That flop may hang on the streamer's gate, which is open from
-a sheet's start to the end of its clearing, so the registered pulse always
-returns to zero. SEGMENT_SHORT is therefore set on the edge after E.
+a spare flop beside the output registers on the streamer's own gated clock,
+reset by the core reset, and only that flop's output crosses to the core
+registers. The streamer's gate is open from a sheet's start to the end of its
+clearing, so the registered pulse always returns to zero. SEGMENT_SHORT is
+therefore set on the edge after E.
+
+The layout holds ``job_active``, which is set on reset, as its complement, and
+``offer_valid`` only as its parts (the queue's offer count zero, and
+``word_valid``); the gates take what the layout has:
 
 .. list-table::
    :header-rows: 1
 
    * - Gates (east, beside the output registers)
      - Function
+   * - nor2
+     - ``idle = ~fetch_valid & ~word_valid``
+   * - inv
+     - ``taken`` = the output register's load enable, from its held-beat net
+   * - and4
+     - ``drained = ~job_active & idle & taken & offer count zero``
    * - nor2b
-     - ``mask_valid & ~load_enable``
-   * - nor2, nor2, nand2
-     - any beat unsent, and with the strobe
+     - ``event = strobe & ~drained``
    * - spare scan flop
-     - the registered event
-   * - **Gates (top strip, beside the core registers)**
+     - the registered event, reset pin from the tie to the core reset
+   * - **Gates (beside the core registers)**
      - 
    * - and4 with a tie high
-     - clear: the STATUS decode, the write strobe and ``reg_wdata[10]``
-   * - or2 or nand2 pair, mux2
-     - next state: set wins, else clear, else hold
+     - clear: the STATUS decode, the register write and ``reg_wdata[10]``
+   * - nor2b
+     - hold: the bit and not the clear
+   * - or2
+     - next state: the event, or the hold (set wins)
    * - spare scan flop
-     - the bit, its reset pin moved from the tie to the synchronized core
-       reset
+     - the bit, on the ungated core clock, its reset pin moved from the tie
+       to the synchronized core reset
 
-About ten gates in all, from lean clusters where the full clusters' kinds are
-used by the first change. The bit's flop output replaces the tie on the
-STATUS[10] read net, which A0 keeps for this: ``u_segment_short_tie`` in the
-synthesized netlist, which the layout's tie repair replaced by a tie of its own
-beside the read gate (in run ``route-4``, an a22oi whose other input pair is
-the STATUS read decode). The tie cell stays in place, unconnected. The same
-decode net also gates the clears of bits 8 and 9, with the write strobe and
-the data bit on nets of their own, so the clear of bit 10 is an and of three
-nets. Both flops keep their scan connections.
+That is 9 spare cells. The bit's flop output replaces the tie on the
+STATUS[10] read net, which A0 keeps for this (``u_segment_short_tie`` in the
+synthesized netlist, a tie of the layout's tie repair on the a22oi of the
+STATUS read decode in the routed A0). The tie cell stays in place,
+unconnected. The same decode net and the register write also gate the clears
+of bits 8 and 9, which is how the step finds them. Both flops keep their scan
+connections. The event's gates come from the streamer's full cluster and
+lean clusters beside it, the bit's from the core registers' full cluster, so
+the first change keeps every lane's cluster.
 
 Implementation and checks
 -------------------------
 
-* The RTL and testbench changes stand as patches in ``eco/``, one for each
-  change, which make applies to a copy; ``rtl/`` and ``tb/`` stay those of A0.
-* Each change is an ECO step of its own on the routed A0 database, so that the
-  second can be signed off without the first, which waits on the ink's
-  qualification. A step reconnects the spares and tie nets, destroys the wires
-  of each changed net and routes them again incrementally.
-* Antenna faults on the rerouted nets are mended by layer changes in the
+* The RTL, reference model and testbench changes stand as one patch for each
+  change in ``eco/`` (``segment_short.patch``, then
+  ``meniscus_override.patch``), which ``make a1`` applies to a copy in
+  ``build/a1/src``; ``rtl/`` and ``tb/`` stay those of A0, so that ``make``
+  rebuilds the frozen A0 as it was. ``make a1 A1_CHANGES=segment_short``
+  builds A1 with the second change alone.
+* Each change is an ECO step of its own on the routed database of the step
+  before it, the first on the routed A0 (``flow/eco_segment_short.tcl``,
+  ``flow/eco_meniscus_override.tcl``, shared procedures in
+  ``flow/eco.tcl``). A step finds its nets by query (registers by name and
+  polarity, their nearest copies, the gates that the clears of bits 8 and 9
+  share, the tie on the STATUS read gate) and takes the nearest free spare
+  of each kind to the nets it joins. It reconnects pins only, destroys the
+  wires of every net whose pins changed, routes them again incrementally,
+  counts the spare cells it used and fails at 30 or more, and fails if any
+  instance was added, moved or resized, or if the route ends with a marker,
+  an antenna fault or an open. Each step writes its database, DEF, netlist,
+  parasitics and GDS as a layout variant of its own.
+* Antenna faults on the rerouted nets may be mended by layer changes in the
   routing only; a diode would be a new instance and fail the XOR.
-* A sign-off configuration of its own holds A1 to the same limits, with a
-  frozen table that compares A1 with the A0 layout (ports, placement, base
-  layers, pins, outline; spares and their nets excepted). Its testbench runs
-  check the override and SEGMENT_SHORT against the reference model, with
-  directed cases for a beat taken on the strobe's edge, a beat held by a stall
-  across it, a plane cut by the pre-send point, and a clear while idle.
-* The layout XOR of A0 and A1 on every layer up to Cont must be empty; the
-  project's own script runs it with KLayout.
+* The A1 netlist written by the ECO is proved equal to the patched RTL, and
+  A0's final netlist to ``rtl/`` (``make a1-equiv``, ``make a0-equiv``).
+* A sign-off configuration of its own (``signoff/ginseng_hdc_a1.toml``) holds
+  A1 to the same limits, with a frozen table that compares A1 with the A0
+  layout (ports, placement, base layers, clock tree, pins, pin order,
+  outline). The A1 testbench runs every A0 run on the patched RTL and a
+  directed run of the cases in *ginseng-hdc design review*, review of the A1
+  plan.
+* The layout XOR of A0 and A1 on every layer up to Cont must be empty
+  (``make base-layer-xor``, a KLayout script of the project's own).
 * The scan shift simulation, the four-state reset check and the other own
-  checks run on A1 too, and A1 meets every target of A0, the idle-power limit
-  included.
+  checks run on A1 too (``make own-checks REV=a1``), and A1 meets every target
+  of A0, the idle-power limit included.
