@@ -22,18 +22,70 @@ foreach size {256x16 256x64} {
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_def $layout_def
 
-# Built tree, extracted wires
+# Built tree, slow parasitics
+# The platform's rules hold one nominal model, and the slow corner takes wire
+# capacitance 12% above it, as the hand-off views do. The extraction reaches
+# the timer only through a SPEF written and read back; without that, the tree
+# was timed with pin loads alone and came out about 0.45 ns short. LAYOUT_SPEF
+# names a slow SPEF to read instead.
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {[info exists ::env(LAYOUT_SPEF)]} {
+  set layout_spef $::env(LAYOUT_SPEF)
+  set spef_source "from $layout_spef"
+} else {
+  define_process_corner -ext_model_index 0 slow
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+  close [file tempfile layout_spef clock_insertion.spef]
+  write_spef $layout_spef
+  set spef_source "extracted, wire capacitance x1.12"
+}
+set spef_read [catch {read_spef $layout_spef} message]
+if {![info exists ::env(LAYOUT_SPEF)]} {
+  file delete $layout_spef
+}
+if {$spef_read} {
+  puts "FAIL  parasitics not read $spef_source: $message"
+  exit 1
+}
 set_propagated_clock [all_clocks]
+
+# Every clock net annotated
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated_clock {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set on_clock [expr {$name in $clock_ports}]
+  } else {
+    set on_clock [expr {[get_property $pin clocks] ne ""}]
+  }
+  if {$on_clock} {
+    lappend unannotated_clock $name
+  }
+}
+if {$unannotated_clock ne ""} {
+  puts "FAIL  [llength $unannotated_clock] clock drivers without parasitics ($spef_source): [lrange $unannotated_clock 0 9]"
+  exit 1
+}
 
 # Arrival of core_clk at every register and memory clock pin
 set latest 0.0
 set earliest 1e9
 set latest_pin ""
 set count 0
+set total 0.0
 foreach pin [get_pins -hierarchical */CLK] {
   # Clock gates sit above the registers in the tree
   if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -48,6 +100,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     continue
   }
   incr count
+  set total [expr {$total + $arrival}]
   if {$arrival > $latest} {
     set latest $arrival
     set latest_pin [get_full_name $pin]
@@ -68,8 +121,9 @@ if {$count == 0} {
   puts "FAIL  no register clock pin of core_clk found"
   exit 1
 }
-puts [format "core_clk insertion at the slow corner: %.3f to %.3f ns over %d register clock pins, latest at %s" \
-  $earliest $latest $count $latest_pin]
+puts "parasitics $spef_source"
+puts [format "core_clk insertion at the slow corner: %.3f to %.3f ns (mean %.3f) over %d register clock pins, latest at %s" \
+  $earliest $latest [expr {$total / $count}] $count $latest_pin]
 if {$latest > $insertion_limit} {
   puts [format "FAIL  insertion %.3f ns over the limit of %.1f ns" $latest $insertion_limit]
   exit 1

@@ -116,11 +116,14 @@ fail, as the last column says.
      - a placed DEF with ``u_state_bank1`` turned MX
    * - ``checks/clock_insertion.tcl``
      - ``clock-insertion``
-     - Core clock insertion at the slow corner, extracted, at most 3.0 ns;
-       every spare flop on a leaf of the core clock's tree, and on the ungated
-       branch where an ungated register lies within 80 um
-     - the same layout against a limit of 0.9 ns; a copy of the layout with
-       one spare flop moved behind the sequence gate and one hung on the
+     - Core clock insertion at the slow corner, at most 3.0 ns at the latest
+       register or memory clock pin, extracted with the slow corner's wire
+       capacitance and every clock net annotated; every spare flop on a leaf
+       of the core clock's tree, and on the ungated branch where an ungated
+       register lies within 80 um
+     - the same layout against a limit of 1.4 ns; a slow SPEF with one leaf
+       net, and then the clock port's net, taken out; a copy of the layout
+       with one spare flop moved behind the sequence gate and one hung on the
        clock port's net
    * - ``checks/topmetal2.py``
      - ``topmetal2``
