@@ -88,6 +88,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # Fill
-# Decap cells break the kit's rule M1.b, so the rows are filled with plain
-# fill cells only.
+# Decap cells stand by the clock roots and gates and in the drop table's band,
+# placed by the hook ahead of the fill cells, which take the rest of the rows.
+# An earlier note here held that the kit's decap cells break its rule M1.b;
+# the kit's deck found no M1.b with decaps placed so, in a window by the
+# clock root and on the whole layout (review of A0 in the run records).
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/decaps.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
