@@ -50,7 +50,7 @@ PLACE_SCRIPTS := flow/config.mk flow/place.tcl flow/scan.tcl flow/spares.tcl
 REPORT_SCRIPTS := flow/report.tcl
 CTS_SCRIPTS := flow/config.mk flow/cts.tcl $(LAYOUT_SDC)
 GLOBAL_ROUTE_SCRIPTS := flow/config.mk flow/fastroute.tcl flow/global_route.tcl
-ROUTE_SCRIPTS := flow/config.mk
+ROUTE_SCRIPTS := flow/config.mk flow/decaps.tcl
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-early FORCE
 .PHONY: layout-cts layout-route layout-final
