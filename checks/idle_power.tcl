@@ -30,11 +30,54 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_def $layout_def
 
 # Built tree, extracted wires
+# The extraction reaches the power and timing figures only through a SPEF
+# written and read back; read straight from the database it gave the
+# switching power of pin loads alone. The typical corner takes the rules'
+# one nominal model as it is.
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+close [file tempfile layout_spef idle_power.spef]
+write_spef $layout_spef
+set spef_read [catch {read_spef $layout_spef} message]
+file delete $layout_spef
+if {$spef_read} {
+  puts "FAIL  extracted parasitics not read back: $message"
+  exit 1
+}
 set_propagated_clock [all_clocks]
+# Every driver that has a load carries parasitics; the drivers left out are
+# those of nothing, such as the spare gates' outputs and the unread input.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FAIL  parasitic annotation report not read"
+  exit 1
+}
+set loaded_unannotated {}
+set dangling 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name] || [string match *nannotated* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+  if {$pin eq "" && [get_ports -quiet $name] eq ""} {
+    puts "FAIL  unannotated driver $name not found"
+    exit 1
+  }
+  if {$net ne "" && [get_pins -quiet -of_objects $net -filter "direction == input"] ne ""} {
+    lappend loaded_unannotated $name
+  } else {
+    incr dangling
+  }
+}
+if {$loaded_unannotated ne "" || $dangling != $unannotated} {
+  puts "FAIL  [llength $loaded_unannotated] drivers with loads have no parasitics: [lrange $loaded_unannotated 0 9]"
+  exit 1
+}
+puts "note  parasitics on every driver with a load; $dangling drivers of nothing left out"
 
 # Standard cells only; the SRAMs count against the macro budget
 set cells {}

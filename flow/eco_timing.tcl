@@ -2,9 +2,8 @@
 # (openroad -no_init -exit), one corner a run: setup at the slow corner, hold
 # at the fast one. ECO_TIMING_CORNER is slow or fast, ECO_TIMING_DEF the
 # layout and ECO_TIMING_LABEL its name in the record. ECO_TIMING_POINTS is
-# the step's list of points, one a line: "net NAME" (paths through the net) or "pin INST/PIN" (paths
-# that end there). The wires are extracted with the layout platform's rules,
-# the same for both layouts, so that the difference is the step's.
+# the step's list of points, one a line: "net NAME" (paths through the net)
+# or "pin INST/PIN" (paths through the pin).
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(ECO_TIMING_CORNER)
@@ -76,8 +75,21 @@ if {![file exists $def]} {
 read_def $def
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
-define_process_corner -ext_model_index 0 X
+# The platform's rules hold one nominal model; the slow corner takes wire
+# capacitance 12% above it and the fast 12% below, as the sign-off's and the
+# hand-off's parasitics do. The extraction reaches the timer only through a
+# SPEF written and read back.
+define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+close [file tempfile spef eco_timing.spef]
+write_spef $spef
+if {[catch {read_spef $spef} message]} {
+  puts "FAIL  extracted parasitics not read back: $message"
+  exit 1
+}
+file delete $spef
 set_propagated_clock [all_clocks]
 
 set kind_name [expr {$check eq "max" ? "setup" : "hold"}]
