@@ -199,6 +199,16 @@ an access in the first cycle after the reset is captured. The minimum reset
 lengths of the specification (80 ns) cover two synchronizer stages of the slower
 clock with margin.
 
+Size
+====
+
+The specification estimates about 32,000 cells. The plan keeps that estimate
+and sets the planned ceiling, the specification's planned size of 64,000
+cells, at twice it, because synthesis settings alone move the count by half;
+the sign-off's size check allows 1.5 times the ceiling. The synthesized
+netlist holds 23,993 cells without buffers and ties (26,342 in all, run
+``route-4``).
+
 Floorplan
 =========
 
