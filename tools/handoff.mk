@@ -1,13 +1,19 @@
-# Hand-off views from the final layout
+# Hand-off views and reports of A0 and A1
 #
-# The views are written by OpenROAD from the final DEF, since it cannot read
-# the router's database. Each view is redone when the content of its inputs
-# changes (stamps as in tools/synth.mk), never after a mere touch.
+# make handoff-views writes each revision's views and scan chain order and
+# reads them back, with no sign-off run. make handoff adds the sign-off,
+# idle-power and IR reports of each revision and the base-layer XOR, so it
+# runs after the sign-off runs and the own checks of both revisions.
+# HANDOFF_REVISIONS=a0 limits either target to A0.
+#
+# The views are written by OpenROAD from each revision's final DEF, since it
+# cannot read the router's database. Each view is redone when the content of
+# its inputs changes (stamps as in tools/synth.mk), never after a mere touch.
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_LAYOUT := build/layout
 HANDOFF_THREADS := 4
+HANDOFF_REVISIONS ?= a0 a1
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_KIT_VIEWS := \
 	$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef \
@@ -19,18 +25,22 @@ HANDOFF_KIT_VIEWS := \
 	$(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef) \
 	$(wildcard $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
 	/opt/signoff/sdc.tcl
-HANDOFF_VIEW_INPUTS := $(HANDOFF_LAYOUT)/final.def constraints/func.sdc flow/handoff.tcl tools/handoff.mk $(HANDOFF_KIT_VIEWS)
-HANDOFF_VIEWS := \
-	$(HANDOFF_DIR)/ginseng_hdc.gds \
-	$(HANDOFF_DIR)/ginseng_hdc.v \
-	$(HANDOFF_DIR)/func.sdc \
-	$(HANDOFF_DIR)/shift.sdc \
-	$(HANDOFF_DIR)/ginseng_hdc.lef \
-	$(HANDOFF_DIR)/ginseng_hdc_slow.lib \
-	$(HANDOFF_DIR)/ginseng_hdc_typ.lib \
-	$(HANDOFF_DIR)/ginseng_hdc_fast.lib \
-	$(HANDOFF_DIR)/ginseng_hdc_slow.spef \
-	$(HANDOFF_DIR)/ginseng_hdc_fast.spef
+HANDOFF_VIEW_INPUTS := constraints/func.sdc flow/handoff.tcl tools/handoff.mk $(HANDOFF_KIT_VIEWS)
+HANDOFF_SCAN_INPUTS := flow/scan_order.tcl flow/scan.tcl
+HANDOFF_VIEW_NAMES := ginseng_hdc.gds ginseng_hdc.v func.sdc shift.sdc ginseng_hdc.lef \
+	ginseng_hdc_slow.lib ginseng_hdc_typ.lib ginseng_hdc_fast.lib \
+	ginseng_hdc_slow.spef ginseng_hdc_fast.spef scan_chains.txt
+
+# Each revision's final layout, sign-off run and idle-power log, and the
+# revision whose footprint, pins, timing figures and chains it is held to
+HANDOFF_LAYOUT_a0 := build/layout
+HANDOFF_LAYOUT_a1 := build/a1
+HANDOFF_SIGNOFF_a0 ?= build/signoff/ginseng_hdc
+HANDOFF_SIGNOFF_a1 ?= build/signoff/ginseng_hdc_a1
+HANDOFF_IDLE_POWER_a0 ?= build/power/idle_power.log
+HANDOFF_IDLE_POWER_a1 ?= build/a1/power/idle_power.log
+HANDOFF_REFERENCE_a0 :=
+HANDOFF_REFERENCE_a1 := a0
 
 define handoff_stamp
 	@mkdir -p $(dir $@)
@@ -39,48 +49,31 @@ define handoff_stamp
 endef
 
 # One session for each corner, with only that corner's views loaded
+# (revision, corner, parasitics file, 1 where the abstract is written)
 define handoff_corner
-	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_CORNER=$(1) HANDOFF_PARASITICS=$(abspath $(2)) HANDOFF_LEF=$(3) \
-	HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT)/final.def) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/timing.sdc) \
-	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/$(1).log; exit 1; }
-	@! grep -E '^(\[ERROR|Error)|^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no objects)' $(HANDOFF_WORK)/$(1).log
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	HANDOFF_CORNER=$(2) HANDOFF_PARASITICS=$(abspath $(3)) HANDOFF_LEF=$(4) \
+	HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_$(1))/final.def) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/timing.sdc) \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
+		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1; }
+	@! grep -E '^(\[ERROR|Error)|^\[WARNING STA-[0-9]+\].*(not found|matches nothing|no objects)' $(HANDOFF_WORK)/$(1)/$(2).log
 endef
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
-handoff: $(HANDOFF_WORK)/checked
+handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/checked)
 
-# Stamps
-$(HANDOFF_WORK)/stamps/views.sha256: $(HANDOFF_VIEW_INPUTS) FORCE
-	$(call handoff_stamp,openroad -version 2>&1 | head -1,$(HANDOFF_VIEW_INPUTS))
+# The XOR needs both revisions
+HANDOFF_XOR := $(if $(filter a0,$(HANDOFF_REVISIONS)),$(if $(filter a1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/base_layer_xor.txt))
 
-HANDOFF_COPY_STAMPS := $(foreach name,gds netlist func shift,$(HANDOFF_WORK)/stamps/$(name).sha256)
+handoff: handoff-views $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/reports.txt) $(HANDOFF_XOR)
+	@for revision in $(HANDOFF_REVISIONS); do \
+		echo "== $$revision"; cat $(HANDOFF_WORK)/$$revision/summary.txt $(HANDOFF_WORK)/$$revision/reports.txt; \
+	done
+	@$(if $(HANDOFF_XOR),grep -E '^(pass|FAIL) ' $(HANDOFF_XOR),true)
 
-$(HANDOFF_COPY_STAMPS): $(HANDOFF_WORK)/stamps/%.sha256: FORCE
-	$(call handoff_stamp,true,$(HANDOFF_SOURCE_$*))
-
-HANDOFF_SOURCE_gds := $(HANDOFF_LAYOUT)/final.gds
-HANDOFF_SOURCE_netlist := $(HANDOFF_LAYOUT)/final.v
-HANDOFF_SOURCE_func := constraints/func.sdc
-HANDOFF_SOURCE_shift := constraints/shift.sdc
-
-$(HANDOFF_WORK)/stamps/gds.sha256: $(HANDOFF_LAYOUT)/final.gds
-$(HANDOFF_WORK)/stamps/netlist.sha256: $(HANDOFF_LAYOUT)/final.v
-
-# Layout, final netlist and constraints, as they are
-$(HANDOFF_DIR)/ginseng_hdc.gds: $(HANDOFF_WORK)/stamps/gds.sha256
-	cp $(HANDOFF_SOURCE_gds) $@
-
-$(HANDOFF_DIR)/ginseng_hdc.v: $(HANDOFF_WORK)/stamps/netlist.sha256
-	cp $(HANDOFF_SOURCE_netlist) $@
-
-$(HANDOFF_DIR)/%.sdc: $(HANDOFF_WORK)/stamps/%.sha256
-	cp $(HANDOFF_SOURCE_$*) $@
-
-# Constraints for the timing views
+# Constraints for the timing views, the same for both revisions
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are written without the drivers, which the chip's own netlist
 # supplies. With dac_clk declared at its own port, the views gave that port
@@ -88,31 +81,104 @@ $(HANDOFF_DIR)/%.sdc: $(HANDOFF_WORK)/stamps/%.sha256
 # the DAC outputs' delays against it, dac_clk and dac_sample get arcs from
 # core_clk, and the chip declares dac_clk at the block's pin as
 # constraints/func.sdc does.
-$(HANDOFF_WORK)/timing.sdc: $(HANDOFF_WORK)/stamps/views.sha256
+$(HANDOFF_WORK)/stamps/timing_sdc.sha256: FORCE
+	$(call handoff_stamp,true,constraints/func.sdc tools/handoff.mk)
+
+$(HANDOFF_WORK)/timing.sdc: $(HANDOFF_WORK)/stamps/timing_sdc.sha256
 	sed -e '/^set_driving_cell/d' -e '/create_generated_clock -name dac_clk/d' \
 		-e '/get_clocks dac_clk/d' -e '/-clock dac_clk/d' constraints/func.sdc > $@
 	@! grep -v '^#' $@ | grep -q -e set_driving_cell -e dac_clk
 
+# Views, order and reports of one revision
+define handoff_revision
+
+# Stamps
+$(HANDOFF_WORK)/$(1)/stamps/views.sha256: $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_VIEW_INPUTS) FORCE
+	$$(call handoff_stamp,openroad -version 2>&1 | head -1,$(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_VIEW_INPUTS))
+
+$(HANDOFF_WORK)/$(1)/stamps/scan.sha256: $(HANDOFF_LAYOUT_$(1))/final.def FORCE
+	$$(call handoff_stamp,openroad -version 2>&1 | head -1,$(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_SCAN_INPUTS))
+
+HANDOFF_SOURCE_$(1)_gds := $(HANDOFF_LAYOUT_$(1))/final.gds
+HANDOFF_SOURCE_$(1)_netlist := $(HANDOFF_LAYOUT_$(1))/final.v
+HANDOFF_SOURCE_$(1)_func := constraints/func.sdc
+HANDOFF_SOURCE_$(1)_shift := constraints/shift.sdc
+
+$(foreach name,gds netlist func shift,$(HANDOFF_WORK)/$(1)/stamps/$(name).sha256): $(HANDOFF_WORK)/$(1)/stamps/%.sha256: FORCE
+	$$(call handoff_stamp,true,$$(HANDOFF_SOURCE_$(1)_$$*))
+
+$(HANDOFF_WORK)/$(1)/stamps/gds.sha256: $(HANDOFF_LAYOUT_$(1))/final.gds
+$(HANDOFF_WORK)/$(1)/stamps/netlist.sha256: $(HANDOFF_LAYOUT_$(1))/final.v
+
+# Layout, final netlist and constraints, as they are
+$(HANDOFF_DIR)/$(1)/ginseng_hdc.gds: $(HANDOFF_WORK)/$(1)/stamps/gds.sha256
+	@mkdir -p $$(dir $$@)
+	cp $$(HANDOFF_SOURCE_$(1)_gds) $$@
+
+$(HANDOFF_DIR)/$(1)/ginseng_hdc.v: $(HANDOFF_WORK)/$(1)/stamps/netlist.sha256
+	@mkdir -p $$(dir $$@)
+	cp $$(HANDOFF_SOURCE_$(1)_netlist) $$@
+
+$(HANDOFF_DIR)/$(1)/%.sdc: $(HANDOFF_WORK)/$(1)/stamps/%.sha256
+	@mkdir -p $$(dir $$@)
+	cp $$(HANDOFF_SOURCE_$(1)_$$*) $$@
+
 # Abstract, timing views and parasitics; the typical parasitics serve its
 # timing view only
-$(HANDOFF_DIR)/ginseng_hdc_slow.lib $(HANDOFF_DIR)/ginseng_hdc_slow.spef $(HANDOFF_DIR)/ginseng_hdc.lef &: \
-		$(HANDOFF_WORK)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
-	$(call handoff_corner,slow,$(HANDOFF_DIR)/ginseng_hdc_slow.spef,1)
+$(HANDOFF_DIR)/$(1)/ginseng_hdc_slow.lib $(HANDOFF_DIR)/$(1)/ginseng_hdc_slow.spef $(HANDOFF_DIR)/$(1)/ginseng_hdc.lef &: \
+		$(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
+	$$(call handoff_corner,$(1),slow,$(HANDOFF_DIR)/$(1)/ginseng_hdc_slow.spef,1)
 
-$(HANDOFF_DIR)/ginseng_hdc_typ.lib: $(HANDOFF_WORK)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
-	$(call handoff_corner,typ,$(HANDOFF_WORK)/ginseng_hdc_typ.spef,0)
+$(HANDOFF_DIR)/$(1)/ginseng_hdc_typ.lib: $(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
+	$$(call handoff_corner,$(1),typ,$(HANDOFF_WORK)/$(1)/ginseng_hdc_typ.spef,0)
 
-$(HANDOFF_DIR)/ginseng_hdc_fast.lib $(HANDOFF_DIR)/ginseng_hdc_fast.spef &: \
-		$(HANDOFF_WORK)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
-	$(call handoff_corner,fast,$(HANDOFF_DIR)/ginseng_hdc_fast.spef,0)
+$(HANDOFF_DIR)/$(1)/ginseng_hdc_fast.lib $(HANDOFF_DIR)/$(1)/ginseng_hdc_fast.spef &: \
+		$(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
+	$$(call handoff_corner,$(1),fast,$(HANDOFF_DIR)/$(1)/ginseng_hdc_fast.spef,0)
 
-# Every view read back; sizes and figures in the summary
-$(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) flow/handoff_check.tcl
-	rm -f $@
-	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT)/final.def) HANDOFF_REPORTS=$(abspath $(HANDOFF_WORK)) \
-		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
-	@grep -q '^views: all read back' $(HANDOFF_WORK)/check.log
-	@{ grep -E '^(abstract|timing view [a-z]+|parasitics [a-z]+|views):' $(HANDOFF_WORK)/check.log; \
-	  cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{print $$5, $$9}'; } | tee $(HANDOFF_WORK)/summary.txt
-	@touch $@
+# Scan chain order, every flop from scan_in to scan_out
+$(HANDOFF_DIR)/$(1)/scan_chains.txt: $(HANDOFF_WORK)/$(1)/stamps/scan.sha256
+	@mkdir -p $$(dir $$@)
+	SCAN_ORDER_DEF=$(HANDOFF_LAYOUT_$(1))/final.def SCAN_ORDER_REVISION=$(1) SCAN_ORDER_FILE=$(abspath $$@) \
+		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/scan_order.tcl > $(HANDOFF_WORK)/$(1)/scan_order.log 2>&1 \
+		|| { grep '^FAIL' $(HANDOFF_WORK)/$(1)/scan_order.log || tail -20 $(HANDOFF_WORK)/$(1)/scan_order.log; exit 1; }
+	test -s $$@
+
+# Every view read back, and held to the reference revision's; sizes and
+# figures in the summary
+$(HANDOFF_WORK)/$(1)/checked: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEW_NAMES)) flow/handoff_check.tcl \
+		$(if $(HANDOFF_REFERENCE_$(1)),$(addprefix $(HANDOFF_DIR)/$(HANDOFF_REFERENCE_$(1))/,$(HANDOFF_VIEW_NAMES)))
+	rm -f $$@
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_$(1))/final.def) \
+	HANDOFF_REPORTS=$(abspath $(HANDOFF_WORK)/$(1)) \
+	HANDOFF_REFERENCE=$(if $(HANDOFF_REFERENCE_$(1)),$(abspath $(HANDOFF_DIR)/$(HANDOFF_REFERENCE_$(1)))) \
+		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/$(1)/check.log 2>&1 \
+		|| { grep '^FAIL' $(HANDOFF_WORK)/$(1)/check.log || tail -20 $(HANDOFF_WORK)/$(1)/check.log; exit 1; }
+	@grep -q '^views: all read back' $(HANDOFF_WORK)/$(1)/check.log
+	@{ grep -E '^(abstract|timing view [a-z]+|scan order|sram test pins|parasitics [a-z]+|views)' $(HANDOFF_WORK)/$(1)/check.log; \
+	  grep '^chain ' $(HANDOFF_DIR)/$(1)/scan_chains.txt; \
+	  cd $(HANDOFF_DIR)/$(1) && ls -l $(HANDOFF_VIEW_NAMES) | awk '{print $$$$5, $$$$9}'; } | tee $(HANDOFF_WORK)/$(1)/summary.txt
+	@touch $$@
+
+# Sign-off, idle-power and IR reports, copied only from a sign-off run made
+# on the present layout
+$(HANDOFF_WORK)/$(1)/reports.txt: $(HANDOFF_LAYOUT_$(1))/final.def flow/handoff_reports.py FORCE
+	@mkdir -p $$(dir $$@)
+	@rm -f $$@
+	@python3 flow/handoff_reports.py --run $(HANDOFF_SIGNOFF_$(1)) --layout $(HANDOFF_LAYOUT_$(1))/final.def \
+		--idle-power $(HANDOFF_IDLE_POWER_$(1)) --out $(HANDOFF_DIR)/$(1)/reports > $$@.new \
+		|| { cat $$@.new; rm -f $$@.new; \
+		     echo "make handoff: the reports of $(1) are not ready (sign-off run $(HANDOFF_SIGNOFF_$(1)), idle-power log $(HANDOFF_IDLE_POWER_$(1)))" >&2; \
+		     exit 1; }
+	@mv $$@.new $$@
+
+endef
+
+$(foreach revision,a0 a1,$(eval $(call handoff_revision,$(revision))))
+
+# Base-layer XOR of A1 against A0, from make base-layer-xor, which compares
+# the final GDS files that the hand-off copies
+$(HANDOFF_DIR)/base_layer_xor.txt: build/a1/base_layer_xor.txt $(HANDOFF_DIR)/a0/ginseng_hdc.gds $(HANDOFF_DIR)/a1/ginseng_hdc.gds
+	cmp -s $(HANDOFF_LAYOUT_a0)/final.gds $(HANDOFF_DIR)/a0/ginseng_hdc.gds && cmp -s $(HANDOFF_LAYOUT_a1)/final.gds $(HANDOFF_DIR)/a1/ginseng_hdc.gds \
+		|| { echo "make handoff: the XOR compared other GDS files than the hand-off holds" >&2; exit 1; }
+	cp $< $@
