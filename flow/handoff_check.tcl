@@ -3,6 +3,7 @@
 set views $::env(HANDOFF_DIR)
 set layout_def $::env(HANDOFF_DEF)
 set reports $::env(HANDOFF_REPORTS)
+set reference [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : ""}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set failures {}
@@ -11,6 +12,64 @@ proc fail {text} {
   global failures
   lappend failures $text
   puts "FAIL  $text"
+}
+
+# Abstract's outline and pins, the LEF text before its obstructions
+proc abstract_pins {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set start [string first "MACRO ginseng_hdc" $text]
+  set end [string first "\n  OBS" $text $start]
+  if {$start < 0 || $end < 0} {
+    return ""
+  }
+  return [string range $text $start $end]
+}
+
+# Liberty figures by pin, related pin, timing type and table
+# The views come from one writer, one statement a line. A key that repeats
+# (two arcs of one type between the same pins) gets a count.
+proc liberty_figures {path} {
+  set channel [open $path]
+  set figures {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+      set pin "$kind $name"
+      set related ""
+      set type ""
+    } elseif {$line eq "timing() \{"} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^timing_type : ([a-z_]+)} $line -> type]} {
+    } elseif {[regexp {^capacitance : ([-0-9.eE]+)} $line -> value] && $pin ne ""} {
+      dict set figures [list $pin capacitance] [list $value]
+    } elseif {[regexp {^([a-z_]+)\([a-z_0-9]*\) \{$} $line -> table]} {
+    } elseif {[regexp {^values\("([^"]*)"\)} $line -> values] && $pin ne ""} {
+      set key [list $pin $related $type $table]
+      set count 1
+      while {[dict exists $figures [list {*}$key $count]]} {
+        incr count
+      }
+      dict set figures [list {*}$key $count] [split [string map {" " ""} $values] ,]
+    }
+  }
+  close $channel
+  return $figures
+}
+
+# Lines of a scan order file, without its comments
+proc order_lines {path} {
+  set channel [open $path]
+  set lines [lmap line [split [read $channel] \n] {expr {[string match "#*" $line] || $line eq "" ? [continue] : $line}}]
+  close $channel
+  return $lines
 }
 
 # Abstract, beside the kit's views
@@ -41,6 +100,27 @@ if {$abstract eq "NULL"} {
     $signal_pins $supply_pins]
   if {$signal_pins == 0 || $supply_pins == 0} {
     fail "abstract lacks signal or supply pins"
+  }
+}
+
+# Footprint and pins against the reference revision
+# A metal change leaves the outline and every pin shape as they are, and only
+# the obstructions may change.
+if {$reference ne ""} {
+  set pins [abstract_pins $views/ginseng_hdc.lef]
+  set reference_pins [abstract_pins $reference/ginseng_hdc.lef]
+  if {$pins eq "" || $reference_pins eq ""} {
+    fail "abstract outline and pins not found in $views/ginseng_hdc.lef or $reference/ginseng_hdc.lef"
+  } elseif {$pins ne $reference_pins} {
+    set lines [split $pins \n]
+    set reference_lines [split $reference_pins \n]
+    set line 0
+    while {$line < [llength $lines] && [lindex $lines $line] eq [lindex $reference_lines $line]} {
+      incr line
+    }
+    fail "abstract differs from $reference/ginseng_hdc.lef before its obstructions, first at \"[string trim [lindex $lines $line]]\" against \"[string trim [lindex $reference_lines $line]]\""
+  } else {
+    puts "abstract against [file tail $reference]: same outline and pins ([llength [split $pins \n]] lines)"
   }
 }
 
@@ -88,10 +168,121 @@ foreach corner {slow typ fast} {
   if {[llength $missing] > 0} {
     fail "timing view $corner lacks pins [lrange $missing 0 9]"
   }
+
+  # Figures against the reference revision
+  if {$reference ne ""} {
+    set figures [liberty_figures $views/ginseng_hdc_$corner.lib]
+    set reference_figures [liberty_figures $reference/ginseng_hdc_$corner.lib]
+    set only_here [lmap key [dict keys $figures] {expr {[dict exists $reference_figures $key] ? [continue] : $key}}]
+    set only_there [lmap key [dict keys $reference_figures] {expr {[dict exists $figures $key] ? [continue] : $key}}]
+    if {[dict size $figures] == 0 || [llength $only_here] + [llength $only_there] > 0} {
+      fail "timing view $corner: [llength $only_here] figures not in [file tail $reference] ([lrange $only_here 0 2]), [llength $only_there] missing ([lrange $only_there 0 2])"
+    } else {
+      set largest [dict create time 0.0 "time at" "" capacitance 0.0 "capacitance at" ""]
+      dict for {key values} $figures {
+        set kind [expr {[lindex $key 1] eq "capacitance" ? "capacitance" : "time"}]
+        foreach value $values other [dict get $reference_figures $key] {
+          if {$value eq "" || $other eq ""} {
+            fail "timing view $corner: tables of different size at $key"
+            break
+          }
+          set change [expr {abs($value - $other)}]
+          if {$change > [dict get $largest $kind]} {
+            dict set largest $kind $change
+            dict set largest "$kind at" [lrange $key 0 2]
+          }
+        }
+      }
+      puts [format "timing view %s against %s: same %d figures, largest change %.4f ns (%s), %.4f pF (%s)" \
+        $corner [file tail $reference] [dict size $figures] \
+        [dict get $largest time] [dict get $largest "time at"] \
+        [dict get $largest capacitance] [dict get $largest "capacitance at"]]
+    }
+  }
+}
+
+# Scan chain order, and against the reference revision
+if {[catch {order_lines $views/scan_chains.txt} order]} {
+  fail "scan order not read: $order"
+} else {
+  set lengths {}
+  set flops 0
+  set misplaced 0
+  foreach line $order {
+    switch [lindex $line 0] {
+      chain {
+        dict set lengths [lindex $line 1] [lindex $line 3]
+      }
+      flop {
+        incr flops
+        lassign $line - chain position
+        if {![dict exists $lengths $chain] || $position < 1 || $position > [dict get $lengths $chain]} {
+          incr misplaced
+        }
+      }
+      default {
+        fail "scan order: unknown line \"$line\""
+      }
+    }
+  }
+  set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+  puts "scan order: [dict size $lengths] chains, $flops flops listed, $total in the chain lengths"
+  if {[dict size $lengths] != 8 || $flops != $total || $misplaced > 0} {
+    fail "scan order: [dict size $lengths] chains, $flops flops against lengths of $total, $misplaced out of place"
+  }
+  if {$reference ne ""} {
+    if {[catch {order_lines $reference/scan_chains.txt} reference_order]} {
+      fail "scan order of [file tail $reference] not read: $reference_order"
+    } elseif {$order ne $reference_order} {
+      set line 0
+      while {$line < [llength $order] && [lindex $order $line] eq [lindex $reference_order $line]} {
+        incr line
+      }
+      fail "scan order differs from [file tail $reference], first at \"[lindex $order $line]\" against \"[lindex $reference_order $line]\""
+    } else {
+      puts "scan order against [file tail $reference]: the same [llength $order] lines"
+    }
+  }
+}
+
+# SRAM test pins as the layout ties them: every BIST pin low and the delay
+# setting high
+read_def $layout_def
+set block [ord::get_db_block]
+set macros 0
+set tie_cells {}
+array set tied {low 0 high 0}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr macros
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match A_BIST_* $pin]} {
+      set wanted sg13g2_tielo
+    } elseif {$pin eq "A_DLY"} {
+      set wanted sg13g2_tiehi
+    } else {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set master [expr {$driver eq "NULL" ? "nothing" : [[[$driver getInst] getMaster] getName]}]
+    if {$master ne $wanted} {
+      fail "[$inst getName]/$pin is driven by $master, not $wanted"
+      continue
+    }
+    incr tied([expr {$wanted eq "sg13g2_tielo" ? "low" : "high"}])
+    dict set tie_cells [[$driver getInst] getName] 1
+  }
+}
+puts "sram test pins: $macros macros, $tied(low) BIST pins low and $tied(high) A_DLY pins high, from [dict size $tie_cells] tie cells"
+if {$macros != 10} {
+  fail "expected 10 SRAM macros, found $macros"
 }
 
 # Parasitics on the final layout
-read_def $layout_def
 foreach corner {slow fast} {
   if {[catch {read_spef -name $corner -corner $corner $views/ginseng_hdc_$corner.spef} message]} {
     fail "parasitics $corner not read: $message"

@@ -1,0 +1,192 @@
+# Scan chain order of a final layout, for the tester (openroad -no_init -exit)
+
+set project [file normalize [file join [file dirname [info script]] ..]]
+set layout_def $::env(SCAN_ORDER_DEF)
+set revision $::env(SCAN_ORDER_REVISION)
+set output $::env(SCAN_ORDER_FILE)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set chain_count 8
+
+source $project/flow/scan.tcl
+
+if {![file readable $layout_def]} {
+  puts "FAIL  no layout at $layout_def"
+  exit 1
+}
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach size {256x16 256x64} {
+  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+}
+read_def $layout_def
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "FAIL  $text"
+}
+
+# Next stages behind a net
+# The shift path from one flop to the next can pass port buffers, hold delays
+# and inverter pairs, and the same net also feeds the flop's functional loads,
+# so every buffer, delay and inverter below it is followed. Each stage comes
+# with the number of inversions on the way, modulo 2.
+proc next_stages {net inverted} {
+  set stages {}
+  set pending [list [list $net $inverted]]
+  set seen {}
+  while {$pending ne ""} {
+    set pending [lassign $pending entry]
+    lassign $entry current parity
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend stages [list port [$bterm getName] $parity]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [is_scan_flop $inst]} {
+        lappend stages [list flop $inst $parity]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} $master -> kind]} {
+        set inverting [expr {$kind eq "inv"}]
+        set next [$inst findITerm [expr {$inverting ? "Y" : "X"}]]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+          lappend pending [list [$next getNet] [expr {$parity ^ $inverting}]]
+        }
+      }
+    }
+  }
+  return $stages
+}
+
+# Trace each chain from its scan input
+set chains {}
+set placed {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops {}
+  set clocks {}
+  set parity 0
+  set end ""
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "chain $chain: scan_in\[$chain\] is not connected"
+    dict set chains $chain [list {} {} 0]
+    continue
+  }
+  set net [$bterm getNet]
+  while {1} {
+    set stages [next_stages $net $parity]
+    if {[llength $stages] != 1} {
+      set end "[llength $stages] next stages behind net [$net getName]"
+      break
+    }
+    lassign [lindex $stages 0] kind object parity
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    set name [$object getName]
+    if {[dict exists $placed $name]} {
+      set end "a loop back to $name"
+      break
+    }
+    dict set placed $name $chain
+    set clock [clock_source [$object findITerm CLK]]
+    dict set clocks $clock 1
+    set box [$object getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend flops [list [string map {\\ ""} $name] [[$object getMaster] getName] $parity $x $y]
+    set net [[$object findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set end "an unconnected Q at $name"
+      break
+    }
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "chain $chain: the trace from scan_in\[$chain\] ends at $end after [llength $flops] flops"
+  }
+  if {[llength [dict keys $clocks]] != 1} {
+    fail "chain $chain: clocked by [llength [dict keys $clocks]] clocks ([dict keys $clocks])"
+  }
+  if {[llength $flops] == 0} {
+    fail "chain $chain: no flop"
+  }
+  dict set chains $chain [list $flops [lindex [dict keys $clocks] 0] $parity]
+}
+
+# Every scan flop on exactly one chain
+set scan_flops 0
+set missing {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+    if {![dict exists $placed [$inst getName]]} {
+      lappend missing [$inst getName]
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  fail "[llength $missing] of $scan_flops scan flops on no chain: [lrange $missing 0 4]"
+}
+
+if {[llength $failures] > 0} {
+  puts "FAIL  no scan order written"
+  exit 1
+}
+
+# Order file
+set channel [open $output.tmp w]
+puts $channel "# Scan chains of ginseng_hdc [string toupper $revision], traced in $layout_def"
+puts $channel "# Generated by flow/scan_order.tcl from the final layout."
+puts $channel "#"
+puts $channel "# Shift with scan_en and test_mode high and core_rst_n and ahb_hresetn high,"
+puts $channel "# one bit on each rising clock edge. Position 1 takes its scan input from"
+puts $channel "# scan_in and the last position drives scan_out, so the first bit shifted out"
+puts $channel "# is the last flop's."
+puts $channel "# \"inverted\" is 1 where the flop holds the inverse of the bit that entered at"
+puts $channel "# scan_in (an odd number of inverters on the way)."
+puts $channel "#"
+puts $channel "# chain <chain> <clock port> <length> <first flop> <last flop> <inverted at scan_out>"
+puts $channel "# flop <chain> <position> <instance> <cell> <inverted> <x um> <y um>"
+puts $channel "#"
+puts $channel "# Instance names are those of the final netlist, which escapes the ones that hold"
+puts $channel "# brackets, dots or dollar signs."
+dict for {chain entry} $chains {
+  lassign $entry flops clock parity
+  puts $channel [format "chain %d %s %d %s %s %d" $chain $clock [llength $flops] \
+    [lindex $flops 0 0] [lindex $flops end 0] $parity]
+}
+dict for {chain entry} $chains {
+  set position 0
+  foreach flop [lindex $entry 0] {
+    lassign $flop name cell inverted x y
+    puts $channel [format "flop %d %d %s %s %d %.3f %.3f" $chain [incr position] $name $cell $inverted $x $y]
+  }
+}
+close $channel
+file rename -force $output.tmp $output
+
+set total 0
+dict for {chain entry} $chains {
+  lassign $entry flops clock parity
+  incr total [llength $flops]
+  puts [format "chain %d: %s, %d flops, %s to %s" $chain $clock [llength $flops] \
+    [lindex $flops 0 0] [lindex $flops end 0]]
+}
+puts "scan order: $total of $scan_flops scan flops on $chain_count chains, written to $output"
