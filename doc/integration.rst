@@ -3,50 +3,178 @@ ginseng-hdc integration
 =========================
 
 ginseng-hdc is hardened as one flat block, ``ginseng_hdc``, with its ten SRAMs
-inside. This note gives chip integration what it needs to place, connect,
-time and bring up the block. Port functions and registers are in *ginseng-hdc
-interface*, and the floorplan and budgets in *ginseng-hdc design plan*.
+inside. It comes in two revisions with one footprint, one pin set and the same
+port budgets: A0, the frozen block, and A1, its metal-only respin with two
+changes. A chip carries one of them. This note gives chip integration what it
+needs to place, connect, time, test and bring up either revision. Port
+functions and registers are in *ginseng-hdc interface*, and the floorplan,
+budgets and the way A1 is built in *ginseng-hdc design plan*.
+
+Revisions
+=========
+
+A1 differs from A0 in metal alone. Every layer up to Cont, every instance and
+its place, the outline and every pin are those of A0. At the ports and
+registers the two differ in one status bit and in the table entry that some
+nozzles read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - 
+     - A0
+     - A1
+   * - STATUS[10]
+     - Reads 0, writes ignored
+     - SEGMENT_SHORT, W1C, cleared by the core reset. Set one cycle after a
+       strobe leaves while a beat of the plane that it latches has not been
+       taken.
+   * - Table entry read by a nozzle whose previous and new codes are both 3
+     - 60 + ``m'``, after the advanced meniscus
+     - 61 (meniscus settling), whatever ``m'`` is
+   * - Every other port, register and timing behaviour
+     - 
+     - as A0
+
+The exact rules, including the same-cycle outcomes, are in *ginseng-hdc
+interface*, A1 stepping. The stored nozzle state is the same in both
+revisions, so a table written for A0 gives the same drive on A1 except for
+nozzles that fire the largest drop twice in a row while their advanced
+meniscus ``m'`` is recovering or dry. A0 gives them entry 62 or 63, A1 entry
+61. On A1 entries 60, 62 and 63 are never read.
+
+The block holds no revision register, and the two revisions answer every
+register access alike until SEGMENT_SHORT is first set. Software that must know
+the stepping takes it from the chip's own identification.
+
+A0 was signed off in run ``route-4``, before its decap cells were added at
+commit 422621e. A1 is built by ``make a1``. Neither revision has had a
+sign-off run on its present layout yet, so the hand-off holds no timing, IR
+or idle-power reports for now.
 
 Views
 =====
 
-``make handoff`` writes the views from the signed-off database into
-``build/handoff/``:
+``make handoff-views`` writes the views of both revisions from their final
+layouts (A0 from ``build/layout``, A1 from ``build/a1``) into
+``build/handoff/a0/`` and ``build/handoff/a1/``, and reads every view back. It
+needs no sign-off run. ``make handoff`` adds each revision's reports, copied
+from its sign-off run and its idle-power check, and the base-layer XOR. It
+runs after both sign-off runs and ``make own-checks`` for each revision. It
+stops and names the file while a report is missing or empty, or when the
+sign-off run or the idle-power check was made on another layout than the one
+that the views come from.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
-   * - View
-     - Use
+   * - File, in each revision's folder
+     - Contents
    * - ``ginseng_hdc.gds``
      - Layout, with the kit's cells and SRAMs merged in
    * - ``ginseng_hdc.lef``
      - Abstract for the chip floorplan
    * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - Timing views, one written per session and corner. ``dac_clk`` and
-       ``dac_sample`` have arcs from ``core_clk``; the chip's constraints
-       declare ``dac_clk`` at the block's pin as ``func.sdc`` does
+     - Timing views, each written in a session of its own with only its
+       corner loaded. ``dac_clk`` and ``dac_sample`` have arcs from
+       ``core_clk``, and the chip's constraints declare ``dac_clk`` at the
+       block's pin as ``func.sdc`` does
    * - ``ginseng_hdc.v``
      - Final netlist, scan stitched
    * - ``ginseng_hdc_slow.spef``, ``_fast.spef``
      - Parasitics at each corner
    * - ``func.sdc``, ``shift.sdc``
-     - Constraints by mode
+     - Constraints by mode, the same for both revisions
+   * - ``scan_chains.txt``
+     - Scan chain order (see Test)
+   * - ``reports/timing_func_setup_slow.rpt``,
+       ``reports/timing_shift_setup_slow.rpt``
+     - Setup at the slow corner in each mode, from the sign-off run
+   * - ``reports/timing_func_hold_fast.rpt``,
+       ``reports/timing_shift_hold_fast.rpt``
+     - Hold at the fast corner in each mode, from the sign-off run
+   * - ``reports/ir_VDD.log``, ``reports/ir_VSS.log``
+     - Static IR drop of each rail, from the sign-off run
+   * - ``reports/idle_power.log``
+     - Idle against full-load standard-cell power, from the own check
+   * - ``reports/sources.txt``
+     - The file each report was copied from, the sign-off verdict, and the
+       hash of the layout that both runs read
+
+``build/handoff/base_layer_xor.txt`` is written once, from ``make
+base-layer-xor`` on the same two GDS files. It compares every kit layer up to
+Cont between A0 and A1 and must show no difference.
+
+The read-back check (``flow/handoff_check.tcl``, once per revision) also holds
+A1's views to A0's. The abstract's outline and pin shapes must be the same
+text, and each timing view must hold the same pins and arcs with tables of the
+same size. ``make handoff-views`` found them so twice, with the same largest
+changes in A1's figures: for A0 of run ``route-4`` with A1 of ``make a1`` at
+commit 3f645d8, and for both revisions as rebuilt with A0's decap cells at
+commit 0ccec6c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest time change
+     - At
+     - Largest pin capacitance change
+   * - slow
+     - 0.069 ns
+     - ``mask_ready`` setup to ``core_clk``
+     - 0.1 fF (``core_clk``)
+   * - typical
+     - 0.042 ns
+     - ``mask_ready`` setup
+     - 0.1 fF
+   * - fast
+     - 0.023 ns
+     - ``mask_ready`` setup
+     - 0.1 fF
+
+``mask_ready`` now also feeds SEGMENT_SHORT's event gate beside the output
+registers, so its setup inside the block grows from 1.085 to 1.154 ns at the
+slow corner (falling input). A chip that was timed with A0's views must be
+timed again with A1's.
+
+Building A1
+===========
+
+A1 is a script on A0's routed database, not a new layout. ``make a1`` applies
+the patches in ``eco/`` to a copy of the RTL and testbench in
+``build/a1/src``, synthesizes the patched RTL for the proofs, and runs two ECO
+steps, each on the routed database of the step before it: SEGMENT_SHORT on
+the routed A0, then the meniscus override. A step connects spare cells and
+ties by their pins, routes again only the nets that it changed, and fails if
+it adds, moves or resizes an instance or takes 30 spare cells or more. In the
+builds of commits 3f645d8 and 0ccec6c SEGMENT_SHORT takes 9 spare cells and
+the override 24 (three in each lane). The last step's DEF, GDS, netlist and parasitics become
+A1's views in ``build/a1``, and its netlist is proved equal to the patched
+RTL. A1 is built again whenever A0's routed database changes.
+
+SEGMENT_SHORT was asked for by the customer and can ship first, since the
+override waits on the head vendor's qualification of the new ink. ``make a1
+A1_CHANGES=segment_short`` builds A1 with SEGMENT_SHORT alone, and ``make
+handoff A1_CHANGES=segment_short`` hands that layout off, once its own
+sign-off run exists.
 
 Supplies and grid
 =================
 
-The block's supply pins are TopMetal1 straps, ``VDD`` and ``VSS``. TopMetal2 is
-free over the whole block for the chip grid, which must drop onto every
-TopMetal1 strap. The block's own static drop is held to its share of the 3%
-rail budget; the chip's share is the rest.
+The block's supply pins are TopMetal1 straps, ``VDD`` and ``VSS``, the same in
+both revisions. TopMetal2 is free over the whole block for the chip grid,
+which must drop onto every TopMetal1 strap. The block's own static drop is held
+to its share of the 3% rail budget, and the chip's share is the rest.
 
 Clocks and resets
 =================
 
 ``core_clk`` (137.5 MHz) and ``ahb_hclk`` (50 MHz) are asynchronous. Drive each
 from a buffer no weaker than sg13g2_buf_8. ``dac_clk`` leaves the block as a
-forwarded clock with ``dac_sample``; route the two as a group to the DACs,
+forwarded clock with ``dac_sample``. Route the two as a group to the DACs,
 which capture on the rising edge of ``dac_clk``.
 
 ``core_rst_n`` and ``ahb_hresetn`` are active low, each at least 80 ns long.
@@ -57,7 +185,7 @@ Port timing
 ===========
 
 Budgets are given outside the block, from the mean clock arrival at the
-block's port registers:
+block's port registers, and are the same for both revisions:
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +223,130 @@ Bring-up
 5. Write CTRL.STOP during the sheet's last line. Wait for READY before sending
    the next sheet.
 
+On A1, SEGMENT_SHORT set after a sheet means that a strobe cut a segment's
+mask short, for example because the serializer held ``mask_ready`` low too
+long. Writing STATUS with bit 10 set clears it.
+
 Test
 ====
 
 ``test_mode`` high bypasses the reset synchronizers and ``scan_en`` high
 opens every clock gate and shifts the eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]`` at 25 MHz. Chain 7 holds the ``ahb_hclk`` flops, the others
-the ``core_clk`` flops. Both must be low in functional use.
+``scan_out[7:0]`` at 25 MHz, one bit on each rising clock edge. Both clock
+ports run at the shift rate. Hold ``core_rst_n`` and ``ahb_hresetn`` high while
+shifting, because with ``test_mode`` high they reach the flops' resets
+directly. ``scan_en`` and ``test_mode`` must be low in functional use.
+
+Chain 7 holds the ``ahb_hclk`` flops, the others the ``core_clk`` flops. No
+chain inverts between ``scan_in`` and ``scan_out``. The chains of A1 are those
+of A0, flop for flop, including the two spare flops that SEGMENT_SHORT uses.
+The table comes from the final layouts of run ``route-4`` (A0) and of ``make
+a1`` at commit 3f645d8 (A1). Both revisions as rebuilt with A0's decap cells
+at commit 0ccec6c give the same order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 12 9 36 36
+
+   * - Chain
+     - Clock
+     - Flops
+     - First (at ``scan_in``)
+     - Last (at ``scan_out``)
+   * - 0
+     - ``core_clk``
+     - 626
+     - ``u_nozzle_select.bank_read_data1[4]$_DFF_P_``
+     - ``u_nozzle_select.line_read_data0[4]$_DFF_P_``
+   * - 1
+     - ``core_clk``
+     - 628
+     - ``u_nozzle_select.line_read_data1[1]$_DFF_P_``
+     - ``u_reg_crossing.u_request_sync.q$_DFF_PP0_``
+   * - 2
+     - ``core_clk``
+     - 628
+     - ``u_reg_crossing.acknowledge$_DFFE_PP0P_``
+     - ``u_reg_crossing.response[9]$_DFFE_PP_``
+   * - 3
+     - ``core_clk``
+     - 626
+     - ``u_reg_crossing.response[24]$_DFFE_PP_``
+     - ``u_reg_crossing.response[27]$_DFFE_PP_``
+   * - 4
+     - ``core_clk``
+     - 626
+     - ``spare_0_flop``
+     - ``u_mask_streamer.read_data1[19]$_DFF_P_``
+   * - 5
+     - ``core_clk``
+     - 626
+     - ``u_mask_transposer.collection[307]$_DFFE_PP_``
+     - ``u_mask_streamer.read_data1[37]$_DFF_P_``
+   * - 6
+     - ``core_clk``
+     - 624
+     - ``u_mask_streamer.read_data1[39]$_DFF_P_``
+     - ``u_mask_streamer.read_data1[52]$_DFF_P_``
+   * - 7
+     - ``ahb_hclk``
+     - 111
+     - ``u_reg_crossing.u_core_up_sync.meta$_DFF_PN0_``
+     - ``u_reg_crossing.held_wdata[31]$_DFFE_PP_``
+
+The 4,495 flops are the 4,396 registers of the design and 99 spare flops. The
+full order is ``scan_chains.txt`` in each revision's hand-off folder. It is
+generated by ``flow/scan_order.tcl``, which traces each chain through the
+final DEF from ``scan_in`` to ``scan_out``, across port buffers, hold delays
+and inverters, and fails unless every scan flop lies on exactly one chain with
+one clock. The file lists each chain (clock port, length, first and last flop,
+inversion at ``scan_out``) and then every flop in shift order, with its cell,
+its inversion against ``scan_in`` and its place in um. Instance names are
+those of the final netlist.
+
+SRAM test pins
+==============
+
+Each SRAM is a kit macro with a BIST port beside its functional port. The
+wrappers ``sram_256x16`` and ``sram_256x64`` tie the BIST port off and
+``A_DLY`` high, and the final layout keeps this with a tie cell of its own for
+each pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Macro pins
+     - Tied
+     - Effect
+   * - ``A_BIST_EN``
+     - low
+     - The functional port (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``,
+       ``A_WEN``, ``A_REN``, ``A_CLK``) is in use
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - low
+     - BIST port idle
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``, every bit
+     - low
+     - BIST port idle
+   * - ``A_DLY``
+     - high
+     - Internal read timing at the kit's recommended setting
+   * - ``A_BM`` of the line buffers, state banks and mask buffers
+     - high
+     - Every write takes the whole word. The sample memories take their mask
+       from the core registers.
+
+That is 1,218 BIST pins held low and 10 ``A_DLY`` pins held high, by 1,228
+tie cells, in both revisions. The read-back check counts them on each
+revision's final DEF and fails on any other connection.
+
+None of these pins reaches a port of the block, and the abstract has no pin
+for them, so integration cannot run the kit's BIST, retie ``A_DLY`` or reach
+the memories in any other way than through the block's function. Any change
+there is a new stepping of the block with a sign-off of its own. The memories
+can be tested functionally: each sample memory is written and read back over
+AHB through its SAMPLES window, and the line buffers, state banks and mask
+buffers are exercised by printing, where the codes sent on the line input
+return as planes on the mask stream. Scan covers every register around the
+memories, their read registers included, but not the arrays.
