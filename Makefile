@@ -141,13 +141,30 @@ endif
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift
 
-# Every result from a clean checkout to GDS and the hand-off views, then the
-# whole sign-off and the project's own checks. A failing check fails the
-# target after all have run.
+# Every result from a clean checkout to GDS for A0 and A1, with the hand-off
+# views, then both whole sign-off runs, the project's own checks on each, and
+# the hand-off reports. A failing check fails the target after all have run.
+# The two runs go side by side, but one after the other when they renew the
+# record, which both write.
+SIGNOFF_LOGS := build/signoff
+
 signoff:
-	$(MAKE) synth equiv layout-final equiv-layout
-	$(MAKE) handoff
+	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
+	$(MAKE) a1 a1-timing base-layer-xor
+	$(MAKE) handoff-views
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ginseng_hdc -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	run() { signoff run $$1 --out build/signoff/$$2 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$2.log 2>&1; }; \
+	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
+		run $(SIGNOFF_CONFIG) ginseng_hdc || status=1; \
+		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 || status=1; \
+	else \
+		run $(SIGNOFF_CONFIG) ginseng_hdc & a0=$$!; \
+		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 & a1=$$!; \
+		wait $$a0 || status=1; wait $$a1 || status=1; \
+	fi; \
+	for name in ginseng_hdc ginseng_hdc_a1; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks REV=a1 || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
