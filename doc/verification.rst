@@ -112,8 +112,11 @@ fail, as the last column says.
      - Start utilization, 3:2 outline, keep-outs, pin sides and order, macro
        orientation, routing layers, eight chains with one clock each and no
        chain ending on a synchronizer's first stage, the ``scan_en`` tree,
-       spare reach and share
-     - a placed DEF with ``u_state_bank1`` turned MX
+       spare reach and share; with ``SPARES_FREE_ONLY`` on A1's final layout
+       (``make spare-reach REV=a1``), the reach of the spares that the changes
+       left free, the taken ones counting as cells
+     - a placed DEF with ``u_state_bank1`` turned MX; A1's final DEF with ten
+       clusters renamed away
    * - ``checks/clock_insertion.tcl``
      - ``clock-insertion``
      - Core clock insertion at the slow corner, at most 3.0 ns at the latest
@@ -140,7 +143,9 @@ fail, as the last column says.
      - Idle standard-cell power at most 15% of printing power, each from its
        own run of the final netlist, both after reset and between sheets
      - the two activities swapped (498%); the layout of run ``route-3``
-       (16.57%)
+       (16.57%). Until the extraction was written and read back it reported
+       the power of pin loads alone (10.05% on route-4); it now fails where a
+       driver with a load has no parasitics
    * - ``flow/handoff_check.tcl``
      - ``handoff``
      - Every hand-off view reads back with every pin of the abstract, and no
@@ -150,6 +155,38 @@ fail, as the last column says.
        The first runs showed that a port net without parasitics stopped the
        script with an error, and that the fast corner's count read the slow
        parasitics; both are mended
+
+   * - ``flow/eco.tcl`` and the two change scripts
+     - ``a1``
+     - Each ECO step adds, moves and resizes no instance, takes fewer than 30
+       spare cells, and ends its route with no marker, antenna fault or
+       wiring fault
+     - the first SEGMENT_SHORT step stopped on a spare's dont_touch mark and
+       on a reset tie taken for a register; the instance and route checks
+       have not been seen failing
+   * - ``tools/equiv.sh`` (layout mode)
+     - ``a1-equiv``, ``a0-equiv``
+     - The A1 netlist written by the ECO equals the patched RTL; A0's final
+       netlist equals ``rtl/``
+     - the first A1 netlist, which read ``job_active`` with the wrong
+       polarity (a difference at the event flop's data)
+   * - ``checks/base_layer_xor.py``
+     - ``base-layer-xor``
+     - Every kit layer up to Cont of A1's GDS equals A0's
+     - a copy of A0's GDS with one nand2 moved by a site (Activ, GatPoly,
+       pSD, Cont differ); seven small bad inputs
+       (``checks/base_layer_xor_selftest.py``)
+   * - ``flow/scan_order.tcl``, ``flow/handoff_reports.py``,
+       ``flow/handoff_check.tcl``
+     - ``handoff-views``, ``handoff``
+     - The chain order file of each revision; reports copied only from a
+       sign-off run of the present layout; A1's abstract, Liberty pins and
+       arcs and scan order equal to A0's, the SRAMs' test pins tied
+     - a DEF with one scan link cut; a run of another layout, an empty IR
+       report, a stale idle-power log; a moved pin shape, a removed setup
+       arc, two swapped flops in the order file, swapped SRAM ties
+
+The own checks run on A1 with ``REV=a1`` (``make own-checks REV=a1``).
 
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.
