@@ -161,9 +161,11 @@ fail, as the last column says.
      - Each ECO step adds, moves and resizes no instance, takes fewer than 30
        spare cells, and ends its route with no marker, antenna fault or
        wiring fault
-     - the first SEGMENT_SHORT step stopped on a spare's dont_touch mark and
-       on a reset tie taken for a register; the instance and route checks
-       have not been seen failing
+     - the SEGMENT_SHORT step against a limit of 5 spare cells (it uses 9);
+       a step that moved the STATUS read gate by one site (the instance
+       check fails; the route had left 2 markers). The first SEGMENT_SHORT
+       step also stopped on a spare's dont_touch mark and on a reset tie
+       taken for a register
    * - ``tools/equiv.sh`` (layout mode)
      - ``a1-equiv``, ``a0-equiv``
      - The A1 netlist written by the ECO equals the patched RTL; A0's final
