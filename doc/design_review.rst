@@ -222,8 +222,10 @@ Review of the A1 plan
 
 The plan's A1 stepping section was reviewed against the requirements and the
 specification before any A1 work. The fixes below are in the plan and in the
-specification's A1 section; the "covered by" column names what the A1 work
-must show, since none of it runs yet.
+specification's A1 section. The "covered by" column names the test or run
+that now covers each: the A1 testbench's directed run ``+test=a1`` (with
+every A0 run on the patched RTL), the ECO steps of ``make a1`` and the A1
+sign-off run (``eco-1``).
 
 .. list-table::
    :header-rows: 1
@@ -243,28 +245,34 @@ must show, since none of it runs yet.
      - The term is the output register's own load enable, and the event is
        registered beside the output registers; only that flop's output
        crosses to the top strip.
-     - A1 runs with a beat taken on the strobe's edge and one held by a stall
-       across it; sign-off port checks on A1.
+     - ``+test=a1``: the last beat taken on the strobe's edge and the edge
+       before (bit clear), and held across it by a stall (bit set); the
+       event flop beside the output registers in the ECO step; sign-off
+       ``sdc``, ``constrained`` and ``slack`` on A1.
    * - E2
      - medium
      - ``strobe`` was not pinned to an edge: read as ``mask_latch`` it sees the
        next plane's reads and sets the bit on every line.
      - The streamer's strobe input, one cycle ahead of ``mask_latch``.
-     - The same A1 runs; a full sheet without stalls leaves the bit clear.
+     - ``+test=a1``, and every A0 run on A1, whose STATUS reads now check
+       bit 10 against the model: full sheets without stalls leave it clear.
    * - E3
      - medium
      - A read issued in the cycle before the strobe might sit in no listed
        stage, so its beat is dropped unseen.
      - The stages are named: reads to issue, a read issued last cycle, the
        read register and queue, the output register.
-     - Strobes at the shortest boundary gap with ``mask_ready`` high.
+     - ``+test=a1``: a tight plane whose first beat is stalled 6 to 13
+       cycles, ending complete or 1 to 5 beats short.
    * - E4
      - medium
      - ``p`` and ``c`` taken from the stored state or the raw codes would
        override a line under STATE_INIT or a blank line.
      - Both are taken where they enter the index register, after the
        substitutions.
-     - A1 runs with STATE_INIT and a blank line over stored codes of 3.
+     - ``+test=a1``: a STATE_INIT line (661 nozzles) and a blank line over
+       stored codes of 3 take no override; the override for every stored
+       meniscus and all 40 reachable (p, c, m') combinations.
    * - E5
      - medium
      - A constant STATUS[10] read bit could have been removed in synthesis,
@@ -273,37 +281,47 @@ must show, since none of it runs yet.
        by the layout's tie repair, found in run ``route-4`` on the read
        gate); the clear is an and4 of the STATUS decode, the write strobe and
        the data bit, nets that the clears of bits 8 and 9 use.
-     - The A1 testbench reads and clears the bit.
+     - ``+test=a1`` reads and clears the bit through the AHB; the ECO step
+       finds the tie on the STATUS read gate and the clear's nets by query.
    * - E6
      - medium
      - Antenna repair on the rerouted nets would add diodes, new instances
        that fail the XOR.
      - Repair by layer changes only.
-     - A1 sign-off antenna check and the XOR.
+     - The ECO step (metal bridges only, no added instance, no antenna
+       fault); A1 sign-off ``antenna`` and ``frozen``; ``make
+       base-layer-xor``.
    * - E7
      - medium
      - The specification described no A1 behaviour to verify against.
      - A1 section in the specification, with the same-cycle outcomes.
-     - The A1 testbench written from it.
+     - The A1 testbench and model, written from it; seen failing on the A0
+       RTL and on 13 wrongly built models.
    * - E8
      - low
      - The ``clear_pending`` term was needless: no strobe comes during a
        clearing, and its own strobe follows the last zero beat taken.
      - Dropped.
-     - Stop and core reset runs on A1.
+     - ``+test=a1``: the bit kept over a stop, a pre-send dropped by a stop
+       (clear), a core reset with the bit set and stalls in the clearing
+       (reads 0 after); the stop and core-reset runs on A1.
    * - E9
      - low
      - The first change uses every lane cluster's and4, nor2b and or2, and
        the streamer was placed in the wrong channel.
      - The second change takes lean clusters' kinds; the streamer stands in
        the east transposer channel.
-     - The ECO script's gate list.
+     - The ECO steps' gate lists: the override takes the eight lanes'
+       clusters, SEGMENT_SHORT the streamer's and core registers' full
+       clusters and two lean ones.
    * - E10
      - low
      - "A pre-send point does not set the bit" also read as excluding the
        boundary-7 strobe, which latches the cut plane.
      - "A pre-send point that is not a strobe".
-     - A1 run cutting plane 7.
+     - ``+test=a1``: plane 7 cut by the boundary-7 strobe sets the bit; a
+       plane cut by a pre-send point that is not a strobe leaves it
+       clear.
    * - E11
      - low
      - The checks left out the scan shift and four-state runs on A1, named
@@ -311,4 +329,6 @@ must show, since none of it runs yet.
        waits on the ink's qualification.
      - All own checks run on A1, the reset is the synchronized one, and each
        change is an ECO step of its own.
-     - A1 ``make signoff``.
+     - ``make own-checks REV=a1`` (in ``make signoff``); the ECO joins the
+       flops' reset pins to the synchronized core reset's nets; one ECO step
+       for each change, and ``make a1 A1_CHANGES=segment_short``.
