@@ -87,6 +87,55 @@ of a TRIM write decode. Two survive, and no legal input shows them:
      - It acts only when a DAC output loads. After a reset the divider stays
        stopped until the clearing strobe, and that edge sets it.
 
+A1
+==
+
+A1's bench is A0's with the changes' patches (``eco/``): the model judges
+SEGMENT_SHORT at the ports (a boundary strobe sets it on the next edge if a
+beat of the planes that it latches was not taken by that edge; the clearing
+strobe never does; a set wins over a clear) and the override (entry
+``16p + 4c + 1`` where ``p`` = ``c`` = 3, the state keeps ``m'``), every
+STATUS read checks bit 10, and the run ``+test=a1`` adds 35 directed checks
+(*ginseng-hdc design review*, review of the A1 plan, names which finding each
+covers). All 12 runs pass with both changes and with SEGMENT_SHORT alone. The
+``a1`` run fails on the A0 RTL (98 errors), and each of its checks failed on
+one of 13 wrongly built models in a scratch build.
+
+The sign-off's mutant draw on A1's RTL (a scratch run before the A1 sign-off)
+caught 29 of 30 and 20 of 20 in control logic; the survivor is A0's
+``host_start`` above. None of the 50 fell in SEGMENT_SHORT, so 13 mutants of
+the new logic were made by hand from the patched RTL; 10 are caught and three
+survive every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - The event without ``job_active``, and without ``fetch_valid``
+     - At a strobe neither term was seen high without ``offer_valid`` (767
+       strobes over five runs), and no reading of the streamer found a way,
+       within the specification, to make it so. The terms stay as the plan
+       defines them; the proof of the netlist against the RTL holds them.
+   * - A clear that wins over a set in the same edge
+     - The specification does not fix on which core edge a clear lands, so
+       at the ports this rule and "clear wins" differ only by a shift of one
+       cycle. The clear-against-set sweep checks windows and order only. The
+       rule holds in the RTL and, by the proof, in the netlist.
+
+Weaknesses found while writing the A1 bench:
+
+* The model takes a clear as landing two edges before its AHB access ends
+  (the core writes before it acknowledges, and the acknowledge passes two
+  ``ahb_hclk`` flops); this rests on the design plan, not the specification.
+* A0's bench puts the deadline pre-send point five edges before the edge the
+  specification names; the A1 deadline case sits at LINE_PERIOD - 20 to stay
+  clear of it. The A0 bench is unchanged.
+* A0's ``print_sheet`` holds the line source from the call of its stop task,
+  so after each sheet's first two lines the lines arrive late and print
+  blank; the A1 override sheet waits for its lines. ``print_sheet`` is
+  unchanged.
+
 Own checks
 ==========
 
