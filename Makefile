@@ -125,7 +125,7 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 # The README's layout picture, reduced from the final layout's picture
 .PHONY: runs-picture
 runs-picture: layout-final
-	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/06_routed.png
+	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
 
 # Spare reach: on A0 with the floorplan check; on A1, whose placement is A0's,
 # the free spares of the final layout (the used ones count as cells)

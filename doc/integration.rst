@@ -48,10 +48,9 @@ The block holds no revision register, and the two revisions answer every
 register access alike until SEGMENT_SHORT is first set. Software that must know
 the stepping takes it from the chip's own identification.
 
-A0 was signed off in run ``route-4``, before its decap cells were added at
-commit 422621e. A1 is built by ``make a1``. Neither revision has had a
-sign-off run on its present layout yet, so the hand-off holds no timing, IR
-or idle-power reports for now.
+A0 with its decap cells is signed off in run ``route-5`` and A1 in run
+``eco-1`` (run records of the sign-off of A0 and A1); ``make handoff`` copies
+their timing, IR and idle-power reports next to the views.
 
 Views
 =====

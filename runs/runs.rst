@@ -108,3 +108,21 @@ the fast corner.
      - 0
      - 568,123
      - 06_signoff_frozen
+   * - route-5
+     - GDS, whole sign-off, A0 with decap cells
+     - +1.063
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 568,123
+     - 09_signoff_a0_a1
+   * - eco-1
+     - A1 ECO steps on route-5, whole sign-off with record
+     - +0.884
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 568,123
+     - 08_a1_eco, 09_signoff_a0_a1

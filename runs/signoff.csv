@@ -16,3 +16,20 @@ ginseng_hdc,setup_slack_ns,1.0633
 ginseng_hdc,synth_cells,26342
 ginseng_hdc,timed_endpoints,22582
 ginseng_hdc,wire_length_um,2.65029e+06
+ginseng_hdc_a1,bench_lanes,8
+ginseng_hdc_a1,bench_select_cycles,213
+ginseng_hdc_a1,cell_area_um2,568123
+ginseng_hdc_a1,core_area_um2,2.51798e+06
+ginseng_hdc_a1,die_area_um2,2.58863e+06
+ginseng_hdc_a1,excepted_endpoints,2980
+ginseng_hdc_a1,exceptions,18
+ginseng_hdc_a1,hold_slack_ns,0.047679
+ginseng_hdc_a1,max_delays_ns,47.272
+ginseng_hdc_a1,multicycles,5
+ginseng_hdc_a1,period_ns,7.272
+ginseng_hdc_a1,power_mw,12.31
+ginseng_hdc_a1,select_cycles_per_lane_budget,1704
+ginseng_hdc_a1,setup_slack_ns,0.88376
+ginseng_hdc_a1,synth_cells,26147
+ginseng_hdc_a1,timed_endpoints,22590
+ginseng_hdc_a1,wire_length_um,2.66928e+06
