@@ -75,7 +75,20 @@ Hand-off
 
 ``make handoff`` wrote both revisions' views, the chain order and the
 reports copied from these runs; every view read back, A1's abstract and
-Liberty pins equal to A0's, and the scan order equal line for line.
+Liberty pins equal to A0's, and the scan order equal line for line. From
+``build/handoff/work/a0/summary.txt`` and the reports' ``sources.txt`` (A1's
+are the same but for its own slack and idle figures above)::
+
+    abstract: 1962.24 x 1319.22 um, 267 signal pins, 2 supply pins
+    timing view slow: 366 arc sets, 0 of the abstract's signal pins missing
+    scan order: 8 chains, 4495 flops listed, 4495 in the chain lengths
+    sram test pins: 10 macros, 1218 BIST pins low and 10 A_DLY pins high, from 1228 tie cells
+    parasitics slow: 427 drivers without parasitics, 0 of them loaded, 0 partly annotated
+    views: all read back
+    timing_func_setup_slow.rpt: worst slack 1.0633 ns     (A1 0.8838 ns)
+    timing_func_hold_fast.rpt: worst slack 0.0486 ns      (A1 0.0477 ns)
+    ir_VDD.log: drop 0.05 %    ir_VSS.log: drop 0.04 %   (A1 the same)
+    idle_power.log: idle 11.12%, between 11.12%           (A1 11.13%)
 
 .. image:: 09_routed.png
    :width: 480
