@@ -58,7 +58,7 @@ passing::
 
     A0 idle       1.708 mW of 15.359 mW, ratio 11.12% after reset and between sheets (limit 15%)
     A1 idle       1.710 mW of 15.371 mW, ratio 11.13% (limit 15%)
-    insertion     1.490 ns at the slow corner, both (limit 3.0 ns)
+    insertion     1.489 ns (A0), 1.490 ns (A1) at the slow corner (limit 3.0 ns)
     spare reach   77.2 um (A0); 77.2 um to a free spare with 33 taken (A1)
     scan          8 chains, 4,495 flops, traced and shifted, both
     reset-X       RESET-X PASS, on rtl/ and on the patched RTL
