@@ -94,3 +94,22 @@ are the same but for its own slack and idle figures above)::
    :width: 480
 
 The picture of ``route-5`` by ``make runs-picture``.
+
+Release run
+===========
+
+Run ``release-1.0`` is ``make signoff SIGNOFF_ARGS=--release`` on a clean
+checkout of commit c3ea5d6, with an empty ``build/`` and home: exit 0 after
+3,654 s. Its A0 and A1 DEFs equal those of ``route-5`` and ``eco-1`` (same
+SHA-256); its GDS files differ only in their stream headers' dates. Both
+sign-off runs with the release bars::
+
+    PASS  drc          3 of 3 items passed, 1039 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ginseng_hdc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1085 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ginseng_hdc_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+and the own checks and hand-off of both revisions passed with the figures
+above (insertion 1.489 ns on A0 and 1.490 ns on A1).

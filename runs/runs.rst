@@ -126,3 +126,12 @@ the fast corner.
      - 0
      - 568,123
      - 08_a1_eco, 09_signoff_a0_a1
+   * - release-1.0
+     - clean checkout, make signoff with the release bars, A0 and A1
+     - +1.063, +0.884
+     - 0
+     - +0.049, +0.048
+     - 0
+     - 0
+     - 568,123
+     - 09_signoff_a0_a1
