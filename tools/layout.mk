@@ -9,6 +9,16 @@ LAYOUT_DIR := build/layout
 DESIGN_TOP := ginseng_hdc
 LAYOUT_NETLIST_IN ?= build/synth/ginseng_hdc.v
 LAYOUT_SDC ?= constraints/func.sdc
+# Settings of the layout, and every file that they read, for the stamps; a
+# grade with its own settings and hooks names them here (tools/b0.mk)
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_CONFIG_FILES ?= flow/config.mk
+LAYOUT_FLOORPLAN_EXTRA ?=
+LAYOUT_PLACE_EXTRA ?=
+LAYOUT_CTS_EXTRA ?=
+LAYOUT_GRT_EXTRA ?=
+LAYOUT_ROUTE_EXTRA ?=
+LAYOUT_SIGNOFF_CONFIG ?= signoff/ginseng_hdc.toml
 LAYOUT_THREADS := 8
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/ginseng_hdc/base
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/ginseng_hdc/base
@@ -20,10 +30,10 @@ LAYPNR := /usr/local/bin/laypnr
 # the flow's CTS_CLUSTER_SIZE, which they repeat. It also needs no
 # CTS_BUF_DISTANCE on this kit: one of 100 um deepened the tree to 36 levels
 # and 2.5 ns.
-LAYOUT_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.15
+LAYOUT_CTS_ARGS ?= -sink_clustering_size 8 -max_skew 0.15
 
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
 	WORK_HOME=$(abspath $(LAYOUT_DIR)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	OPENROAD_EXE=$(LAYPNR) \
@@ -44,13 +54,13 @@ define layout_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl \
-	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS := flow/config.mk flow/place.tcl flow/scan.tcl flow/spares.tcl
+FLOORPLAN_SCRIPTS := $(LAYOUT_CONFIG_FILES) flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl \
+	flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(LAYOUT_FLOORPLAN_EXTRA)
+PLACE_SCRIPTS := $(LAYOUT_CONFIG_FILES) flow/place.tcl flow/scan.tcl flow/spares.tcl $(LAYOUT_PLACE_EXTRA)
 REPORT_SCRIPTS := flow/report.tcl
-CTS_SCRIPTS := flow/config.mk flow/cts.tcl $(LAYOUT_SDC)
-GLOBAL_ROUTE_SCRIPTS := flow/config.mk flow/fastroute.tcl flow/global_route.tcl
-ROUTE_SCRIPTS := flow/config.mk flow/decaps.tcl
+CTS_SCRIPTS := $(LAYOUT_CONFIG_FILES) flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_CTS_EXTRA)
+GLOBAL_ROUTE_SCRIPTS := $(LAYOUT_CONFIG_FILES) flow/fastroute.tcl flow/global_route.tcl $(LAYOUT_GRT_EXTRA)
+ROUTE_SCRIPTS := $(LAYOUT_CONFIG_FILES) flow/decaps.tcl $(LAYOUT_ROUTE_EXTRA)
 
 .PHONY: layout layout-floorplan layout-place layout-report layout-picture layout-check layout-early FORCE
 .PHONY: layout-cts layout-route layout-final
@@ -66,7 +76,7 @@ layout-final: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/fina
 
 # Netlist and constraints
 $(LAYOUT_DIR)/stamps/synth.sha256: $(LAYOUT_NETLIST_IN) FORCE
-	$(call layout_stamp,$(LAYOUT_NETLIST_IN) $(LAYOUT_SDC) flow/config.mk)
+	$(call layout_stamp,$(LAYOUT_NETLIST_IN) $(LAYOUT_SDC) $(LAYOUT_CONFIG_FILES))
 
 # The stock flow takes the netlist from its own synthesis results, so the
 # netlist and constraints are copied there under its names.
@@ -185,4 +195,4 @@ layout-check: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 # Constraints and taps before routing
 layout-early: $(LAYOUT_DIR)/placed.def
-	signoff run signoff/ginseng_hdc.toml --early $(LAYOUT_DIR)/placed.def --out $(LAYOUT_DIR)/signoff_early -j $(LAYOUT_THREADS)
+	signoff run $(LAYOUT_SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def --out $(LAYOUT_DIR)/signoff_early -j $(LAYOUT_THREADS)
