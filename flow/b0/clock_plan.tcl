@@ -1,0 +1,56 @@
+# B0 clock plan at the memories, ahead of the clock tree (design plan, B0,
+# Clock plan at the memories)
+#
+# Each memory's read data goes straight into a register at its pins. At
+# 6.06 ns the macro's clock-to-output leaves those registers no room, so
+# their clock pins are asked to come B0_CAPTURE_LATENCY later than the
+# tree's. The tree step (tools/b0.mk) builds that latency into the tree as
+# skew and takes the annotation off again. The macros' own clocks and every
+# other register stay on the balanced tree.
+
+set capture_latency $::env(B0_CAPTURE_LATENCY)
+set block [ord::get_db_block]
+
+# Registers whose data input is a memory's read data pin, by connectivity
+set capture_pins {}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macro_count
+  foreach iterm [$inst getITerms] {
+    if {![string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set load_master [$load_inst getMaster]
+      if {[[$load getMTerm] getName] ne "D" || ![string match {sg13g2_sdf*} [$load_master getName]]} {
+        utl::error FLW 960 "[$net getName]: read data of [$inst getName] reaches [$load_inst getName]/[[$load getMTerm] getName], not a register's data input"
+      }
+      lappend capture_pins [$load_inst getName]/CLK
+      incr loads
+    }
+    if {$loads != 1} {
+      utl::error FLW 961 "[$net getName]: read data of [$inst getName] has $loads registers, not one"
+    }
+  }
+}
+
+# 8 memories of 64 bits and 2 of 16
+set expected [expr {8 * 64 + 2 * 16}]
+if {$macro_count != 10 || [llength $capture_pins] != $expected} {
+  utl::error FLW 962 "clock plan: [llength $capture_pins] capture registers at $macro_count memories, expected $expected at 10"
+}
+
+set_clock_latency $capture_latency [get_pins $capture_pins]
+puts "clock plan: $capture_latency ns asked at the clock pins of [llength $capture_pins] capture registers of $macro_count memories"
