@@ -19,9 +19,9 @@ B0_SYNTH_DIR := $(B0_DIR)/synth
 B0_LAYOUT_DIR := $(B0_DIR)/layout
 B0_RESULTS := $(B0_LAYOUT_DIR)/results/ihp-sg13g2/ginseng_hdc/base
 # B0's own hooks, by the stage that runs them: placement (place*, spare*,
-# tie*), the clock tree (clock_plan, cts*)
+# tie*), the clock tree (pre_cts, clock_plan, port*, cts*)
 B0_PLACE_SCRIPTS := $(sort $(wildcard flow/b0/place*.tcl flow/b0/spare*.tcl flow/b0/tie*.tcl))
-B0_CTS_SCRIPTS := $(sort $(wildcard flow/b0/clock_plan*.tcl flow/b0/cts*.tcl))
+B0_CTS_SCRIPTS := $(sort $(wildcard flow/b0/pre_cts*.tcl flow/b0/clock_plan*.tcl flow/b0/port*.tcl flow/b0/cts*.tcl))
 B0_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 
 # The layout's make variables for B0
