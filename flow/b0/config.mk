@@ -6,7 +6,7 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../config.mk
 # Clock plan at the memories: the read data registers' clocks come later
 # than the tree's by this much at the slow corner (flow/b0/clock_plan.tcl)
 export B0_CAPTURE_LATENCY ?= 0.35
-export PRE_CTS_TCL = $(FLOW_DIR)/b0/clock_plan.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/b0/pre_cts.tcl
 
 # Placement and the repair after the tree, with B0's spare and tie plan
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/b0/place.tcl
