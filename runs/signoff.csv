@@ -10,7 +10,7 @@ ginseng_hdc,hold_slack_ns,0.048631
 ginseng_hdc,max_delays_ns,47.272
 ginseng_hdc,multicycles,5
 ginseng_hdc,period_ns,7.272
-ginseng_hdc,power_mw,12.3003
+ginseng_hdc,power_mw,12.3036
 ginseng_hdc,select_cycles_per_lane_budget,1704
 ginseng_hdc,setup_slack_ns,1.0633
 ginseng_hdc,synth_cells,26342
