@@ -126,9 +126,11 @@ Ports
        stitched in the layout.
 
 Every output comes straight from a register, and every input goes first into
-a register placed next to its pin. The one exception is ``line_valid``, which
+a register placed next to its pin. There are two exceptions. ``line_valid``
 also enables the clock of the line input's registers, so that they take no
-clock edge while no beat is offered.
+clock edge while no beat is offered, and ``mask_ready`` is also the load
+enable of the mask output registers, so that a beat is replaced in the cycle
+in which it is taken.
 
 Drop codes and nozzle state
 ===========================
