@@ -19,9 +19,9 @@ B0_SYNTH_DIR := $(B0_DIR)/synth
 B0_LAYOUT_DIR := $(B0_DIR)/layout
 B0_RESULTS := $(B0_LAYOUT_DIR)/results/ihp-sg13g2/ginseng_hdc/base
 # B0's own hooks, by the stage that runs them: placement (place*, spare*,
-# tie*), the clock tree (pre_cts, clock_plan, port*, cts*)
+# tie*), the clock tree (pre_cts, clock_plan, port*, macro*, cts*)
 B0_PLACE_SCRIPTS := $(sort $(wildcard flow/b0/place*.tcl flow/b0/spare*.tcl flow/b0/tie*.tcl))
-B0_CTS_SCRIPTS := $(sort $(wildcard flow/b0/pre_cts*.tcl flow/b0/clock_plan*.tcl flow/b0/port*.tcl flow/b0/cts*.tcl))
+B0_CTS_SCRIPTS := $(sort $(wildcard flow/b0/pre_cts*.tcl flow/b0/clock_plan*.tcl flow/b0/port*.tcl flow/b0/macro*.tcl flow/b0/cts*.tcl))
 B0_CTS_ARGS := -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 
 # The layout's make variables for B0
@@ -98,3 +98,24 @@ $(B0_DIR)/equiv/passed: $(B0_DIR)/stamps/equiv.sha256
 	rm -f $@
 	tools/equiv.sh layout $(B0_LAYOUT_DIR)/final.v $(B0_SYNTH_DIR) $(B0_DIR)/equiv $(B0_RTL_FILES)
 	touch $@
+
+# Clock plan at the memories, on the final layout at the slow corner
+B0_CLOCK_PLAN_LOG := $(B0_DIR)/checks/clock_plan.log
+
+.PHONY: b0-clock-plan
+
+b0-clock-plan: $(B0_LAYOUT_DIR)/final.def
+	@mkdir -p $(dir $(B0_CLOCK_PLAN_LOG))
+	LAYOUT_DEF=$(abspath $<) LAYOUT_SDC=$(abspath $(B0_SDC)) openroad -no_init -exit -threads 4 checks/clock_plan.tcl > $(B0_CLOCK_PLAN_LOG) 2>&1; \
+		status=$$?; sed -n '/^\(parasitics\|FAIL\) /,$$p' $(B0_CLOCK_PLAN_LOG) | grep -v '^  '; \
+		test $$status -eq 0 && grep -q '^CLOCK-PLAN PASS' $(B0_CLOCK_PLAN_LOG) \
+		|| { grep -q '^CLOCK-PLAN ' $(B0_CLOCK_PLAN_LOG) || tail -n 20 $(B0_CLOCK_PLAN_LOG); echo "offenders listed in $(B0_CLOCK_PLAN_LOG)"; exit 1; }
+
+# Spare flops on their nearest clock leaves with room, on the final layout
+.PHONY: b0-spare-leaves
+
+b0-spare-leaves: $(B0_LAYOUT_DIR)/final.def
+	@mkdir -p $(B0_DIR)/checks
+	LAYOUT_FINAL_DEF=$(abspath $<) openroad -no_init -exit checks/spare_leaves.tcl > $(B0_DIR)/checks/spare_leaves.log 2>&1; \
+		status=$$?; grep -E '^(pass|FAIL) |^spare leaves:' $(B0_DIR)/checks/spare_leaves.log; \
+		test $$status -eq 0 && grep -q '^spare leaves: passed' $(B0_DIR)/checks/spare_leaves.log

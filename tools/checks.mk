@@ -40,9 +40,10 @@ scan-shift: $(REV_LAYOUT)
 	@grep -E '^chain [0-9]+:' $(SCAN_DIR)/shift.log
 	@grep -q '^SCAN-SHIFT PASS' $(SCAN_DIR)/shift.log || { cat $(SCAN_DIR)/shift.log; exit 1; }
 
-# Gate-level activity of the final netlist for the idle power check
-# (POWER_DIR is the revision's, from the Makefile)
+# Gate-level activity of the final netlist for the idle power check, with the
+# core clocked at the revision's period (POWER_DIR and the period are the
+# revision's, from the Makefile)
 $(POWER_DIR)/%.vcd: $(REV_NETLIST) $(REV_TB)/ginseng_model.sv $(REV_TB)/ginseng_hdc_tb.sv
 	@mkdir -p $(dir $@)
-	poppy sim +define+FUNCTIONAL -nospecify --threads 4 $(KIT_SIM_MODELS) $(firstword $(REV_RTL)) $(REV_NETLIST) $(REV_TB)/ginseng_model.sv $(REV_TB)/ginseng_hdc_tb.sv --top ginseng_hdc_tb -vcd $@ +test=$* > $(POWER_DIR)/$*_sim.log 2>&1 || { cat $(POWER_DIR)/$*_sim.log; exit 1; }
+	poppy sim +define+FUNCTIONAL -nospecify --threads 4 $(KIT_SIM_MODELS) $(firstword $(REV_RTL)) $(REV_NETLIST) $(REV_TB)/ginseng_model.sv $(REV_TB)/ginseng_hdc_tb.sv --top ginseng_hdc_tb -vcd $@ +test=$* +period_ns=$(REV_CORE_PERIOD) > $(POWER_DIR)/$*_sim.log 2>&1 || { cat $(POWER_DIR)/$*_sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_DIR)/$*_sim.log || { cat $(POWER_DIR)/$*_sim.log; exit 1; }

@@ -1,10 +1,11 @@
-# Hand-off views and reports of A0 and A1
+# Hand-off views and reports of A0, A1 and B0
 #
 # make handoff-views writes each revision's views and scan chain order and
 # reads them back, with no sign-off run. make handoff adds the sign-off,
 # idle-power and IR reports of each revision and the base-layer XOR, so it
-# runs after the sign-off runs and the own checks of both revisions.
-# HANDOFF_REVISIONS=a0 limits either target to A0.
+# runs after the sign-off runs and the own checks of every revision.
+# HANDOFF_REVISIONS=a0 limits either target to A0, and HANDOFF_REVISIONS=b0
+# to B0 (with A0's abstract, which B0's is held to).
 #
 # The views are written by OpenROAD from each revision's final DEF, since it
 # cannot read the router's database. Each view is redone when the content of
@@ -13,7 +14,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-HANDOFF_REVISIONS ?= a0 a1
+HANDOFF_REVISIONS ?= a0 a1 b0
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_KIT_VIEWS := \
 	$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef \
@@ -25,22 +26,43 @@ HANDOFF_KIT_VIEWS := \
 	$(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef) \
 	$(wildcard $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x*_c2_bm_bist_*.lib) \
 	/opt/signoff/sdc.tcl
-HANDOFF_VIEW_INPUTS := constraints/func.sdc flow/handoff.tcl tools/handoff.mk $(HANDOFF_KIT_VIEWS)
+HANDOFF_VIEW_INPUTS := flow/handoff.tcl tools/handoff.mk $(HANDOFF_KIT_VIEWS)
 HANDOFF_SCAN_INPUTS := flow/scan_order.tcl flow/scan.tcl
 HANDOFF_VIEW_NAMES := ginseng_hdc.gds ginseng_hdc.v func.sdc shift.sdc ginseng_hdc.lef \
 	ginseng_hdc_slow.lib ginseng_hdc_typ.lib ginseng_hdc_fast.lib \
 	ginseng_hdc_slow.spef ginseng_hdc_fast.spef scan_chains.txt
 
-# Each revision's final layout, sign-off run and idle-power log, and the
-# revision whose footprint, pins, timing figures and chains it is held to
+# Each revision's final layout, functional constraints, sign-off run and
+# idle-power log, the revision that it is held to, and what is compared with
+# that one: the abstract's outline, pins and pin order, the timing views'
+# pins, arcs and tables, and the scan order. A1 is A0 in other metal and is
+# held to all three. B0 is a layout of its own in A0's footprint and is held
+# to the abstract alone.
 HANDOFF_LAYOUT_a0 := build/layout
 HANDOFF_LAYOUT_a1 := build/a1
+HANDOFF_LAYOUT_b0 := build/b0/layout
+HANDOFF_FUNC_SDC_a0 := constraints/func.sdc
+HANDOFF_FUNC_SDC_a1 := constraints/func.sdc
+HANDOFF_FUNC_SDC_b0 := constraints/b0_func.sdc
 HANDOFF_SIGNOFF_a0 ?= build/signoff/ginseng_hdc
 HANDOFF_SIGNOFF_a1 ?= build/signoff/ginseng_hdc_a1
+HANDOFF_SIGNOFF_b0 ?= build/signoff/ginseng_hdc_b0
 HANDOFF_IDLE_POWER_a0 ?= build/power/idle_power.log
 HANDOFF_IDLE_POWER_a1 ?= build/a1/power/idle_power.log
+HANDOFF_IDLE_POWER_b0 ?= build/b0/power/idle_power.log
 HANDOFF_REFERENCE_a0 :=
 HANDOFF_REFERENCE_a1 := a0
+HANDOFF_REFERENCE_b0 := a0
+HANDOFF_COMPARE_a1 := abstract timing scan
+HANDOFF_COMPARE_b0 := abstract
+HANDOFF_REFERENCE_VIEWS_a1 := $(HANDOFF_VIEW_NAMES)
+HANDOFF_REFERENCE_VIEWS_b0 := ginseng_hdc.lef
+
+# Constraints that the timing views are written with, one file for each
+# functional SDC
+HANDOFF_TIMING_SDC_a0 := $(HANDOFF_WORK)/timing.sdc
+HANDOFF_TIMING_SDC_a1 := $(HANDOFF_WORK)/timing.sdc
+HANDOFF_TIMING_SDC_b0 := $(HANDOFF_WORK)/b0/timing.sdc
 
 define handoff_stamp
 	@mkdir -p $(dir $@)
@@ -53,7 +75,7 @@ endef
 define handoff_corner
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	HANDOFF_CORNER=$(2) HANDOFF_PARASITICS=$(abspath $(3)) HANDOFF_LEF=$(4) \
-	HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_$(1))/final.def) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/timing.sdc) \
+	HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_$(1))/final.def) HANDOFF_SDC=$(abspath $(HANDOFF_TIMING_SDC_$(1))) \
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) \
 		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1; }
@@ -73,7 +95,7 @@ handoff: handoff-views $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$
 	done
 	@$(if $(HANDOFF_XOR),grep -E '^(pass|FAIL) ' $(HANDOFF_XOR),true)
 
-# Constraints for the timing views, the same for both revisions
+# Constraints for the timing views, from a functional SDC
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the views are written without the drivers, which the chip's own netlist
 # supplies. With dac_clk declared at its own port, the views gave that port
@@ -81,27 +103,34 @@ handoff: handoff-views $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$
 # the DAC outputs' delays against it, dac_clk and dac_sample get arcs from
 # core_clk, and the chip declares dac_clk at the block's pin as
 # constraints/func.sdc does.
-$(HANDOFF_WORK)/stamps/timing_sdc.sha256: FORCE
-	$(call handoff_stamp,true,constraints/func.sdc tools/handoff.mk)
+define handoff_timing_sdc
 
-$(HANDOFF_WORK)/timing.sdc: $(HANDOFF_WORK)/stamps/timing_sdc.sha256
+$(dir $(1))stamps/timing_sdc.sha256: FORCE
+	$$(call handoff_stamp,true,$(2) tools/handoff.mk)
+
+$(1): $(dir $(1))stamps/timing_sdc.sha256
 	sed -e '/^set_driving_cell/d' -e '/create_generated_clock -name dac_clk/d' \
-		-e '/get_clocks dac_clk/d' -e '/-clock dac_clk/d' constraints/func.sdc > $@
-	@! grep -v '^#' $@ | grep -q -e set_driving_cell -e dac_clk
+		-e '/get_clocks dac_clk/d' -e '/-clock dac_clk/d' $(2) > $$@
+	@! grep -v '^#' $$@ | grep -q -e set_driving_cell -e dac_clk
+
+endef
+
+$(eval $(call handoff_timing_sdc,$(HANDOFF_WORK)/timing.sdc,constraints/func.sdc))
+$(eval $(call handoff_timing_sdc,$(HANDOFF_WORK)/b0/timing.sdc,constraints/b0_func.sdc))
 
 # Views, order and reports of one revision
 define handoff_revision
 
 # Stamps
-$(HANDOFF_WORK)/$(1)/stamps/views.sha256: $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_VIEW_INPUTS) FORCE
-	$$(call handoff_stamp,openroad -version 2>&1 | head -1,$(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_VIEW_INPUTS))
+$(HANDOFF_WORK)/$(1)/stamps/views.sha256: $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_FUNC_SDC_$(1)) $(HANDOFF_VIEW_INPUTS) FORCE
+	$$(call handoff_stamp,openroad -version 2>&1 | head -1,$(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_FUNC_SDC_$(1)) $(HANDOFF_VIEW_INPUTS))
 
 $(HANDOFF_WORK)/$(1)/stamps/scan.sha256: $(HANDOFF_LAYOUT_$(1))/final.def FORCE
 	$$(call handoff_stamp,openroad -version 2>&1 | head -1,$(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_SCAN_INPUTS))
 
 HANDOFF_SOURCE_$(1)_gds := $(HANDOFF_LAYOUT_$(1))/final.gds
 HANDOFF_SOURCE_$(1)_netlist := $(HANDOFF_LAYOUT_$(1))/final.v
-HANDOFF_SOURCE_$(1)_func := constraints/func.sdc
+HANDOFF_SOURCE_$(1)_func := $(HANDOFF_FUNC_SDC_$(1))
 HANDOFF_SOURCE_$(1)_shift := constraints/shift.sdc
 
 $(foreach name,gds netlist func shift,$(HANDOFF_WORK)/$(1)/stamps/$(name).sha256): $(HANDOFF_WORK)/$(1)/stamps/%.sha256: FORCE
@@ -126,14 +155,14 @@ $(HANDOFF_DIR)/$(1)/%.sdc: $(HANDOFF_WORK)/$(1)/stamps/%.sha256
 # Abstract, timing views and parasitics; the typical parasitics serve its
 # timing view only
 $(HANDOFF_DIR)/$(1)/ginseng_hdc_slow.lib $(HANDOFF_DIR)/$(1)/ginseng_hdc_slow.spef $(HANDOFF_DIR)/$(1)/ginseng_hdc.lef &: \
-		$(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
+		$(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_TIMING_SDC_$(1))
 	$$(call handoff_corner,$(1),slow,$(HANDOFF_DIR)/$(1)/ginseng_hdc_slow.spef,1)
 
-$(HANDOFF_DIR)/$(1)/ginseng_hdc_typ.lib: $(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
+$(HANDOFF_DIR)/$(1)/ginseng_hdc_typ.lib: $(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_TIMING_SDC_$(1))
 	$$(call handoff_corner,$(1),typ,$(HANDOFF_WORK)/$(1)/ginseng_hdc_typ.spef,0)
 
 $(HANDOFF_DIR)/$(1)/ginseng_hdc_fast.lib $(HANDOFF_DIR)/$(1)/ginseng_hdc_fast.spef &: \
-		$(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_WORK)/timing.sdc
+		$(HANDOFF_WORK)/$(1)/stamps/views.sha256 $(HANDOFF_TIMING_SDC_$(1))
 	$$(call handoff_corner,$(1),fast,$(HANDOFF_DIR)/$(1)/ginseng_hdc_fast.spef,0)
 
 # Scan chain order, every flop from scan_in to scan_out
@@ -147,11 +176,12 @@ $(HANDOFF_DIR)/$(1)/scan_chains.txt: $(HANDOFF_WORK)/$(1)/stamps/scan.sha256
 # Every view read back, and held to the reference revision's; sizes and
 # figures in the summary
 $(HANDOFF_WORK)/$(1)/checked: $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEW_NAMES)) flow/handoff_check.tcl \
-		$(if $(HANDOFF_REFERENCE_$(1)),$(addprefix $(HANDOFF_DIR)/$(HANDOFF_REFERENCE_$(1))/,$(HANDOFF_VIEW_NAMES)))
+		$(if $(HANDOFF_REFERENCE_$(1)),$(addprefix $(HANDOFF_DIR)/$(HANDOFF_REFERENCE_$(1))/,$(HANDOFF_REFERENCE_VIEWS_$(1))))
 	rm -f $$@
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1)) HANDOFF_DEF=$(abspath $(HANDOFF_LAYOUT_$(1))/final.def) \
 	HANDOFF_REPORTS=$(abspath $(HANDOFF_WORK)/$(1)) \
 	HANDOFF_REFERENCE=$(if $(HANDOFF_REFERENCE_$(1)),$(abspath $(HANDOFF_DIR)/$(HANDOFF_REFERENCE_$(1)))) \
+	HANDOFF_COMPARE="$(HANDOFF_COMPARE_$(1))" \
 		openroad -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_check.tcl > $(HANDOFF_WORK)/$(1)/check.log 2>&1 \
 		|| { grep '^FAIL' $(HANDOFF_WORK)/$(1)/check.log || tail -20 $(HANDOFF_WORK)/$(1)/check.log; exit 1; }
 	@grep -q '^views: all read back' $(HANDOFF_WORK)/$(1)/check.log
@@ -174,7 +204,7 @@ $(HANDOFF_WORK)/$(1)/reports.txt: $(HANDOFF_LAYOUT_$(1))/final.def flow/handoff_
 
 endef
 
-$(foreach revision,a0 a1,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,a0 a1 b0,$(eval $(call handoff_revision,$(revision))))
 
 # Base-layer XOR of A1 against A0, from make base-layer-xor, which compares
 # the final GDS files that the hand-off copies
