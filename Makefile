@@ -4,13 +4,16 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-# Synthesis, layout and A1 first: the revision below and the other
+# Synthesis, layout, A1 and B0 first: the revision below and the other
 # includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk tools/eco.mk)
+include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk)
 
-# Revision that the own checks judge: a0 (default) or a1, e.g. make
-# own-checks REV=a1. A1's views come from make a1, its results go to build/a1.
+# Revision that the own checks judge: a0 (default), a1 or b0, e.g. make
+# own-checks REV=a1. A1's views come from make a1, its results go to build/a1,
+# and B0's from make b0, with its results in build/b0. Each revision's checks
+# read its own functional constraints, and its gate-level runs clock the core
+# at the period that they give.
 REV ?= a0
 ifeq ($(REV),a0)
 REV_OUT := build
@@ -22,6 +25,8 @@ REV_RTL := $(RTL_FILES)
 REV_TB := tb
 REV_LAYOUT := layout-final
 REV_SOURCES :=
+REV_SDC := constraints/func.sdc
+REV_CORE_PERIOD := 7.272
 else ifeq ($(REV),a1)
 REV_OUT := build/a1
 REV_DEF := build/a1/final.def
@@ -32,12 +37,30 @@ REV_RTL := $(A1_RTL_FILES)
 REV_TB := $(A1_SRC)/tb
 REV_LAYOUT := a1-layout
 REV_SOURCES := $(A1_SRC)/applied
+REV_SDC := constraints/func.sdc
+REV_CORE_PERIOD := 7.272
+else ifeq ($(REV),b0)
+REV_OUT := $(B0_DIR)
+REV_DEF := $(B0_LAYOUT_DIR)/final.def
+REV_GDS := $(B0_LAYOUT_DIR)/final.gds
+REV_NETLIST := $(B0_LAYOUT_DIR)/final.v
+REV_SPEF := $(B0_RESULTS)/6_final.spef
+REV_RTL := $(B0_RTL_FILES)
+REV_TB := $(B0_SRC)/tb
+REV_LAYOUT := b0-final
+REV_SOURCES := $(B0_SRC)/applied
+REV_SDC := $(B0_SDC)
+REV_CORE_PERIOD := 6.06
+REV_SPARE_RULE := nearest_leaf
+REV_OWN_CHECKS := b0-spare-leaves b0-clock-plan
 else
-$(error REV is a0 or a1, not $(REV))
+$(error REV is a0, a1 or b0, not $(REV))
 endif
 POWER_DIR := $(REV_OUT)/power
+REV_SPARE_RULE ?= ungated_near
+REV_OWN_CHECKS ?=
 
-include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -65,17 +88,24 @@ A1_SIGNOFF_CONFIG := signoff/ginseng_hdc_a1.toml
 a1-function: a1-sources
 	signoff run $(A1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/a1_function -j $(SIGNOFF_THREADS)
 
-# Continuous integration: function on A0 and A1, synthesis and its proof, the
+# B0's testbench (A1's) on its sources, with the design rules
+B0_SIGNOFF_CONFIG := signoff/ginseng_hdc_b0.toml
+.PHONY: b0-function
+b0-function: b0-sources
+	signoff run $(B0_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/b0_function -j $(SIGNOFF_THREADS)
+
+# Continuous integration: function on A0, A1 and B0, synthesis and its proof, the
 # layout through global placement with its checks, the early constraint run,
 # then the routed A0, the A1 steps on it and the proof of A1's netlist
-ci: function a1-function synth equiv reset-x
+ci: function a1-function b0-function synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
 	$(MAKE) layout-final a1-layout a1-equiv
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
-	LAYOUT_DEF=$(abspath $(REV_DEF)) openroad -no_init -exit checks/clock_insertion.tcl
+	LAYOUT_DEF=$(abspath $(REV_DEF)) LAYOUT_SDC=$(abspath $(REV_SDC)) SPARE_FLOP_RULE=$(REV_SPARE_RULE) \
+		openroad -no_init -exit checks/clock_insertion.tcl
 
 # No TopMetal2 in the block's GDS, so the kit's TM2.bR spacing has nothing to hold
 PYTHON_KLAYOUT ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -92,19 +122,20 @@ IDLE_RATIO_LIMIT ?= 0.15
 # simulation's own pattern rule in a clean build, which then ran a test named
 # after the window.
 $(POWER_DIR)/workload_window.vcd: $(POWER_DIR)/workload.vcd checks/idle_power_window.py
-	python3 checks/idle_power_window.py $< workload $@
+	python3 checks/idle_power_window.py $< workload $@ --period-ns $(REV_CORE_PERIOD)
 
 $(POWER_DIR)/idle_window.vcd: $(POWER_DIR)/idle.vcd checks/idle_power_window.py
-	python3 checks/idle_power_window.py $< idle $@
+	python3 checks/idle_power_window.py $< idle $@ --period-ns $(REV_CORE_PERIOD)
 
 # Between sheets: the stopped tail of the workload run
 $(POWER_DIR)/between_window.vcd: $(POWER_DIR)/workload.vcd checks/idle_power_window.py
-	python3 checks/idle_power_window.py $< between $@
+	python3 checks/idle_power_window.py $< between $@ --period-ns $(REV_CORE_PERIOD)
 
 .INTERMEDIATE: $(POWER_DIR)/workload.vcd $(POWER_DIR)/idle.vcd
 
 idle-power: $(POWER_DIR)/workload_window.vcd $(POWER_DIR)/idle_window.vcd $(POWER_DIR)/between_window.vcd $(REV_LAYOUT)
-	LAYOUT_DEF=$(abspath $(REV_DEF)) WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_window.vcd IDLE_ACTIVITY=$(POWER_DIR)/idle_window.vcd \
+	LAYOUT_DEF=$(abspath $(REV_DEF)) LAYOUT_SDC=$(abspath $(REV_SDC)) \
+	WORKLOAD_ACTIVITY=$(POWER_DIR)/workload_window.vcd IDLE_ACTIVITY=$(POWER_DIR)/idle_window.vcd \
 	BETWEEN_ACTIVITY=$(POWER_DIR)/between_window.vcd \
 	IDLE_RATIO_LIMIT=$(IDLE_RATIO_LIMIT) \
 	openroad -no_init -no_splash -threads 4 -exit checks/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1; \
@@ -127,44 +158,62 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 runs-picture: layout-final
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
 
-# Spare reach: on A0 with the floorplan check; on A1, whose placement is A0's,
-# the free spares of the final layout (the used ones count as cells)
+# Spare reach: on A0 and B0 with the floorplan check of their own floorplan
+# and placement; on A1, whose placement is A0's, the free spares of the final
+# layout (the used ones count as cells)
 .PHONY: spare-reach
 ifeq ($(REV),a1)
 spare-reach: a1-layout $(LAYOUT_DIR)/floorplan.def
 	SPARES_FREE_ONLY=1 LAYOUT_FLOORPLAN_DEF=$(abspath $(LAYOUT_DIR)/floorplan.def) LAYOUT_PLACED_DEF=$(abspath $(REV_DEF)) \
 		openroad -no_init -exit checks/floorplan_check.tcl
+else ifeq ($(REV),b0)
+spare-reach: b0-synth
+	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) layout-check
 else
 spare-reach: layout-check
 endif
 
 # The project's own checks of targets that the sign-off command does not measure
-own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift
+own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
 
-# Every result from a clean checkout to GDS for A0 and A1, with the hand-off
-# views, then both whole sign-off runs, the project's own checks on each, and
-# the hand-off reports. A failing check fails the target after all have run.
-# The two runs go side by side, but one after the other when they renew the
-# record, which both write.
+# Every result from a clean checkout to GDS for A0, A1 and B0, with the
+# hand-off views, then the three whole sign-off runs, the project's own checks
+# on each, and the hand-off reports. A0 and A1 must rebuild to release 1.0's
+# DEFs. A failing check fails the target after all have run. The three runs
+# go side by side on a share of the cores each, but one after the other on
+# more cores when they renew the record, which all of them write; the own
+# checks of the three revisions also go side by side.
 SIGNOFF_LOGS := build/signoff
+SIGNOFF_SHARED_THREADS := 5
 
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
 	$(MAKE) a1 a1-timing base-layer-xor
+	$(MAKE) b0
+	sha256sum -c runs/release-1.0.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	run() { signoff run $$1 --out build/signoff/$$2 -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$2.log 2>&1; }; \
+	run() { signoff run $$1 --out build/signoff/$$2 -j $$3 $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$2.log 2>&1; }; \
 	if [[ " $(SIGNOFF_ARGS) " == *" --record "* ]]; then \
-		run $(SIGNOFF_CONFIG) ginseng_hdc || status=1; \
-		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 || status=1; \
+		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_THREADS) || status=1; \
+		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_THREADS) || status=1; \
+		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_THREADS) || status=1; \
 	else \
-		run $(SIGNOFF_CONFIG) ginseng_hdc & a0=$$!; \
-		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 & a1=$$!; \
-		wait $$a0 || status=1; wait $$a1 || status=1; \
+		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
+		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) & a1=$$!; \
+		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
+		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; \
 	fi; \
-	for name in ginseng_hdc ginseng_hdc_a1; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k own-checks REV=a1 || status=1; \
+	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
+	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
+	for revision in a0 a1 b0; do \
+		$(MAKE) -k own-checks REV=$$revision > $(SIGNOFF_LOGS)/own_checks_$$revision.log 2>&1 & eval checks_$$revision=$$!; \
+	done; \
+	for revision in a0 a1 b0; do \
+		eval pid=\$$checks_$$revision; \
+		if wait $$pid; then echo "own checks $$revision: passed"; else echo "own checks $$revision: FAILED"; status=1; fi; \
+		grep -E '^(pass|FAIL|RESET-X|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
+	done; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -3,12 +3,17 @@
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$project/build/layout/final.def"}]
+set constraints [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$project/constraints/func.sdc"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 3.0}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 if {![file exists $layout_def]} {
   puts "FAIL  no layout at $layout_def"
+  exit 1
+}
+if {![file exists $constraints]} {
+  puts "FAIL  no constraints at $constraints"
   exit 1
 }
 
@@ -29,7 +34,7 @@ read_def $layout_def
 # was timed with pin loads alone and came out about 0.45 ns short. LAYOUT_SPEF
 # names a slow SPEF to read instead.
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc $constraints
 if {[info exists ::env(LAYOUT_SPEF)]} {
   set layout_spef $::env(LAYOUT_SPEF)
   set spef_source "from $layout_spef"
@@ -122,6 +127,7 @@ if {$count == 0} {
   exit 1
 }
 puts "parasitics $spef_source"
+puts [format "constraints %s, core_clk period %.3f ns" $constraints [get_property [get_clocks core_clk] period]]
 puts [format "core_clk insertion at the slow corner: %.3f to %.3f ns (mean %.3f) over %d register clock pins, latest at %s" \
   $earliest $latest [expr {$total / $count}] $count $latest_pin]
 if {$latest > $insertion_limit} {
@@ -132,9 +138,16 @@ puts [format "pass  insertion %.3f ns within %.1f ns" $latest $insertion_limit]
 
 # Spare flops on leaves
 # Each spare flop's clock must come from a buffer of the core clock's tree.
-# Where an ungated register lies within the spare reach, the flop must be on
-# the ungated branch too, so that a change can use it in every state.
+# Under A0's rule, where an ungated register lies within the spare reach, the
+# flop must be on the ungated branch too, so that a change can use it in
+# every state. B0 puts each spare flop on its nearest leaf instead
+# (SPARE_FLOP_RULE=nearest_leaf), which its spare leaf check judges.
 set spare_reach 80.0
+set spare_rule [expr {[info exists ::env(SPARE_FLOP_RULE)] ? $::env(SPARE_FLOP_RULE) : "ungated_near"}]
+if {$spare_rule ni {ungated_near nearest_leaf}} {
+  puts "FAIL  unknown spare flop rule $spare_rule"
+  exit 1
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -206,6 +219,9 @@ foreach spare $spares {
     incr ungated_count
     continue
   }
+  if {$spare_rule eq "nearest_leaf"} {
+    continue
+  }
   foreach place $ungated_registers {
     if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) <= $spare_reach} {
       lappend gated_near $name
@@ -225,4 +241,4 @@ if {$gated_near ne ""} {
 if {$failed} {
   exit 1
 }
-puts "pass  [llength $spares] spare flops on leaves of the core clock, $ungated_count of them on the ungated branch"
+puts "pass  [llength $spares] spare flops on leaves of the core clock, $ungated_count of them on the ungated branch ($spare_rule)"

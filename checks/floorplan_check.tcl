@@ -17,6 +17,10 @@ proc result {ok text} {
   }
 }
 
+# B0's spare and tie rules apply when the layout's settings are B0's
+# (LAYOUT_CONFIG, as make b0-layout passes it); A0's otherwise
+set b0 [expr {[info exists ::env(LAYOUT_CONFIG)] && [string match *b0/config.mk $::env(LAYOUT_CONFIG)]}]
+
 # Targets
 set start_utilization 52.0
 set utilization_tolerance 1.0
@@ -28,6 +32,8 @@ set chain_count 8
 set spare_reach 80.0
 set spare_share_plan 2.0
 set max_fanout 8
+set full_units {u_nozzle_select.g_lane* u_drop_table}
+set full_gates {sg13g2_and4_1 sg13g2_or2_1 sg13g2_nor2b_1}
 set orientation {
   u_line_buf0 MX u_line_buf1 MX
   u_state_bank0 MX u_state_bank1 R0
@@ -470,7 +476,10 @@ if {!([info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY))} {
 # flop that a change has taken counts as a cell, not as a spare: a gate is
 # free while its inputs sit on its cluster's tie net and its output drives
 # nothing, a flop while its D is tied. Ties count as spares, as in A0's
-# measure; a note gives the reach of free gates and flops alone.
+# measure; a note gives the reach of free gates and flops alone. B0 holds
+# the reach of gates and flops alone to the limit, and a B0 cluster has
+# three tie nets (spare_N_low, spare_N_low2 and spare_N_high, on which the
+# flop's D sits).
 set free_only [expr {[info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY)}]
 proc spare_is_free {cell} {
   if {![regexp {^(spare_[0-9]+)_} [$cell getName] -> cluster]} {
@@ -488,7 +497,7 @@ proc spare_is_free {cell} {
         return 0
       }
     } elseif {[$iterm isInputSignal] && (!$flop || [[$iterm getMTerm] getName] eq "D")} {
-      if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+      if {$net eq "NULL" || [$net getName] ni [expr {$::b0 ? [list ${cluster}_low ${cluster}_low2 ${cluster}_high] : [list ${cluster}_low]}]} {
         return 0
       }
     }
@@ -539,8 +548,10 @@ foreach cell $cells {
   }
   set farthest [expr {max($farthest, [um $nearest])}]
 }
-result [expr {$farthest <= $spare_reach}] [format "every cell within %.1f um of a %sspare cell (limit %.0f um)%s" $farthest \
-  [expr {$free_only ? "free " : ""}] $spare_reach [expr {$free_only ? ", $used_spares spare cells taken" : ""}]]
+if {!$b0} {
+  result [expr {$farthest <= $spare_reach}] [format "every cell within %.1f um of a %sspare cell (limit %.0f um)%s" $farthest \
+    [expr {$free_only ? "free " : ""}] $spare_reach [expr {$free_only ? ", $used_spares spare cells taken" : ""}]]
+}
 # Reach of spare gates and flops alone, ties left out
 set gate_buckets {}
 foreach cell $cells {
@@ -575,8 +586,84 @@ foreach cell $cells {
   }
   set gate_farthest [expr {max($gate_farthest, [um $nearest])}]
 }
-puts [format "note  every cell within %.1f um of a %sspare gate or flop, ties left out" $gate_farthest \
-  [expr {$free_only ? "free " : ""}]]
+if {$b0} {
+  result [expr {$gate_farthest <= $spare_reach}] [format "every cell within %.1f um of a %sspare gate or flop, ties left out (limit %.0f um)%s" \
+    $gate_farthest [expr {$free_only ? "free " : ""}] $spare_reach [expr {$free_only ? ", $used_spares spare cells taken" : ""}]]
+} else {
+  puts [format "note  every cell within %.1f um of a %sspare gate or flop, ties left out" $gate_farthest \
+    [expr {$free_only ? "free " : ""}]]
+}
+
+# B0: tie nets within the fanout limit, and full clusters over the lanes and
+# the drop table. A full cluster reaches a cell when its and4, or2 and nor2b
+# all lie within the spare reach.
+if {$b0} {
+  set tie_counts {}
+  set largest_tie 0
+  set crowded {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $master]} {
+      continue
+    }
+    dict incr tie_counts $master
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set loads [expr {[llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] \
+        + [llength [$net getBTerms]]}]
+      set largest_tie [expr {max($largest_tie, $loads)}]
+      if {$loads > $max_fanout} {
+        lappend crowded "[$net getName] ($loads)"
+      }
+    }
+  }
+  result [expr {$tie_counts ne "" && $crowded eq ""}] [format "every tie net within %d loads, largest %d, %d tielo and %d tiehi %s" \
+    $max_fanout $largest_tie [expr {[dict exists $tie_counts sg13g2_tielo] ? [dict get $tie_counts sg13g2_tielo] : 0}] \
+    [expr {[dict exists $tie_counts sg13g2_tiehi] ? [dict get $tie_counts sg13g2_tiehi] : 0}] [lrange $crowded 0 4]]
+
+  set full_clusters {}
+  foreach cell $cells {
+    if {[regexp {^(spare_[0-9]+)_} [$cell getName] -> cluster] && [[$cell getMaster] getName] in $full_gates
+        && (!$free_only || [spare_is_free $cell])} {
+      set box [$cell getBBox]
+      dict lappend full_clusters $cluster [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set full_clusters [dict filter $full_clusters script {cluster gates} {expr {[llength $gates] == [llength $full_gates]}}]
+  set unit_cells 0
+  set full_farthest 0.0
+  foreach cell $cells {
+    set name [$cell getName]
+    set in_unit 0
+    foreach pattern $full_units {
+      if {[string match "${pattern}.*" $name]} {
+        set in_unit 1
+      }
+    }
+    if {!$in_unit} {
+      continue
+    }
+    incr unit_cells
+    set box [$cell getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest Inf
+    foreach gates [dict values $full_clusters] {
+      set cluster_distance 0.0
+      foreach gate $gates {
+        set cluster_distance [expr {max($cluster_distance, hypot([lindex $gate 0] - $x, [lindex $gate 1] - $y))}]
+      }
+      set nearest [expr {min($nearest, $cluster_distance)}]
+    }
+    set full_farthest [expr {max($full_farthest, [um $nearest])}]
+  }
+  result [expr {$unit_cells > 0 && $full_farthest <= $spare_reach}] \
+    [format "every one of %d cells of the lanes and the drop table within %.1f um of a %sfull cluster (limit %.0f um), %d full clusters" \
+      $unit_cells $full_farthest [expr {$free_only ? "free " : ""}] $spare_reach [dict size $full_clusters]]
+}
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "note  spare cells %.0f um2 in %d clusters, %.2f%% of the cell area (planned about %.0f%%)" \
   $spare_area [llength [lsearch -all -glob [lmap cell $cells {$cell getName}] spare_*_flop]] $share $spare_share_plan]

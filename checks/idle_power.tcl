@@ -4,6 +4,7 @@
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$project/build/layout/final.def"}]
+set constraints [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$project/constraints/func.sdc"}]
 set ratio_limit [expr {[info exists ::env(IDLE_RATIO_LIMIT)] ? $::env(IDLE_RATIO_LIMIT) : 0.15}]
 set activity_files [dict create \
   workload $::env(WORKLOAD_ACTIVITY) \
@@ -12,7 +13,7 @@ set activity_files [dict create \
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-foreach file [list $layout_def {*}[dict values $activity_files]] {
+foreach file [list $layout_def $constraints {*}[dict values $activity_files]] {
   if {![file exists $file]} {
     puts "FAIL  missing $file"
     exit 1
@@ -35,7 +36,7 @@ read_def $layout_def
 # switching power of pin loads alone. The typical corner takes the rules'
 # one nominal model as it is.
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc $constraints
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 close [file tempfile layout_spef idle_power.spef]
@@ -47,6 +48,7 @@ if {$spef_read} {
   exit 1
 }
 set_propagated_clock [all_clocks]
+puts [format "note  constraints %s, core_clk period %.3f ns" $constraints [get_property [get_clocks core_clk] period]]
 # Every driver that has a load carries parasitics; the drivers left out are
 # those of nothing, such as the spare gates' outputs and the unread input.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -9,6 +9,9 @@ SCOPE = ("ginseng_hdc_tb", "dut")
 # Settling time kept clear of the events that bound each window, in ps
 GUARD_PS = 1_000_000
 
+# Largest difference between the simulated core clock period and the one asked for, in ps
+PERIOD_TOLERANCE_PS = 1
+
 
 def read_header(stream):
     """Declarations under the block, its cells' scopes included, and the ports' codes."""
@@ -16,12 +19,17 @@ def read_header(stream):
     scope = []
     block_ids = set()
     ports = {}
+    timescale = None
     for line in stream:
         words = line.split()
         if not words:
             continue
         inside = tuple(scope[:len(SCOPE)]) == SCOPE
-        if words[0] == "$scope":
+        if timescale is not None and not timescale.endswith("$end"):
+            timescale = f"{timescale} {' '.join(words)}"
+        elif words[0] == "$timescale":
+            timescale = " ".join(words[1:])
+        elif words[0] == "$scope":
             scope.append(words[2])
             if len(scope) > len(SCOPE) and tuple(scope[:len(SCOPE)]) == SCOPE:
                 declarations.append(line)
@@ -35,6 +43,10 @@ def read_header(stream):
             if tuple(scope) == SCOPE:
                 ports[words[4]] = words[3]
         elif words[0] == "$enddefinitions":
+            # The window is written in ps, so the run must be too
+            if timescale is None or timescale.replace(" ", "") != "1ps$end":
+                given = timescale.replace("$end", "").strip() if timescale else "not given"
+                raise SystemExit(f"VCD timescale is {given}, not 1 ps")
             return declarations, block_ids, ports
     raise SystemExit("no $enddefinitions in the VCD")
 
@@ -107,9 +119,12 @@ def find_window(path, run, ports):
 
 
 def write_window(path, out_path, start, end):
+    """Write the window, and return the core clock's rising edges in it (count, first, last)."""
     state = {}
+    rises = [0, None, None]
     with open(path) as stream, open(out_path, "w") as out:
-        declarations, block_ids, _ = read_header(stream)
+        declarations, block_ids, ports = read_header(stream)
+        clock = port_id(ports, "core_clk")
         out.write("$timescale 1 ps $end\n")
         out.write(f"$scope module {SCOPE[0]} $end\n$scope module {SCOPE[1]} $end\n")
         out.writelines(declarations)
@@ -141,9 +156,14 @@ def write_window(path, out_path, start, end):
                 continue
             if inside:
                 out.write(line)
+                if code == clock and first == "1":
+                    rises[0] += 1
+                    rises[1] = time if rises[1] is None else rises[1]
+                    rises[2] = time
             else:
                 state[code] = line
         out.write(f"#{end - start}\n")
+    return rises
 
 
 def main():
@@ -151,13 +171,21 @@ def main():
     parser.add_argument("vcd")
     parser.add_argument("run", choices=["workload", "idle", "between"])
     parser.add_argument("out")
+    parser.add_argument("--period-ns", type=float, help="core clock period that the run must have")
     args = parser.parse_args()
 
     with open(args.vcd) as stream:
         _, _, ports = read_header(stream)
     start, end = find_window(args.vcd, args.run, ports)
-    write_window(args.vcd, args.out, start, end)
-    print(f"WINDOW {args.run} {start / 1e6:.3f} {end / 1e6:.3f} us")
+    count, first, last = write_window(args.vcd, args.out, start, end)
+    if count < 2:
+        raise SystemExit(f"{args.run}: {count} core_clk edges in the window")
+    period = (last - first) / (count - 1)
+    print(f"WINDOW {args.run} {start / 1e6:.3f} {end / 1e6:.3f} us, core_clk period {period / 1e3:.4f} ns")
+
+    # The activity must come from a run at the revision's clock rate
+    if args.period_ns is not None and abs(period - args.period_ns * 1e3) > PERIOD_TOLERANCE_PS:
+        raise SystemExit(f"{args.run}: core_clk period {period / 1e3:.4f} ns in the run, not {args.period_ns} ns")
 
 
 if __name__ == "__main__":

@@ -4,6 +4,7 @@ set views $::env(HANDOFF_DIR)
 set layout_def $::env(HANDOFF_DEF)
 set reports $::env(HANDOFF_REPORTS)
 set reference [expr {[info exists ::env(HANDOFF_REFERENCE)] ? $::env(HANDOFF_REFERENCE) : ""}]
+set compare [expr {[info exists ::env(HANDOFF_COMPARE)] && $::env(HANDOFF_COMPARE) ne "" ? $::env(HANDOFF_COMPARE) : "abstract timing scan"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set failures {}
@@ -103,10 +104,22 @@ if {$abstract eq "NULL"} {
   }
 }
 
+# What is held to the reference revision
+if {$reference ne ""} {
+  foreach part $compare {
+    if {$part ni {abstract timing scan}} {
+      fail "unknown part \"$part\" to compare"
+    }
+  }
+}
+
 # Footprint and pins against the reference revision
 # A metal change leaves the outline and every pin shape as they are, and only
-# the obstructions may change.
-if {$reference ne ""} {
+# the obstructions may change. The text holds the pins in their order, so the
+# pin order is compared too.
+if {$reference ne "" && "abstract" ni $compare} {
+  puts "abstract against [file tail $reference]: not compared"
+} elseif {$reference ne ""} {
   set pins [abstract_pins $views/ginseng_hdc.lef]
   set reference_pins [abstract_pins $reference/ginseng_hdc.lef]
   if {$pins eq "" || $reference_pins eq ""} {
@@ -170,7 +183,9 @@ foreach corner {slow typ fast} {
   }
 
   # Figures against the reference revision
-  if {$reference ne ""} {
+  if {$reference ne "" && "timing" ni $compare} {
+    puts "timing view $corner against [file tail $reference]: not compared"
+  } elseif {$reference ne ""} {
     set figures [liberty_figures $views/ginseng_hdc_$corner.lib]
     set reference_figures [liberty_figures $reference/ginseng_hdc_$corner.lib]
     set only_here [lmap key [dict keys $figures] {expr {[dict exists $reference_figures $key] ? [continue] : $key}}]
@@ -230,7 +245,9 @@ if {[catch {order_lines $views/scan_chains.txt} order]} {
   if {[dict size $lengths] != 8 || $flops != $total || $misplaced > 0} {
     fail "scan order: [dict size $lengths] chains, $flops flops against lengths of $total, $misplaced out of place"
   }
-  if {$reference ne ""} {
+  if {$reference ne "" && "scan" ni $compare} {
+    puts "scan order against [file tail $reference]: not compared"
+  } elseif {$reference ne ""} {
     if {[catch {order_lines $reference/scan_chains.txt} reference_order]} {
       fail "scan order of [file tail $reference] not read: $reference_order"
     } elseif {$order ne $reference_order} {
