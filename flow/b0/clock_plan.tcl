@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
       if {[[$load getMTerm] getName] ne "D" || ![string match {sg13g2_sdf*} [$load_master getName]]} {
         utl::error FLW 960 "[$net getName]: read data of [$inst getName] reaches [$load_inst getName]/[[$load getMTerm] getName], not a register's data input"
       }
+      # The derivation counts the read data and the scan input as the only
+      # paths into a read register, so a reset on one would break it
+      set reset_driver [[[$load_inst findITerm RESET_B] getNet] getFirstOutput]
+      if {$reset_driver eq "NULL" || ![string match {sg13g2_tiehi} [[[$reset_driver getInst] getMaster] getName]]} {
+        utl::error FLW 963 "[$load_inst getName]: the read register's reset is not tied off"
+      }
       lappend capture_pins [$load_inst getName]/CLK
       incr loads
     }

@@ -11,3 +11,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/b0/pre_cts.tcl
 # Placement and the repair after the tree, with B0's spare and tie plan
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/b0/place.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/b0/cts.tcl
+
+# Nets that feed memory inputs and logic are split ahead of the tree
+# (flow/b0/macro_inputs.tcl), so that hold delays for the memories stay off
+# the logic's setup paths
+export B0_SPLIT_MACRO_INPUTS ?= 0
