@@ -160,6 +160,97 @@ A1_CHANGES=segment_short`` builds A1 with SEGMENT_SHORT alone, and ``make
 handoff A1_CHANGES=segment_short`` hands that layout off, once its own
 sign-off run exists.
 
+
+B0, the 165 MHz grade
+=====================
+
+B0 runs the core clock at 165 MHz. Its function is A1's, with both changes,
+so its ports and registers behave as A1's do, cycle for cycle. Unlike A1 it
+is a new layout on every layer, synthesized from A1's RTL against its own
+constraints and placed and routed afresh. It stands in A0's footprint: the
+outline, every pin shape, its place and the order of the pins along each edge
+are those of A0 and A1, so a chip floorplan made for A0 takes B0 without
+change. Placement, clock tree, spare cells and routing inside the outline are
+B0's own, which is why there is no base-layer XOR between B0 and A0.
+
+``make b0`` applies the patches in ``eco/`` to a copy of the RTL and
+testbench in ``build/b0/src``, synthesizes it, lays it out in
+``build/b0/layout`` and proves the final netlist equal to the RTL. Its
+sign-off configuration is ``signoff/ginseng_hdc_b0.toml``, which holds B0 to
+A0's outline, ports, pins and pin order, and ``make own-checks REV=b0`` runs
+the own checks on it, with results in ``build/b0``. Its gate-level runs for
+the idle-power check clock the core at 6.06 ns.
+
+Only the core clock and what is derived from it are faster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - A0 and A1
+     - B0
+   * - ``core_clk``
+     - 7.272 ns (137.5 MHz)
+     - 6.06 ns (165 MHz)
+   * - ``dac_clk``, a quarter of ``core_clk``
+     - 29.088 ns
+     - 24.24 ns
+   * - ``ahb_hclk``
+     - 20 ns
+     - 20 ns
+   * - Both clock ports in ``shift``
+     - 40 ns
+     - 40 ns
+
+Setup uncertainty stays at 3% of each period. The port budgets of Port timing
+hold in ns for B0 as well. Only the test ports follow the core period, and
+their 25% in ``func`` comes to 1.515 ns. Shift mode is constrained by A0's
+``shift.sdc`` as it is.
+
+The line timer counts DAC periods, which are shorter on B0. The reset value
+of LINE_PERIOD (859) gives a 48.0 kHz line, and the largest value that the
+field holds (1,023) gives 24.80 us, or 40.3 kHz. Firing at 40 kHz or slower
+needs A0 or A1, or B0 with ``core_clk`` at 137.5 MHz. B0's constraints at
+6.06 ns are tighter than A0's in every setup check and bound, and its hold
+checks do not depend on the period, but B0 is signed off at 165 MHz only.
+
+``make handoff-views`` writes B0's views into ``build/handoff/b0/`` from
+``build/b0/layout``, under the same names as A0's and A1's, and ``make
+handoff`` copies in the reports of B0's sign-off run
+(``build/signoff/ginseng_hdc_b0``) and of its idle-power check. While that run
+does not exist, or was made on another layout, ``make handoff`` stops and
+names it. The views compare with A0's and A1's as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - B0 against A0 and A1
+   * - ``ginseng_hdc.lef``
+     - Same outline, pin shapes and pin order. The read-back check compares
+       this text with A0's up to the obstructions and fails on any
+       difference. The obstructions are B0's own.
+   * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Same pins, but arcs and tables of B0's own layout, written with B0's
+       ``func.sdc``. They are not compared with A0's. A chip timed with A0's
+       or A1's views must be timed again with these.
+   * - ``func.sdc``
+     - B0's own functional constraints (the table above)
+   * - ``shift.sdc``
+     - A0's
+   * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
+     - B0's own
+   * - ``scan_chains.txt``
+     - B0's own order, not compared with A0's
+
+B0 keeps the eight chains with their ports, clocks and shift rate. Chain 7
+holds the ``ahb_hclk`` flops and the others the ``core_clk`` flops. The flops
+are stitched along B0's own placement, so the lengths and the order differ
+from A0's, and the tester must take both from B0's ``scan_chains.txt``. The
+SRAM test pins are tied as in A0 and A1. B0 shares each tie cell between
+nearby pins, so the read-back check finds the same 1,218 BIST pins low and 10
+``A_DLY`` pins high on far fewer tie cells.
 Supplies and grid
 =================
 
