@@ -15,4 +15,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/b0/cts.tcl
 # Nets that feed memory inputs and logic are split ahead of the tree
 # (flow/b0/macro_inputs.tcl), so that hold delays for the memories stay off
 # the logic's setup paths
-export B0_SPLIT_MACRO_INPUTS ?= 0
+export B0_SPLIT_MACRO_INPUTS ?= 1
