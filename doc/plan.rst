@@ -542,3 +542,253 @@ Implementation and checks
 * The scan shift simulation, the four-state reset check and the other own
   checks run on A1 too (``make own-checks REV=a1``), and A1 meets every target
   of A0, the idle-power limit included.
+
+B0, the 165 MHz grade
+=====================
+
+A head that fires at 48 kHz needs its drive waveforms with the same sample
+count, so B0 runs the core clock and the DAC clock a fifth faster: ``core_clk``
+at 165 MHz (6.06 ns, 0.182 ns setup uncertainty) and ``dac_clk`` at a quarter
+of it (24.24 ns). ``ahb_hclk`` (50 MHz), scan shift (25 MHz), the port budgets
+in nanoseconds, the hold uncertainty, the 5% OCV and the corners stay as they
+are, and so does every other target.
+
+B0 carries A1's function. Its sources are ``rtl/`` with both changes of
+``eco/`` applied in order, always both, and its testbench is A1's. It is a new
+layout on every layer, built by ``make b0`` from a synthesis against the faster
+constraints (``constraints/b0_func.sdc``). Those are A0's functional
+constraints with the two faster periods and their uncertainties, the test
+ports at a quarter of 6.06 ns (1.515 ns), and the crossings and
+``core_rst_n`` bounded at one B0 period (6.06 ns). The DAC multicycle pair
+(setup 2, hold 3 from the launch) carries over, and shift mode keeps
+``constraints/shift.sdc`` as it is, ``dac_clk`` at 160 ns included. B0 drops
+in where A0 and A1 stand: the same outline, the same pins at the same places
+in the same order, so the chip floorplan takes any of the three. Its timing
+views are its own. B0 is closed by implementation alone.
+
+What limits the faster clock
+----------------------------
+
+The first B0 layout (run ``b0-1``) kept A0's floorplan and flow and changed
+only the netlist and the constraints. At sign-off it met 6.06 ns by 0.017 ns.
+Of the 518 endpoints under 0.3 ns of slack at the slow corner, 512 were the
+memories' read registers (``bank_read_data0/1``, ``read_word`` of the four
+channels, ``read_data0/1`` of the streamer), all between 0.017 and 0.131 ns,
+four were ``mask_data`` from ``mask_ready`` (0.24 ns) and two were line buffer
+reads (0.30 ns). Every register-to-register path of logic had more than
+0.3 ns. The read registers already stand at the memory pins, and what limits
+them is the macro's clock-to-output, so no placement helps them. The floorplan
+of A0 is therefore kept as it is: outline, memory places and orientations,
+channels, the drop table's fence, keep-outs and the power grid. That also
+keeps A0's routability and its drop figures as the starting point. The
+synthesized netlist holds 26,202 cells, and the floorplan check holds the
+start utilization within a point of 52% on the frozen outline.
+
+Clock plan at the memories
+--------------------------
+
+At the slow corner, a read from a memory's ``A_CLK`` into its register has
+
+.. math::
+
+   s = T - U - t_{su} - 1.05\,t_{acc} - t_{w} + (0.95\,L_{r} - 1.05\,L_{m})
+
+where :math:`L_m` and :math:`L_r` are the tree's latencies to the macro's
+``A_CLK`` (behind the memory's own clock gate) and to the read register's clock
+pin below their last common buffer, and the factors are the late and early
+derates. With :math:`T` = 6.06 ns, :math:`U` = 0.182 ns, :math:`t_{su}` =
+0.32 ns for the scan flop and the macro's access of 5.19 ns (5.45 ns derated,
+at the register's 4.5 fF), 0.10 ns is left for wire and skew. The memory's
+gate and the read registers' branch gate part at the root, so most of the
+tree's 1.2 to 1.4 ns is uncommon, and a balanced tree loses 0.12 to 0.14 ns
+to the derates alone, less the clock reconvergence credit above the parting
+buffer. A balanced tree therefore meets the reads by chance or not at all, as
+``b0-1`` showed.
+
+The plan asks every read register's clock to arrive :math:`d` = 0.35 ns later
+than the tree's, and leaves the memories and every other register on the
+balanced tree. Each read gains :math:`0.95\,d` = 0.33 ns, which puts the worst
+read at about 0.3 ns. What the other paths give up:
+
+* The register's next stage launches later and gives up :math:`1.05\,d` =
+  0.37 ns of setup. In ``b0-1`` the least slack from any read register was
+  1.43 ns (``sample_mem2`` into channel 2's sample select and multiply), so
+  about 1.0 ns is left.
+* Hold at the fast corner: the tree's latency there is about 0.45 of the slow
+  one's, so :math:`d` is about 0.16 to 0.2 ns. The read's own hold (the
+  macro's clock-to-output at the fast corner is about 1.75 ns) keeps some
+  1.5 ns, and the next stage's hold gains. A read register has no reset (the
+  step fails on one that has) and no load enable, so the only other path into
+  it is its scan input, which loses about 0.2 ns of hold in both modes. The
+  layout's hold repair runs with ``scan_en`` and ``test_mode`` free, so it
+  sees those shift paths and pads them.
+* The paths into the memories (address, data, write enable, bit mask) are
+  launched and captured as before and give up nothing.
+* The mean arrival at the registers moves by 544/4,511 of :math:`d`, about
+  0.04 ns, and the port budgets count from it. The hand-off's timing views
+  carry B0's own arrivals.
+
+``flow/b0/clock_plan.tcl`` finds the 544 read registers by connectivity (each
+``A_DOUT`` pin reaches the data input of exactly one scan flop, whose reset is
+tied off, and the step fails otherwise) and asks the latency at their clock
+pins before the tree is built; the tree step builds it as skew and takes the
+annotation off. The tree builder reported the asked latencies spanning
+350 ps and its tree off them by at most 37 ps. Because nothing in the final
+database marks the read registers, an own check (``make b0-clock-plan``)
+finds them again on the final layout and holds each one at least 0.2 ns after
+its memory's ``A_CLK`` and 0.35 +/- 0.15 ns after the other registers of its
+branch, and every other register within 0.15 ns of its branch's mean.
+
+The figures at sign-off in run ``b0-6`` (B0 as built), slow corner for setup
+and fast for hold, against ``b0-1`` without the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Read setup, ``b0-1`` (ns)
+     - Read setup, ``b0-6`` (ns)
+     - Next stage setup, ``b0-6`` (ns)
+     - Into the memory, setup / hold (ns)
+   * - ``u_mask_buf0``, ``u_mask_buf1``
+     - 0.047, 0.017
+     - 0.409, 0.404
+     - 3.432, 2.824
+     - 0.710 / 0.105, 1.016 / 0.086
+   * - ``u_sample_mem0`` to ``u_sample_mem3``
+     - 0.111 to 0.117
+     - 0.395 to 0.411
+     - 1.036 to 1.399
+     - 0.931 to 1.538 / 0.091 to 0.096
+   * - ``u_state_bank0``, ``u_state_bank1``
+     - 0.115, 0.131
+     - 0.469, 0.445
+     - 1.692, 2.569
+     - 2.573 / 0.079, 3.047 / 0.117
+   * - ``u_line_buf0``, ``u_line_buf1``
+     - 0.333, 0.296
+     - 0.600, 0.558
+     - 3.105, 3.268
+     - 2.724 / 0.127, 2.955 / 0.122
+
+In ``b0-6`` the read registers' hold at the fast corner was 1.482 ns or
+more, their scan inputs' hold 0.108 ns or more, and their next stages' hold
+0.166 ns or more.
+
+Moving the memories' clocks earlier instead would cost the paths into them,
+whose setup is as low as 0.57 ns, and the tree step did not build a negative
+latency asked at a macro pin (run ``b0-4``: the asked span stayed 350 ps).
+
+Other layout changes
+--------------------
+
+* Every data port keeps the buffer or inverter that stands at it from the
+  tree on, and a port that meets logic gets one
+  (``flow/b0/port_buffers.tcl``). The repair after the tree in run ``b0-2``
+  folded ``line_last``'s inverter into the gate behind it, which sign-off
+  fails.
+* A net that feeds memory inputs and logic as well gets a buffer for the
+  memory pins alone before the tree (169 nets in ``b0-6``), so that the hold
+  delays that the memories need stay off the logic's setup paths. In run
+  ``b0-3`` a 0.64 ns hold delay on ``sample_addr[0]``, put there for the bit
+  masks of the sample memories that the bit decodes, sat at the head of the
+  register read mux and made it B0's worst setup path (0.112 ns).
+
+Other paths at the faster clock
+-------------------------------
+
+In ``b0-6``, slow corner for setup and fast for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup (ns)
+     - Hold (ns)
+   * - ``line_valid`` into the line input and the capture gate's enable
+     - 1.397 (registers), 1.472 (gate)
+     - 0.199
+   * - ``mask_ready`` into the output registers' load enable
+     - 0.511
+     - 0.124
+   * - Clock gates' enables, all 18 gates
+     - 0.897 (``u_sample_mem1_gate`` from the sequencer's sample index)
+     - 0.407
+   * - The core registers' read mux (``reg_rdata``)
+     - 0.492
+     - 
+   * - Worst of the block
+     - 0.395 (a read of ``u_sample_mem1``)
+     - 0.079 (into ``u_state_bank0``), the same in ``shift``
+
+Sign-off's slack check covers the gating checks of every clock gate in both
+modes.
+
+Spare cells and ties
+--------------------
+
+B0 has spare clusters of its own, for its own metal changes later, laid out
+by A0's method (staggered rows fitted to each band of cells) with the lessons
+of A0 and A1:
+
+* Reach is measured to the spare gates and flops alone, centre to centre:
+  every cell lies within 80 um of a spare gate or flop, and the clusters are
+  laid out for 77 um. The ties stand inside a cluster's row, with small gates
+  at its ends.
+* Full clusters are placed first, so that every cell of the eight lanes and
+  of the drop table lies within 80 um of the and4, or2 and nor2b of one full
+  cluster. A1's override found its nearest free full cluster 374 um from a
+  lane's index registers, because that region had one full cluster a lane.
+  The streamer and the core registers keep a full cluster each, as in A0.
+* No tie net drives more than the fanout limit of 8: the spare flop's data
+  input takes the cluster's high tie with its reset, the lean gates' eight
+  inputs take the low tie, and a full cluster's added gates a second low tie.
+* Each spare flop takes its nearest leaf of the clock tree that has room under
+  the fanout limit, whichever branch that leaf is on, so that its clock wire
+  is short; leaves of the memory read registers, late by the clock plan, take
+  none. A change that needs a register on the ungated branch moves the flop's
+  clock pin to that branch in metal. ``make b0-spare-leaves`` checks the rule
+  on the final layout.
+
+The memories' test and unused inputs are tied in the wrappers. The stock tie
+repair of A0 gave each such pin a tie cell of its own (1,218 low and 298 high
+ties, each with one load). B0 shares them: the tied pins of a memory, by
+polarity and bus (``A_BIST_DIN``, ``A_BIST_BM``, ``A_BIST_ADDR``, ``A_BM``),
+in order along its pin edge, are grouped eight at most within 40 um (eight
+BIST pins at their 5.6 um pitch span 39.3 um), and each group takes one tie
+cell at its middle in the row nearest the pin edge. The single control pins
+(``A_DLY``, ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``) keep a tie each, so that a metal change can turn one of them
+alone, and ``A_DLY`` sets the read timing that the clock plan counts on. The
+shared ties are kept from the later repairs, which would give every pin its
+own tie again, and they are shared after the first timing repair, because
+sharing them earlier left the selection channel over capacity at the
+placement's global route.
+
+In ``b0-6`` that came to 113 clusters (35 full, 78 lean), 12,625 um2 or
+2.34% of the cell area, every cell within 75.6 um of a spare gate or flop,
+each of the 866 cells of the lanes and the drop table within 76.8 um of a full
+cluster, 414 memory ties in place of 1,516, and no tie net over 8 loads. 111 of the 113 spare flops are on gated
+branches. In the DAC channel, where every nearer leaf already drives eight
+registers, a few spare flops stand farther than 80 um from their leaf (the
+farthest 304 um).
+
+Implementation and checks
+-------------------------
+
+* ``make b0`` builds B0: sources with both changes in ``build/b0/src``,
+  synthesis against ``constraints/b0_func.sdc`` and its proof, the layout with
+  A0's settings and B0's hooks (``flow/b0/``), and the proof of the final
+  netlist against the patched RTL.
+* ``signoff/ginseng_hdc_b0.toml`` holds B0 to the specification's limits at
+  165 MHz, with a frozen table against A0 that keeps ports, pins, pin order
+  and outline. Its testbench is A1's, every run of it.
+* ``make own-checks REV=b0`` runs the four-state reset check, the floorplan
+  check with B0's spare and tie rules, clock insertion, TopMetal2, idle power
+  with both powers simulated at 6.06 ns, the scan shift of every chain, the
+  clock-plan check and the spare-leaf check.
+* ``make handoff`` writes B0's views beside A0's and A1's; B0's abstract must
+  equal A0's in outline, pins and pin order.
+* The ECO steps of A1 tell a free spare gate by its cluster's low tie net.
+  B0's clusters have three tie nets, so a B0 metal change needs that test to
+  take all three.
