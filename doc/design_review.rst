@@ -332,3 +332,152 @@ sign-off run (``eco-1``).
      - ``make own-checks REV=a1`` (in ``make signoff``); the ECO joins the
        flops' reset pins to the synchronized core reset's nets; one ECO step
        for each change, and ``make a1 A1_CHANGES=segment_short``.
+
+Review of the B0 plan
+=====================
+
+The B0 section of the design plan was read against the specification and the
+limits of the 165 MHz grade, with the B0 figures of runs ``b0-1`` and ``b0-3``
+that the section then held, and cases were worked through it. The plan was
+changed as the fix column says; the figures now given are those of run
+``b0-6``, B0 as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - medium
+     - The plan counted the read data and the scan input as the only paths
+       into a read register, but the step checked the registers' fan-out
+       only; a reset or load enable would lose about 0.25 ns of hold.
+     - The read registers have no reset and no enable in the RTL; the clock
+       plan step now fails on a read register whose reset is not tied off.
+     - Run ``b0-6``: the step passes on 544 registers; sign-off ``slack``
+       (scan inputs' hold 0.108 ns at the fast corner).
+   * - B2
+     - medium
+     - Shift-mode hold into the later read registers had no figure.
+     - The plan gives the scan inputs' hold and says how the hold repair
+       sees the shift paths.
+     - Sign-off ``slack``, hold in ``shift`` at the fast corner (0.079 ns
+       worst in ``b0-6``); ``make own-checks REV=b0`` shifts every chain
+       with the slow corner's delays.
+   * - B3
+     - medium
+     - In ``b0-3`` the register read mux was the worst path (0.112 ns),
+       behind a hold delay put on ``sample_addr[0]`` for the sample memories'
+       bit masks.
+     - Nets that feed memories and logic are split before the tree, so that
+       the memories' hold delays stay on their own branch.
+     - Run ``b0-6``: 169 nets split; ``reg_rdata`` at 0.492 ns.
+   * - B4
+     - medium
+     - A spare flop on a read registers' leaf would be 0.35 ns late, which a
+       later metal change could not mend.
+     - Leaves of read registers take no spare flop.
+     - ``make b0-spare-leaves`` fails on a spare flop on such a leaf.
+   * - B5
+     - medium
+     - The rule that put spare flops on the ungated branch near ungated
+       registers was dropped, and a change such as SEGMENT_SHORT's bit needs
+       an always-clocked register.
+     - Kept as planned: each spare flop takes its nearest leaf, and a change
+       that needs the ungated branch moves its clock pin there in metal. The
+       clock-insertion check no longer holds B0 to A0's rule.
+     - ``make b0-spare-leaves``; listed as a weakness in *ginseng-hdc
+       verification* (2 of 113 spare flops on the ungated branch).
+   * - B6
+     - low
+     - Full clusters were stated only for the lanes; the distance measure was
+       not given.
+     - The streamer and core registers keep theirs; distances are Euclidean,
+       centre to centre; the drop table joins the lanes.
+     - The floorplan check in B0's mode (each of 866 cells within 76.8 um of
+       a full cluster).
+   * - B7
+     - medium
+     - Idle power and IR drop at 165 MHz were not worked.
+     - Both are measured on B0: both powers of the idle ratio scale with the
+       clock, and each run simulates at 6.06 ns.
+     - ``make own-checks REV=b0`` (idle power); sign-off ``ir`` and
+       ``power``.
+   * - B8
+     - medium
+     - The frozen outline could fail the 52% start utilization with a netlist
+       synthesized for 6.06 ns.
+     - The plan gives B0's cell count and start utilization.
+     - The floorplan check: 51.8% in ``b0-6``.
+   * - B9
+     - low
+     - The derate loss was computed with the whole latency, not the latency
+       below the last common buffer; the read's hold after the plan was
+       overstated.
+     - The formula names the uncommon latency; the hold figures are the
+       measured ones.
+     - Sign-off ``slack``; ``make b0-clock-plan`` and the own insertion check
+       (at most 3.0 ns).
+   * - B10
+     - medium
+     - The port budgets count from a mean arrival that the 544 later
+       registers move by about 0.04 ns, and B0's tree differs from A0's.
+     - Stated; the chip takes B0's arrivals from B0's own timing views.
+     - Sign-off ``slack`` and ``clocks``; the hand-off's timing views of B0.
+   * - B11
+     - low
+     - ``line_valid`` into the capture gate had no B0 figure.
+     - Given in the plan.
+     - Sign-off ``slack``: 1.397 ns into the registers, 1.472 ns at the
+       gate's enable in ``b0-6``.
+   * - B12
+     - medium
+     - ``mask_ready`` drives the output registers' load enable, which the
+       specification's rule of registered inputs did not allow for.
+     - The specification names it with ``line_valid``; the plan gives its
+       slack.
+     - Sign-off ``slack``: 0.511 ns in ``b0-6``.
+   * - B13
+     - medium
+     - The bound of the crossings and ``core_rst_n`` at 165 MHz was not
+       stated.
+     - One B0 period, 6.06 ns, in ``constraints/b0_func.sdc``.
+     - Sign-off ``constrained`` and ``exceptions``. The synchronizers' MTBF
+       at 165 MHz was not computed.
+   * - B14
+     - low
+     - The clock gates' enables had no B0 figures.
+     - Given in the plan; sign-off times every gate's enable.
+     - Sign-off ``slack`` (gating checks), 0.897 ns worst in ``b0-6``.
+   * - B15
+     - medium
+     - Tie sharing left the span open and could put a functional control pin
+       (``A_DLY``) on a tie with test pins.
+     - Groups by memory, polarity and bus, at most 8 within 40 um; each
+       single control pin keeps its own tie.
+     - The floorplan check in B0's mode (no tie net over 8 loads); sign-off
+       ``antenna``, ``drc`` and ``lvs``.
+   * - B16
+     - medium
+     - At 165 MHz the line timer's ten bits cannot fire a 40 kHz head; the
+       drop-in claim covered pins and outline only.
+     - The integration notes give the line rates and which views change;
+       the frozen table against A0 holds ports, pins, pin order and outline.
+     - Sign-off ``frozen``; the hand-off's abstract comparison with A0.
+   * - B17
+     - medium
+     - The B0 plan named none of its checks.
+     - Listed in the plan (Implementation and checks), with a clock-plan
+       check on the final layout, and ``make b0`` always applies both
+       changes.
+     - ``make signoff``: B0's sign-off run, proofs and own checks.
+   * - B18
+     - note
+     - The divider and ``dac_clk`` forwarding hold at 165 MHz.
+     - The plan states that the multicycle pair and the shift definition
+       carry over.
+     - Sign-off ``slack`` and ``exceptions``.
