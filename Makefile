@@ -153,10 +153,11 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 	mv $@.tmp $@
 	tail -3 build/a1/base_layer_xor.log
 
-# The README's layout picture, reduced from the final layout's picture
+# The README's layout pictures, reduced from the final layouts' pictures
 .PHONY: runs-picture
-runs-picture: layout-final
+runs-picture: layout-final b0-final
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
+	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
 
 # Spare reach: on A0 and B0 with the floorplan check of their own floorplan
 # and placement; on A1, whose placement is A0's, the free spares of the final
