@@ -769,8 +769,8 @@ In ``b0-6`` that came to 113 clusters (35 full, 78 lean), 12,625 um2 or
 2.34% of the cell area, every cell within 75.6 um of a spare gate or flop,
 each of the 866 cells of the lanes and the drop table within 76.8 um of a full
 cluster, 414 memory ties in place of 1,516, and no tie net over 8 loads. 111 of the 113 spare flops are on gated
-branches. In the DAC channel, where every nearer leaf already drives eight
-registers, a few spare flops stand farther than 80 um from their leaf (the
+branches. Where every nearer leaf already drives eight registers, mostly in the DAC
+channel, eleven spare flops stand farther than 80 um from their leaf (the
 farthest 304 um).
 
 Implementation and checks

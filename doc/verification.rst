@@ -237,7 +237,73 @@ fail, as the last column says.
        report, a stale idle-power log; a moved pin shape, a removed setup
        arc, two swapped flops in the order file, swapped SRAM ties
 
-The own checks run on A1 with ``REV=a1`` (``make own-checks REV=a1``).
+B0's own checks add these (figures in the run records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - What it holds
+     - Seen to fail on
+   * - ``checks/floorplan_check.tcl``, B0's mode
+     - ``spare-reach REV=b0``
+     - Every cell within 80 um of a spare gate or flop, ties left out; no tie
+       net over 8 loads; every cell of the lanes and the drop table within
+       80 um of a full cluster
+     - B0's placed DEF with every other cluster moved to one corner, with a
+       spare flop's data input on the low tie (9 loads), and with every
+       spare and4 deleted; B0's first layout, built under A0's rules (tie
+       nets of 17 loads, full clusters 363.6 um away)
+   * - ``checks/spare_leaves.tcl``
+     - ``b0-spare-leaves``
+     - Every spare flop on a leaf of the core clock with room under the
+       fanout of 8, none on a leaf of memory read registers, and no leaf with
+       room more than 2 um nearer
+     - a copy with one spare flop moved to another spare's leaf 877 um away;
+       B0's first layout (20 of 99 flops not on their nearest leaf); a
+       missing DEF
+   * - ``checks/clock_plan.tcl``
+     - ``b0-clock-plan``
+     - The 544 memory read registers found by connectivity, each at least
+       0.2 ns after its memory's ``A_CLK`` and 0.35 +/- 0.15 ns after the
+       other registers of its branch, and no other register more than
+       0.15 ns after its branch's mean, at the slow corner on the extracted
+       final layout
+     - A0's layout (no register late); B0's layout with one leaf inverter
+       slowed tenfold (8 other registers late); a missing DEF; parasitics
+       that do not match the routing
+   * - ``checks/clock_insertion.tcl`` with ``SPARE_FLOP_RULE=nearest_leaf``
+     - ``clock-insertion REV=b0``
+     - As for A0, with B0's constraints, and without A0's rule of ungated
+       leaves for spare flops, which the spare-leaf check replaces
+     - a missing constraints file
+   * - ``checks/idle_power_window.py``
+     - ``idle-power REV=b0``
+     - Each window's measured core clock period equal to the revision's
+       (6.06 ns for B0) within 1 ps, and a 1 ps time scale
+     - A0's 7.272 ns activity against 6.06 ns; an activity file with a 1 ns
+       time scale
+
+The own checks run on A1 with ``REV=a1`` (``make own-checks REV=a1``) and on
+B0 with ``REV=b0``.
+
+Weaknesses of B0 that no check fails on:
+
+* 111 of B0's 113 spare flops are on gated branches, because each takes its
+  nearest leaf. A metal change that needs a register in every state moves the
+  flop's clock pin to the ungated branch, whose leaves lie in the top strip,
+  the centre column and the pin channel.
+* Where every nearer leaf already drives eight registers, mostly in the DAC
+  channel, a spare flop takes a leaf farther off: in run ``b0-6`` eleven
+  spare flops stand more than 80 um from their leaf (the farthest 304 um).
+  The spare-leaf check passes them, since no leaf with room is nearer.
+* The ECO steps of A1 tell a free spare gate by its cluster's single low tie
+  net; B0's clusters have three tie nets, so that test must change before a
+  B0 metal change.
+* The synchronizers' MTBF at 165 MHz was not computed.
+* The four-state reset check runs the RTL at A0's clock period; it judges
+  values after reset, not timing.
 
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.
