@@ -3,12 +3,14 @@ ginseng-hdc integration
 =========================
 
 ginseng-hdc is hardened as one flat block, ``ginseng_hdc``, with its ten SRAMs
-inside. It comes in two revisions with one footprint, one pin set and the same
-port budgets: A0, the frozen block, and A1, its metal-only respin with two
-changes. A chip carries one of them. This note gives chip integration what it
-needs to place, connect, time, test and bring up either revision. Port
-functions and registers are in *ginseng-hdc interface*, and the floorplan,
-budgets and the way A1 is built in *ginseng-hdc design plan*.
+inside. It comes in three versions with one footprint, one pin set and the
+same port budgets: A0, the frozen block, and A1, its metal-only respin with
+two changes, both at 137.5 MHz, and B0, a 165 MHz grade with A1's function on
+a layout of its own. A chip carries one of them. This note gives chip
+integration what it needs to place, connect, time, test and bring up each of
+them; B0's differences are in the section on B0 below. Port functions and
+registers are in *ginseng-hdc interface*, and the floorplan, budgets and the
+way A1 and B0 are built in *ginseng-hdc design plan*.
 
 Revisions
 =========
@@ -255,14 +257,15 @@ Supplies and grid
 =================
 
 The block's supply pins are TopMetal1 straps, ``VDD`` and ``VSS``, the same in
-both revisions. TopMetal2 is free over the whole block for the chip grid,
+all three versions. TopMetal2 is free over the whole block for the chip grid,
 which must drop onto every TopMetal1 strap. The block's own static drop is held
 to its share of the 3% rail budget, and the chip's share is the rest.
 
 Clocks and resets
 =================
 
-``core_clk`` (137.5 MHz) and ``ahb_hclk`` (50 MHz) are asynchronous. Drive each
+``core_clk`` (137.5 MHz, 165 MHz on B0) and ``ahb_hclk`` (50 MHz) are
+asynchronous. Drive each
 from a buffer no weaker than sg13g2_buf_8. ``dac_clk`` leaves the block as a
 forwarded clock with ``dac_sample``. Route the two as a group to the DACs,
 which capture on the rising edge of ``dac_clk``.
