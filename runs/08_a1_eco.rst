@@ -101,7 +101,8 @@ every register by its value.
 
 The own checks on A1 (``make own-checks REV=a1``): four-state reset PASS,
 free spares within 77.2 um of every cell with 33 spare cells taken (gates
-and flops alone, ties left out, 82.2 um, as on A0), insertion 1.490 ns, no
+and flops alone, ties left out, 82.2 um; A0's own check gives 81.4 um for
+all its spares), insertion 1.490 ns, no
 TopMetal2, every chain traced and shifted (626/628/628/626/626/626/624 on
 ``core_clk``, 111 on ``ahb_hclk``). Idle power and the sign-off are in the
 run record of both revisions' sign-off.
