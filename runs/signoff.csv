@@ -33,3 +33,20 @@ ginseng_hdc_a1,setup_slack_ns,0.88376
 ginseng_hdc_a1,synth_cells,26147
 ginseng_hdc_a1,timed_endpoints,22590
 ginseng_hdc_a1,wire_length_um,2.66928e+06
+ginseng_hdc_b0,bench_lanes,8
+ginseng_hdc_b0,bench_select_cycles,213
+ginseng_hdc_b0,cell_area_um2,560459
+ginseng_hdc_b0,core_area_um2,2.51798e+06
+ginseng_hdc_b0,die_area_um2,2.58863e+06
+ginseng_hdc_b0,excepted_endpoints,2980
+ginseng_hdc_b0,exceptions,18
+ginseng_hdc_b0,hold_slack_ns,0.079254
+ginseng_hdc_b0,max_delays_ns,46.06
+ginseng_hdc_b0,multicycles,5
+ginseng_hdc_b0,period_ns,6.06
+ginseng_hdc_b0,power_mw,13.8821
+ginseng_hdc_b0,select_cycles_per_lane_budget,1704
+ginseng_hdc_b0,setup_slack_ns,0.39516
+ginseng_hdc_b0,synth_cells,26192
+ginseng_hdc_b0,timed_endpoints,22622
+ginseng_hdc_b0,wire_length_um,2.6267e+06
