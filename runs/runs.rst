@@ -135,3 +135,57 @@ the fast corner.
      - 0
      - 568,123
      - 09_signoff_a0_a1
+   * - b0-1
+     - GDS, B0 at 6.06 ns with A0's flow, timing checks
+     - +0.017
+     - 0
+     - +0.056
+     - 0
+     - not run
+     - not recorded
+     - 10_b0
+   * - b0-2
+     - GDS, clock plan at the memories, timing checks
+     - +0.331
+     - 0
+     - +0.048
+     - 0
+     - not run
+     - not recorded
+     - 10_b0
+   * - b0-3
+     - GDS, port buffers kept, timing checks
+     - +0.112
+     - 0
+     - +0.054
+     - 0
+     - not run
+     - not recorded
+     - 10_b0
+   * - b0-4
+     - GDS, memory clocks asked earlier (dropped)
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - not recorded
+     - 10_b0
+   * - b0-5
+     - GDS, B0's spare and tie plan, timing checks
+     - +0.371
+     - 0
+     - +0.072
+     - 0
+     - not run
+     - not recorded
+     - 10_b0
+   * - b0-6
+     - GDS, memory inputs split, whole sign-off with record
+     - +0.395
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 560,459
+     - 10_b0
