@@ -147,8 +147,13 @@ While that run's DRC check was going, a second sign-off of B0, started by
 mistake, used the same output folder for about half an hour and was then
 stopped. The figures above come from checks that had ended before it
 started. The DRC, LVS and antenna checks were therefore run again on their
-own on the same layout (``--only drc,lvs,antenna``), and the release run
-repeats the whole sign-off from a clean checkout.
+own on the same layout (``--only drc,lvs,antenna``, 6 threads), all
+passing, and the release run repeats the whole sign-off from a clean
+checkout::
+
+    PASS  antenna      1 of 1 items passed, 66 s
+    PASS  lvs          11 of 11 items passed, 777 s
+    PASS  drc          3 of 3 items passed, 2425 s
 
 Own checks
 ==========
