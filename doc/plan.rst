@@ -632,10 +632,11 @@ read at about 0.3 ns. What the other paths give up:
 ``A_DOUT`` pin reaches the data input of exactly one scan flop, whose reset is
 tied off, and the step fails otherwise) and asks the latency at their clock
 pins before the tree is built; the tree step builds it as skew and takes the
-annotation off. The tree builder reported the asked latencies spanning
-350 ps and its tree off them by at most 37 ps. Because nothing in the final
-database marks the read registers, an own check (``make b0-clock-plan``)
-finds them again on the final layout and holds each one at least 0.2 ns after
+annotation off. In run ``b0-6`` the tree builder reported the asked
+latencies spanning 350 ps and its tree off them by at most 40 ps. Because
+nothing in the final database marks the read registers, an own check
+(``make b0-clock-plan``) finds them again on the final layout and holds each
+one at least 0.2 ns after
 its memory's ``A_CLK`` and 0.35 +/- 0.15 ns after the other registers of its
 branch, and every other register within 0.15 ns of its branch's mean.
 
