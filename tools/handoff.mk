@@ -66,8 +66,8 @@ HANDOFF_TIMING_SDC_b0 := $(HANDOFF_WORK)/b0/timing.sdc
 
 define handoff_stamp
 	@mkdir -p $(dir $@)
-	@{ $(1); sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(1); sha256sum $(2); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # One session for each corner, with only that corner's views loaded

@@ -50,8 +50,8 @@ endef
 
 define layout_stamp
 	@mkdir -p $(dir $@)
-	@{ $(LAYPNR) -version 2>&1 | head -1; $(if $(2),echo '$(2)';) sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(LAYPNR) -version 2>&1 | head -1; $(if $(2),echo '$(2)';) sha256sum $(1); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 FLOORPLAN_SCRIPTS := $(LAYOUT_CONFIG_FILES) flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/scan.tcl flow/clock_gates.tcl \

@@ -20,11 +20,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Stamps hold the hashes of a stage's inputs and tool version. The recipe
 # rewrites a stamp only when that content changes, so a stage is redone after
-# a real change and never after a mere touch.
+# a real change and never after a mere touch. Each writer takes a file of its
+# own (the shell's PID), because the own checks of the three versions run side
+# by side and refresh the same stamps.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@{ $(1); sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(1); sha256sum $(2); } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: synth equiv equiv-layout FORCE
