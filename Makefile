@@ -182,8 +182,8 @@ own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift 
 # on each, and the hand-off reports. A0 and A1 must rebuild to release 1.0's
 # DEFs. A failing check fails the target after all have run. The three runs
 # go side by side on a share of the cores each, but one after the other on
-# more cores when they renew the record, which all of them write; the own
-# checks of the three revisions also go side by side.
+# more cores when they renew the record, which all of them write. B0's own
+# checks go beside those of A0 and then A1, which share A0's layout.
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_SHARED_THREADS := 5
 
@@ -208,12 +208,14 @@ signoff:
 	fi; \
 	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
+	own_checks() { $(MAKE) -k own-checks REV=$$1 > $(SIGNOFF_LOGS)/own_checks_$$1.log 2>&1 && echo passed > $(SIGNOFF_LOGS)/own_checks_$$1.status || echo FAILED > $(SIGNOFF_LOGS)/own_checks_$$1.status; }; \
+	rm -f $(SIGNOFF_LOGS)/own_checks_*.status; \
+	{ own_checks a0; own_checks a1; } & a0_a1=$$!; \
+	own_checks b0 & b0=$$!; \
+	wait $$a0_a1; wait $$b0; \
 	for revision in a0 a1 b0; do \
-		$(MAKE) -k own-checks REV=$$revision > $(SIGNOFF_LOGS)/own_checks_$$revision.log 2>&1 & eval checks_$$revision=$$!; \
-	done; \
-	for revision in a0 a1 b0; do \
-		eval pid=\$$checks_$$revision; \
-		if wait $$pid; then echo "own checks $$revision: passed"; else echo "own checks $$revision: FAILED"; status=1; fi; \
+		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
+		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \
 		grep -E '^(pass|FAIL|RESET-X|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
 	done; \
 	$(MAKE) handoff || status=1; \
