@@ -184,3 +184,35 @@ period in each window.
 
 Not run for B0: no metal change was tried on its spares, and the
 synchronizers' MTBF at 165 MHz was not computed.
+
+Release runs
+============
+
+The first run of ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of commit bb6fc85 (empty ``build/`` and home) ended with exit 2 after
+3,669 s. All three sign-off runs passed with the release bars, and the own
+checks of A0 and B0 passed, but A1's stopped at once::
+
+    mv: cannot stat 'build/synth/inputs.sha256.new': No such file or directory
+    make[1]: *** [tools/synth.mk:36: build/synth/inputs.sha256] Error 1
+
+The own checks of the three versions ran side by side, and each make run
+rewrites the stamps that it passes through by way of one temporary name, so two
+of them raced on it; the hand-off then missed A1's idle-power log.
+The stamp writers now take temporary files of their own (commit 6a37148),
+and A1's own checks run after A0's, beside B0's (commit b9556b8). In the same
+checkout, A1's own checks and the hand-off then passed.
+
+Run ``release-1.1``, the same on a clean checkout of commit b9556b8, ended
+with exit 0 after 4,405 s. Its A0 and A1 DEFs equal release 1.0's and its
+B0 DEF equals ``b0-6``'s (same SHA-256)::
+
+    PASS  drc          3 of 3 items passed, 1357 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ginseng_hdc_b0: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ginseng_hdc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ginseng_hdc_a1: 31 passed; not applicable: rebuilt, levels, faults
+    own checks a0: passed
+    own checks a1: passed
+    own checks b0: passed
+

@@ -189,3 +189,12 @@ the fast corner.
      - 0
      - 560,459
      - 10_b0
+   * - release-1.1
+     - clean checkout, make signoff with the release bars, A0, A1 and B0
+     - +1.063, +0.884, +0.395
+     - 0
+     - +0.049, +0.048, +0.079
+     - 0
+     - 0
+     - 568,123, 568,123, 560,459
+     - 10_b0
