@@ -258,14 +258,28 @@ proc eco::copies_with_depth {net} {
 }
 
 # Spares
-# A spare is free while every input still sits on its cluster's tie net and
-# its output drives nothing. A spare flop is free while its D is tied; its Q
-# already drives the next flop of its scan chain, which it keeps.
+# A spare is free while every input still sits on a tie net of its own
+# cluster (A0's clusters have one low and one high net, B0's full clusters a
+# second low net) and its output drives nothing. A spare flop is free while
+# its D and reset are tied; its Q already drives the next flop of its scan
+# chain, which it keeps.
 proc eco::spare_cluster {inst} {
   if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
     return ""
   }
   return $cluster
+}
+
+proc eco::is_cluster_tie {net cluster} {
+  if {$net eq "NULL" || [lsearch -exact [list ${cluster}_low ${cluster}_low2 ${cluster}_high] [$net getName]] < 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set tie [$driver getInst]
+  return [expr {[eco::spare_cluster $tie] eq $cluster && [string match sg13g2_tie* [[$tie getMaster] getName]]}]
 }
 
 proc eco::is_free {inst} {
@@ -274,7 +288,7 @@ proc eco::is_free {inst} {
     return 0
   }
   set cluster [eco::spare_cluster $inst]
-  if {$cluster eq ""} {
+  if {$cluster eq "" || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
     return 0
   }
   set flop [string match sg13g2_sdfrbpq* [[$inst getMaster] getName]]
@@ -287,10 +301,10 @@ proc eco::is_free {inst} {
       }
       continue
     }
-    if {![$iterm isInputSignal] || ($flop && $pin ne "D")} {
+    if {![$iterm isInputSignal] || ($flop && $pin ni {D RESET_B})} {
       continue
     }
-    if {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+    if {![eco::is_cluster_tie $net $cluster]} {
       return 0
     }
   }
