@@ -590,3 +590,67 @@ and registers.
        is not a strobe, and the clearing strobe after a stop or a core reset,
        never set it. A set and a clear in the same cycle leave it set, and a
        read in the cycle of a set may see either value.
+
+B1 stepping
+===========
+
+B1 is the metal-only respin of B0 (the 165 MHz grade, which behaves as A1).
+It differs from B0 in one register bit and in what the lanes do while that
+bit is set, and in nothing else at the ports and registers. The bit resets to
+0, and with it clear B1 selects every nozzle exactly as B0 does, so heads
+already in the field keep their behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Field
+     - Access
+     - Reset
+     - Description
+   * - 0x000C
+     - THRESHOLDS
+     - [12] DRY_DOWNGRADE
+     - RW
+     - 0
+     - Fire a dry nozzle's first drop at most as code 2. Reset by the core
+       reset. In B0 (and A0, A1) the bit reads 0 and a write to it has no
+       effect.
+
+``SETTLE``, ``RECOVER`` and ``DRY`` keep their places and meaning. A write of
+THRESHOLDS sets all four fields at once, and a read returns all four, bits
+[31:13] reading 0. DRY_DOWNGRADE is written and read through the register
+crossing like the other fields, with the same wait states, and a write while
+RUNNING behaves as the shared-resources table gives for THRESHOLDS: it takes
+effect within two cycles after the core sees it, and which nozzle sees it
+first is free. Each nozzle sees one value of the bit for both its table read
+and its stored state.
+
+While DRY_DOWNGRADE is set, the selection rule changes for one case. A nozzle
+whose advanced meniscus ``m'`` is dry and whose new code ``c`` is 3 is
+selected as code 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Table entry
+     - New state
+   * - DRY_DOWNGRADE set, ``m'`` dry, ``c`` = 3
+     - ``16p + 8 + m'``
+     - (2, ``m'``, 0)
+   * - Every other case
+     - ``16p + 4c + m'``
+     - (``c``, ``m'``, ``n'``)
+
+``m'`` is dry only where ``p`` is 0 (see Drop codes and nozzle state), so the
+downgraded entry is 11 (``p`` = 0, code 2, dry). Examples: a nozzle that was
+dry and gets code 3 fires entry 11 and stores code 2, so in the next line it
+has ``p`` = 2 and ``m'`` recovering; a ready nozzle idle for DRY lines or more
+turns dry in this line and is downgraded in the same line; a dry nozzle with
+code 1 or 2 reads entry 7 or 11 as in B0. The meniscus override of the A1
+stepping (``p`` and ``c`` both 3) never meets the downgrade, because it needs
+``p`` = 3. A line under STATE_INIT starts every nozzle ready with ``n`` = 0,
+so it is never downgraded unless DRY is 0, in which case every nozzle with
+code 3 is downgraded. A blank line (``c`` = 0) never is.
