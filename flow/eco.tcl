@@ -337,10 +337,10 @@ proc eco::clock_root {iterm} {
 }
 
 # Nearest free spare of a kind (sg13g2_KIND) to a place; for a flop, only
-# one whose clock comes from the given root
-proc eco::take {kind place {clock ""}} {
+# one whose clock comes from the given root. eco::nearest finds it, and
+# eco::take also marks it used.
+proc eco::nearest {kind place {clock ""}} {
   variable block
-  variable used
   set best NULL
   set best_distance Inf
   foreach inst [$block getInsts] {
@@ -356,6 +356,12 @@ proc eco::take {kind place {clock ""}} {
       set best_distance $distance
     }
   }
+  return [list $best $best_distance]
+}
+
+proc eco::take {kind place {clock ""}} {
+  variable used
+  lassign [eco::nearest $kind $place $clock] best best_distance
   if {$best eq "NULL"} {
     eco::fail "no free spare sg13g2_$kind[expr {$clock ne {} ? " on $clock" : {}}]"
   }
@@ -626,4 +632,257 @@ proc eco::write_points {file points} {
     puts $channel $point
   }
   close $channel
+}
+
+# Loads of a register's output that read it, as pins to move: a buffer
+# whose loads all read moves as a whole, one with mixed loads gives its
+# reading loads. The register's own enable feedback (its D cone) and the
+# scan inputs stay. Returns {class pins}, class read, keep or mixed.
+proc eco::d_cone {register} {
+  set cone {}
+  set driver [[[$register findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    eco::fail "nothing drives D of [$register getName]"
+  }
+  set first [$driver getInst]
+  lappend cone [$first getName]
+  foreach iterm [$first getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set second [[$iterm getNet] getFirstOutput]
+    if {$second ne "NULL" && ![string match sg13g2_sdf* [[[$second getInst] getMaster] getName]]} {
+      lappend cone [[$second getInst] getName]
+    }
+  }
+  return $cone
+}
+
+proc eco::read_loads {net cone} {
+  set read {}
+  set kept 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match sg13g2_sdf* [$master getName]] && $pin in {SCD SCE}} {
+      incr kept
+    } elseif {[lsearch -exact $cone [$inst getName]] >= 0} {
+      incr kept
+    } elseif {[eco::is_inverter $master]} {
+      eco::fail "an inverter [$inst getName] reads [$net getName]"
+    } elseif {[eco::is_buffer $master]} {
+      lassign [eco::read_loads [[eco::output_iterm $inst] getNet] $cone] class pins
+      if {$class eq "read"} {
+        lappend read $iterm
+      } elseif {$class eq "mixed"} {
+        incr kept
+        lappend read {*}$pins
+      } else {
+        incr kept
+      }
+    } else {
+      lappend read $iterm
+    }
+  }
+  if {$read eq ""} {
+    return [list keep {}]
+  }
+  return [list [expr {$kept ? "mixed" : "read"}] $read]
+}
+
+# Nets by their function
+# Each register named is a variable, and every net that is a function of
+# those registers alone (through the kit's combinational cells and ties) is
+# evaluated over all their values at once, as a truth table held in one
+# integer. A net matches a target table, or its complement.
+namespace eval eco {
+  variable functions {
+    inv {Y {~A}}
+    buf {X {A}}
+    dlygate4sd1 {X {A}}
+    dlygate4sd2 {X {A}}
+    dlygate4sd3 {X {A}}
+    and2 {X {A & B}}
+    and3 {X {A & B & C}}
+    and4 {X {A & B & C & D}}
+    nand2 {Y {~(A & B)}}
+    nand3 {Y {~(A & B & C)}}
+    nand4 {Y {~(A & B & C & D)}}
+    or2 {X {A | B}}
+    or3 {X {A | B | C}}
+    or4 {X {A | B | C | D}}
+    nor2 {Y {~(A | B)}}
+    nor3 {Y {~(A | B | C)}}
+    nor4 {Y {~(A | B | C | D)}}
+    nor2b {Y {~(A | ~B_N)}}
+    nand2b {Y {~(~A_N & B)}}
+    a21o {X {(A1 & A2) | B1}}
+    a21oi {Y {~((A1 & A2) | B1)}}
+    a22oi {Y {~((A1 & A2) | (B1 & B2))}}
+    a221oi {Y {~((A1 & A2) | (B1 & B2) | C1)}}
+    o21ai {Y {~((A1 | A2) & B1)}}
+    xor2 {X {(A & ~B) | (~A & B)}}
+    xnor2 {Y {~((A & ~B) | (~A & B))}}
+    mux2 {X {(A0 & ~S) | (A1 & S)}}
+  }
+}
+
+# Table of a cell kind's output from its input tables
+proc eco::cell_table {kind inputs mask} {
+  variable functions
+  if {![dict exists $functions $kind]} {
+    return ""
+  }
+  lassign [dict get $functions $kind] output formula
+  set text $formula
+  dict for {pin value} $inputs {
+    set text [regsub -all "\\m$pin\\M" $text $value]
+  }
+  return [expr "($text) & $mask"]
+}
+
+proc eco::kind_of {inst} {
+  if {![regexp {^sg13g2_(.*)_[0-9]+$} [[$inst getMaster] getName] -> kind]} {
+    return ""
+  }
+  return $kind
+}
+
+# Every net that is a function of the registers named alone; returns a dict
+# net name -> table, and sets mask to the full table
+proc eco::tables {registers mask_name} {
+  upvar $mask_name mask
+  set count [llength $registers]
+  set size [expr {1 << $count}]
+  set mask [expr {(1 << $size) - 1}]
+  set tables {}
+  set queue {}
+  set index 0
+  foreach name $registers {
+    set width [expr {1 << $index}]
+    set table [expr {((1 << $width) - 1) << $width}]
+    for {set span [expr {2 * $width}]} {$span < $size} {set span [expr {2 * $span}]} {
+      set table [expr {$table | ($table << $span)}]
+    }
+    set net [eco::q_net $name]
+    if {[eco::q_inverted $name]} {
+      set table [expr {$table ^ $mask}]
+    }
+    dict set tables [$net getName] $table
+    lappend queue $net
+    incr index
+  }
+  while {$queue ne ""} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set out [eco::output_iterm $inst]
+      if {$out eq "NULL" || [$out getNet] eq "NULL" || [dict exists $tables [[$out getNet] getName]]} {
+        continue
+      }
+      set inputs {}
+      set known 1
+      foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL"} {
+          set known 0
+          break
+        }
+        if {[dict exists $tables [$pin_net getName]]} {
+          dict set inputs [[$pin getMTerm] getName] [dict get $tables [$pin_net getName]]
+          continue
+        }
+        set driver [$pin_net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+          dict set inputs [[$pin getMTerm] getName] 0
+        } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+          dict set inputs [[$pin getMTerm] getName] $mask
+        } else {
+          set known 0
+          break
+        }
+      }
+      if {!$known} {
+        continue
+      }
+      set table [eco::cell_table [eco::kind_of $inst] $inputs $mask]
+      if {$table eq ""} {
+        continue
+      }
+      dict set tables [[$out getNet] getName] $table
+      lappend queue [$out getNet]
+    }
+  }
+  return $tables
+}
+
+# Variable tables of the registers named, by name, for a target's formula
+proc eco::variables {registers} {
+  set result {}
+  set size [expr {1 << [llength $registers]}]
+  set index 0
+  foreach name $registers {
+    set width [expr {1 << $index}]
+    set table [expr {((1 << $width) - 1) << $width}]
+    for {set span [expr {2 * $width}]} {$span < $size} {set span [expr {2 * $span}]} {
+      set table [expr {$table | ($table << $span)}]
+    }
+    lappend result $table
+    incr index
+  }
+  return $result
+}
+
+# Nets whose function of the registers equals a target table; returns a
+# list of {net polarity}, polarity 1 where the net holds the complement
+proc eco::nets_of {tables target mask} {
+  set found {}
+  dict for {name table} $tables {
+    if {$table == $target} {
+      lappend found [list [[eco::block] findNet $name] 0]
+    } elseif {$table == ($target ^ $mask)} {
+      lappend found [list [[eco::block] findNet $name] 1]
+    }
+  }
+  return $found
+}
+
+# The net nearest a place among those found, of a polarity
+proc eco::nearest_of {found place polarity what} {
+  set best NULL
+  set best_distance Inf
+  foreach item $found {
+    lassign $item net net_polarity
+    if {$net_polarity != $polarity} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $eco::max_fanout} {
+      continue
+    }
+    set distance [eco::net_distance $net $place]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    eco::fail "no net of $what with polarity $polarity and room for a load"
+  }
+  return $best
 }

@@ -3,7 +3,8 @@
 # at the fast one. ECO_TIMING_CORNER is slow or fast, ECO_TIMING_DEF the
 # layout and ECO_TIMING_LABEL its name in the record. ECO_TIMING_POINTS is
 # the step's list of points, one a line: "net NAME" (paths through the net)
-# or "pin INST/PIN" (paths through the pin).
+# or "pin INST/PIN" (paths through the pin). ECO_TIMING_SDC names the
+# functional constraints, A0's by default.
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set corner $::env(ECO_TIMING_CORNER)
@@ -74,7 +75,11 @@ if {![file exists $def]} {
 }
 read_def $def
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+if {[info exists ::env(ECO_TIMING_SDC)] && $::env(ECO_TIMING_SDC) ne ""} {
+  read_sdc [file normalize $::env(ECO_TIMING_SDC)]
+} else {
+  read_sdc $project/constraints/func.sdc
+}
 # The platform's rules hold one nominal model; the slow corner takes wire
 # capacitance 12% above it and the fast 12% below, as the sign-off's and the
 # hand-off's parasitics do. The extraction reaches the timer only through a
