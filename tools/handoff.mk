@@ -1,8 +1,8 @@
-# Hand-off views and reports of A0, A1 and B0
+# Hand-off views and reports of A0, A1, B0 and B1
 #
 # make handoff-views writes each revision's views and scan chain order and
 # reads them back, with no sign-off run. make handoff adds the sign-off,
-# idle-power and IR reports of each revision and the base-layer XOR, so it
+# idle-power and IR reports of each revision and the base-layer XORs, so it
 # runs after the sign-off runs and the own checks of every revision.
 # HANDOFF_REVISIONS=a0 limits either target to A0, and HANDOFF_REVISIONS=b0
 # to B0 (with A0's abstract, which B0's is held to).
@@ -14,7 +14,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-HANDOFF_REVISIONS ?= a0 a1 b0
+HANDOFF_REVISIONS ?= a0 a1 b0 b1
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_KIT_VIEWS := \
 	$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef \
@@ -41,28 +41,36 @@ HANDOFF_VIEW_NAMES := ginseng_hdc.gds ginseng_hdc.v func.sdc shift.sdc ginseng_h
 HANDOFF_LAYOUT_a0 := build/layout
 HANDOFF_LAYOUT_a1 := build/a1
 HANDOFF_LAYOUT_b0 := build/b0/layout
+HANDOFF_LAYOUT_b1 := build/b1
 HANDOFF_FUNC_SDC_a0 := constraints/func.sdc
 HANDOFF_FUNC_SDC_a1 := constraints/func.sdc
 HANDOFF_FUNC_SDC_b0 := constraints/b0_func.sdc
+HANDOFF_FUNC_SDC_b1 := constraints/b0_func.sdc
 HANDOFF_SIGNOFF_a0 ?= build/signoff/ginseng_hdc
 HANDOFF_SIGNOFF_a1 ?= build/signoff/ginseng_hdc_a1
 HANDOFF_SIGNOFF_b0 ?= build/signoff/ginseng_hdc_b0
+HANDOFF_SIGNOFF_b1 ?= build/signoff/ginseng_hdc_b1
 HANDOFF_IDLE_POWER_a0 ?= build/power/idle_power.log
 HANDOFF_IDLE_POWER_a1 ?= build/a1/power/idle_power.log
 HANDOFF_IDLE_POWER_b0 ?= build/b0/power/idle_power.log
+HANDOFF_IDLE_POWER_b1 ?= build/b1/power/idle_power.log
 HANDOFF_REFERENCE_a0 :=
 HANDOFF_REFERENCE_a1 := a0
 HANDOFF_REFERENCE_b0 := a0
+HANDOFF_REFERENCE_b1 := b0
 HANDOFF_COMPARE_a1 := abstract timing scan
 HANDOFF_COMPARE_b0 := abstract
+HANDOFF_COMPARE_b1 := abstract timing scan
 HANDOFF_REFERENCE_VIEWS_a1 := $(HANDOFF_VIEW_NAMES)
 HANDOFF_REFERENCE_VIEWS_b0 := ginseng_hdc.lef
+HANDOFF_REFERENCE_VIEWS_b1 := $(HANDOFF_VIEW_NAMES)
 
 # Constraints that the timing views are written with, one file for each
 # functional SDC
 HANDOFF_TIMING_SDC_a0 := $(HANDOFF_WORK)/timing.sdc
 HANDOFF_TIMING_SDC_a1 := $(HANDOFF_WORK)/timing.sdc
 HANDOFF_TIMING_SDC_b0 := $(HANDOFF_WORK)/b0/timing.sdc
+HANDOFF_TIMING_SDC_b1 := $(HANDOFF_WORK)/b0/timing.sdc
 
 define handoff_stamp
 	@mkdir -p $(dir $@)
@@ -86,14 +94,15 @@ endef
 
 handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/checked)
 
-# The XOR needs both revisions
-HANDOFF_XOR := $(if $(filter a0,$(HANDOFF_REVISIONS)),$(if $(filter a1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/base_layer_xor.txt))
+# Each XOR needs both revisions
+HANDOFF_XOR := $(if $(filter a0,$(HANDOFF_REVISIONS)),$(if $(filter a1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/base_layer_xor.txt)) \
+	$(if $(filter b0,$(HANDOFF_REVISIONS)),$(if $(filter b1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/b1_base_layer_xor.txt))
 
 handoff: handoff-views $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/reports.txt) $(HANDOFF_XOR)
 	@for revision in $(HANDOFF_REVISIONS); do \
 		echo "== $$revision"; cat $(HANDOFF_WORK)/$$revision/summary.txt $(HANDOFF_WORK)/$$revision/reports.txt; \
 	done
-	@$(if $(HANDOFF_XOR),grep -E '^(pass|FAIL) ' $(HANDOFF_XOR),true)
+	@$(if $(strip $(HANDOFF_XOR)),grep -E '^(pass|FAIL) ' $(HANDOFF_XOR),true)
 
 # Constraints for the timing views, from a functional SDC
 # write_timing_model counts the clock port's driving cell into every arc, so
@@ -204,11 +213,17 @@ $(HANDOFF_WORK)/$(1)/reports.txt: $(HANDOFF_LAYOUT_$(1))/final.def flow/handoff_
 
 endef
 
-$(foreach revision,a0 a1 b0,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,a0 a1 b0 b1,$(eval $(call handoff_revision,$(revision))))
 
 # Base-layer XOR of A1 against A0, from make base-layer-xor, which compares
 # the final GDS files that the hand-off copies
 $(HANDOFF_DIR)/base_layer_xor.txt: build/a1/base_layer_xor.txt $(HANDOFF_DIR)/a0/ginseng_hdc.gds $(HANDOFF_DIR)/a1/ginseng_hdc.gds
 	cmp -s $(HANDOFF_LAYOUT_a0)/final.gds $(HANDOFF_DIR)/a0/ginseng_hdc.gds && cmp -s $(HANDOFF_LAYOUT_a1)/final.gds $(HANDOFF_DIR)/a1/ginseng_hdc.gds \
+		|| { echo "make handoff: the XOR compared other GDS files than the hand-off holds" >&2; exit 1; }
+	cp $< $@
+
+# Base-layer XOR of B1 against B0, from make b1-base-layer-xor
+$(HANDOFF_DIR)/b1_base_layer_xor.txt: build/b1/base_layer_xor.txt $(HANDOFF_DIR)/b0/ginseng_hdc.gds $(HANDOFF_DIR)/b1/ginseng_hdc.gds
+	cmp -s $(HANDOFF_LAYOUT_b0)/final.gds $(HANDOFF_DIR)/b0/ginseng_hdc.gds && cmp -s $(HANDOFF_LAYOUT_b1)/final.gds $(HANDOFF_DIR)/b1/ginseng_hdc.gds \
 		|| { echo "make handoff: the XOR compared other GDS files than the hand-off holds" >&2; exit 1; }
 	cp $< $@
