@@ -4,14 +4,15 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-# Synthesis, layout, A1 and B0 first: the revision below and the other
+# Synthesis, layout, A1, B0 and B1 first: the revision below and the other
 # includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk)
+include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk)
 
-# Revision that the own checks judge: a0 (default), a1 or b0, e.g. make
+# Revision that the own checks judge: a0 (default), a1, b0 or b1, e.g. make
 # own-checks REV=a1. A1's views come from make a1, its results go to build/a1,
-# and B0's from make b0, with its results in build/b0. Each revision's checks
+# B0's from make b0, with its results in build/b0, and B1's from make b1, in
+# build/b1. Each revision's checks
 # read its own functional constraints, and its gate-level runs clock the core
 # at the period that they give.
 REV ?= a0
@@ -53,14 +54,28 @@ REV_SDC := $(B0_SDC)
 REV_CORE_PERIOD := 6.06
 REV_SPARE_RULE := nearest_leaf
 REV_OWN_CHECKS := b0-spare-leaves b0-clock-plan
+else ifeq ($(REV),b1)
+REV_OUT := $(B1_DIR)
+REV_DEF := $(B1_DIR)/final.def
+REV_GDS := $(B1_DIR)/final.gds
+REV_NETLIST := $(B1_DIR)/final.v
+REV_SPEF := $(B1_DIR)/final.spef
+REV_RTL := $(B1_RTL_FILES)
+REV_TB := $(B1_SRC)/tb
+REV_LAYOUT := b1-layout
+REV_SOURCES := $(B1_SRC)/applied
+REV_SDC := $(B0_SDC)
+REV_CORE_PERIOD := 6.06
+REV_SPARE_RULE := nearest_leaf
+REV_OWN_CHECKS := b1-spare-leaves b1-clock-plan b1-base-layer-xor b1-free-spares
 else
-$(error REV is a0, a1 or b0, not $(REV))
+$(error REV is a0, a1, b0 or b1, not $(REV))
 endif
 POWER_DIR := $(REV_OUT)/power
 REV_SPARE_RULE ?= ungated_near
 REV_OWN_CHECKS ?=
 
-include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -94,13 +109,21 @@ B0_SIGNOFF_CONFIG := signoff/ginseng_hdc_b0.toml
 b0-function: b0-sources
 	signoff run $(B0_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/b0_function -j $(SIGNOFF_THREADS)
 
-# Continuous integration: function on A0, A1 and B0, synthesis and its proof, the
-# layout through global placement with its checks, the early constraint run,
-# then the routed A0, the A1 steps on it and the proof of A1's netlist
-ci: function a1-function b0-function synth equiv reset-x
+# B1's testbench (B0's with the DRY_DOWNGRADE runs) on its sources
+B1_SIGNOFF_CONFIG := signoff/ginseng_hdc_b1.toml
+.PHONY: b1-function
+b1-function: b1-sources
+	signoff run $(B1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/b1_function -j $(SIGNOFF_THREADS)
+
+# Continuous integration: function on A0, A1, B0 and B1, synthesis and its
+# proof, the layout through global placement with its checks, the early
+# constraint run, then the routed A0, the A1 steps on it and the proof of A1's
+# netlist, and the routed B0, the B1 steps on it and the proof of B1's
+ci: function a1-function b0-function b1-function synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
 	$(MAKE) layout-final a1-layout a1-equiv
+	$(MAKE) b1
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -155,13 +178,13 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 
 # The README's layout pictures, reduced from the final layouts' pictures
 .PHONY: runs-picture
-runs-picture: layout-final b0-final
+runs-picture: layout-final b0-final b1-layout
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
 	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
 
 # Spare reach: on A0 and B0 with the floorplan check of their own floorplan
-# and placement; on A1, whose placement is A0's, the free spares of the final
-# layout (the used ones count as cells)
+# and placement; on A1 and B1, whose placements are A0's and B0's, the free
+# spares of the final layout (the used ones count as cells)
 .PHONY: spare-reach
 ifeq ($(REV),a1)
 spare-reach: a1-layout $(LAYOUT_DIR)/floorplan.def
@@ -170,6 +193,11 @@ spare-reach: a1-layout $(LAYOUT_DIR)/floorplan.def
 else ifeq ($(REV),b0)
 spare-reach: b0-synth
 	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) layout-check
+else ifeq ($(REV),b1)
+spare-reach: b1-layout b0-synth
+	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) $(B0_LAYOUT_DIR)/floorplan.def
+	SPARES_FREE_ONLY=1 LAYOUT_CONFIG=flow/b0/config.mk LAYOUT_FLOORPLAN_DEF=$(abspath $(B0_LAYOUT_DIR)/floorplan.def) \
+		LAYOUT_PLACED_DEF=$(abspath $(REV_DEF)) openroad -no_init -exit checks/floorplan_check.tcl
 else
 spare-reach: layout-check
 endif
@@ -177,21 +205,25 @@ endif
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
 
-# Every result from a clean checkout to GDS for A0, A1 and B0, with the
-# hand-off views, then the three whole sign-off runs, the project's own checks
+# Every result from a clean checkout to GDS for A0, A1, B0 and B1, with the
+# hand-off views, then the four whole sign-off runs, the project's own checks
 # on each, and the hand-off reports. A0 and A1 must rebuild to release 1.0's
-# DEFs. A failing check fails the target after all have run. The three runs
-# go side by side on a share of the cores each, but one after the other on
-# more cores when they renew the record, which all of them write. B0's own
-# checks go beside those of A0 and then A1, which share A0's layout.
+# DEFs, and B0 to release 1.1's. A failing check fails the target after all
+# have run. The four runs go side by side on a share of the cores each (4, 4,
+# 4 and 3 of 15), but one after the other on more cores when they renew the
+# record, which all of them write. The own checks of B0 and then B1 go
+# beside those of A0 and then A1.
 SIGNOFF_LOGS := build/signoff
-SIGNOFF_SHARED_THREADS := 5
+SIGNOFF_SHARED_THREADS := 4
+SIGNOFF_LAST_THREADS := 3
 
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
 	$(MAKE) a1 a1-timing base-layer-xor
 	$(MAKE) b0
+	$(MAKE) b1 b1-timing
 	sha256sum -c runs/release-1.0.sha256
+	sha256sum -c runs/release-1.1.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
@@ -200,23 +232,25 @@ signoff:
 		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_THREADS) || status=1; \
 		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_THREADS) || status=1; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_THREADS) || status=1; \
+		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_THREADS) || status=1; \
 	else \
 		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
 		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) & a1=$$!; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
-		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; \
+		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_LAST_THREADS) & b1=$$!; \
+		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; \
 	fi; \
-	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
+	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
 	own_checks() { $(MAKE) -k own-checks REV=$$1 > $(SIGNOFF_LOGS)/own_checks_$$1.log 2>&1 && echo passed > $(SIGNOFF_LOGS)/own_checks_$$1.status || echo FAILED > $(SIGNOFF_LOGS)/own_checks_$$1.status; }; \
 	rm -f $(SIGNOFF_LOGS)/own_checks_*.status; \
 	{ own_checks a0; own_checks a1; } & a0_a1=$$!; \
-	own_checks b0 & b0=$$!; \
-	wait $$a0_a1; wait $$b0; \
-	for revision in a0 a1 b0; do \
+	{ own_checks b0; own_checks b1; } & b0_b1=$$!; \
+	wait $$a0_a1; wait $$b0_b1; \
+	for revision in a0 a1 b0 b1; do \
 		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
 		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \
-		grep -E '^(pass|FAIL|RESET-X|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
+		grep -E '^(pass|FAIL|RESET-X|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|spare cells|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
 	done; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
