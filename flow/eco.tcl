@@ -886,3 +886,33 @@ proc eco::nearest_of {found place polarity what} {
   }
   return $best
 }
+
+# Distance from each spare that a step used to the nearest other pin of each
+# net that it joins, for the step's record
+proc eco::report_distances {} {
+  variable used
+  foreach name [lsort $used] {
+    set inst [[eco::block] findInst $name]
+    set place [eco::centre $inst]
+    set parts {}
+    set farthest 0.0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+        continue
+      }
+      set nearest Inf
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set nearest [expr {min($nearest, [eco::distance [eco::centre [$other getInst]] $place])}]
+        }
+      }
+      if {$nearest == Inf} {
+        continue
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+      lappend parts "[[$iterm getMTerm] getName] [eco::um $nearest]"
+    }
+    eco::note "distance $name: farthest [eco::um $farthest] um ([join $parts {, }])"
+  }
+}

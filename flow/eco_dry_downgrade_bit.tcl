@@ -84,6 +84,7 @@ eco::connect $or_gate A $before
 eco::connect $or_gate B $read
 eco::connect $rdata D $rdata_next
 
+eco::report_distances
 set gates [eco::count "DRY_DOWNGRADE bit" $limit]
 
 # Points whose paths the change touched, for the timing records

@@ -52,23 +52,25 @@ foreach lane $lanes {
   set d [lmap register $writeback {[$register findITerm D] getNet}]
   set code0 [lindex $d 0]
 
-  # Loads of c[0] to move: the write-back's D, and the index's load input
+  # Loads of c[0] to move: the index's load input, then the write-back's D
   set cone [eco::d_cone $index]
-  set moves {}
+  set write_pins {}
+  set index_pins {}
   foreach iterm [$code0 getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     if {$inst eq [lindex $writeback 0] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend moves $iterm
+      lappend write_pins $iterm
     } elseif {[lsearch -exact $cone [$inst getName]] >= 0} {
-      lappend moves $iterm
+      lappend index_pins $iterm
     }
   }
-  if {[llength $moves] != 2} {
-    eco::fail "lane $lane: [llength $moves] loads of c\[0\] on [$code0 getName] go to the write-back and the index, not two"
+  if {[llength $write_pins] != 1 || [llength $index_pins] != 1} {
+    eco::fail "lane $lane: c\[0\] on [$code0 getName] has [llength $write_pins] write-back and [llength $index_pins] index loads, not one of each"
   }
+  set moves [concat $index_pins $write_pins]
   eco::note "lane $lane: c\[0\] on [$code0 getName], c\[1\] on [[lindex $d 1] getName], m' on [[lindex $d 3] getName] and [[lindex $d 2] getName]"
 
   set places [lmap iterm $moves {eco::centre [$iterm getInst]}]
@@ -79,11 +81,15 @@ foreach lane $lanes {
     eco::connect $down_gate $pin [lindex [eco::copy_near [lindex $d $bit_index] [eco::centre $down_gate]] 0]
   }
 
-  # A gate beside each load: the nearer of a free nor2b and a free mux2
-  foreach iterm $moves place $places name {write index} {
+  # A gate beside each load. A nor2b passes down in about 0.21 ns at the
+  # slow corner and a mux2's select in about 0.45, so a nor2b is taken up to
+  # 60 um farther than the nearest mux2: that much more wire costs the and4
+  # about 0.1 ns. The index's load input chooses first, because two more
+  # gates (its load mux) follow it to the register.
+  foreach iterm $moves place $places name {index write} {
     lassign [eco::nearest nor2b_1 $place] nor_gate nor_distance
     lassign [eco::nearest mux2_1 $place] mux_gate mux_distance
-    if {$nor_gate ne "NULL" && $nor_distance <= $mux_distance} {
+    if {$nor_gate ne "NULL" && $nor_distance <= $mux_distance + 60.0 * $eco::dbu} {
       set gate [eco::take nor2b_1 $place]
       set code [eco::drive $gate "b1_downgrade_${name}_code0_$lane"]
       eco::connect $gate A $down
@@ -129,6 +135,7 @@ foreach gate $group_gates {
 }
 lappend points "net [$root getName]" "net [$bit getName]"
 
+eco::report_distances
 set gates [eco::count "dry downgrade" $limit]
 eco::write_points $::env(ECO_POINTS) $points
 
