@@ -480,9 +480,15 @@ if {!([info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY))} {
 # the reach of gates and flops alone to the limit, and a B0 cluster has
 # three tie nets (spare_N_low, spare_N_low2 and spare_N_high, on which the
 # flop's D sits).
+# SPARES_TAKEN names spare cells that a later metal change took, for a
+# placement from before it.
 set free_only [expr {[info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY)}]
+set spares_taken [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : {}}]
 proc spare_is_free {cell} {
   if {![regexp {^(spare_[0-9]+)_} [$cell getName] -> cluster]} {
+    return 0
+  }
+  if {[lsearch -exact $::spares_taken [$cell getName]] >= 0} {
     return 0
   }
   set master [[$cell getMaster] getName]
