@@ -205,3 +205,47 @@ b1-spare-leaves: $(B1_DIR)/final.def
 	LAYOUT_FINAL_DEF=$(abspath $<) openroad -no_init -exit checks/spare_leaves.tcl > $(B1_DIR)/checks/spare_leaves.log 2>&1; \
 		status=$$?; grep -E '^(pass|FAIL) |^spare leaves:' $(B1_DIR)/checks/spare_leaves.log; \
 		test $$status -eq 0 && grep -q '^spare leaves: passed' $(B1_DIR)/checks/spare_leaves.log
+
+# Picture of the nets that B1's changes added, for the run record
+$(B1_DIR)/changed_nets.png: $(B1_DIR)/final.def flow/picture_nets.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_IMAGE_WIDTH=800 \
+		PICTURE_NETS="b1_* $$(grep -o 'the bit is [^,]*' $(B1_DIR)/dry_downgrade_lanes/changes.txt | cut -d' ' -f4)" \
+		openroad -gui -no_init -exit flow/picture_nets.tcl > $(B1_DIR)/changed_nets.log 2>&1 || { tail -5 $(B1_DIR)/changed_nets.log; exit 1; }
+	test -s $@
+
+# Reach of the spares that B1's changes left free, on B0's placement (B1's
+# own, by the frozen check) with the cells that the changes took counting as
+# cells: a figure for the next metal change, which B0's rule for the
+# clusters does not hold B1 to. Fails only if the check does not run through.
+.PHONY: b1-free-reach
+b1-free-reach: b1-layout
+	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) $(B0_LAYOUT_DIR)/floorplan.def $(B0_LAYOUT_DIR)/placed.def
+	@mkdir -p $(B1_DIR)/checks
+	SPARES_FREE_ONLY=1 SPARES_TAKEN="$$(sed -n 's/.* uses [0-9]* spare cells: //p' $(foreach step,$(B1_ORDER),$(B1_DIR)/$(step)/changes.txt) | tr -d ,)" \
+	LAYOUT_CONFIG=flow/b0/config.mk LAYOUT_FLOORPLAN_DEF=$(abspath $(B0_LAYOUT_DIR)/floorplan.def) \
+		LAYOUT_PLACED_DEF=$(abspath $(B0_LAYOUT_DIR)/placed.def) openroad -no_init -exit checks/floorplan_check.tcl \
+		> $(B1_DIR)/checks/free_reach.log 2>&1 || true
+	grep -E 'spare|full cluster|^floorplan check' $(B1_DIR)/checks/free_reach.log
+	grep -q '^floorplan check' $(B1_DIR)/checks/free_reach.log
+
+# B1 with DRY_DOWNGRADE clear is B0: the patched RTL with the bit held at 0
+# in place of its register, synthesized and proved equal to B0's RTL
+B1_CLEAR_DIR := $(B1_DIR)/clear
+B1_CLEAR_RTL_FILES := $(patsubst rtl/%,$(B1_CLEAR_DIR)/src/rtl/%,$(RTL_FILES))
+.PHONY: b1-clear-equiv
+b1-clear-equiv: $(B1_CLEAR_DIR)/equiv/passed
+
+$(B1_CLEAR_DIR)/stamps/inputs.sha256: $(B1_SRC)/applied $(B0_SRC)/applied FORCE
+	$(call write_stamp,gatesyn --version; eqcheck --version,tools/b1.mk tools/synth.tcl tools/equiv.sh $(B0_SDC) $(B1_RTL_FILES) $(B0_RTL_FILES) $(KIT_VIEWS))
+
+$(B1_CLEAR_DIR)/equiv/passed: $(B1_CLEAR_DIR)/stamps/inputs.sha256
+	rm -rf $(B1_CLEAR_DIR)/src $(B1_CLEAR_DIR)/synth $@
+	mkdir -p $(B1_CLEAR_DIR)/src $(B1_CLEAR_DIR)/synth
+	cp -r $(B1_SRC)/rtl $(B1_CLEAR_DIR)/src/
+	perl -0pi -e 's/always_ff \@\(posedge core_clk or negedge core_rst_n\) begin\s*if \(!core_rst_n\) begin\s*cfg_dry_downgrade <= [^;]*;\s*end else if [^\n]*\n\s*cfg_dry_downgrade <= reg_wdata\[12\];\s*end\s*end/assign cfg_dry_downgrade = 1\x27b0;/' \
+		$(B1_CLEAR_DIR)/src/rtl/core_regs.sv
+	grep -q "^  assign cfg_dry_downgrade = 1'b0;" $(B1_CLEAR_DIR)/src/rtl/core_regs.sv
+	! grep -q "cfg_dry_downgrade <=" $(B1_CLEAR_DIR)/src/rtl/core_regs.sv
+	gatesyn tools/synth.tcl $(B1_CLEAR_DIR)/synth $(B0_SDC) $(B1_CLEAR_RTL_FILES) 2> $(B1_CLEAR_DIR)/synth/synth.log || { tail -20 $(B1_CLEAR_DIR)/synth/synth.log; exit 1; }
+	tools/equiv.sh layout $(B1_CLEAR_DIR)/synth/$(TOP).v $(B1_CLEAR_DIR)/synth $(B1_CLEAR_DIR)/equiv $(B0_RTL_FILES)
+	touch $@
