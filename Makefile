@@ -181,10 +181,15 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 runs-picture: layout-final b0-final b1-layout
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
 	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
+	$(MAKE) --no-print-directory $(B1_DIR)/changed_nets.png
+	convert $(B1_DIR)/changed_nets.png -colors 256 PNG8:runs/11_b1_nets.png
 
 # Spare reach: on A0 and B0 with the floorplan check of their own floorplan
-# and placement; on A1 and B1, whose placements are A0's and B0's, the free
-# spares of the final layout (the used ones count as cells)
+# and placement; on A1, whose placement is A0's, the free spares of the final
+# layout (the used ones count as cells). B1's placement is B0's (sign-off's
+# frozen check), so its clusters are held to B0's rule on B0's placement;
+# what its changes left free is measured by make b1-free-reach, for the
+# next metal change.
 .PHONY: spare-reach
 ifeq ($(REV),a1)
 spare-reach: a1-layout $(LAYOUT_DIR)/floorplan.def
@@ -194,10 +199,8 @@ else ifeq ($(REV),b0)
 spare-reach: b0-synth
 	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) layout-check
 else ifeq ($(REV),b1)
-spare-reach: b1-layout b0-synth
-	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) $(B0_LAYOUT_DIR)/floorplan.def
-	SPARES_FREE_ONLY=1 LAYOUT_CONFIG=flow/b0/config.mk LAYOUT_FLOORPLAN_DEF=$(abspath $(B0_LAYOUT_DIR)/floorplan.def) \
-		LAYOUT_PLACED_DEF=$(abspath $(REV_DEF)) openroad -no_init -exit checks/floorplan_check.tcl
+spare-reach: b0-synth
+	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) layout-check
 else
 spare-reach: layout-check
 endif

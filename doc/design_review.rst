@@ -481,3 +481,113 @@ changed as the fix column says; the figures now given are those of run
      - The plan states that the multicycle pair and the shift definition
        carry over.
      - Sign-off ``slack`` and ``exceptions``.
+
+Review of the B1 plan
+=====================
+
+The B1 section of the design plan was read against the B1 stepping of the
+specification alone, without the RTL, the testbench or the scripts, and cases
+were worked through it on paper: scan shift and capture, core and AHB resets
+around a THRESHOLDS access, writes while RUNNING, STATE_INIT, blank and late
+lines, the A1 override, the read path, the flop's clock, the fan-out's
+timing and the gate counts. The plan then held the first form of the lanes'
+gates and no timing figures. Findings and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - The bit's flop runs on the ungated clock. If its load select were a
+       decode of the crossing's held address and direction alone, which the
+       core reset does not clear, a THRESHOLDS write followed by a core reset
+       would load the bit again on the first edge after the reset.
+     - The select is the THRESHOLDS write with ``reg_access``, the
+       crossing's one-cycle access pulse, which the core reset clears and
+       which rises only for a request first seen after it; the plan says so,
+       and the patched RTL uses the same enable.
+     - The proof of B1's netlist against the patched RTL; the ``b1`` run's
+       core reset after a write with bit 12 set, read back in the first
+       cycle and with no write in between; the four-state reset check.
+   * - C2
+     - high
+     - 4 + 27 = 31 spare cells, over the limit of 30 if B1 counts as one
+       change.
+     - Two changes, each its own ECO step with its own count: the bit (4)
+       and the lanes (27), as A1's two are.
+     - The steps fail at 30 or more (``build/b1/*/changes.txt``).
+   * - C3
+     - medium
+     - If the write-back register had a load enable and the gates sat after
+       the load muxes, a nozzle held in a pause would change its code when
+       the bit rises.
+     - The write-back register has no enable, and the index's gate sits on
+       its load mux's data input, so a held nozzle keeps its code; the plan
+       says where each gate goes.
+     - The ECO step's check that the two loads of ``c[0]`` are the
+       write-back's D and the load mux's data input; the proof against the
+       RTL; the ``b1`` run's set and clear while RUNNING.
+   * - C4
+     - medium
+     - No timing figures; one and4 and nor2b for both loads was thin by
+       estimate (the first build missed by 0.045 ns in lane 3).
+     - A gate beside each load, nor2b preferred over mux2, the index's load
+       first; the plan's timing budget gives the figures of run ``b1-1``.
+     - Sign-off ``slack`` on B1; ``make b1-timing``.
+   * - C5
+     - medium
+     - B0's specification lets software write 1 to unlisted bits, so a B0
+       driver could turn the downgrade on in B1 unknowingly.
+     - The specification's B1 section says that B0's behaviour on B1 needs
+       bit 12 written as 0, and how software tells B1 from B0.
+     - The specification (B1 stepping); the integration notes.
+   * - C6
+     - medium
+     - No checks listed for B1, and none that B1 with the bit clear is B0.
+     - Listed in the plan (Implementation and checks), with a proof that
+       B1's RTL with the bit held at 0 equals B0's RTL.
+     - ``make b1-clear-equiv``; ``make signoff``.
+   * - C7
+     - low
+     - A partial decode of 0x000C would let TRIM3, TABLE3 or sample words
+       with bit 12 set write the bit.
+     - The decodes are exact (register space and index 3), found by their
+       function over all values of the crossing's registers.
+     - The ECO step's function search; the proof; the ``registers`` and
+       ``b1`` runs, which write those addresses.
+   * - C8
+     - low
+     - One write that changes DRY and the bit could reach a nozzle half
+       applied.
+     - Holds: both load on the same edge, the bit on the ungated clock and
+       DRY behind the configuration gate, which runs in that cycle.
+     - The ``b1`` run's writes while RUNNING.
+   * - C9
+     - low
+     - After a downgrade the next line reads entry 46 (``p`` = 2), not the
+       override's 61; the specification's example stopped short of it.
+     - The example now gives entry 46.
+     - The ``b1`` run, through the model.
+   * - C10
+     - low
+     - The plan's branch and lane names did not match the Gating section
+       and the layout, and the register map did not point to bit 12.
+     - The configuration gate is named with its enable, the lanes by
+       number and place, and the register map lists bit 12 as reserved for
+       B1.
+     - This review.
+
+Cases that held as the plan stood: the selection rule in every listed case,
+the gate logic, the flop's choice and clock, the two-cycle rule, read-back
+and wait states, AHB reset and a core reset during an access, scan shift and
+capture (the flop keeps its chain place and its functional load is muxed
+away in shift), hold on the changed paths, and the base-layer claims. Not
+worked through in the review: the real net polarities of the layout, wire
+lengths, antenna, IR drop, power and MTBF; the layout's figures stand in the
+run record.

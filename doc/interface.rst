@@ -484,6 +484,13 @@ with 1.
      - RW
      - 2, 4, 8
      - Meniscus thresholds in lines.
+   * -
+     -
+     - [12] DRY_DOWNGRADE
+     - R
+     - 0
+     - Reserved for the B1 stepping (see B1 stepping). Reads 0 in A0, A1
+       and B0.
    * - 0x0010
      - REST
      - [11:0]
@@ -618,7 +625,11 @@ already in the field keep their behaviour.
        reset. In B0 (and A0, A1) the bit reads 0 and a write to it has no
        effect.
 
-``SETTLE``, ``RECOVER`` and ``DRY`` keep their places and meaning. A write of
+``SETTLE``, ``RECOVER`` and ``DRY`` keep their places and meaning. Software
+written for B0 keeps B0's behaviour on B1 only if it writes THRESHOLDS[12] as
+0; B0 ignores the bit, and a driver that sets unlisted bits turns the
+downgrade on in B1. The block has no revision register, so software tells B1
+from B0 by the chip's own identification. A write of
 THRESHOLDS sets all four fields at once, and a read returns all four, bits
 [31:13] reading 0. DRY_DOWNGRADE is written and read through the register
 crossing like the other fields, with the same wait states, and a write while
@@ -647,7 +658,8 @@ selected as code 2:
 ``m'`` is dry only where ``p`` is 0 (see Drop codes and nozzle state), so the
 downgraded entry is 11 (``p`` = 0, code 2, dry). Examples: a nozzle that was
 dry and gets code 3 fires entry 11 and stores code 2, so in the next line it
-has ``p`` = 2 and ``m'`` recovering; a ready nozzle idle for DRY lines or more
+has ``p`` = 2 and ``m'`` recovering, and with code 3 again reads entry 46
+(where B0 would have stored code 3 and the override would give entry 61); a ready nozzle idle for DRY lines or more
 turns dry in this line and is downgraded in the same line; a dry nozzle with
 code 1 or 2 reads entry 7 or 11 as in B0. The meniscus override of the A1
 stepping (``p`` and ``c`` both 3) never meets the downgrade, because it needs

@@ -793,3 +793,214 @@ Implementation and checks
 * The ECO steps of A1 tell a free spare gate by its cluster's low tie net.
   B0's clusters have three tie nets, so a B0 metal change needs that test to
   take all three.
+
+B1, the metal-only respin of B0
+===============================
+
+The 48 kHz heads that B0 drives are to fire a dry nozzle's first drop at most
+as code 2, while heads in the field keep B0's behaviour. B1 therefore adds
+THRESHOLDS[12] DRY_DOWNGRADE, reset to 0, and the downgrade in the lanes while
+it is set (*ginseng-hdc interface*, B1 stepping). B0's base layers are
+frozen, so B1 takes both changes in metal alone, from B0's spare clusters and
+ties, as A1 did on A0: no instance is added, moved or resized, no clock pin
+moves, and every layer up to Cont matches B0 by layout XOR. B1 meets every
+target of B0 at 165 MHz. The RTL, reference model and testbench changes are
+one patch, ``eco/dry_downgrade.patch``, applied after A1's two.
+
+The DRY_DOWNGRADE bit
+---------------------
+
+The bit is a register of the core registers, written and read through the
+register crossing like the other THRESHOLDS fields. Its flop must see a clock
+edge at every THRESHOLDS write. The other fields sit behind the core
+registers' configuration gate (``u_core_regs.u_config_clock_gate``, enabled
+by ``reg_busy`` or the core reset), which runs while the crossing holds an
+access. Of B0's 113 spare flops, 111 are on gated branches, six of them
+behind the configuration gate and two on the ungated core clock. The candidates, with their
+distances to ``u_core_regs.cfg_dry[0]`` and to the centre of the eight lanes'
+index registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare flop
+     - Branch
+     - To the THRESHOLDS registers
+     - To the lanes
+     - Clock pin
+   * - ``spare_67_flop``
+     - selection gate (leaf ``clknet_leaf_35__00583_``)
+     - 49.5 um
+     - about 400 um
+     - must move to a leaf that runs at every write
+   * - ``spare_5_flop``
+     - ungated core clock (leaf ``clknet_leaf_13_core_clk``)
+     - 368.7 um
+     - 431.8 um
+     - stays
+   * - ``spare_28_flop``
+     - ungated core clock (the same leaf)
+     - 307.3 um
+     - 516.2 um
+     - stays
+   * - ``spare_64_flop``
+     - configuration gate (leaf ``clknet_leaf_6__00571_``)
+     - 393.5 um
+     - 484.3 um
+     - stays
+
+The nearest flop stands on the selection gate's branch, which runs only while
+a selection is in flight, so a write between sheets would be lost. Its clock
+pin could move in metal to a leaf of the configuration gate beside it, but that
+leaf would then drive one more register than the tree was built and balanced
+for, the frozen table would need a clock-tree exception, and that leaf's skew,
+hold and insertion would have to be measured again at both corners. The bit
+is written rarely and read by paths with slack to spare, so a farther flop
+costs only wire. B1 takes ``spare_5_flop``: it needs no move, it is on the
+ungated core clock, which runs at every edge whatever the gates do, and of the
+flops that need no move it has the smallest sum of distances to the THRESHOLDS
+registers and to the lanes. Because its flop is on the ungated clock, the
+RTL's DRY_DOWNGRADE register is on ``core_clk`` as well, with the THRESHOLDS
+write as its load enable, like the sticky status bits beside it. The flop's
+reset pin moves from its cluster's tie to the nearest copy of the core reset
+that the sticky bits use, so a core reset clears the bit. It keeps its place
+in scan chain 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Function
+   * - spare scan flop
+     - the bit, on the ungated core clock, reset by the core reset
+   * - mux2
+     - next value: ``reg_wdata[12]`` on a THRESHOLDS write, else the bit
+   * - and4 with a tie high
+     - read: the bit, a register read, and index 3
+   * - or2
+     - ``reg_rdata[12]``'s next value or the read
+
+A read of THRESHOLDS loads ``reg_rdata[12]`` with 0 in B0, since no field
+answers there, so the or2 at its input gives the bit exactly on such reads
+and leaves every other load alone. That is 4 spare cells. The nets that the
+gates join (the THRESHOLDS write, a register read, index 3) are found by
+their function: the step evaluates every net that depends on the crossing's
+access, direction and address registers alone over all their values, and
+takes the nearest net that equals the decode. The THRESHOLDS write is
+``reg_access & reg_write`` with the address decode, where ``reg_access`` is the
+crossing's one-cycle access pulse, a register that the core reset clears and
+that rises only for a request first seen after the reset. So the held
+address, direction and data of the last access, which the core reset does
+not clear, never load the bit after a reset. The mux2 is the flop's own
+cluster's, the and4 and or2 those of the full cluster beside ``reg_rdata``.
+The decodes are exact: index 3 needs ``reg_addr[3:0]`` = 3 and a register
+read or write ``reg_addr[13:4]`` = 0, so TRIM3, TABLE3 and the sample words at
+offset 0xC never reach the bit.
+
+The downgrade in the lanes
+--------------------------
+
+Each lane registers ``{p, c, m'}`` into the index register, whose load
+enable keeps it quiet in pause cycles, and ``{n', m', c}`` into the
+write-back register, which loads at every edge and goes to the bank only in
+the cycle after an index load. The downgrade goes ahead of both, on the
+code's low bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (each lane)
+     - Function
+   * - and4
+     - ``down`` = bit, ``c[1]``, ``m'[1]`` and ``m'[0]`` (the write-back's D
+       nets of bits 1, 3 and 2)
+   * - nor2b or mux2, beside the write-back register
+     - its ``c[0]`` = ``c[0] & ~down``
+   * - nor2b or mux2, beside the index register's load mux
+     - its ``c[0]`` = ``c[0] & ~down``, into the mux's data input
+
+The idle count keeps the code as it came, which is not 0 either way, so
+``n'`` is 0 as the specification asks. With ``c`` = 3 and ``m'`` dry the
+nozzle then indexes entry ``16p + 8 + m'`` and stores (2, ``m'``, 0). With the
+bit clear, ``down`` is 0 and the lane is B0's. A mux2 takes ``c[0]`` on A0,
+its cluster's tie low on A1 and ``down`` on its select. Each load takes
+whichever of a free nor2b and a free mux2 stands nearer.
+
+We first put the change where the index register is read, as A1's override
+is. In B0 that path, from the index register through the table decode to the
+lane's result register, has 0.49 to 1.30 ns of slack at the slow corner, and
+A1's override cost 0.44 to 1.35 ns there on A0, so lane 6 would have failed.
+At the registers' inputs it sits on the meniscus advance, whose latest paths
+start at the bank select (``read_bank``) and had about 1 ns of slack in B0.
+A first build with one gate for both loads missed by 0.045 ns in lane 3,
+where the write-back register and the index's load mux stand 200 um apart
+and the spare nor2b drove both (76 fF, 0.78 ns). Each load now has a gate of
+its own, and the and4 stands between the ``m'`` nets' drivers and the loads,
+since ``m'`` is the late input.
+
+The index register's hold path (its own output back through the load mux)
+keeps its value, so a nozzle held in a pause keeps the code it was loaded
+with, and the write-back register has no hold to change. In B0 the index's
+data input and the write-back's D are one net in every lane, true, so the
+gates need no inverter.
+
+The bit reaches the eight lanes through three spare inverters: one at the
+middle of the way from the flop to the lanes, driving one at the middle of
+the and4s of lanes 0 to 3 and one at the middle of those of lanes 4 to 7
+(in B0 the first four lanes stand west of x = 300 um and the others east of
+x = 550 um). That is 24 gates in the lanes and 3 inverters, 27 spare cells.
+The two changes are two ECO steps, 4 and 27 spare cells, each under the
+limit of 30, as A1's two are.
+
+A1's override (``p`` and ``c`` both 3) never meets the downgrade: with ``p``
+not 0, ``m'`` is settling or recovering, never dry, so a downgraded nozzle has
+``p`` = 0. The testbench asserts at every index load that a nozzle with ``p``
+not 0 has ``m'`` other than dry.
+
+A write of THRESHOLDS reaches the bit's flop on the edge after the core sees
+it, the same edge on which the other fields load, and the lanes one edge
+later, within the two cycles that the specification allows. A write that
+changes DRY and the bit together therefore reaches every nozzle as one.
+Each nozzle's code is decided in one cycle, for its table read and its
+stored state alike, so no nozzle sees two values of the bit.
+
+Timing budget
+-------------
+
+
+Implementation and checks
+-------------------------
+
+* ``make b1`` builds B1: sources with A1's two changes and
+  ``eco/dry_downgrade.patch`` in ``build/b1/src``, their synthesis against
+  B0's constraints and its proof (for the proofs and the sign-off's
+  synthesis view), B0 to GDS, the free-spare test, the two ECO steps on B0's
+  routed database (``flow/eco_dry_downgrade_bit.tcl``,
+  ``flow/eco_dry_downgrade_lanes.tcl``), and the proof of B1's netlist
+  against the patched RTL.
+* The free-spare test of the ECO steps takes all three tie nets of a B0
+  cluster and a flop's tied reset. Before B1's first step it runs on A1's
+  final database, where every spare that A1's changes list must read used
+  and every other one free, and on B0's, where all must read free. The rule
+  that A1 was built with read 218 of B0's 670 spare cells as used.
+* Each step fails at 30 spare cells or more, on a new, moved or resized
+  instance, and on a route marker, antenna fault or open; no antenna diode
+  can be added. It records the spares it took, their distance to the nets
+  they join, and the paths it touched for the timing records
+  (``make b1-timing``: before and after, setup at the slow corner and hold
+  at the fast one, at 6.06 ns).
+* ``signoff/ginseng_hdc_b1.toml`` holds B1 to B0's limits at 165 MHz, with a
+  frozen table against B0's final layout that keeps ports, placement, base
+  layers, clock tree, pins, pin order and outline, with no exception. Its
+  testbench is B0's with DRY_DOWNGRADE clear, plus the runs ``b1`` and
+  ``b1_workload``. With the bit clear, the proof of B0's netlist against its
+  RTL and of B1's against the patched RTL, and the RTL's own gating of every
+  change by the bit, hold B1 to B0's behaviour.
+* ``make own-checks REV=b1`` runs the four-state reset check, the floorplan
+  check of B0's clusters on B1's layout, clock insertion, TopMetal2, idle
+  power at 6.06 ns, the scan shift of every chain, the clock-plan and
+  spare-leaf checks, the base-layer XOR against B0 through Cont and the
+  free-spare test. ``make b1-free-reach`` measures what the changes left
+  free for the next metal change.
+* ``make handoff`` writes B1's views and holds them to B0's in abstract,
+  timing arcs and scan order.
