@@ -67,7 +67,7 @@ REV_SOURCES := $(B1_SRC)/applied
 REV_SDC := $(B0_SDC)
 REV_CORE_PERIOD := 6.06
 REV_SPARE_RULE := nearest_leaf
-REV_OWN_CHECKS := b1-spare-leaves b1-clock-plan b1-base-layer-xor b1-free-spares
+REV_OWN_CHECKS := b1-spare-leaves b1-clock-plan b1-base-layer-xor b1-free-spares b1-clear-equiv
 else
 $(error REV is a0, a1, b0 or b1, not $(REV))
 endif

@@ -1,6 +1,6 @@
 """Base-layer XOR of two steppings: A1 may differ from A0 in the metal stack only.
 
-Usage: base_layer_xor.py A0.gds A1.gds [--report FILE]
+Usage: base_layer_xor.py A0.gds A1.gds [--report FILE] [--names A0 A1]
 
 Both files are compared on the flattened top cell ginseng_hdc, each kit
 layer/datatype on its own, and the check fails on any difference. Layer numbers
@@ -229,7 +229,8 @@ def layer_index(layout, number, datatype):
     return index
 
 
-def compare(a0_path, a1_path, say):
+def compare(a0_path, a1_path, say, names=("A0", "A1")):
+    first, second = names
     start = time.monotonic()
     try:
         map_path, kit = read_kit_layers()
@@ -257,10 +258,10 @@ def compare(a0_path, a1_path, say):
         say(f"FAIL  {error}")
         return 1
     if abs(layout_a0.dbu - layout_a1.dbu) > 1e-12:
-        say(f"FAIL  database units differ: {layout_a0.dbu} um in A0, {layout_a1.dbu} um in A1")
+        say(f"FAIL  database units differ: {layout_a0.dbu} um in {first}, {layout_a1.dbu} um in {second}")
         return 1
-    say(f"A0: {a0_path}, top {TOP}, {top_a0.dbbox()}")
-    say(f"A1: {a1_path}, top {TOP}, {top_a1.dbbox()}")
+    say(f"{first}: {a0_path}, top {TOP}, {top_a0.dbbox()}")
+    say(f"{second}: {a1_path}, top {TOP}, {top_a1.dbbox()}")
 
     # Shapes on a layer that the kit does not define cannot be classed as base or metal
     kit_pairs = {(number, datatype) for entries in kit.values() for _, number, datatype in entries}
@@ -303,7 +304,7 @@ def compare(a0_path, a1_path, say):
     # Results
     failures = []
     say()
-    say(f"{'Layer':<22} {'GDS':>7} {'A0 shapes':>10} {'A1 shapes':>10} {'XOR um2':>12}  Result")
+    say(f"{'Layer':<22} {'GDS':>7} {first + ' shapes':>10} {second + ' shapes':>10} {'XOR um2':>12}  Result")
     for label, number, datatype, required in pairs:
         shapes_a0 = counts_a0.get((number, datatype), 0)
         shapes_a1 = counts_a1.get((number, datatype), 0)
@@ -347,6 +348,7 @@ def main():
     parser.add_argument("a0")
     parser.add_argument("a1")
     parser.add_argument("--report")
+    parser.add_argument("--names", nargs=2, default=["A0", "A1"], help="labels of the two layouts")
     args = parser.parse_args()
 
     lines = []
@@ -356,7 +358,7 @@ def main():
         lines.append(text)
 
     try:
-        status = compare(args.a0, args.a1, say)
+        status = compare(args.a0, args.a1, say, tuple(args.names))
     except Exception as error:
         say(f"FAIL  the check stopped: {type(error).__name__}: {error}")
         status = 1

@@ -253,6 +253,56 @@ from A0's, and the tester must take both from B0's ``scan_chains.txt``. The
 SRAM test pins are tied as in A0 and A1. B0 shares each tie cell between
 nearby pins, so the read-back check finds the same 1,218 BIST pins low and 10
 ``A_DLY`` pins high on far fewer tie cells.
+
+B1, the metal-only respin of B0
+===============================
+
+B1 is B0 with one more register bit, THRESHOLDS[12] DRY_DOWNGRADE, and the
+downgrade of a dry nozzle's code 3 to code 2 while it is set (*ginseng-hdc
+interface*, B1 stepping). The bit resets to 0, and with it clear B1 behaves
+as B0 cycle for cycle; the proof that B1's RTL with the bit held at 0 equals
+B0's RTL (``make b1-clear-equiv``) stands behind that. Software that writes
+unlisted bits as 1 must clear bit 12 to keep B0's behaviour, and tells B1
+from B0 by the chip's own identification, since the block has no revision
+register. B1 is signed off at 165 MHz, like B0.
+
+B1 differs from B0 in metal alone: every instance, its place and
+orientation, the clock tree and every layer up to Cont are B0's (sign-off's
+frozen check against B0's final layout, and the base-layer XOR). One spare
+flop and 30 spare gates of B0 are joined by new wires, and one flop's reset
+pin moves from its tie to the core reset. The footprint, pins and pin order
+are B0's and so A0's.
+
+``make b1`` builds it on B0's routed database, with its views in
+``build/b1``; ``signoff/ginseng_hdc_b1.toml`` is its sign-off configuration
+and ``make own-checks REV=b1`` its own checks. ``make handoff-views`` writes
+its views into ``build/handoff/b1/`` and holds them to B0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - B1 against B0
+   * - ``ginseng_hdc.lef``
+     - B0's outline, pin shapes and pin order; the obstructions follow B1's
+       metal
+   * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - The same pins and arcs as B0's, with B1's own tables; the read-back
+       check reports the largest change against B0's
+   * - ``func.sdc``, ``shift.sdc``
+     - B0's
+   * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
+     - B1's own
+   * - ``scan_chains.txt``
+     - B0's chains and order: the bit's flop (``spare_5_flop``) keeps its
+       place in chain 1, and no flop joins or leaves a chain
+
+The bit's flop is one of B0's spare flops and was already in chain 1, so
+the chains, their lengths and their order are B0's, and a B0 test program
+shifts B1 unchanged. In capture the flop takes its functional value, so
+patterns that expect B0's spare flop to capture its tie (1) see the bit's
+next value in B1 instead; the chain's flush and shift are unchanged.
 Supplies and grid
 =================
 
