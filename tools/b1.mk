@@ -185,7 +185,7 @@ $(foreach step,$(B1_ORDER),$(eval $(call b1_timing,$(step))))
 b1-base-layer-xor: $(B1_DIR)/base_layer_xor.txt
 
 $(B1_DIR)/base_layer_xor.txt: $(B0_LAYOUT_DIR)/final.gds $(B1_DIR)/final.gds checks/base_layer_xor.py
-	$(PYTHON_KLAYOUT) checks/base_layer_xor.py $(B0_LAYOUT_DIR)/final.gds $(B1_DIR)/final.gds --report $@.tmp > $(B1_DIR)/base_layer_xor.log 2>&1 \
+	$(PYTHON_KLAYOUT) checks/base_layer_xor.py $(B0_LAYOUT_DIR)/final.gds $(B1_DIR)/final.gds --names B0 B1 --report $@.tmp > $(B1_DIR)/base_layer_xor.log 2>&1 \
 		|| { tail -30 $(B1_DIR)/base_layer_xor.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	tail -3 $(B1_DIR)/base_layer_xor.log
