@@ -67,7 +67,7 @@ REV_SOURCES := $(B1_SRC)/applied
 REV_SDC := $(B0_SDC)
 REV_CORE_PERIOD := 6.06
 REV_SPARE_RULE := nearest_leaf
-REV_OWN_CHECKS := b1-spare-leaves b1-clock-plan b1-base-layer-xor b1-free-spares b1-clear-equiv
+REV_OWN_CHECKS := b1-spare-leaves b1-clock-plan b1-base-layer-xor b1-free-spares b1-clear-equiv b1-lane-assertions
 else
 $(error REV is a0, a1, b0 or b1, not $(REV))
 endif
@@ -119,7 +119,7 @@ b1-function: b1-sources
 # proof, the layout through global placement with its checks, the early
 # constraint run, then the routed A0, the A1 steps on it and the proof of A1's
 # netlist, and the routed B0, the B1 steps on it and the proof of B1's
-ci: function a1-function b0-function b1-function synth equiv reset-x
+ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
 	$(MAKE) layout-final a1-layout a1-equiv
