@@ -249,3 +249,23 @@ $(B1_CLEAR_DIR)/equiv/passed: $(B1_CLEAR_DIR)/stamps/inputs.sha256
 	gatesyn tools/synth.tcl $(B1_CLEAR_DIR)/synth $(B0_SDC) $(B1_CLEAR_RTL_FILES) 2> $(B1_CLEAR_DIR)/synth/synth.log || { tail -20 $(B1_CLEAR_DIR)/synth/synth.log; exit 1; }
 	tools/equiv.sh layout $(B1_CLEAR_DIR)/synth/$(TOP).v $(B1_CLEAR_DIR)/synth $(B1_CLEAR_DIR)/equiv $(B0_RTL_FILES)
 	touch $@
+
+# The lanes' assertions of B1's bench (behind LANE_ASSERTIONS, since they
+# name the RTL's lanes, which the netlist runs do not have), on the patched
+# RTL in poppy: the directed run and the workload with the bit set
+.PHONY: b1-lane-assertions
+b1-lane-assertions: $(B1_DIR)/assertions/passed
+
+$(B1_DIR)/stamps/assertions.sha256: $(B1_SRC)/applied FORCE
+	$(call write_stamp,poppy --version,$(B1_RTL_FILES) $(B1_SRC)/tb/ginseng_model.sv $(B1_SRC)/tb/ginseng_hdc_tb.sv $(KIT_SIM_MODELS))
+
+$(B1_DIR)/assertions/passed: $(B1_DIR)/stamps/assertions.sha256
+	@mkdir -p $(dir $@)
+	rm -f $@
+	for test in b1 b1_workload; do \
+		poppy sim +define+FUNCTIONAL +define+LANE_ASSERTIONS $(KIT_SIM_MODELS) $(B1_RTL_FILES) \
+			$(B1_SRC)/tb/ginseng_model.sv $(B1_SRC)/tb/ginseng_hdc_tb.sv --top ginseng_hdc_tb +test=$$test +period_ns=6.06 \
+			> $(dir $@)/$$test.log 2>&1 || { grep -m5 -E 'ERROR|FAIL' $(dir $@)/$$test.log; tail -3 $(dir $@)/$$test.log; exit 1; }; \
+		grep -q '^BENCH PASS' $(dir $@)/$$test.log && grep -E '^lane assertions:' $(dir $@)/$$test.log || exit 1; \
+	done
+	touch $@
