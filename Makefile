@@ -118,11 +118,15 @@ b1-function: b1-sources
 # Continuous integration: function on A0, A1, B0 and B1, synthesis and its
 # proof, the layout through global placement with its checks, the early
 # constraint run, then the routed A0, the A1 steps on it and the proof of A1's
-# netlist, and the routed B0, the B1 steps on it and the proof of B1's
+# netlist beside B1's synthesis and the routed B0, and last the B1 steps on B0
+# and the proof of B1's netlist
 ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
-	$(MAKE) layout-final a1-layout a1-equiv
+	$(MAKE) layout-final
+	$(MAKE) a1-layout a1-equiv & a1=$$!; \
+		$(MAKE) b1-synth b1-equiv-synth b0-final; status=$$?; \
+		wait $$a1 && test $$status -eq 0
 	$(MAKE) b1
 
 # Core clock insertion delay at the slow corner, on the final layout
