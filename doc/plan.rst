@@ -929,9 +929,10 @@ whichever of a free nor2b and a free mux2 stands nearer.
 We first put the change where the index register is read, as A1's override
 is. In B0 that path, from the index register through the table decode to the
 lane's result register, has 0.49 to 1.30 ns of slack at the slow corner, and
-A1's override cost 0.44 to 1.35 ns there on A0, so lane 6 would have failed.
+A1's override cost 0.41 to 1.35 ns there on A0, so lane 6 would have failed.
 At the registers' inputs it sits on the meniscus advance, whose latest paths
-start at the bank select (``read_bank``) and had about 1 ns of slack in B0.
+start at the bank select (``read_bank``) and had 0.69 to 1.79 ns of slack in
+B0.
 A first build with one gate for both loads missed by 0.045 ns in lane 3,
 where the write-back register and the index's load mux stand 200 um apart
 and the spare nor2b drove both (76 fF, 0.78 ns). Each load now has a gate of
@@ -966,6 +967,47 @@ stored state alike, so no nozzle sees two values of the bit.
 
 Timing budget
 -------------
+
+The index path now runs from the bank select (``read_bank``) through the
+meniscus advance, the and4 and the nor2b or mux2 into the index register's
+load mux, or straight into the write-back register. At 6.06 ns and the slow
+corner, the ``m'`` nets had 0.69 to 1.79 ns of slack in B0 by the step's
+timing records (the platform's extraction with 12% more wire capacitance),
+and the and4 and the gate beside each load take 0.5 to 0.7 ns of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (run ``b1-3``)
+     - B0
+     - B1
+   * - Worst setup of the block, sign-off
+     - +0.395 ns (a sample memory's read)
+     - +0.196 ns (lane 1's index, from ``read_bank``)
+   * - Lanes' index registers, timing records
+     - 1.81 to 3.09 ns
+     - 0.020 to 0.994 ns
+   * - Lanes' write-back registers, timing records
+     - 3.15 to 3.75 ns
+     - 0.123 to 1.216 ns
+   * - The bit to the lanes (its flop's output)
+     - 
+     - 0.938 ns
+   * - ``reg_rdata[12]``, the bit's read
+     - 0.894 ns
+     - 0.466 ns
+   * - Worst hold of the block, sign-off, fast corner
+     - +0.079 ns
+     - +0.058 ns (lane 2's ``state_writeback[4]`` into ``u_state_bank0``)
+
+The timing records' extraction reads 0.1 to 0.2 ns worse than sign-off's on
+these paths, which is why the lanes' worst there (0.020 ns, lane 3's index)
+stands at +0.20 ns in sign-off. The bit itself is static in a line, and its
+path through three inverters and up to 500 um of wire per stage keeps
+0.94 ns. Hold on every changed path gains, since the gates only add delay
+ahead of the registers. The worst hold path of the block is untouched by the
+change; its driver's net lost 7 fF of coupling where the rerouted nets of
+lane 2 moved away, which took 21 ps off its hold.
 
 
 Implementation and checks

@@ -298,12 +298,139 @@ Weaknesses of B0 that no check fails on:
   channel, a spare flop takes a leaf farther off: in run ``b0-6`` eleven
   spare flops stand more than 80 um from their leaf (the farthest 304 um).
   The spare-leaf check passes them, since no leaf with room is nearer.
-* The ECO steps of A1 tell a free spare gate by its cluster's single low tie
-  net; B0's clusters have three tie nets, so that test must change before a
-  B0 metal change.
+* The ECO steps of A1 told a free spare gate by its cluster's single low tie
+  net; B0's clusters have three tie nets. The test now takes all three (B1).
 * The synchronizers' MTBF at 165 MHz was not computed.
 * The four-state reset check runs the RTL at A0's clock period; it judges
   values after reset, not timing.
+
+B1
+==
+
+B1's bench is B0's (A1's) on the RTL with all three patches, every run with
+DRY_DOWNGRADE clear, except the last, ``+test=a1_b1``: A1's directed run, then
+B1's directed run ``b1``, then the workload with the bit set
+(``b1_workload``). The three are chained into one run because the sign-off
+takes at most twelve; each can also be run alone. The model holds the bit,
+clears it on the core reset, expects it in every THRESHOLDS read, and
+applies the downgrade (entry ``16p + 8 + m'``, state (2, ``m'``, 0)). For a
+line whose selection overlaps a write that changes the bit, it lets each dry
+nozzle with code 3 take either value, fixed by the first mask beat that tells
+the two entries apart, and then checks the stored state through the next
+line's entry.
+
+The ``b1`` run checks:
+
+* the reset value; write and read back, alone, with the other fields, with
+  all ones, and all ones but bit 12; writes of other registers with bit 12
+  set leave the bit alone;
+* a core reset clears the bit, an AHB reset leaves it; accesses in the
+  first cycle after each reset ends, repeated until taken (after a core
+  reset the first one gets ERROR and is checked to have had no effect);
+* five sheets against a table of 64 distinct entries: dry nozzles with code
+  3 in every lane, read as entry 11 and seen stored as code 2 through the
+  next line's entry 46; the same sheet with the bit clear, as B0 selects it;
+  DRY 0 with STATE_INIT (288 of 288 code-3 nozzles downgraded); a blank line
+  over dry nozzles; and the bit written five times while RUNNING (727 nozzles
+  free to take either value, 587 took the old and 140 the new). Each sheet
+  checks that its cases came up: 599 ready nozzles turned dry and were
+  downgraded in the same line, and 172 and 184 dry nozzles fired codes 1
+  and 2 and kept them.
+
+``b1_workload`` is the sustained workload with the bit set from the start,
+every fourth row firing 3 every fourth line so that its nozzles are dry; it
+counts downgrades by lane and fails on a lane with none.
+
+On B0's RTL, ``b1`` fails with 4,852 errors (the first: THRESHOLDS reads
+00000000, expected 00001000) and ``b1_workload`` with 1,053, and
+``registers`` fails on bit 12; the other runs pass. On B1's RTL all twelve
+sign-off runs pass.
+
+Four assertions look inside each lane. They sit behind ``LANE_ASSERTIONS``,
+because the netlist runs of the bench (sign-off's gate-level run and the
+idle-power runs) have no lane hierarchy, and ``make b1-lane-assertions``
+runs ``b1`` and ``b1_workload`` on the RTL with them (in the own checks and
+CI): at an index load with the downgrade the nozzle is not an override case
+(``p`` = ``c`` = 3); the override is low in the cycle after such a load;
+at an index load with a previous code, ``m'`` is not dry (why the two never
+meet); and at every bank write the write-back register holds the code and
+meniscus of the index register. Each was seen to fail: the downgrade
+without its dry term (23 times), that and an index left undowngraded, a
+write-back left undowngraded or storing code 1 (3,509 times each), and an
+advance that keeps a dry meniscus with a previous code (12,974 times).
+
+Eighteen mutants of the new logic were made by hand in copies of the patched
+RTL: the bit's reset value, its load enable (any register write; without the
+write), its data bit, its read, its reset; the downgrade on code 2, on
+recovering, without the bit, inverted, on the stored meniscus, into the
+write-back alone, into the index alone, to code 1, storing code 1 while
+reading code 2, without the dry term, the write-back seeing the bit 16 cycles
+late, and both seeing it late. ``b1`` catches all eighteen; ``b1_workload``,
+with the bit set throughout, misses six of them, and ``registers`` catches
+the six register mutants.
+
+Proofs: B1's netlist against the patched RTL (``make b1-equiv``), and the
+patched RTL with the bit held at 0 against B0's RTL (``make
+b1-clear-equiv``), which fails with the bit held at 1. So with the bit clear
+B1 is B0 by proof, not only by the runs.
+
+B1's own checks add these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - What it holds
+     - Seen to fail on
+   * - ``flow/eco_free_test.tcl``
+     - ``b1-free-spares``
+     - The ECO steps' free-spare test on A1's final database (every spare
+       that A1's change logs name reads used, every other free) and on B0's
+       (all free)
+     - A1's database with one of its two logs (nine cells of the first change
+       read used); the rule A1 was built with, on B0 (218 cells read used)
+   * - ``checks/base_layer_xor.py``
+     - ``b1-base-layer-xor``
+     - Every kit layer up to Cont of B1's GDS equals B0's
+     - as for A1
+   * - B1's bench with ``LANE_ASSERTIONS``
+     - ``b1-lane-assertions``
+     - The four lane assertions above
+     - the mutants above
+   * - Proof with the bit held at 0
+     - ``b1-clear-equiv``
+     - B1's RTL with DRY_DOWNGRADE held at 0 equals B0's RTL
+     - the same with the bit held at 1
+   * - ``checks/floorplan_check.tcl``, B0's mode, with ``SPARES_TAKEN``
+     - ``b1-free-reach`` (a figure, not a check)
+     - The reach of the spares that B1 left free, on B0's placement
+     - not a check: it fails only if it does not run through
+
+B1's spare reach (``spare-reach REV=b1``) is B0's check on B0's placement,
+which the frozen check makes B1's; its clock plan and spare leaves are B0's
+checks on B1's layout.
+
+Weaknesses of B1 that no check fails on:
+
+* The specification gives no nozzle order or time within a selection, so
+  the model lets every dry code-3 nozzle of a line whose selection overlaps a
+  write of the bit take either value; the two-cycle rule is checked a line at
+  a time, not a cycle at a time.
+* The specification does not say which nozzle goes to which lane; the bench
+  takes lane ``(n mod 8) mod LANES`` from the design plan.
+* The lane assertions run only on the RTL, in ``make b1-lane-assertions``,
+  not in sign-off's bench.
+* The bench's ``print_sheet`` (A0's) stops the line source when its stop task
+  is called, so in ``boundaries``, ``lines`` and ``registers`` most lines
+  after the second are selected blank; B1's sheets wait for their lines.
+* After B1 only 22 full clusters keep their and4, or2 and nor2b together, and
+  the farthest cell of the lanes and the drop table is 263.1 um from one
+  (``make b1-free-reach``); the free spares alone still reach every cell
+  within 77.3 um.
+* B1's worst setup path (+0.196 ns) and the lanes' new paths run through
+  spare gates up to 241 um from the nets they join; the margin at 165 MHz
+  is smaller than B0's (+0.395 ns).
 
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.

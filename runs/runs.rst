@@ -198,3 +198,30 @@ the fast corner.
      - 0
      - 568,123, 568,123, 560,459
      - 10_b0
+   * - b1-1
+     - B1 ECO steps on b0-6, one gate for both loads of each lane
+     - -0.045
+     - -0.045
+     - +0.058
+     - 0
+     - 0 (router)
+     - 560,459
+     - 11_b1
+   * - b1-2
+     - B1 ECO steps, a gate beside each load
+     - +0.103
+     - 0
+     - +0.058
+     - 0
+     - 0 (router)
+     - 560,459
+     - 11_b1
+   * - b1-3
+     - B1 ECO steps, the index's load first; whole sign-off with record
+     - +0.196
+     - 0
+     - +0.058
+     - 0
+     - see 11_b1
+     - 560,459
+     - 11_b1
