@@ -288,8 +288,13 @@ its views into ``build/handoff/b1/`` and holds them to B0's:
      - B0's outline, pin shapes and pin order; the obstructions follow B1's
        metal
    * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same pins and arcs as B0's, with B1's own tables; the read-back
-       check reports the largest change against B0's
+     - The same pins and the same 1,334 figures as B0's, with B1's own
+       values. Only ``scan_out[1]`` moves much: the bit's flop ends chain 1
+       and now also drives the bit's wires, so the clock-to-output of
+       ``scan_out[1]`` is 0.97 ns later at slow (0.54 ns at typical, 0.29 ns
+       at fast); every other figure moves by 8 ps or less at slow. A chip
+       timed with B0's views
+       must be timed again with these
    * - ``func.sdc``, ``shift.sdc``
      - B0's
    * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
@@ -298,9 +303,9 @@ its views into ``build/handoff/b1/`` and holds them to B0's:
      - B0's chains and order: the bit's flop (``spare_5_flop``) keeps its
        place in chain 1, and no flop joins or leaves a chain
 
-The bit's flop is one of B0's spare flops and was already in chain 1, so
-the chains, their lengths and their order are B0's, and a B0 test program
-shifts B1 unchanged. In capture the flop takes its functional value, so
+The bit's flop is one of B0's spare flops and was already the last flop of
+chain 1, so the chains, their lengths and their order are B0's, and a B0
+test program shifts B1 unchanged. In capture the flop takes its functional value, so
 patterns that expect B0's spare flop to capture its tie (1) see the bit's
 next value in B1 instead; the chain's flush and shift are unchanged.
 Supplies and grid
