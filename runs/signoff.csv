@@ -50,3 +50,20 @@ ginseng_hdc_b0,setup_slack_ns,0.39516
 ginseng_hdc_b0,synth_cells,26192
 ginseng_hdc_b0,timed_endpoints,22622
 ginseng_hdc_b0,wire_length_um,2.6267e+06
+ginseng_hdc_b1,bench_lanes,8
+ginseng_hdc_b1,bench_select_cycles,213
+ginseng_hdc_b1,cell_area_um2,560459
+ginseng_hdc_b1,core_area_um2,2.51798e+06
+ginseng_hdc_b1,die_area_um2,2.58863e+06
+ginseng_hdc_b1,excepted_endpoints,2982
+ginseng_hdc_b1,exceptions,18
+ginseng_hdc_b1,hold_slack_ns,0.058211
+ginseng_hdc_b1,max_delays_ns,46.06
+ginseng_hdc_b1,multicycles,5
+ginseng_hdc_b1,period_ns,6.06
+ginseng_hdc_b1,power_mw,13.8838
+ginseng_hdc_b1,select_cycles_per_lane_budget,1704
+ginseng_hdc_b1,setup_slack_ns,0.196282
+ginseng_hdc_b1,synth_cells,26206
+ginseng_hdc_b1,timed_endpoints,22626
+ginseng_hdc_b1,wire_length_um,2.63557e+06
