@@ -538,7 +538,7 @@ gates and no timing figures. Findings and their fixes:
      - No timing figures; one and4 and nor2b for both loads was thin by
        estimate (the first build missed by 0.045 ns in lane 3).
      - A gate beside each load, nor2b preferred over mux2, the index's load
-       first; the plan's timing budget gives the figures of run ``b1-1``.
+       first; the plan's timing budget gives the figures of run ``b1-3``.
      - Sign-off ``slack`` on B1; ``make b1-timing``.
    * - C5
      - medium

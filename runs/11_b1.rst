@@ -222,3 +222,33 @@ ties left out; 31 cells taken), but only 22 full clusters keep their and4,
 or2 and nor2b together, and the farthest cell of the lanes and the drop
 table is 263.1 um from one. A second change of the lanes' size would have
 to take its and4s, or2s and nor2bs from different clusters.
+
+Sign-off
+========
+
+``signoff run signoff/ginseng_hdc_b1.toml --record`` on ``b1-3`` (commit
+1765bd9, 8 threads; DRC alone took 2,218 s)::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed     VDD 0.088 %, VSS 0.077 %
+    PASS  lvs          11 of 11 items passed
+    PASS  mutants      2 of 2 items passed     29 of 30, 20 of 20 in control
+    PASS  coverage     3 of 3 items passed     851 of 851 lines, 348 of 352 branches
+    PASS  drc          3 of 3 items passed
+    figures: ... power_mw=13.884 period_ns=6.06 setup_slack_ns=0.19628 hold_slack_ns=0.058211
+    SIGNOFF PASS ginseng_hdc_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The worst setup path is ``read_bank`` to lane 1's ``table_index[2]`` through
+spare_107_and4 and spare_39_nor2b (+0.196 ns); lane 3's is +0.200 ns. The worst hold path is lane 2's ``state_writeback[4]`` into
+``u_state_bank0`` (+0.058 ns in both modes), which the change does not
+touch: its driver's net lost 7 fF of coupling to lane 2's rerouted nets and
+21 ps of hold with it (B0: +0.079 ns). The mutant that survives is A0's
+``host_start`` (*ginseng-hdc verification*). The output whose timing moved
+most is ``scan_out[1]``, which the bit's flop ends: 27.18 ns of setup slack
+in shift.
