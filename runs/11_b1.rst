@@ -205,10 +205,10 @@ Proofs, frozen check and XOR
 Own checks
 ==========
 
-``make own-checks REV=b1`` on ``b1-3``: four-state reset PASS; B0's spare
+``make own-checks REV=b1``: four-state reset PASS; B0's spare
 rule on B0's placement (B1's, by the frozen check) passes as for B0; clock
 insertion 1.786 ns (B0 1.783 ns); every spare flop on a core-clock leaf, two
-on the ungated branch; no TopMetal2; idle power 10.01% (1.816 of 18.152 mW,
+on the ungated branch; no TopMetal2; idle power 10.04% (1.816 of 18.097 mW,
 both at 6.06 ns); all 8 chains traced and shifted (628, 630, 629, 628, 628,
 628, 629 flops on ``core_clk``, 111 on ``ahb_hclk``); spare leaves as B0's
 (113 on their nearest leaf with room, farthest 304.2 um); clock plan PASS
@@ -252,3 +252,21 @@ touch: its driver's net lost 7 fF of coupling to lane 2's rerouted nets and
 ``host_start`` (*ginseng-hdc verification*). The output whose timing moved
 most is ``scan_out[1]``, which the bit's flop ends: 27.18 ns of setup slack
 in shift.
+
+Release run
+===========
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+a44712c (empty ``build/`` and home) ended with exit 0 after 5,746 s: B1's
+DEF equal to ``b1-3``'s (4ff19362...97c7) and A0's, A1's and B0's to their
+releases'; SIGNOFF PASS for ``ginseng_hdc`` (29), ``ginseng_hdc_a1``,
+``ginseng_hdc_b0`` and ``ginseng_hdc_b1`` (30 each), record 19 of 19 each; the
+own checks of all four passed. The lock check read not applicable, since the
+clean checkout had no locked files beside it; run alone on the same
+checkout with them, it passed for all four. B1's own checks in that run:
+insertion 1.786 ns, idle power 10.04% (1.816 of 18.097 mW), all chains
+shifted (628, 630, 629, 628, 628, 628, 629 and 111 flops), clock plan 0.308
+to 0.409 ns, lane assertions on 7,040 and 1,280 bank writes. Idle power was
+10.01% (1.816 of 18.152 mW) in a first own-check run on the same layout with
+A1's bench, before B1's bench changes came in; with B1's bench the workload
+run gives 18.097 mW, and 10.04% is the figure of record.

@@ -222,6 +222,15 @@ the fast corner.
      - 0
      - +0.058
      - 0
-     - see 11_b1
+     - 0
      - 560,459
+     - 11_b1
+   * - release-1.2
+     - clean checkout, make signoff with the release bars, A0, A1, B0 and B1
+     - +1.063, +0.884, +0.395, +0.196
+     - 0
+     - +0.049, +0.048, +0.079, +0.058
+     - 0
+     - 0
+     - 568,123, 568,123, 560,459, 560,459
      - 11_b1
