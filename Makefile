@@ -215,11 +215,11 @@ own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift 
 # Every result from a clean checkout to GDS for A0, A1, B0 and B1, with the
 # hand-off views, then the four whole sign-off runs, the project's own checks
 # on each, and the hand-off reports. A0 and A1 must rebuild to release 1.0's
-# DEFs, and B0 to release 1.1's. A failing check fails the target after all
-# have run. The four runs go side by side on a share of the cores each (4, 4,
-# 4 and 3 of 15), but one after the other on more cores when they renew the
-# record, which all of them write. The own checks of B0 and then B1 go
-# beside those of A0 and then A1.
+# DEFs, B0 to release 1.1's and B1 to release 1.2's. A failing check fails
+# the target after all have run. The four runs go side by side on a share of
+# the cores each (4, 4, 4 and 3 of 15), but one after the other on more cores
+# when they renew the record, which all of them write. The own checks of B0
+# and then B1 go beside those of A0 and then A1.
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_SHARED_THREADS := 4
 SIGNOFF_LAST_THREADS := 3
@@ -231,6 +231,7 @@ signoff:
 	$(MAKE) b1 b1-timing
 	sha256sum -c runs/release-1.0.sha256
 	sha256sum -c runs/release-1.1.sha256
+	sha256sum -c runs/release-1.2.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
