@@ -7,12 +7,12 @@ SHELL := /bin/bash
 # Synthesis, layout, A1, B0 and B1 first: the revision below and the other
 # includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk)
+include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk)
 
-# Revision that the own checks judge: a0 (default), a1, b0 or b1, e.g. make
-# own-checks REV=a1. A1's views come from make a1, its results go to build/a1,
-# B0's from make b0, with its results in build/b0, and B1's from make b1, in
-# build/b1. Each revision's checks
+# Revision that the own checks judge: a0 (default), a1, b0, b1 or c0, e.g.
+# make own-checks REV=a1. A1's views come from make a1, its results go to
+# build/a1, B0's from make b0, with its results in build/b0, B1's from make
+# b1, in build/b1, and C0's from make c0, in build/c0. Each revision's checks
 # read its own functional constraints, and its gate-level runs clock the core
 # at the period that they give.
 REV ?= a0
@@ -68,14 +68,28 @@ REV_SDC := $(B0_SDC)
 REV_CORE_PERIOD := 6.06
 REV_SPARE_RULE := nearest_leaf
 REV_OWN_CHECKS := b1-spare-leaves b1-clock-plan b1-base-layer-xor b1-free-spares b1-clear-equiv b1-lane-assertions
+else ifeq ($(REV),c0)
+REV_OUT := $(C0_DIR)
+REV_DEF := $(C0_LAYOUT_DIR)/final.def
+REV_GDS := $(C0_LAYOUT_DIR)/final.gds
+REV_NETLIST := $(C0_LAYOUT_DIR)/final.v
+REV_SPEF := $(C0_RESULTS)/6_final.spef
+REV_RTL := $(C0_RTL_FILES)
+REV_TB := $(B1_SRC)/tb
+REV_LAYOUT := c0-final
+REV_SOURCES := $(B1_SRC)/applied
+REV_SDC := $(C0_SDC)
+REV_CORE_PERIOD := 7.272
+REV_SPARE_RULE := ungated_units
+REV_OWN_CHECKS := c0-spare-leaves c0-free-spares
 else
-$(error REV is a0, a1, b0 or b1, not $(REV))
+$(error REV is a0, a1, b0, b1 or c0, not $(REV))
 endif
 POWER_DIR := $(REV_OUT)/power
 REV_SPARE_RULE ?= ungated_near
 REV_OWN_CHECKS ?=
 
-include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -180,7 +194,7 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 	mv $@.tmp $@
 	tail -3 build/a1/base_layer_xor.log
 
-# The README's layout pictures, reduced from the final layouts' pictures
+# Layout pictures for the documents, reduced from the final layouts' pictures
 .PHONY: runs-picture
 runs-picture: layout-final b0-final b1-layout
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
@@ -193,7 +207,8 @@ runs-picture: layout-final b0-final b1-layout
 # layout (the used ones count as cells). B1's placement is B0's (sign-off's
 # frozen check), so its clusters are held to B0's rule on B0's placement;
 # what its changes left free is measured by make b1-free-reach, for the
-# next metal change.
+# next metal change. C0 has its own placement, judged by the floorplan
+# check under C0's settings.
 .PHONY: spare-reach
 ifeq ($(REV),a1)
 spare-reach: a1-layout $(LAYOUT_DIR)/floorplan.def
@@ -205,6 +220,9 @@ spare-reach: b0-synth
 else ifeq ($(REV),b1)
 spare-reach: b0-synth
 	$(MAKE) --no-print-directory $(B0_LAYOUT_VARS) layout-check
+else ifeq ($(REV),c0)
+spare-reach:
+	$(MAKE) --no-print-directory c0-check
 else
 spare-reach: layout-check
 endif

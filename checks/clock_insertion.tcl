@@ -141,10 +141,13 @@ puts [format "pass  insertion %.3f ns within %.1f ns" $latest $insertion_limit]
 # Under A0's rule, where an ungated register lies within the spare reach, the
 # flop must be on the ungated branch too, so that a change can use it in
 # every state. B0 puts each spare flop on its nearest leaf instead
-# (SPARE_FLOP_RULE=nearest_leaf), which its spare leaf check judges.
+# (SPARE_FLOP_RULE=nearest_leaf), which its spare leaf check judges. So does
+# C0 (SPARE_FLOP_RULE=ungated_units), where the core registers and each lane
+# also keep a spare flop of their own on the ungated branch, within the spare
+# reach of the centre of their registers.
 set spare_reach 80.0
 set spare_rule [expr {[info exists ::env(SPARE_FLOP_RULE)] ? $::env(SPARE_FLOP_RULE) : "ungated_near"}]
-if {$spare_rule ni {ungated_near nearest_leaf}} {
+if {$spare_rule ni {ungated_near nearest_leaf ungated_units}} {
   puts "FAIL  unknown spare flop rule $spare_rule"
   exit 1
 }
@@ -219,7 +222,7 @@ foreach spare $spares {
     incr ungated_count
     continue
   }
-  if {$spare_rule eq "nearest_leaf"} {
+  if {$spare_rule ne "ungated_near"} {
     continue
   }
   foreach place $ungated_registers {
@@ -237,6 +240,86 @@ if {$off_leaf ne ""} {
 if {$gated_near ne ""} {
   puts "FAIL  [llength $gated_near] spare flops behind a gate within $spare_reach um of an ungated register: [lrange $gated_near 0 9]"
   set failed 1
+}
+
+# Ungated spare flop of each unit
+# A unit is the core registers or one lane, and its centre is the mean place
+# of its registers. The units take their flops nearest first, so that no
+# flop serves two units.
+if {$spare_rule eq "ungated_units"} {
+  set units {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_core_regs\.} $name]} {
+      set unit u_core_regs
+    } elseif {[regexp {^u_nozzle_select\.g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
+      set unit "lane $lane"
+    } else {
+      continue
+    }
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $units $unit]} {
+      dict set units $unit {0.0 0.0 0}
+    }
+    lassign [dict get $units $unit] sum_x sum_y count
+    set box [$inst getBBox]
+    dict set units $unit [list [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {$count + 1}]]
+  }
+  set unit_names [lsort -dictionary [lsearch -all -inline -glob [dict keys $units] "lane *"]]
+  if {[dict exists $units u_core_regs]} {
+    set unit_names [linsert $unit_names 0 u_core_regs]
+  }
+  if {![dict exists $units u_core_regs] || [llength $unit_names] < 2} {
+    puts "FAIL  registers of u_core_regs or of the lanes not found"
+    set failed 1
+  }
+
+  set pairs {}
+  foreach unit $unit_names {
+    lassign [dict get $units $unit] sum_x sum_y count
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    dict set units $unit [list $centre_x $centre_y $count]
+    foreach spare $spares {
+      lassign $spare name source first_driver gated x y
+      if {$name ni $off_leaf && !$gated} {
+        lappend pairs [list $unit $name [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $y]
+      }
+    }
+  }
+  set taken {}
+  set chosen {}
+  foreach pair [lsort -real -index 2 $pairs] {
+    set unit [lindex $pair 0]
+    set name [lindex $pair 1]
+    if {![dict exists $chosen $unit] && ![dict exists $taken $name]} {
+      dict set chosen $unit [lrange $pair 1 end]
+      dict set taken $name $unit
+    }
+  }
+
+  foreach unit $unit_names {
+    lassign [dict get $units $unit] centre_x centre_y count
+    set where [format "the centre of its %d registers (%.1f, %.1f um)" $count $centre_x $centre_y]
+    if {![dict exists $chosen $unit]} {
+      puts "FAIL  $unit: no ungated spare flop left for $where"
+      set failed 1
+      continue
+    }
+    lassign [dict get $chosen $unit] name distance x y
+    set leaf [[[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput] getInst]
+    set box [$leaf getBBox]
+    set leaf_distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x, ([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+    set ok [expr {$distance <= $spare_reach}]
+    puts [format "%s  %s: %s %.1f um from %s, leaf %s at %.1f um" [expr {$ok ? "pass" : "FAIL"}] $unit $name $distance \
+      $where [$leaf getName] $leaf_distance]
+    if {!$ok} {
+      set failed 1
+    }
+  }
 }
 if {$failed} {
   exit 1

@@ -17,9 +17,11 @@ proc result {ok text} {
   }
 }
 
-# B0's spare and tie rules apply when the layout's settings are B0's
-# (LAYOUT_CONFIG, as make b0-layout passes it); A0's otherwise
-set b0 [expr {[info exists ::env(LAYOUT_CONFIG)] && [string match *b0/config.mk $::env(LAYOUT_CONFIG)]}]
+# B0's spare and tie rules apply when the layout's settings are B0's or
+# C0's (LAYOUT_CONFIG, as make b0-layout and c0-layout pass it); A0's
+# otherwise. C0 has its own outline targets.
+set c0 [expr {[info exists ::env(LAYOUT_CONFIG)] && [string match *c0/config.mk $::env(LAYOUT_CONFIG)]}]
+set b0 [expr {$c0 || ([info exists ::env(LAYOUT_CONFIG)] && [string match *b0/config.mk $::env(LAYOUT_CONFIG)])}]
 
 # Targets
 set start_utilization 52.0
@@ -27,6 +29,11 @@ set utilization_tolerance 1.0
 set aspect_target 1.5
 set aspect_tolerance 0.01
 set halo 40.0
+if {$c0} {
+  set start_utilization 63.0
+  set die_area_goal 2150000.0
+  set aspect_range {1.4 1.6}
+}
 set pin_edge_clearance 50.0
 set chain_count 8
 set spare_reach 80.0
@@ -57,6 +64,16 @@ foreach line [split [read $config] \n] {
   }
 }
 close $config
+if {$c0} {
+  set config [open $project/flow/c0/config.mk]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $config
+  set halo [dict get $settings C0_HALO]
+}
 result [expr {[dict exists $settings MIN_ROUTING_LAYER] && [dict get $settings MIN_ROUTING_LAYER] eq "Metal2"
   && [dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"}] \
   "signal routing on Metal2 to Metal5 in the flow settings"
@@ -112,11 +129,22 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [area_um2 [$inst getMaster]]}]
 }
 set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-result [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}] \
-  [format "start utilization %.1f%%, cells with scan and macros (target %.0f%%)" $utilization $start_utilization]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
-  [format "core %.2f x %.2f um, %.3f to 1 (target 3:2)" [um [$core dx]] [um [$core dy]] $aspect]
+if {$c0} {
+  result [expr {$utilization >= $start_utilization && $utilization <= $start_utilization + $utilization_tolerance}] \
+    [format "start utilization %.1f%%, cells with scan and macros (at least %.0f%%, within a point)" $utilization $start_utilization]
+  result [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+    [format "core %.2f x %.2f um, %.3f to 1 (%.1f to %.1f)" [um [$core dx]] [um [$core dy]] $aspect {*}$aspect_range]
+  set die [$block getDieArea]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result [expr {$die_area <= $die_area_goal}] \
+    [format "die %.2f x %.2f um, %.0f um2 (at most %.0f)" [um [$die dx]] [um [$die dy]] $die_area $die_area_goal]
+} else {
+  result [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}] \
+    [format "start utilization %.1f%%, cells with scan and macros (target %.0f%%)" $utilization $start_utilization]
+  result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance * $aspect_target}] \
+    [format "core %.2f x %.2f um, %.3f to 1 (target 3:2)" [um [$core dx]] [um [$core dy]] $aspect]
+}
 
 # Placed design
 set block [read_layout $placed_def]

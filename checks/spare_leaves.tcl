@@ -1,8 +1,15 @@
-# B0 spare flops on their nearest clock leaves, in the final layout
+# Spare flops on their nearest clock leaves, in B0's or C0's final layout
 # (openroad -no_init -exit)
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set final_def [expr {[info exists ::env(LAYOUT_FINAL_DEF)] ? $::env(LAYOUT_FINAL_DEF) : "$project/build/b0/layout/final.def"}]
+# C0 (ungated_units) clocks no memory read register late, and its spare
+# flops on the ungated branch stay there, so only those on gated branches
+# are held to the nearest leaf
+set spare_rule [expr {[info exists ::env(SPARE_FLOP_RULE)] ? $::env(SPARE_FLOP_RULE) : "nearest_leaf"}]
+if {$spare_rule ni {nearest_leaf ungated_units}} {
+  error "unknown spare flop rule $spare_rule"
+}
 
 set leaf_fanout 8
 # Legalization and the repairs after the move shift cells by a few sites,
@@ -91,19 +98,21 @@ proc clock_root {net} {
   return [list "" $gates]
 }
 
-# Leaves of the memories' read registers, late by the clock plan, take no
+# Leaves of the memories' read registers, late by B0's clock plan, take no
 # spare flop
 set skewed {}
-foreach inst [$block getInsts] {
-  if {![is_flop $inst] || [[$inst findITerm D] getNet] eq "NULL"} {
-    continue
+if {$spare_rule eq "nearest_leaf"} {
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst] || [[$inst findITerm D] getNet] eq "NULL"} {
+      continue
+    }
+    set data_driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$data_driver ne "NULL" && [[[$data_driver getInst] getMaster] isBlock]} {
+      dict set skewed [[$inst findITerm CLK] getNet] 1
+    }
   }
-  set data_driver [[[$inst findITerm D] getNet] getFirstOutput]
-  if {$data_driver ne "NULL" && [[[$data_driver getInst] getMaster] isBlock]} {
-    dict set skewed [[$inst findITerm CLK] getNet] 1
-  }
+  result [expr {[dict size $skewed] > 0}] "[dict size $skewed] leaves of memory read registers, left out"
 }
-result [expr {[dict size $skewed] > 0}] "[dict size $skewed] leaves of memory read registers, left out"
 
 # Leaves of the core clock: repeaters and gates whose net reaches register
 # clock pins
@@ -139,6 +148,7 @@ result [expr {[llength $spare_flops] > 0 && [dict size $leaves] > 0}] \
 # Each spare flop against every leaf with room
 set on_nearest 0
 set gated 0
+set ungated 0
 set farthest 0.0
 foreach flop $spare_flops {
   set name [$flop getName]
@@ -153,6 +163,16 @@ foreach flop $spare_flops {
   }
   lassign [centre $flop] x y
   lassign [dict get $leaves $own] driver leaf_x leaf_y loads gates
+  if {$spare_rule eq "ungated_units"} {
+    if {![is_repeater $driver]} {
+      result 0 "$name is on [$driver getName] ([[$driver getMaster] getName]), not on a buffer or inverter"
+      continue
+    }
+    if {$gates eq ""} {
+      incr ungated
+      continue
+    }
+  }
   set own_distance [expr {hypot($leaf_x - $x, $leaf_y - $y) / $dbu}]
   if {$loads > $leaf_fanout} {
     result 0 "$name: its leaf [$driver getName] drives $loads loads (limit $leaf_fanout)"
@@ -182,9 +202,16 @@ foreach flop $spare_flops {
   }
   set farthest [expr {max($farthest, $own_distance)}]
 }
-result [expr {$spare_flops ne "" && $on_nearest == [llength $spare_flops]}] \
-  [format "%d of %d spare flops on their nearest leaf with room (within %.0f um), farthest %.1f um, %d on gated branches" \
-    $on_nearest [llength $spare_flops] $tolerance $farthest $gated]
+if {$spare_rule eq "nearest_leaf"} {
+  result [expr {$spare_flops ne "" && $on_nearest == [llength $spare_flops]}] \
+    [format "%d of %d spare flops on their nearest leaf with room (within %.0f um), farthest %.1f um, %d on gated branches" \
+      $on_nearest [llength $spare_flops] $tolerance $farthest $gated]
+} else {
+  set judged [expr {[llength $spare_flops] - $ungated}]
+  result [expr {$judged > 0 && $on_nearest == $judged}] \
+    [format "%d of %d spare flops on gated branches on their nearest leaf with room (within %.0f um), farthest %.1f um, %d on the ungated branch left in place" \
+      $on_nearest $judged $tolerance $farthest $ungated]
+}
 
 puts [expr {$failures ? "spare leaves: $failures failed" : "spare leaves: passed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,71 @@
+# C0, the cost-down derivative: B1's function (rtl/ with every change of
+# eco/, and B1's bench) at A0's clock of 137.5 MHz, on a layout of its own in
+# a smaller outline (design plan, C0). A0's limits with the die-area goal of
+# C0, and a frozen table against A0's final layout for the ports and their
+# order.
+include = "signoff/ginseng_hdc_c0.limits.toml"
+name = "ginseng_hdc_c0"
+design = "design_c0.json"
+patience = 3
+
+[files]
+synth = "build/c0/synth/ginseng_hdc.v"
+def = "build/c0/layout/final.def"
+gds = "build/c0/layout/final.gds"
+
+[frozen]
+start = "build/layout/final.def"
+keep = ["ports", "pin_order"]
+reason = "C0 keeps A0's ports, pin sides and pin order so that the chip's connections carry over; its outline, placement, clock tree and routing are its own, and its pins follow the new edges"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) by HTRANS[1] alone, and BUSY gets the same OKAY as IDLE"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.stage", "u_core_reset_ahb_sync.meta", "u_core_reset_ahb_sync.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.request", "u_reg_crossing.acknowledge"]
+reason = "four-phase handshake of the register crossing, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_crossing.core_live[1]"]
+reason = "core status of the register crossing, high from the second core edge after the core reset until the next reset, and read on the AHB side only through u_core_up_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.held_write", "u_reg_crossing.held_addr", "u_reg_crossing.held_wdata"]
+reason = "held from before the request rises until the acknowledge is seen, and copied by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.response"]
+reason = "held while the acknowledge is high, and taken by the AHB side on the synchronized acknowledge"
