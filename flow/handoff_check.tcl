@@ -28,6 +28,54 @@ proc abstract_pins {path} {
   return [string range $text $start $end]
 }
 
+# Outline of an abstract, then its pins in their text order, each with its
+# direction, use, edge and place along that edge
+proc abstract_ports {path} {
+  set width 0.0
+  set height 0.0
+  set pins {}
+  set name ""
+  foreach line [split [abstract_pins $path] \n] {
+    set line [string trim $line]
+    if {[regexp {^SIZE ([-0-9.]+) BY ([-0-9.]+)} $line -> width height]} {
+    } elseif {[regexp {^PIN (\S+)} $line -> name]} {
+      dict set pins $name [dict create direction "" use "" edges {} place {}]
+    } elseif {$name eq ""} {
+    } elseif {$line eq "END $name"} {
+      set name ""
+    } elseif {[regexp {^DIRECTION (\S+) ;} $line -> direction]} {
+      dict set pins $name direction $direction
+    } elseif {[regexp {^USE (\S+) ;} $line -> use]} {
+      dict set pins $name use $use
+    } elseif {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+      set edges [dict get $pins $name edges]
+      foreach {edge touches place} [list \
+          west [expr {abs($x0) < 0.001}] [expr {($y0 + $y1) / 2.0}] \
+          east [expr {abs($x1 - $width) < 0.001}] [expr {($y0 + $y1) / 2.0}] \
+          south [expr {abs($y0) < 0.001}] [expr {($x0 + $x1) / 2.0}] \
+          north [expr {abs($y1 - $height) < 0.001}] [expr {($x0 + $x1) / 2.0}]] {
+        if {$touches && $edge ni $edges} {
+          lappend edges $edge
+          dict set pins $name place $place
+        }
+      }
+      dict set pins $name edges $edges
+    }
+  }
+  return [list $width $height $pins]
+}
+
+# Signal pins along one edge, west to east or south to north
+proc edge_order {pins edge} {
+  set places {}
+  dict for {name pin} $pins {
+    if {[dict get $pin use] ni {POWER GROUND} && [dict get $pin edges] eq $edge} {
+      lappend places [list [dict get $pin place] $name]
+    }
+  }
+  return [lmap place [lsort -real -index 0 $places] {lindex $place 1}]
+}
+
 # Liberty figures by pin, related pin, timing type and table
 # The views come from one writer, one statement a line. A key that repeats
 # (two arcs of one type between the same pins) gets a count.
@@ -107,7 +155,7 @@ if {$abstract eq "NULL"} {
 # What is held to the reference revision
 if {$reference ne ""} {
   foreach part $compare {
-    if {$part ni {abstract timing scan}} {
+    if {$part ni {abstract ports timing scan}} {
       fail "unknown part \"$part\" to compare"
     }
   }
@@ -134,6 +182,61 @@ if {$reference ne "" && "abstract" ni $compare} {
     fail "abstract differs from $reference/ginseng_hdc.lef before its obstructions, first at \"[string trim [lindex $lines $line]]\" against \"[string trim [lindex $reference_lines $line]]\""
   } else {
     puts "abstract against [file tail $reference]: same outline and pins ([llength [split $pins \n]] lines)"
+  }
+}
+
+# Ports, pin sides and pin order against the reference revision
+# A layout in another outline moves every pin shape, so the ports are held by
+# name, direction and use in the abstract's order, and each signal pin by its
+# edge and its place in the order along that edge. Positions, layers and the
+# outline are the revision's own.
+if {$reference ne "" && "ports" in $compare} {
+  lassign [abstract_ports $views/ginseng_hdc.lef] width height pins
+  lassign [abstract_ports $reference/ginseng_hdc.lef] reference_width reference_height reference_pins
+  set ports [lmap {name pin} $pins {list $name [dict get $pin direction] [dict get $pin use]}]
+  set reference_ports [lmap {name pin} $reference_pins {list $name [dict get $pin direction] [dict get $pin use]}]
+  if {[llength $ports] == 0 || [llength $reference_ports] == 0} {
+    fail "ports not found in $views/ginseng_hdc.lef or $reference/ginseng_hdc.lef"
+  } elseif {$ports ne $reference_ports} {
+    set index 0
+    while {$index < [llength $ports] && [lindex $ports $index] eq [lindex $reference_ports $index]} {
+      incr index
+    }
+    fail "ports differ from [file tail $reference], first at \"[join [lindex $ports $index]]\" against \"[join [lindex $reference_ports $index]]\" (pin [expr {$index + 1}] of [llength $ports] and [llength $reference_ports])"
+  } else {
+    puts "ports against [file tail $reference]: the same [llength $ports] pins, names, directions and uses in the same order"
+    set moved {}
+    dict for {name pin} $pins {
+      if {[dict get $pin use] in {POWER GROUND}} {
+        continue
+      }
+      set edges [dict get $pin edges]
+      set reference_edges [dict get $reference_pins $name edges]
+      if {[llength $edges] != 1 || $edges ne $reference_edges} {
+        lappend moved "$name ([expr {$edges eq "" ? "no edge" : $edges}] against [expr {$reference_edges eq "" ? "no edge" : $reference_edges}])"
+      }
+    }
+    if {[llength $moved] > 0} {
+      fail "ports: [llength $moved] signal pins not on the edge of [file tail $reference]: [lrange $moved 0 4]"
+    }
+    set counts {}
+    foreach edge {north east south west} {
+      set order [edge_order $pins $edge]
+      set reference_order [edge_order $reference_pins $edge]
+      if {$order ne $reference_order} {
+        set index 0
+        while {$index < [llength $order] && [lindex $order $index] eq [lindex $reference_order $index]} {
+          incr index
+        }
+        fail "ports: order along the $edge edge differs from [file tail $reference] at place [expr {$index + 1}], [lindex $order $index] against [lindex $reference_order $index]"
+        lappend moved $edge
+      }
+      lappend counts "$edge [llength $order]"
+    }
+    if {[llength $moved] == 0} {
+      puts [format "ports against %s: every signal pin on the same edge and in the same order along it (%s), outline %.2f x %.2f um against %.2f x %.2f um" \
+        [file tail $reference] [join $counts ", "] $width $height $reference_width $reference_height]
+    }
   }
 }
 
