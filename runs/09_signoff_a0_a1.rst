@@ -9,7 +9,7 @@ from 4af1f5c on), signed off by the whole sign-off run on commit 38910a6. Run
 signed off with ``--record`` on commit 14a854a. A0's run was not recorded:
 its figures stay within 2% of ``route-4``'s rows, which its own record check
 confirmed (``PASS record 19 of 19``). The clean checkout's release run is in
-the README (Release 1.0).
+*ginseng-hdc release notes* (Release 1.0).
 
 Verdicts
 ========

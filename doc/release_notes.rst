@@ -1,0 +1,183 @@
+=========================
+ginseng-hdc release notes
+=========================
+
+A release of ginseng-hdc is declared on one commit once ``make signoff
+SIGNOFF_ARGS=--release``, run on a clean checkout of that commit with an empty
+``build/`` and an empty home, has ended with exit 0. The SHA-256 digests of
+each release's DEFs are kept in ``runs/release-1.N.sha256``, and ``make
+signoff`` checks every rebuilt DEF against them, so a released layout that no
+longer rebuilds to the same DEF fails sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Versions
+     - Release run
+     - DEF digests
+   * - 1.2
+     - a44712c
+     - A0, A1, B0, B1
+     - 5,746 s
+     - ``runs/release-1.2.sha256`` (B1)
+   * - 1.1
+     - b9556b8
+     - A0, A1, B0
+     - 4,405 s
+     - ``runs/release-1.1.sha256`` (B0)
+   * - 1.0
+     - c3ea5d6
+     - A0, A1
+     - 3,654 s
+     - ``runs/release-1.0.sha256`` (A0, A1)
+
+Release 1.2
+===========
+
+Release 1.2 adds B1, B0's metal-only respin with DRY_DOWNGRADE, to A0, A1 and
+B0 and is declared on commit a44712c. ``make signoff SIGNOFF_ARGS=--release``
+on a clean checkout of that commit, with an empty ``build/`` and an empty
+home, ended with exit 0 after 5,746 s (96 minutes, on 2026-12-26):
+
+* A0's and A1's DEFs equal to release 1.0's, B0's to release 1.1's
+  (``runs/release-1.*.sha256``), and B1's equal to run ``b1-3``'s (SHA-256
+  4ff19362...97c7);
+* ``signoff run --release``, the four runs side by side on 4, 4, 4 and 3
+  threads: **SIGNOFF PASS ginseng_hdc** (29 checks passed),
+  **SIGNOFF PASS ginseng_hdc_a1** (30), **SIGNOFF PASS ginseng_hdc_b0** (30)
+  and **SIGNOFF PASS ginseng_hdc_b1** (30), each with its record check 19 of
+  19 against ``runs/signoff.csv`` and nothing pending. The checkout stood
+  without the locked files beside it, so the lock check read not applicable
+  in these runs; ``signoff run --only lock`` of each of the four on the same
+  checkout, with the lock beside it, passed;
+* every own check on the four versions: four-state reset, spare reach,
+  clock insertion (1.489, 1.490, 1.783 and 1.786 ns), no TopMetal2, idle
+  power (11.12%, 11.13%, 10.01% and 10.04%), every scan chain traced and
+  shifted, on B0 and B1 the spare-leaf and clock-plan checks, and on B1 the
+  base-layer XOR against B0, the free-spare test, the proof with the bit
+  held at 0 and the lane assertions;
+* the proofs of the four netlists against their RTL, and the base-layer XORs
+  of A0 and A1 and of B0 and B1 through Cont, each empty on 185
+  layer/datatypes;
+* the hand-off (``build/handoff/``) of the four versions, each read back:
+  A1's equal to A0's and B1's to B0's in abstract, pins, arcs and scan order
+  (B1's largest timing change is ``scan_out[1]``, 0.97 ns at slow), and B0's
+  equal to A0's in abstract.
+
+B1 was signed off at 165 MHz in run ``b1-3`` (with ``--record``, 30 passed,
+nothing pending) with a frozen table against B0 that keeps ports, placement,
+base layers, clock tree, pins, pin order and outline without exception. Its
+worst setup path runs from the bank select through lane 1's new gates into
+the index register (+0.196 ns), and its worst hold path is B0's, lane 2's
+state write-back into ``u_state_bank0`` (+0.058 ns). DRY_DOWNGRADE is held by
+``spare_5_flop`` on the ungated core clock. The bit's change takes 4 spare
+cells (farthest 798 um, the read's and4 from the flop) and the lanes' change
+27 (farthest 500 um, the inverter that drives lanes 0 to 3). The run record
+*B1: the DRY_DOWNGRADE change on B0 in metal* gives the steps and shows the
+changed nets.
+
+Known limitations, none failing a check (*ginseng-hdc verification*):
+
+* B1's worst setup path, lane 1's index through its new gates, keeps
+  +0.196 ns at 6.06 ns, half of B0's margin.
+* After B1 only 22 full clusters keep their and4, or2 and nor2b together, so
+  the lanes' cells lie up to 263 um from one.
+* B1's lane assertions run on the RTL in their own check, not in sign-off's
+  bench.
+
+The limitations of releases 1.1 and 1.0 still hold.
+
+Release 1.1
+===========
+
+Release 1.1 adds B0, the 165 MHz grade, to A0 and A1 and is declared on
+commit b9556b8. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of that commit, with an empty ``build/`` and an empty home, ended with exit 0
+after 4,405 s (73 minutes, on 2026-12-26):
+
+* A0's and A1's DEFs equal to release 1.0's (``runs/release-1.0.sha256``),
+  and B0's equal to run ``b0-6``'s (SHA-256 8ae96b9b...e414);
+* ``signoff run --release``, the three runs side by side on five threads
+  each: **SIGNOFF PASS ginseng_hdc** (30 checks passed; frozen, rebuilt,
+  levels and faults not applicable), **SIGNOFF PASS ginseng_hdc_a1** (31
+  passed) and **SIGNOFF PASS ginseng_hdc_b0** (31 passed; rebuilt, levels and
+  faults not applicable for both), each with its record check 19 of 19
+  against ``runs/signoff.csv`` and nothing pending;
+* every own check on the three versions: four-state reset, spare reach,
+  clock insertion (1.489, 1.490 and 1.783 ns), no TopMetal2, idle power
+  (11.12%, 11.13% and 10.01%), every scan chain traced and shifted, and on B0
+  the spare-leaf and clock-plan checks;
+* the proofs of A0's, A1's and B0's netlists against their RTL, and the
+  base-layer XOR of A0 and A1 through Cont, empty on 185 layer/datatypes;
+* the hand-off (``build/handoff/``) of the three versions, each read back,
+  A1's equal to A0's in abstract, pins, arcs and scan order, and B0's equal to
+  A0's in abstract (outline, pins and pin order).
+
+B0 was signed off at 165 MHz in run ``b0-6`` (with ``--record``) with nothing
+pending, and every own check passed on it. Its worst setup path is a read of
+``u_sample_mem1`` into channel 1's read register (+0.395 ns), its worst hold
+path lane 2's state write-back into ``u_state_bank0`` (+0.079 ns).
+
+.. image:: ../runs/10_b0_routed.png
+   :width: 360
+
+B0 in run ``b0-6``: A0's footprint, pins and floorplan, with its own
+placement, clock tree and routing.
+
+The first release run of three versions, on commit bb6fc85, failed in A1's
+own checks, because two make runs side by side raced on a stamp's temporary
+file. It was repeated after the fix (run record *B0, the 165 MHz grade*,
+Release runs).
+
+Known limitations, none failing a check (*ginseng-hdc verification*):
+
+* B0 measures spare reach to spare gates and flops alone.
+* 111 of B0's 113 spare flops are on gated branches, since each takes its
+  nearest clock leaf.
+* The synchronizers' MTBF at 165 MHz was not computed.
+
+Release 1.0
+===========
+
+Release 1.0 is declared on commit c3ea5d6. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of that commit, with an empty
+``build/`` and an empty home, ended with exit 0 after 3,654 s (61 minutes, on
+2026-12-26):
+
+* ``signoff run --release``: **SIGNOFF PASS ginseng_hdc** (30 checks passed;
+  frozen, rebuilt, levels and faults not applicable) and **SIGNOFF PASS
+  ginseng_hdc_a1** (31 passed; rebuilt, levels and faults not applicable),
+  each with its record check 19 of 19 against ``runs/signoff.csv`` and
+  nothing pending;
+* every own check on both revisions: four-state reset, spare reach, clock
+  insertion 1.489 and 1.490 ns, no TopMetal2, idle power 11.12% and 11.13%,
+  every scan chain traced and shifted;
+* A1's netlist proved equal to the patched RTL and A0's to ``rtl/``; the
+  base-layer XOR through Cont empty on 185 layer/datatypes;
+* the hand-off (``build/handoff/``): for A0 and A1 each the GDS, LEF, Liberty
+  at slow, typical and fast, the netlist, SPEF at slow and fast, the SDC of
+  both modes, the scan-chain order, the setup (slow) and hold (fast) timing
+  reports of both modes, the IR and idle-power reports; and the base-layer
+  XOR report. Every view read back, A1's equal to A0's in abstract, pins,
+  arcs and scan order.
+
+Its DEFs equal those of runs ``route-5`` (A0) and ``eco-1`` (A1). A0 gained
+decap cells by the clock roots and in the drop table's band in ``route-5``,
+after its first sign-off (run ``route-4``), when a review found that the
+kit's decaps do not break M1.b as had been held. A1 is built on it by two ECO
+steps from 9 and 24 of A0's spare cells. Both passed the whole sign-off in
+the ``func`` and ``shift`` modes at the slow, typical and fast corners (run
+record *Sign-off of A0 (decaps) and of A1*).
+
+Known limitations, none failing a check: A1's worst setup path is lane 2's
+override (+0.884 ns), whose and4 stands 374 um from the lane's index
+registers; two mutants of A0 and three hand-made mutants of A1's new logic
+survive with written reasons (*ginseng-hdc verification*); spare gates and
+flops alone reach every cell within 81.4 um on A0 and A1's free ones within
+82.2 um, whereas the reach of 77.2 um given for A0 and A1 counts the
+clusters' tie cells, as the specification's cluster reach was read; the block has no
+revision register, so software tells the steppings apart by the chip's own
+identification (*ginseng-hdc integration*). A later change to a figure of
+this release needs a run record.
