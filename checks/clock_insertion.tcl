@@ -290,14 +290,50 @@ if {$spare_rule eq "ungated_units"} {
       }
     }
   }
-  set taken {}
-  set chosen {}
+  # Each unit needs a flop of its own within the reach. Flops are matched to
+  # units by augmenting paths, nearest candidates first, so that two units
+  # with near centres do not both claim the one flop between them.
+  set candidates {}
+  set nearest {}
   foreach pair [lsort -real -index 2 $pairs] {
     set unit [lindex $pair 0]
-    set name [lindex $pair 1]
-    if {![dict exists $chosen $unit] && ![dict exists $taken $name]} {
-      dict set chosen $unit [lrange $pair 1 end]
-      dict set taken $name $unit
+    if {![dict exists $nearest $unit]} {
+      dict set nearest $unit [lrange $pair 1 end]
+    }
+    if {[lindex $pair 2] <= $spare_reach} {
+      dict lappend candidates $unit [lrange $pair 1 end]
+    }
+  }
+  set owner {}
+  set chosen {}
+  proc match_unit {unit} {
+    global candidates owner chosen visited
+    if {![dict exists $candidates $unit]} {
+      return 0
+    }
+    foreach candidate [dict get $candidates $unit] {
+      set name [lindex $candidate 0]
+      if {[dict exists $visited $name]} {
+        continue
+      }
+      dict set visited $name 1
+      if {![dict exists $owner $name] || [match_unit [dict get $owner $name]]} {
+        dict set owner $name $unit
+        dict set chosen $unit $candidate
+        return 1
+      }
+    }
+    return 0
+  }
+  foreach unit $unit_names {
+    set visited {}
+    match_unit $unit
+  }
+  set unmatched {}
+  foreach unit $unit_names {
+    if {![dict exists $chosen $unit] && [dict exists $nearest $unit]} {
+      dict set chosen $unit [dict get $nearest $unit]
+      dict set unmatched $unit 1
     }
   }
 
@@ -313,7 +349,10 @@ if {$spare_rule eq "ungated_units"} {
     set leaf [[[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput] getInst]
     set box [$leaf getBBox]
     set leaf_distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x, ([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
-    set ok [expr {$distance <= $spare_reach}]
+    set ok [expr {$distance <= $spare_reach && ![dict exists $unmatched $unit]}]
+    if {[dict exists $unmatched $unit]} {
+      set where "$where, and no flop within $spare_reach um is free for it"
+    }
     puts [format "%s  %s: %s %.1f um from %s, leaf %s at %.1f um" [expr {$ok ? "pass" : "FAIL"}] $unit $name $distance \
       $where [$leaf getName] $leaf_distance]
     if {!$ok} {
