@@ -130,10 +130,12 @@ b1-function: b1-sources
 	signoff run $(B1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/b1_function -j $(SIGNOFF_THREADS)
 
 # Continuous integration: function on A0, A1, B0 and B1, synthesis and its
-# proof, the layout through global placement with its checks, the early
+# proof, the layout through placement with its checks, the early
 # constraint run, then the routed A0, the A1 steps on it and the proof of A1's
-# netlist beside B1's synthesis and the routed B0, and last the B1 steps on B0
-# and the proof of B1's netlist
+# netlist beside B1's synthesis and the routed B0, the B1 steps on B0 and the
+# proof of B1's netlist, and last C0 through placement with its floorplan
+# check and the early constraint run (C0's RTL is B1's, whose bench runs
+# above)
 ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
@@ -142,6 +144,9 @@ ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv 
 		$(MAKE) b1-synth b1-equiv-synth b0-final; status=$$?; \
 		wait $$a1 && test $$status -eq 0
 	$(MAKE) b1
+	$(MAKE) c0-synth c0-equiv-synth
+	$(MAKE) c0-layout
+	$(MAKE) c0-early
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -194,13 +199,22 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 	mv $@.tmp $@
 	tail -3 build/a1/base_layer_xor.log
 
-# Layout pictures for the documents, reduced from the final layouts' pictures
-.PHONY: runs-picture
-runs-picture: layout-final b0-final b1-layout
+# Layout pictures for the documents, reduced from the final layouts' pictures.
+# C0's is drawn at A0's scale and set beside A0's.
+.PHONY: runs-picture c0-picture
+runs-picture: layout-final b0-final b1-layout c0-picture
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
 	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
 	$(MAKE) --no-print-directory $(B1_DIR)/changed_nets.png
 	convert $(B1_DIR)/changed_nets.png -colors 256 PNG8:runs/11_b1_nets.png
+
+c0-picture: layout-final c0-final
+	width=$$(awk '/^DIEAREA/ {c = $$7} END {print c}' $(C0_LAYOUT_DIR)/final.def); \
+	a0_width=$$(awk '/^DIEAREA/ {c = $$7} END {print c}' build/layout/final.def); \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(C0_LAYOUT_DIR)/final.def) LAYOUT_IMAGE=$(abspath $(C0_DIR)/final_a0_scale.png) \
+		LAYOUT_IMAGE_WIDTH=$$(( 800 * width / a0_width )) openroad -no_init -exit flow/picture.tcl > $(C0_DIR)/final_a0_scale.log 2>&1
+	convert build/layout/final.png \( $(C0_DIR)/final_a0_scale.png -background black -gravity west -splice 20x0 \) \
+		-background black -gravity south +append -resize 900x -colors 256 PNG8:runs/12_c0_beside_a0.png
 
 # Spare reach: on A0 and B0 with the floorplan check of their own floorplan
 # and placement; on A1, whose placement is A0's, the free spares of the final
@@ -230,23 +244,24 @@ endif
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
 
-# Every result from a clean checkout to GDS for A0, A1, B0 and B1, with the
-# hand-off views, then the four whole sign-off runs, the project's own checks
-# on each, and the hand-off reports. A0 and A1 must rebuild to release 1.0's
-# DEFs, B0 to release 1.1's and B1 to release 1.2's. A failing check fails
-# the target after all have run. The four runs go side by side on a share of
-# the cores each (4, 4, 4 and 3 of 15), but one after the other on more cores
-# when they renew the record, which all of them write. The own checks of B0
-# and then B1 go beside those of A0 and then A1.
+# Every result from a clean checkout to GDS for A0, A1, B0, B1 and C0, with
+# the hand-off views, then the five whole sign-off runs, the project's own
+# checks on each, and the hand-off reports. A0 and A1 must rebuild to release
+# 1.0's DEFs, B0 to release 1.1's and B1 to release 1.2's. A failing check
+# fails the target after all have run. The five runs go side by side on a
+# share of the cores each (3 of 15), but one after the other on more cores
+# when they renew the record, which all of them write. The own checks of A0
+# then A1, of B0 then B1, and of C0 go in three streams side by side.
 SIGNOFF_LOGS := build/signoff
-SIGNOFF_SHARED_THREADS := 4
-SIGNOFF_LAST_THREADS := 3
+SIGNOFF_SHARED_THREADS := 3
+SIGNOFF_REVISIONS := a0 a1 b0 b1 c0
 
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
 	$(MAKE) a1 a1-timing base-layer-xor
 	$(MAKE) b0
 	$(MAKE) b1 b1-timing
+	$(MAKE) c0
 	sha256sum -c runs/release-1.0.sha256
 	sha256sum -c runs/release-1.1.sha256
 	sha256sum -c runs/release-1.2.sha256
@@ -259,21 +274,25 @@ signoff:
 		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_THREADS) || status=1; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_THREADS) || status=1; \
 		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_THREADS) || status=1; \
+		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_THREADS) || status=1; \
 	else \
 		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
 		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) & a1=$$!; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
-		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_LAST_THREADS) & b1=$$!; \
-		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; \
+		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_SHARED_THREADS) & b1=$$!; \
+		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_SHARED_THREADS) & c0=$$!; \
+		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; wait $$c0 || status=1; \
 	fi; \
-	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
+	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
+	$(MAKE) c0-layout || status=1; \
 	own_checks() { $(MAKE) -k own-checks REV=$$1 > $(SIGNOFF_LOGS)/own_checks_$$1.log 2>&1 && echo passed > $(SIGNOFF_LOGS)/own_checks_$$1.status || echo FAILED > $(SIGNOFF_LOGS)/own_checks_$$1.status; }; \
 	rm -f $(SIGNOFF_LOGS)/own_checks_*.status; \
 	{ own_checks a0; own_checks a1; } & a0_a1=$$!; \
 	{ own_checks b0; own_checks b1; } & b0_b1=$$!; \
-	wait $$a0_a1; wait $$b0_b1; \
-	for revision in a0 a1 b0 b1; do \
+	own_checks c0 & c0=$$!; \
+	wait $$a0_a1; wait $$b0_b1; wait $$c0; \
+	for revision in $(SIGNOFF_REVISIONS); do \
 		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
 		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \
 		grep -E '^(pass|FAIL|RESET-X|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|spare cells|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
