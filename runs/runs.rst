@@ -234,3 +234,30 @@ the fast corner.
      - 0
      - 568,123, 568,123, 560,459, 560,459
      - 11_b1
+   * - c0-1
+     - C0, first floorplan; whole sign-off (no record row yet)
+     - +1.068
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 555,034
+     - 12_c0
+   * - c0-f2
+     - C0 at 1.6:1, placement and its global route only
+     - +0.907 (global route)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 527,709 (placed)
+     - 12_c0
+   * - c0-2
+     - C0, north pins centred, outline frozen; whole sign-off with record
+     - +0.987
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 559,082
+     - 12_c0

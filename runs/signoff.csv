@@ -67,3 +67,20 @@ ginseng_hdc_b1,setup_slack_ns,0.196282
 ginseng_hdc_b1,synth_cells,26206
 ginseng_hdc_b1,timed_endpoints,22626
 ginseng_hdc_b1,wire_length_um,2.63557e+06
+ginseng_hdc_c0,bench_lanes,8
+ginseng_hdc_c0,bench_select_cycles,213
+ginseng_hdc_c0,cell_area_um2,559082
+ginseng_hdc_c0,core_area_um2,2.06977e+06
+ginseng_hdc_c0,die_area_um2,2.13386e+06
+ginseng_hdc_c0,excepted_endpoints,2982
+ginseng_hdc_c0,exceptions,18
+ginseng_hdc_c0,hold_slack_ns,0.042799
+ginseng_hdc_c0,max_delays_ns,47.272
+ginseng_hdc_c0,multicycles,5
+ginseng_hdc_c0,period_ns,7.272
+ginseng_hdc_c0,power_mw,12.13
+ginseng_hdc_c0,select_cycles_per_lane_budget,1704
+ginseng_hdc_c0,setup_slack_ns,0.986726
+ginseng_hdc_c0,synth_cells,26195
+ginseng_hdc_c0,timed_endpoints,22604
+ginseng_hdc_c0,wire_length_um,2.35081e+06
