@@ -591,3 +591,147 @@ away in shift), hold on the changed paths, and the base-layer claims. Not
 worked through in the review: the real net polarities of the layout, wire
 lengths, antenna, IR drop, power and MTBF; the layout's figures stand in the
 run record.
+
+Review of the C0 plan
+=====================
+
+The C0 section of the design plan was read against the requirements and the
+interface specification alone, with the memories' and the technology's LEF
+views for sizes and pitches, and its budgets were recomputed on paper from
+the plan's own figures: outline, each channel's cells and tracks, the pins on
+each edge, the drop table's fan-out, the mask stream, the vertical buses
+past the memory rows, IR drop and the spare plan. The RTL, scripts and
+layouts were not read. Findings, and the run or check that covers each
+(runs ``c0-1`` and ``c0-2`` in the run records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - high
+     - The centre column offers about 145,000 um2 of placeable room outside
+       its halos and mouths, against 193,814 um2 that A0's column and top
+       strip held, and the plan gave no budget for the cells that must move.
+       Were they to land in the selection channel, it would go from 43.8% to
+       between 63% and 82%.
+     - The plan now gives each region's cells and tracks in C0, measured.
+       At ``c0-2``'s global route the column holds 98,478 um2 (43.8%), the
+       selection channel 147,574 um2 (49.5%) with 69.7% of its horizontal
+       tracks (A0: 80.3%), and the transposer channel takes the rest,
+       212,878 um2 (48.5%) at 33.0% of its tracks.
+     - ``flow/c0/channel_demand.py`` on ``c0-2``; the flow stops on any
+       overflow at global route; sign-off's timing.
+   * - D2
+     - medium
+     - The top strip's units (16,798 um2) do not fit under the north pins
+       between the north memories' halos (13,265 um2).
+     - They need not stand there: the placer puts the core registers by
+       their loads, in the middle of the column (the centre of their
+       registers at 889, 561 um in ``c0-2``), and the AHB slave and
+       crossing near the pins. The plan says so.
+     - Sign-off's timing in ``func`` at every corner, ports included.
+   * - D3
+     - medium
+     - The vertical tracks past the middle memory row were 92.6% used by
+       A0's worst 591, with no pass line and no fallback.
+     - The flow fails on any overflow at global route. ``c0-2`` puts 455
+       net-layers across the column's worst cut (71.3% of 638), since
+       the narrower column no longer draws routes that can take the
+       channels. The plan names the fallback (the same area at 1.6:1).
+     - ``flow/c0/channel_demand.py`` on ``c0-2``; the global route's
+       overflow gate.
+   * - D4
+     - none
+     - Outline: 63.07% at 1.498:1, die 2,133,861 um2, 16,139 um2 under the
+       goal, 17.6% below A0.
+     -
+     - The floorplan check (start utilization, aspect, die area).
+   * - D5
+     - low
+     - The outline was derived on every run at 63.2%, and rounding can put
+       a later netlist below 63%.
+     - The outline is frozen in C0's layout settings; the script still
+       derives and prints it.
+     - The floorplan check.
+   * - D6
+     - low
+     - The plan kept "every limit of A0" but started at 63.2%, not 52%.
+     - The plan says that the die goal replaces A0's starting utilization
+       and why.
+     - This review.
+   * - D7
+     - none
+     - 112 north pins at 1.44 um span 159.8 um, inside the column.
+     -
+     - The floorplan check (pin sides and order), the hand-off's port
+       comparison with A0.
+   * - D8
+     - none
+     - 49 DAC pins at 3.36 um span 161.3 um under the column.
+     -
+     - As D7.
+   * - D9
+     - none
+     - 35 line-input pins at 2.52 um span 85.7 um beside the line buffers
+       and the pin channel.
+     -
+     - As D7.
+   * - D10
+     - none
+     - 71 mask-stream pins at 4.2 um span 294 um inside the transposer
+       channel, which keeps A0's height.
+     -
+     - As D7; sign-off's timing of the mask outputs.
+   * - D11
+     - none
+     - The drop table band holds 640 flops at about half its rows, and
+       each entry reaches eight lanes over at most about 340 um.
+     -
+     - The placement's fence (``flow/c0/macros.tcl``); sign-off's timing.
+   * - D12
+     - none
+     - IR: each TopMetal1 strap carries 1.10 times A0's current over 0.91
+       times its length, so its drop is A0's; the rails' share grows with
+       the cells' density, to an estimated 0.064 to 0.077% against 3%.
+     -
+     - Sign-off's IR run.
+   * - D13
+     - medium
+     - A spare flop on its nearest leaf with room can lie far from that
+       leaf: B0 left eleven beyond 80 um, the farthest 304 um, and C0
+       repeats the rule.
+     - Not fixed. C0's farthest is 219.5 um (an ungated lane flop whose
+       leaf also serves other ungated sinks). A metal change that takes
+       such a flop gets a clock wire that the tree balanced as one of its
+       sinks, but a long one. Listed among C0's limitations.
+     - The spare-leaf check of ``make own-checks REV=c0``, which prints
+       each spare flop's leaf and distance.
+   * - D14
+     - low
+     - Only B1's bit needed an ungated flop beside the core registers; a
+       lane flop on the ungated clock needs a hold mux, and eight lone
+       ungated leaves add clock power in idle.
+     - Kept as planned: the lane's full cluster serves a change like B1's
+       in either case, and its flop runs in every state. The idle cost is
+       measured.
+     - The idle-power check of ``make own-checks REV=c0``.
+   * - D15
+     - low
+     - B0's cluster count carried over gives about 2.6% of cell area, not
+       about 2%.
+     - The clusters are fitted to C0's own bands: 101 clusters (42
+       full), 11,634 um2, 2.20% of the cell area in ``c0-2``.
+     - The floorplan check's note.
+   * - D16
+     - low
+     - The centre column is 191.68 um by the outline, not 191.4.
+     - The plan gives both: the east column stands on the site grid,
+       0.32 um inside the core's east edge, so 191.36 um lie between the
+       placed memories.
+     - The floorplan check (memories flush or 14 um from the core edge).

@@ -3,13 +3,15 @@ ginseng-hdc integration
 =========================
 
 ginseng-hdc is hardened as one flat block, ``ginseng_hdc``, with its ten SRAMs
-inside. It comes in three versions with one footprint, one pin set and the
+inside. It comes in four versions with one footprint, one pin set and the
 same port budgets: A0, the frozen block, and A1, its metal-only respin with
-two changes, both at 137.5 MHz, and B0, a 165 MHz grade with A1's function on
-a layout of its own. A chip carries one of them. This note gives chip
+two changes, both at 137.5 MHz, B0, a 165 MHz grade with A1's function on a
+layout of its own, and B1, B0's metal-only respin. A fifth, C0, has B1's
+function at 137.5 MHz in a smaller outline, with A0's ports on the same edges
+in the same order. A chip carries one of them. This note gives chip
 integration what it needs to place, connect, time, test and bring up each of
-them; B0's differences are in the section on B0 below. Port functions and
-registers are in *ginseng-hdc interface*, and the floorplan, budgets and the
+them; the differences of B0, B1 and C0 are in their own sections below. Port
+functions and registers are in *ginseng-hdc interface*, and the floorplan, budgets and the
 way A1 and B0 are built in *ginseng-hdc design plan*.
 
 Revisions
@@ -308,11 +310,288 @@ chain 1, so the chains, their lengths and their order are B0's, and a B0
 test program shifts B1 unchanged. In capture the flop takes its functional value, so
 patterns that expect B0's spare flop to capture its tie (1) see the bit's
 next value in B1 instead; the chain's flush and shift are unchanged.
+
+C0, the cost-down derivative
+============================
+
+C0 has B1's function at A0's clock. Its RTL is A0's with all three changes
+(SEGMENT_SHORT, the meniscus override and DRY_DOWNGRADE), synthesized against
+A0's ``func.sdc`` (``core_clk`` at 7.272 ns) and placed and routed afresh in a
+smaller outline. The ports, their names, directions and widths, the edge that
+each one sits on and the order of the pins along each edge are A0's, so the
+chip's connections to the block carry over. The outline and every pin
+position are C0's own, and the chip floorplan must be adjusted for them. The
+outline and floorplan are derived in *ginseng-hdc design plan*, C0, the
+cost-down derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - A0, A1, B0 and B1
+     - C0
+   * - Die
+     - 1,962.24 x 1,319.22 um (2.589 mm2)
+     - 1,780.80 x 1,198.26 um (2.134 mm2)
+   * - Core
+     - 1,942.08 x 1,296.54 um
+     - 1,760.64 x 1,175.58 um
+
+The die area is 17.6% smaller. The core sits 10.08 um inside the die on the west
+and east edges and 11.34 um on the south and north edges, as in A0.
+
+Pins
+----
+
+The table gives the pin centres from the die's lower-left corner, as the final
+DEF of run ``c0-2`` places them. Buses run from bit 0 upwards, west to east on
+the north and south edges and south to north on the west and east edges. Every
+pin is a 0.20 x 0.72 um rectangle at the die edge, as in A0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 16 20 10
+
+   * - Edge
+     - Ports, in order
+     - Centres (um)
+     - Pitch (um)
+     - Layer
+   * - North
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode``, ``ahb_hclk``,
+       ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[15:0]``,
+       ``ahb_hwdata[31:0]``, ``core_clk``, ``core_rst_n``,
+       ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``,
+       ``scan_out[7:0]`` (112 pins)
+     - x 808.32 to 972.48
+     - 1.44, with 3.36 before ``core_clk`` and 3.84 before
+       ``ahb_hreadyout``
+     - Metal2
+   * - South
+     - ``dac_clk``, ``dac_sample[47:0]`` (49 pins)
+     - x 809.76 to 971.04
+     - 3.36
+     - Metal2
+   * - West
+     - ``line_data[31:0]``, ``line_last``, ``line_valid``, ``line_ready``
+       (35 pins)
+     - y 935.34 to 1,021.02
+     - 2.52
+     - Metal3
+   * - East
+     - ``mask_data[63:0]``, ``mask_plane[3:0]``, ``mask_valid``,
+       ``mask_ready``, ``mask_latch`` (71 pins)
+     - y 641.34 to 935.34
+     - 4.20
+     - Metal3
+
+The north pins stand over the centre column, their row centred on the die's
+centre line (x 890.40) with ``core_clk`` 17.76 um east of it, and the DAC pins
+under the DAC output registers. The line input and the mask stream keep A0's
+pitch beside their channels, 2.94 um and 0.42 um lower than in A0. In A0 the
+north pins run from x 645.12 to 1,192.32 at a 4.8 um pitch with two wider
+gaps, and the DAC pins from x 865.92 to 1,096.32 at 4.8 um.
+
+Function and registers
+----------------------
+
+C0's ports and registers behave as B1's do, cycle for cycle, at A0's clock.
+The register map is B1's, which is A1's with THRESHOLDS[12] DRY_DOWNGRADE
+added (*ginseng-hdc interface*, Registers, A1 stepping and B1 stepping).
+The bit resets to 0, and with it clear C0 behaves as A1, so software written
+for A1 runs on C0 unchanged. As on B1, a driver that writes unlisted bits as
+1 turns the downgrade on and must clear bit 12. Because the core clock is
+A0's, the reset value of LINE_PERIOD gives A0's 40.01 kHz line. C0 has no
+revision register either, and software tells it from A1 and B1 by the chip's
+own identification.
+
+The clocks, resets, port budgets, bring-up and test modes are A0's, as given
+in the sections below, and C0 is constrained by A0's ``func.sdc`` and
+``shift.sdc``. ``make c0`` builds it from B1's patched sources in
+``build/b1/src`` and lays it out in ``build/c0/layout``. Its sign-off
+configuration is ``signoff/ginseng_hdc_c0.toml``, which holds C0 to A0's
+ports and pin order against A0's final layout.
+
+C0's views
+----------
+
+``make handoff-views`` writes C0's views into ``build/handoff/c0/`` from
+``build/c0/layout`` under the same names as the others, and ``make handoff``
+copies in the reports of C0's sign-off run (``build/signoff/ginseng_hdc_c0``)
+and of its idle-power check (``build/c0/power/idle_power.log``). While either
+is missing or was made on another layout, ``make handoff`` stops and names
+it. The read-back check holds C0's abstract to A0's by its ports alone. It
+requires the same pins with the same names, directions and uses in the same
+order, every signal pin on A0's edge and the same order along each edge, and
+it does not compare the outline, pin positions or obstructions. There is no
+base-layer XOR, since every layer is C0's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - View
+     - C0 against A1 (A0's function at 137.5 MHz)
+     - C0 against B1 (C0's function at 165 MHz)
+   * - ``ginseng_hdc.lef``
+     - C0's outline, pin positions and obstructions, with A1's pins, pin
+       sides and pin order
+     - The same, since B1 has A0's footprint
+   * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - The same pins and the same 1,334 figures, with tables of the same
+       size and C0's own values (below)
+     - As against A1
+   * - ``func.sdc``
+     - A1's, which is A0's
+     - A0's, where B1 has B0's at 6.06 ns
+   * - ``shift.sdc``
+     - A0's
+     - A0's
+   * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
+     - C0's own
+     - C0's own
+   * - ``scan_chains.txt``
+     - C0's own order and lengths
+     - C0's own order and lengths
+
+The port timing of C0's views was compared with that of A1's and B1's, each
+figure at the entry for the smallest slew and load of its table. There are 730
+delay and constraint figures at each corner. C0's views were written by
+``make handoff-views`` from the final DEF of run ``c0-2`` (sha256 f2390290),
+and A1's and B1's from the layouts of release 1.2. The table gives the size of
+each change, whichever way it goes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Median change, against A1 and B1
+     - 90th percentile, against A1 and B1
+     - Largest, against A1 and B1
+   * - slow
+     - 0.089 and 0.129 ns
+     - 0.194 and 0.276 ns
+     - 0.732 and 0.989 ns
+   * - typical
+     - 0.049 and 0.092 ns
+     - 0.115 and 0.170 ns
+     - 0.431 and 0.610 ns
+   * - fast
+     - 0.028 and 0.069 ns
+     - 0.074 and 0.124 ns
+     - 0.267 and 0.402 ns
+
+Some figures at the slow corner, rising edges except where noted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - C0
+     - A1
+     - B1
+   * - ``mask_data[0]`` clock-to-output
+     - 1.718
+     - 1.839
+     - 1.903
+   * - ``dac_sample[0]`` clock-to-output
+     - 1.915
+     - 1.894
+     - 1.910
+   * - ``ahb_hrdata[0]`` clock-to-output
+     - 1.227
+     - 1.132
+     - 1.157
+   * - ``line_data[0]`` setup
+     - -0.309
+     - -0.383
+     - -0.507
+   * - ``mask_ready`` setup (falling input)
+     - 1.351
+     - 1.154
+     - 0.703
+   * - ``ahb_hresetn`` setup
+     - 1.249
+     - 0.948
+     - 1.783
+   * - ``core_clk`` insertion delay, latest
+     - 1.176
+     - 1.306
+     - 1.595
+   * - ``scan_out[0]`` clock-to-output
+     - 1.661
+     - 2.393
+     - 2.642
+
+``scan_out[0]`` moves most, 0.73 ns earlier than A1's at slow, because the
+last flop of chain 0 lies about 490 um nearer its pin in C0 than in A1 and 460
+um nearer than in B1. It is the largest change at every corner except against
+B1 at slow, where ``scan_out[1]`` is 0.99 ns earlier and ``scan_out[0]`` 0.98
+ns. About 0.42 ns of each comes from C0's clock insertion delay, which is that
+much shorter than B1's. Against A1 the setup of a few ``ahb_haddr`` bits (up
+to 0.41 ns) comes next, then ``dac_sample[1]`` (0.33 ns later), the setup of
+``mask_ready`` (0.32 ns larger) and the setup and hold of ``ahb_hresetn`` and
+of a few ``ahb_hwdata`` bits (up to 0.31 ns). Against B1 the setup of
+``mask_ready`` (0.75 ns larger) and ``line_valid`` (0.70 ns larger) and the
+other ``scan_out`` bits (up to 0.65 ns earlier) come next. The input pin
+capacitances differ by 1.4 to 2.0 fF at the median, and by up to 22 fF
+(``mask_ready``) against A1 and 50 fF (``line_last``) against B1. A chip timed
+with A1's or B1's views must be timed again with C0's.
+
+Test and supplies
+-----------------
+
+C0 keeps the eight chains with their ports, clocks and shift rate, stitched
+along its own placement, so the tester must take the order from C0's
+``scan_chains.txt``. The 4,500 flops are 4,399 registers and 101 spare flops.
+The SRAM test pins are tied as in A0, 1,218 BIST pins low and 10 ``A_DLY``
+pins high, and C0 shares each tie cell between nearby pins as B0 does (342
+tie cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Clock
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - ``ahb_hclk``
+   * - Flops
+     - 628
+     - 629
+     - 629
+     - 627
+     - 627
+     - 627
+     - 622
+     - 111
+
+The supply scheme is A0's. ``VDD`` and ``VSS`` are TopMetal1 straps at A0's
+pitch of 75.6 um, 23 full-height ``VDD`` straps and 24 ``VSS`` straps across
+the narrower core where A0 has 26 of each, with Metal5 straps over the SRAM
+strips and Metal1 rails below. TopMetal2 stays free for the chip grid. C0's
+own sign-off run on the layout of run ``c0-2`` gives a worst static drop of
+0.06% on ``VDD`` and 0.05% on ``VSS``.
+
 Supplies and grid
 =================
 
 The block's supply pins are TopMetal1 straps, ``VDD`` and ``VSS``, the same in
-all three versions. TopMetal2 is free over the whole block for the chip grid,
+A0, A1, B0 and B1. TopMetal2 is free over the whole block for the chip grid,
 which must drop onto every TopMetal1 strap. The block's own static drop is held
 to its share of the 3% rail budget, and the chip's share is the rest.
 

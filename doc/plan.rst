@@ -1046,3 +1046,283 @@ Implementation and checks
   free for the next metal change.
 * ``make handoff`` writes B1's views and holds them to B0's in abstract,
   timing arcs and scan order.
+
+C0, the cost-down derivative
+============================
+
+C0 is the block for the volume part, the 40 kHz chips, in a smaller die. It
+carries B1's function (``rtl/`` with all three changes of ``eco/``, so
+DRY_DOWNGRADE exists and resets to 0) at A0's clocks and targets: 137.5 MHz,
+``constraints/func.sdc`` and ``constraints/shift.sdc`` as they are, every
+limit of A0 and a die of at most 2,150,000 um2, 17% below A0's
+2,588,626 um2. No unit, lane, memory, port or width changes, and the ten
+memories stay the kit's 256x16 and 256x64 macros. The ports, their sides and
+their order are A0's, so the chip's connections carry over, and the pins
+move with the new edges. C0 is a new layout on every layer, built by
+``make c0`` from a synthesis of B1's RTL against A0's constraints (26,205
+cells, 4,399 registers).
+
+Where A0's area goes
+--------------------
+
+A0's outline was sized at 52% start utilization, and its channels hold
+about 505,000 um2 of cells with scan in about 1.7 mm2 beside the
+memories. Which channels can give area back follows from the cells that
+each one holds and the routes that cross it. ``flow/c0/channel_demand.py``
+reads both from a placed DEF and the global router's guides, and for A0's
+layout (run ``route-5``, guides of its global route after the clock tree)
+it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Cells (um2)
+     - Cell share
+     - Routes across, most (tracks)
+     - Share of tracks
+   * - top strip
+     - 1,941.8 x 119.4
+     - 16,798
+     - 7.2%
+     - 90 horizontal (469)
+     - 19.2%
+   * - pin channel, west
+     - 784.5 x 58.9
+     - 17,442
+     - 37.8%
+     - 169 horizontal (231)
+     - 73.1%
+   * - selection, west
+     - 784.5 x 384.0
+     - 131,925
+     - 43.8%
+     - 1,212 horizontal (1,508)
+     - 80.3%
+   * - transposer, east
+     - 784.5 x 561.6
+     - 168,857
+     - 38.3%
+     - 694 horizontal (2,206)
+     - 31.5%
+   * - DAC, west and east
+     - 784.5 x 100.5 each
+     - 22,223 and 22,272
+     - 28%
+     - 312 and 303 horizontal (395)
+     - 79% and 77%
+   * - centre column
+     - 372.8 x 1,177.2
+     - 177,016
+     - 40.3%
+     - 591 vertical (1,243)
+     - 47.6%
+
+A route counts once for each net and layer that crosses a cut through the
+region (vertical cuts for a channel, horizontal ones for the column), and
+the tracks are those of Metal3 and Metal5, or Metal2 and Metal4, after the
+global router's layer adjustments. The selection channel is the densest by
+both measures, and so are the DAC channels by their routes. The top strip is
+nearly empty: the strip over the memory columns is blocked beyond 200 um of
+the north pins, and what it holds (the core registers, the AHB slave and the
+crossing, 16,798 um2) lies over the centre column. The centre column is
+half used, and the transposer channel is a third used by its routes.
+
+The memories block Metal1 to Metal4, so every route between the rows of a
+column runs through the centre column. Its vertical demand is therefore set
+by the units, not by its width: about 430 nets at the worst cut, beside the
+middle memory row, and 591 net-layers.
+
+Outline
+-------
+
+C0 takes the area back from the top strip and the centre column and keeps
+every channel that A0's figures show to be busy at A0's height. The north
+memories stand on the core's north edge, and the top strip's units move to
+the centre column, under the north pins. The outline comes from C0's netlist
+as A0's did (cells with every flop counted as its scan twin, plus the
+801,698 um2 of memories), at a start utilization of 63.2% and 3:2:
+
+.. math::
+
+   A_{core} = (503{,}726 + 801{,}698) / 0.632 = 2.066\ \mathrm{mm^2},
+   \qquad w = \sqrt{1.5\,A_{core}} = 1{,}760.2\ \mathrm{um}
+
+rounded up to 3,668 sites (1,760.64 um), and h = 0.6667 w rounded up to 311
+rows (1,175.58 um): a core of 1,760.64 x 1,175.58 um at 1.498:1 and 63.1%.
+With A0's margin of 10.08 um east and west and 11.34 um north and south,
+the **die is 1,780.80 x 1,198.26 um, 2,133,861 um2**, 17.6% below A0's. The
+die goal takes the place of A0's starting utilization of 52%: at 3:2 a die of
+2,150,000 um2 needs at least 62.6%. The layout settings freeze these
+numbers, since rounding to whole sites and rows moves the derived outline
+by up to 0.35% of its area, and the floorplan check holds the start
+utilization between 63% and 64%, the core between 1.4:1 and 1.6:1 and the
+die at most 2,150,000 um2.
+
+The two memory columns stay 784.48 um wide, so the centre column is
+191.68 um, or 191.36 um between the placed memories, since the east column
+stands on the site grid 0.32 um inside the core's east edge (A0: 373.12 um).
+The column heights give the channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - A0 (um)
+     - C0 (um)
+     - Why
+   * - top strip
+     - 120
+     - 0
+     - its units move under the north pins, in the centre column
+   * - pin channel, west
+     - 60
+     - 60
+     - 73% of its tracks used in A0
+   * - selection, west
+     - 338.9
+     - 341.7
+     - the densest channel, kept whole
+   * - halo under the line buffers, and back to back
+     - 40, 40
+     - 40, 40
+     - as A0
+   * - DAC channels
+     - 100
+     - 100
+     - 77 to 79% of their tracks used in A0
+   * - transposer, east
+     - 557.6
+     - 560.5
+     - set by the east column's height
+   * - centre column
+     - 373.1 wide
+     - 191.4 wide
+     - 638 vertical tracks for A0's worst 591
+
+Of the centre column's 177,016 um2 in A0, the placer moves what no longer
+fits into the mouths of the selection and transposer channels, whose cells
+lie by their connections and not by the column's edges. Its vertical demand
+does not move: at 591 of 638 tracks it is the tight point of the plan, and
+the congestion at C0's global route is judged there first. The flow stops
+at any overflow. Should the column overflow, the fallback is the same area at
+1.6:1 (a core of about 1,820 x 1,137 um): a column of 251 um and 836
+tracks, paid for by 38 um of the west channels' height.
+
+At ``c0-2``'s global route after the tree, the regions hold (cells, then
+the most routes across one cut against the tracks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells (um2), share
+     - Routes across, most (tracks), share
+   * - pin channel, west
+     - 18,725, 39.1%
+     - 149 (240), 62.1%
+   * - selection, west
+     - 147,574, 49.5%
+     - 1,041 (1,494), 69.7%
+   * - transposer, east
+     - 212,878, 48.5%
+     - 726 (2,200), 33.0%
+   * - DAC, west and east
+     - 33,329 and 34,082, 42 to 43%
+     - 304 and 303 (395), 77%
+   * - centre column
+     - 98,478, 43.8%
+     - 455 (638), 71.3%
+
+The column kept 98,000 um2 and gave the rest to the channels' mouths, most
+of it to the transposer channel, and its worst cut carries 455 routes, not
+A0's 591, because routes that took the wide column in A0 take the channels.
+The core registers do not stand under the north pins: the placer puts them
+by their loads, and the centre of their registers lies in the middle of the
+column (889, 561 um), with the AHB slave and the crossing near the pins.
+
+A0 reached no overflow only after five fixes, and C0 keeps each for its own
+reason:
+
+* The line buffers stand centred under state bank 1, 40 um apart, so that
+  the pin channel's buses reach the selection channel through three open
+  columns. C0's selection channel and pin channel are A0's, and so is their
+  traffic.
+* The drop table's flops are fenced into a band across the middle of the
+  selection channel at half its rows, since that channel is unchanged.
+* Each channel mouth at the centre column has a 30 um soft blockage. With
+  the column half as wide, every bus between a channel and the column turns
+  in a smaller space, so the mouths matter more.
+* Metal5 straps 2 um wide, 28 um apart, cross every memory and reach its
+  Metal4 supply pins. They leave about two thirds of Metal5 over the
+  memories to signals, which C0 needs as A0 did, because no vertical layer
+  crosses a memory.
+* The die margin stays 10 um. With the north rows on the core's edge, no
+  cell stands above them, and no route has to run round a memory through the
+  margin, which is what overflowed in A0's run ``route-2a``.
+
+Pins
+----
+
+The pins keep A0's sides and order. The line input's 35 pins stand on the
+west edge beside the pin channel and the line buffers (2.52 um apart), and
+the mask stream's 71 on the east edge beside the transposer channel
+(4.2 um), as in A0. The south and north pins now lie over a column of
+191.4 um. The 49 DAC pins stand on Metal2 under the column at 3.36 um
+(A0: 4.8 um). The 112 north pins, AHB-Lite, scan, test and the core clock
+and reset, stand on Metal2 over the column at 1.44 um, three tracks, kept
+10 um inside the column's edges so that each reaches the column's logic
+without crossing a memory. The row is centred on the column, with the clock
+and reset where the west group (AHB inputs, scan inputs and enable, test
+mode) meets the east group (AHB outputs and scan outputs).
+
+Power grid, clock and gating
+----------------------------
+
+The grid is A0's: Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um
+pitch as the block's supply pins, and the Metal5 straps over the memories.
+The block draws A0's current in a smaller core, so the current in each
+TopMetal1 strap grows by the ratio of the widths (1,962.24 to 1,780.80, 10%)
+and the length of its rail runs shrinks by that of the heights. A0 dropped
+0.048% at sign-off, so the pitch stays; C0's drop is measured by sign-off.
+The clock enters at the north row's meeting point and the tree's root gates
+are A0's, with A0's tree settings (clusters of 8 and a skew bound of
+0.15 ns).
+
+Spare cells
+-----------
+
+C0 takes B0's clusters and shared memory ties (B0, Spare cells and ties):
+full clusters over every cell of the lanes and the drop table and beside the
+streamer and the core registers, lean ones elsewhere, every cell within
+77 um of a spare gate or flop. It adds what A1 and B1 needed and did not
+find: a spare flop on the ungated core clock beside the core registers and
+each lane. B1's bit had to take a flop 369 um from the THRESHOLDS registers,
+because B0's spare flops sit on their nearest leaves, nearly all gated. C0
+therefore places one more full cluster at the centre of the registers of
+``u_core_regs`` and of each of the eight lanes, and puts its flop on
+``core_clk`` ahead of every gate before the tree is built, so that the tree
+brings an ungated leaf to it. Every other spare flop takes its nearest leaf
+with room after the tree, as in B0. The memories' ties are shared as in B0,
+so a metal change that moves a memory pin off a tie finds a tie net of its
+own to cut. In run ``c0-2`` this came to 101 clusters (42 full), 11,634 um2 or
+2.20% of the cell area, with every cell within 76.6 um of a spare gate or
+flop; the core registers' ungated flop stands 12.5 um from their centre and
+the lanes' 11 to 69 um from theirs, since a lane's registers lie in two
+groups and its centre falls on a line buffer.
+
+Checks
+------
+
+* ``signoff/ginseng_hdc_c0.toml`` holds C0 to A0's limits with C0's die
+  area, B1's testbench at 7.272 ns, and a frozen table against A0's final
+  layout that keeps the ports and their order.
+* The synthesized netlist and the final one are proved equal to B1's RTL.
+* ``make own-checks REV=c0`` runs A0's own checks on C0 (four-state reset,
+  the floorplan check with C0's outline targets, clock insertion, TopMetal2,
+  idle power with its own activity, the scan shift of every chain), the
+  spare-leaf check with the ungated flops of the core registers and lanes,
+  and the free-spare test of C0's routed database.
+* ``make handoff`` writes C0's views and holds its ports and pin order to
+  A0's.

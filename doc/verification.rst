@@ -434,3 +434,43 @@ Weaknesses of B1 that no check fails on:
 
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.
+
+C0
+==
+
+C0's RTL and bench are B1's, unchanged: the twelve runs of B1's bench, the
+mutant draw and coverage run in C0's sign-off with the core clock at
+7.272 ns (run ``c0-2``). All twelve runs pass, with 213 selection cycles for
+eight lanes. The draw caught 29 of 30 and 19 of 20 in control logic; the
+survivors are A0's two, ``host_start`` stuck at 1 and ``rest_level``
+without reset, whose reasons stand in the table above. B1's draw had proved
+the second equivalent and C0's did not decide it, which is why its control
+figure is 95% where B1's is 100%. Coverage is 100% of lines and 98.9% of
+branches, with the four branches that B1's run left uncovered.
+
+Both netlists of C0 are proved equal to B1's RTL: the synthesized one
+(``make c0-equiv-synth``) and the final one of the layout, scan held off
+(``make c0-equiv``). The bench's gate-level runs in sign-off pass on the
+final netlist, and the idle-power and scan-shift checks simulate it.
+
+``make own-checks REV=c0`` runs A0's own checks on C0: the four-state reset
+check, the floorplan check with C0's outline targets (start utilization
+between 63% and 64%, 1.4:1 to 1.6:1, die at most 2,150,000 um2), clock
+insertion with the ungated spare flop of the core registers and of each
+lane, TopMetal2, idle power with C0's own activity, the shift of every
+chain, the spare-leaf check and the free-spare test on C0's routed
+database (all 631 spare cells read free). The ungated-flop condition failed
+on each of two bad inputs (a layout copy with the core registers' flop moved
+to a gated leaf, and one with the drop table's registers named into the
+core registers), and it failed lane 4 on the final layout while it still
+paired units with flops nearest first; the hand-off's port comparison failed
+on an abstract with two line-input pins swapped. None of these inputs is
+kept in the repository.
+
+Known weaknesses of C0's checks:
+
+* The lanes' ungated flops stand 11 to 69 um from their registers' centre,
+  and a lane's registers lie in two groups, so the centre is a weak proxy
+  for what a metal change in a lane would need.
+* Nine spare flops lie more than 80 um from their clock leaf (the farthest
+  219.5 um); no check limits that distance.
