@@ -17,6 +17,11 @@ longer rebuilds to the same DEF fails sign-off.
      - Versions
      - Release run
      - DEF digests
+   * - 1.3
+     - 2bfb572
+     - A0, A1, B0, B1, C0
+     - 6,168 s
+     - ``runs/release-1.3.sha256`` (C0)
    * - 1.2
      - a44712c
      - A0, A1, B0, B1
@@ -32,6 +37,61 @@ longer rebuilds to the same DEF fails sign-off.
      - A0, A1
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
+
+Release 1.3
+===========
+
+Release 1.3 adds C0, the cost-down derivative, to A0, A1, B0 and B1 and is
+declared on commit 2bfb572. C0 carries B1's function at 137.5 MHz in a die
+of 1,780.80 x 1,198.26 um (2,133,861 um2, 17.6% below A0's, at 63.1% start
+utilization), with A0's ports, pin sides and pin order. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of that commit, with an empty
+``build/``, an empty home and the locked files beside it, ended with exit 0
+after 6,168 s (103 minutes, on 2026-12-26):
+
+* A0's and A1's DEFs equal to release 1.0's, B0's to release 1.1's and B1's
+  to release 1.2's (``runs/release-1.*.sha256``), and C0's equal to run
+  ``c0-2``'s (SHA-256 f2390290...d4d6, now ``runs/release-1.3.sha256``);
+* ``signoff run --release``, the five runs side by side on 3 threads each:
+  **SIGNOFF PASS ginseng_hdc** (30 checks passed), **SIGNOFF PASS
+  ginseng_hdc_a1** (31), **SIGNOFF PASS ginseng_hdc_b0** (31), **SIGNOFF
+  PASS ginseng_hdc_b1** (31) and **SIGNOFF PASS ginseng_hdc_c0** (31), each
+  with its lock check and its record check 19 of 19 against
+  ``runs/signoff.csv``, and nothing pending;
+* every own check on the five versions: four-state reset, spare reach,
+  clock insertion (1.489, 1.490, 1.783, 1.786 and 1.347 ns), no TopMetal2,
+  idle power (11.12%, 11.13%, 10.01%, 10.04% and 10.52%), every scan chain
+  traced and shifted, on B0, B1 and C0 the spare-leaf checks, on B0 and B1
+  the clock-plan checks, on B1 the base-layer XOR against B0, the free-spare
+  test, the proof with the bit held at 0 and the lane assertions, and on C0
+  the floorplan check with C0's outline targets, the ungated spare flop of
+  the core registers and of each lane, and the free-spare test;
+* the proofs of the five netlists against their RTL, and the base-layer XORs
+  of A0 and A1 and of B0 and B1 through Cont, each empty;
+* the hand-off (``build/handoff/``) of the five versions, each read back,
+  C0's held to A0's in its 269 ports, their edges and their order.
+
+C0 was signed off in run ``c0-2`` (with ``--record``, 30 passed, nothing
+pending), with a frozen table against A0 that keeps the ports and their
+order. Its worst setup path is the mask stream's ``mask_ready`` into the
+streamer (+0.987 ns), its worst hold path lane 4's state write-back into
+``u_state_bank0`` (+0.043 ns); the static drop is 0.056% and the insertion
+delay 1.347 ns. The run record *C0: the cost-down layout* gives the channel
+study, the floorplans tried and the congestion by channel.
+
+Known limitations, none failing a check (*ginseng-hdc verification*):
+
+* Nine of C0's spare flops lie more than 80 um from their clock leaf, the
+  farthest 219.5 um.
+* A lane's registers lie in two groups, so its centre falls on a line
+  buffer; the lanes' ungated spare flops stand 11 to 69 um from it.
+* C0's mutant draw left A0's two survivors, and did not decide the one that
+  B1's draw had proved equivalent, so its control figure reads 95%.
+* C0's timing views differ from A1's by up to 0.73 ns at slow
+  (``scan_out[0]``), so a chip timed with A1's or B1's views must be timed
+  again (*ginseng-hdc integration*, C0).
+
+The limitations of releases 1.2, 1.1 and 1.0 still hold.
 
 Release 1.2
 ===========

@@ -216,6 +216,26 @@ The four-state reset check, TopMetal2 and the shift of all eight chains
 bench at 7.272 ns. The proofs of the synthesized and the final netlist
 against B1's RTL pass (``make c0-equiv-synth``, ``make c0-equiv``).
 
+Release run
+===========
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+2bfb572 (empty ``build/`` and home, the locked files beside it) ended with
+exit 0 after 6,168 s. C0's DEF came out as ``c0-2``'s (f2390290...d4d6), and
+A0's to B1's as their releases'. Excerpt::
+
+    SIGNOFF PASS ginseng_hdc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ginseng_hdc_a1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ginseng_hdc_b0: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ginseng_hdc_b1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS ginseng_hdc_c0: 31 passed; not applicable: rebuilt, levels, faults
+    own checks c0: passed
+    pass  insertion 1.347 ns within 3.0 ns
+    ratio     idle      10.52%  (limit 15.00%)
+    ports against a0: every signal pin on the same edge and in the same order along it (north 112, east 71, south 49, west 35), outline 1780.80 x 1198.26 um against 1962.24 x 1319.22 um
+
+C0 is released as 1.3 with A0, A1, B0 and B1.
+
 Failed and unchecked
 ====================
 
