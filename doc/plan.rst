@@ -1326,3 +1326,289 @@ Checks
   and the free-spare test of C0's routed database.
 * ``make handoff`` writes C0's views and holds its ports and pin order to
   A0's.
+
+D0, the low-power grade
+=======================
+
+D0 is C0 for customers who mount up to sixteen chips on a bar beside the
+heads, where the block's heat reaches the ink. It has C0's function (B1's
+RTL), C0's outline, pins and pin order, so it drops into C0's place on the
+chip, and every limit of C0 at 137.5 MHz. Its own goal is sign-off's
+``power_mw`` of at most 9.7 mW on the bench's whole workload at the typical
+corner, 20% below C0's 12.13 mW, with idle standard-cell power still at
+most 15% of full-load printing, each from its own activity, and at least
+0.3 ns of setup slack left at the slow corner in func for a later metal
+change.
+
+The only RTL change is ``eco/d0_power.patch``, applied after B1's three in
+a copy under ``build/d0/src``. It adds clock gates through the existing
+``clock_gate`` wrapper and changes no port, width, memory input or
+register value: every register loads on the same edges with the same
+values as in B1. No unit, lane or memory is cut. This section was written
+after run ``d0-1``, a first layout of the channel and streamer gates with
+the gates at the root, and its figures come from that run.
+
+Where C0's power goes
+---------------------
+
+We measure with our own estimate (``flow/power_estimate.tcl``): the bench's
+workload is run on the stage's netlist in the simulator, and its activity
+is read into the timer at the typical corner with the platform's wire
+estimate. ``flow/power_breakdown.py`` sums the result by unit and by kind.
+On C0's clock-tree stage (run ``c0-2``) it gives 12.40 mW, against
+sign-off's 12.13 mW on the routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Registers or cells
+     - uW each
+   * - registers, all
+     - 7.35
+     - 4,500
+     -
+   * - ``u_wave_channel0`` to 3
+     - 3.83
+     - 924
+     - 4.14
+   * - ``u_mask_streamer``
+     - 1.93
+     - 524
+     - 3.69
+   * - ``u_fire_sequencer``
+     - 0.44
+     - 100
+     - 4.44
+   * - ``u_mask_transposer``
+     - 0.30
+     - 1,295
+     - 0.23
+   * - spare flops
+     - 0.21
+     - 101
+     - 2.05
+   * - ``u_core_regs``, ``u_line_input``, selection, table and the rest
+     - 0.65
+     - 1,556
+     - 0.42
+   * - clock tree buffers
+     - 4.34
+     - 754
+     -
+   * - clock gates
+     - 0.05
+     - 20
+     -
+   * - logic
+     - 0.44
+     - 27,554
+     -
+   * - memories
+     - 0.21
+     - 10
+     -
+
+Almost all of it is clock power. A register costs about 5.6 uW when its
+clock runs at every edge (``u_core_regs.select_max``, on the free clock)
+and scales with the share of edges that reach it: 4.1 to 4.4 uW behind the
+channel and streamer gates, which stay open for the whole sheet (77% of the
+workload), and 0.01 to 0.35 uW behind the selection, transposer and table
+gates. Logic is 3.6% of the total, so sizing can save little, and we leave
+the logic as C0 sized it. The tree's buffers follow their registers: a leaf
+buffer and the trunk above it cost about what their eight registers cost.
+
+Within a sheet, most of the channel and streamer registers load far less
+often than their gate opens:
+
+* In each channel, the multiply (57 registers), scale (15), offset (15) and
+  output (12) stages load once a sample, one edge in four while a line
+  plays (the tokens ``word_token``, ``multiply_token``, ``scale_token`` and
+  ``output_load``). That is 396 registers over the four channels.
+* In the streamer, each of the four queue entries (64 data and 4 plane
+  bits) loads when a word enters it, and the output registers (68) load
+  when a word is offered. The workload sends 1,580 beats in 36,747 cycles.
+
+The rest of each channel (the read word, the gain multiples, the tokens
+and the host handshake, 132 registers) and of the streamer (the read
+registers and the control, 184) loads at every edge or nearly so, and we
+leave it as it is, because a gate there would need an enable that B1's RTL
+does not have.
+
+Changes and what each must save
+-------------------------------
+
+Each estimate takes the register's cost as 5.6 uW times the share of edges
+that reach it, from the table above, and adds half as much again for its
+share of the tree's leaves. The goal needs 2.43 mW off C0's 12.13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers
+     - Estimate, full load
+     - Estimate, idle
+   * - stage gates in each channel (product, scale, offset, output)
+     - 396
+     - -1.2 mW registers, -0.6 mW tree
+     - 0
+   * - entry gates (4) and output gate in the streamer
+     - 340
+     - -1.1 mW registers, -0.55 mW tree
+     - 0
+   * - gate on ``u_core_regs.select_max``
+     - 16
+     - -0.09 mW
+     - -0.09 mW
+   * - gate on ``u_line_input``'s beat and late counts
+     - 15
+     - -0.08 mW
+     - -0.08 mW
+
+That is about 3.6 mW at full load, 1.2 mW more than the goal needs. The
+first two changes cut full-load power by about a third and leave idle
+power as it is, so the idle ratio rises from C0's 10.5% to about 16%. The
+last two, and the place of the stage gates in the tree, are there to bring
+idle power down with it.
+
+Gating scheme
+-------------
+
+Each new gate is a ``clock_gate`` with its stage's own enable, and the
+register keeps its enable in the RTL, so the gate only stops edges at which
+the register would have held its value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Behind
+     - Enable
+     - Registers
+   * - ``u_wave_channelN.u_product_gate``
+     - ``u_channel_gate``
+     - ``word_token``
+     - ``product_low``, ``products``
+   * - ``u_wave_channelN.u_scale_gate``
+     - ``u_channel_gate``
+     - ``multiply_token``
+     - ``scaled_high``, ``scaled_carry``
+   * - ``u_wave_channelN.u_offset_gate``
+     - ``u_channel_gate``
+     - ``scale_token``
+     - ``offset_sum``
+   * - ``u_wave_channelN.u_output_gate``
+     - ``u_channel_gate``
+     - ``output_load`` or the core reset
+     - ``dac_code``
+   * - ``u_mask_streamer.g_entry[N].u_entry_gate``
+     - ``u_stream_gate``
+     - ``word_valid`` and ``queue_tail`` equal to N
+     - ``queue_data[N]``, ``queue_plane[N]``
+   * - ``u_mask_streamer.u_output_gate``
+     - ``u_stream_gate``
+     - ``offer_valid`` outside a flush, or the core reset
+     - ``mask_data``, ``mask_plane``
+   * - ``u_core_regs.u_select_max_gate``
+     - the core clock
+     - ``select_done``, a write of SELECT_MAX, or the core reset
+     - ``select_max``
+   * - ``u_line_input.u_count_gate``
+     - the core clock
+     - ``beat_high``, ``selection_start``, ``sheet_clear`` or the core reset
+     - ``beat_count``, ``late_count``
+
+The gates whose registers have an asynchronous reset also open during the
+core reset, as A0's engine gates do, so that a simulation whose reset net
+starts low still resets them. The streamer's output gate leaves
+``mask_ready`` out of its enable: the output registers still take a word
+only when it is taken, through their own enable, and the port's 3.3 ns
+budget does not reach a gate at the root of the tree. Every enable comes
+from registers of the same unit, one or two gates deep.
+
+The six stage gates of a unit stand behind the unit's gate, at the top of
+the unit's branch, and not beside the unit gates at the root. Run ``d0-1``
+put them at the root first: each then drew a trunk of its own from the die
+centre, and their 21 clock pins and the leaves that feed the root row ran
+in idle, about 0.15 mW, which is a tenth of idle power. Behind the unit's
+gate they stop with it, and the unit's trunk, which its other registers
+need anyway, carries their clock to the channel. So each stage gate is the
+root of its stage's branch, every buffer of that branch is behind it, and
+its clock pin runs only while the unit's gate is open. The two gates on the
+free clock (``select_max`` and the counts) stand where the placer puts them,
+beside their registers.
+
+With scan shifting, ``scan_en`` opens every gate through its test enable,
+as it does A0's, so every chain shifts through the new branches.
+
+Clock tree
+----------
+
+The tree keeps C0's settings, clusters of 8 (Liberty's fanout limit of 8
+on IHP binds them) and a skew bound of 0.15 ns, and the root gates stay in
+their row at the die centre. The new gates are sinks of their unit's branch
+and roots of their own, so the tree builder balances them like A0's memory
+gates. We expect about the same number of buffers, with a third of the
+leaves behind a gate that opens one edge in four or less.
+
+Timing and the setup margin
+---------------------------
+
+Sign-off must read at least 0.3 ns of setup slack at the slow corner in
+func. Run ``d0-1`` read 0.235 ns on a host read (``u_core_regs.sample_addr[0]``
+to ``reg_rdata``), because hold repair put three delay cells on the stem
+that also feeds the channels' memory masks. D0's layout repairs setup to a
+margin of 0.45 ns and hold to C0's 0.1 ns, so hold repair can no longer
+spend the setup margin; the 0.15 ns over sign-off's 0.3 ns covers the
+difference between the flow's estimate and extraction that C0 showed. No
+sizing recovery is run, so nothing else spends slack either.
+
+Idle budget
+-----------
+
+C0 idled at 1.591 mW against 15.124 mW printing (10.5%). The idle power is
+the free clock's: about 0.6 mW in the ungated registers, gate clock pins and
+spare flops, and 0.75 mW in the 58 buffers of the ungated tree (run
+``d0-1``). With the full-load cut alone D0 read 16.5% (1.633 of 9.880 mW in
+run ``d0-1``). The two gates on the free clock take about 0.17 mW off both,
+and the stage gates behind their units about 0.15 mW off idle, for an
+estimate of 1.31 of 9.67 mW, or 13.6%. That leaves room for a metal change
+that adds a register on the free clock.
+
+Spare cells
+-----------
+
+D0 keeps C0's spare plan: B0's clusters and shared memory ties, and a full
+cluster at the centre of the registers of ``u_core_regs`` and of each lane
+with its flop on the free clock ahead of every gate. An ungated spare flop
+costs about 6 uW in idle, and a lane's costs the leaf that the tree brings
+to it as well, so the eight lanes' flops cost about 80 uW of idle power
+(0.8 points of the ratio at 9.7 mW). What they save is the cost of a change
+in a lane that needs a register outside selection (a sticky status or a
+host-written bit, as A1's and B1's were): without them such a change would
+take a flop behind the selection gate and a new gate from spare cells, or a
+flop hundreds of um away. The budget above has room for them, so D0 keeps
+them. C0 left nine spare flops more than 80 um from their clock leaf, the
+farthest 219.5 um; D0 must have none farther.
+
+Checks
+------
+
+* ``signoff/ginseng_hdc_d0.toml`` holds D0 to C0's limits with the power
+  goal, B1's testbench at 7.272 ns, and a frozen table against C0's final
+  layout that keeps the ports, the pin shapes, their order and the outline.
+* D0's synthesized and final netlists are proved equal to D0's RTL, and
+  the synthesized netlist to B1's RTL with each clock gate read as the
+  enable of its registers (``make d0-equiv-b1``), so D0's RTL loads every
+  register of B1's on the same edges. The patch changes no memory input,
+  so no memory needs a proof of its own.
+* ``make own-checks REV=d0`` runs A0's own checks on D0 (four-state reset,
+  the floorplan check with C0's outline, clock insertion with the ungated
+  spare flops, TopMetal2, idle power with its own activity, the scan shift
+  of every chain), the spare-leaf check and the free-spare test.
+* Each change is judged at placement and after the tree with the power
+  estimate and slow-corner timing, before detailed routing.
+* ``make handoff`` writes D0's views and holds its ports and pin order to
+  C0's.
