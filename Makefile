@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # Synthesis, layout, A1, B0 and B1 first: the revision below and the other
 # includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk)
+include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk)
 
 # Revision that the own checks judge: a0 (default), a1, b0, b1 or c0, e.g.
 # make own-checks REV=a1. A1's views come from make a1, its results go to
@@ -82,14 +82,28 @@ REV_SDC := $(C0_SDC)
 REV_CORE_PERIOD := 7.272
 REV_SPARE_RULE := ungated_units
 REV_OWN_CHECKS := c0-spare-leaves c0-free-spares
+else ifeq ($(REV),d0)
+REV_OUT := $(D0_DIR)
+REV_DEF := $(D0_LAYOUT_DIR)/final.def
+REV_GDS := $(D0_LAYOUT_DIR)/final.gds
+REV_NETLIST := $(D0_LAYOUT_DIR)/final.v
+REV_SPEF := $(D0_RESULTS)/6_final.spef
+REV_RTL := $(D0_RTL_FILES)
+REV_TB := $(D0_SRC)/tb
+REV_LAYOUT := d0-final
+REV_SOURCES := $(D0_SRC)/applied
+REV_SDC := $(D0_SDC)
+REV_CORE_PERIOD := 7.272
+REV_SPARE_RULE := ungated_units
+REV_OWN_CHECKS := d0-spare-leaves d0-free-spares
 else
-$(error REV is a0, a1, b0, b1 or c0, not $(REV))
+$(error REV is a0, a1, b0, b1, c0 or d0, not $(REV))
 endif
 POWER_DIR := $(REV_OUT)/power
 REV_SPARE_RULE ?= ungated_near
 REV_OWN_CHECKS ?=
 
-include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -135,7 +149,8 @@ b1-function: b1-sources
 # netlist beside B1's synthesis and the routed B0, the B1 steps on B0 and the
 # proof of B1's netlist, and last C0 through placement with its floorplan
 # check and the early constraint run (C0's RTL is B1's, whose bench runs
-# above)
+# above), and D0's synthesis with its proofs against its RTL and B1's, its
+# placement with the floorplan check and its early constraint run
 ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
@@ -147,6 +162,9 @@ ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv 
 	$(MAKE) c0-synth c0-equiv-synth
 	$(MAKE) c0-layout
 	$(MAKE) c0-early
+	$(MAKE) d0-sources d0-synth d0-equiv-synth d0-equiv-b1
+	$(MAKE) d0-layout
+	$(MAKE) d0-early
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -237,6 +255,9 @@ spare-reach: b0-synth
 else ifeq ($(REV),c0)
 spare-reach:
 	$(MAKE) --no-print-directory c0-check
+else ifeq ($(REV),d0)
+spare-reach:
+	$(MAKE) --no-print-directory d0-check
 else
 spare-reach: layout-check
 endif
@@ -244,18 +265,19 @@ endif
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
 
-# Every result from a clean checkout to GDS for A0, A1, B0, B1 and C0, with
-# the hand-off views, then the five whole sign-off runs, the project's own
+# Every result from a clean checkout to GDS for A0, A1, B0, B1, C0 and D0,
+# with the hand-off views, then the six whole sign-off runs, the project's own
 # checks on each, and the hand-off reports. A0 and A1 must rebuild to release
 # 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's and C0 to release
-# 1.3's. A failing check
-# fails the target after all have run. The five runs go side by side on a
-# share of the cores each (3 of 15), but one after the other on more cores
-# when they renew the record, which all of them write. The own checks of A0
-# then A1, of B0 then B1, and of C0 go in three streams side by side.
+# 1.3's. A failing check fails the target after all have run. The six runs go
+# side by side on a share of the cores each (2 for A0 to B1, 3 for C0 and D0,
+# 14 of 15), but one after the other on more cores when they renew the
+# record, which all of them write. The own checks of A0 then A1, of B0 then
+# B1, of C0 and of D0 go in four streams side by side.
 SIGNOFF_LOGS := build/signoff
-SIGNOFF_SHARED_THREADS := 3
-SIGNOFF_REVISIONS := a0 a1 b0 b1 c0
+SIGNOFF_SHARED_THREADS := 2
+SIGNOFF_DERIVATIVE_THREADS := 3
+SIGNOFF_REVISIONS := a0 a1 b0 b1 c0 d0
 
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
@@ -263,6 +285,7 @@ signoff:
 	$(MAKE) b0
 	$(MAKE) b1 b1-timing
 	$(MAKE) c0
+	$(MAKE) d0
 	sha256sum -c runs/release-1.0.sha256
 	sha256sum -c runs/release-1.1.sha256
 	sha256sum -c runs/release-1.2.sha256
@@ -277,23 +300,28 @@ signoff:
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_THREADS) || status=1; \
 		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_THREADS) || status=1; \
 		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_THREADS) || status=1; \
+		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_THREADS) || status=1; \
 	else \
 		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
 		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) & a1=$$!; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
 		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_SHARED_THREADS) & b1=$$!; \
-		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_SHARED_THREADS) & c0=$$!; \
-		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; wait $$c0 || status=1; \
+		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_DERIVATIVE_THREADS) & c0=$$!; \
+		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_DERIVATIVE_THREADS) & d0=$$!; \
+		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; \
+		wait $$c0 || status=1; wait $$d0 || status=1; \
 	fi; \
-	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
+	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0 ginseng_hdc_d0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
 	$(MAKE) c0-layout || status=1; \
+	$(MAKE) d0-layout || status=1; \
 	own_checks() { $(MAKE) -k own-checks REV=$$1 > $(SIGNOFF_LOGS)/own_checks_$$1.log 2>&1 && echo passed > $(SIGNOFF_LOGS)/own_checks_$$1.status || echo FAILED > $(SIGNOFF_LOGS)/own_checks_$$1.status; }; \
 	rm -f $(SIGNOFF_LOGS)/own_checks_*.status; \
 	{ own_checks a0; own_checks a1; } & a0_a1=$$!; \
 	{ own_checks b0; own_checks b1; } & b0_b1=$$!; \
 	own_checks c0 & c0=$$!; \
-	wait $$a0_a1; wait $$b0_b1; wait $$c0; \
+	own_checks d0 & d0=$$!; \
+	wait $$a0_a1; wait $$b0_b1; wait $$c0; wait $$d0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
 		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \

@@ -17,10 +17,10 @@ proc result {ok text} {
   }
 }
 
-# B0's spare and tie rules apply when the layout's settings are B0's or
-# C0's (LAYOUT_CONFIG, as make b0-layout and c0-layout pass it); A0's
-# otherwise. C0 has its own outline targets.
-set c0 [expr {[info exists ::env(LAYOUT_CONFIG)] && [string match *c0/config.mk $::env(LAYOUT_CONFIG)]}]
+# B0's spare and tie rules apply when the layout's settings are B0's, C0's
+# or D0's (LAYOUT_CONFIG, as make b0-layout, c0-layout and d0-layout pass
+# it); A0's otherwise. C0 has its own outline targets, and D0 keeps them.
+set c0 [expr {[info exists ::env(LAYOUT_CONFIG)] && ([string match *c0/config.mk $::env(LAYOUT_CONFIG)] || [string match *d0/config.mk $::env(LAYOUT_CONFIG)])}]
 set b0 [expr {$c0 || ([info exists ::env(LAYOUT_CONFIG)] && [string match *b0/config.mk $::env(LAYOUT_CONFIG)])}]
 
 # Targets
