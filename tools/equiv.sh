@@ -1,5 +1,9 @@
 #!/bin/bash
-# eqcheck job: tools/equiv.sh synthesis|layout NETLIST SYNTH_DIR WORK_DIR [RTL_FILES..]
+# eqcheck job: tools/equiv.sh synthesis|layout|reference NETLIST SYNTH_DIR WORK_DIR [RTL_FILES..]
+#
+# reference: NETLIST (synthesized from one RTL) against the reference of
+# another RTL in SYNTH_DIR, with library clock gates standing for the enables
+# of their flip-flops and no synthesis hints (D0's netlist against B1's RTL).
 set -euo pipefail
 
 stage=$1
@@ -19,7 +23,9 @@ mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
-cp -r $synth/stages "$work/in/stages"
+if [ "$stage" != reference ]; then
+  cp -r $synth/stages "$work/in/stages"
+fi
 
 # Reference and netlist
 case $stage in
@@ -52,8 +58,13 @@ open(sys.argv[2], "w").write(text)
 EOF
     held="constants: {scan_en: 0}"
     ;;
+  reference)
+    cp $synth/$top.ref.v $synth/$top.ref.v.boxes $synth/$top.ref.found "$work/in/"
+    cp "$netlist" "$work/in/net.v"
+    held="clock_gates: as_enables"
+    ;;
   *)
-    echo "equiv.sh: stage is synthesis or layout, not $stage" >&2
+    echo "equiv.sh: stage is synthesis, layout or reference, not $stage" >&2
     exit 2
     ;;
 esac
@@ -81,7 +92,7 @@ golden_x: $open_values
 coarse_cells: true
 clock: [core_clk, ahb_hclk]
 control_rule: off
-hints: ['in/stages']
+$( [ "$stage" = reference ] || echo "hints: ['in/stages']" )
 threads: 4
 budget_wall_s: 3600
 report_json: report.json
