@@ -244,8 +244,51 @@ if {$gated_near ne ""} {
 
 # Ungated spare flop of each unit
 # A unit is the core registers or one lane, and its centre is the mean place
-# of its registers. The units take their flops nearest first, so that no
-# flop serves two units.
+# of its registers. Where a unit's registers lie on both sides of a memory,
+# that centre can fall on the memory or its 40 um halo, where no cell
+# stands; a flop then also counts when it is within the reach of the
+# nearest point outside the keep-outs. The units take their flops nearest
+# first, so that no flop serves two units.
+set keepout_halo 40.0
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {double([$box xMin]) / $dbu - $keepout_halo}] [expr {double([$box yMin]) / $dbu - $keepout_halo}] \
+      [expr {double([$box xMax]) / $dbu + $keepout_halo}] [expr {double([$box yMax]) / $dbu + $keepout_halo}]]
+  }
+}
+proc inside_keepout {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+# Nearest point outside every keep-out, along the edges of the one that
+# holds the centre and of those it overlaps
+proc outside_keepouts {x y keepouts} {
+  set best ""
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    foreach point [list [list $left $y] [list $right $y] [list $x $bottom] [list $x $top]] {
+      lassign $point px py
+      if {[inside_keepout $px $py $keepouts]} {
+        continue
+      }
+      set distance [expr {hypot($px - $x, $py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $px $py]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return [list $x $y]
+  }
+  return [lrange $best 1 2]
+}
 if {$spare_rule eq "ungated_units"} {
   set units {}
   foreach inst [$block getInsts] {
@@ -282,11 +325,19 @@ if {$spare_rule eq "ungated_units"} {
     lassign [dict get $units $unit] sum_x sum_y count
     set centre_x [expr {$sum_x / $count}]
     set centre_y [expr {$sum_y / $count}]
-    dict set units $unit [list $centre_x $centre_y $count]
+    set place_x $centre_x
+    set place_y $centre_y
+    if {[inside_keepout $centre_x $centre_y $keepouts]} {
+      lassign [outside_keepouts $centre_x $centre_y $keepouts] place_x place_y
+      puts [format "note  %s: centre of its registers (%.1f, %.1f um) under a memory keep-out, nearest point outside (%.1f, %.1f um)" \
+        $unit $centre_x $centre_y $place_x $place_y]
+    }
+    dict set units $unit [list $centre_x $centre_y $count $place_x $place_y]
     foreach spare $spares {
       lassign $spare name source first_driver gated x y
       if {$name ni $off_leaf && !$gated} {
-        lappend pairs [list $unit $name [expr {hypot($x - $centre_x, $y - $centre_y)}] $x $y]
+        set distance [expr {min(hypot($x - $centre_x, $y - $centre_y), hypot($x - $place_x, $y - $place_y))}]
+        lappend pairs [list $unit $name $distance $x $y]
       }
     }
   }
@@ -338,8 +389,11 @@ if {$spare_rule eq "ungated_units"} {
   }
 
   foreach unit $unit_names {
-    lassign [dict get $units $unit] centre_x centre_y count
+    lassign [dict get $units $unit] centre_x centre_y count place_x place_y
     set where [format "the centre of its %d registers (%.1f, %.1f um)" $count $centre_x $centre_y]
+    if {$place_x != $centre_x || $place_y != $centre_y} {
+      append where [format " or the nearest point outside the memory keep-outs (%.1f, %.1f um)" $place_x $place_y]
+    }
     if {![dict exists $chosen $unit]} {
       puts "FAIL  $unit: no ungated spare flop left for $where"
       set failed 1

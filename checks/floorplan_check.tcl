@@ -473,9 +473,10 @@ if {!([info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY))} {
   result [expr {$chains_found == $chain_count && [dict size $stitched] == $flop_count}] \
     "$chains_found chains of $chain_count hold [dict size $stitched] of $flop_count flops"
 
-  # scan_en on a buffer tree
+  # scan_en on a buffer tree, to every flop and every clock gate's test enable
   set scan_enable [[$block findBTerm scan_en] getNet]
   set reached 0
+  set gates_reached 0
   set widest 0
   set nets [list $scan_enable]
   while {$nets ne ""} {
@@ -491,12 +492,22 @@ if {!([info exists ::env(SPARES_FREE_ONLY)] && $::env(SPARES_FREE_ONLY))} {
         lappend nets [[buffer_output $inst] getNet]
       } elseif {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SCE"} {
         incr reached
+      } elseif {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SCE"} {
+        incr gates_reached
       }
     }
     set widest [expr {max($widest, $fanout)}]
   }
   result [expr {$reached == $flop_count && $widest <= $max_fanout}] \
     "scan_en reaches $reached of $flop_count flops through buffers, largest fanout $widest (limit $max_fanout)"
+  set gate_count 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      incr gate_count
+    }
+  }
+  result [expr {$gate_count > 0 && $gates_reached == $gate_count}] \
+    "scan_en reaches the test enable of $gates_reached of $gate_count clock gates"
 }
 
 # Spare clusters

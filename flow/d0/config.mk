@@ -13,3 +13,4 @@ export SETUP_SLACK_MARGIN = 0.45
 # Floorplan: C0's, with each channel's read register in front of its
 # memory (flow/d0/macros.tcl)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/d0/macros.tcl
+
