@@ -639,6 +639,43 @@ if {$b0} {
     [expr {$free_only ? "free " : ""}]]
 }
 
+# Reach of spare flops alone, reported only: the clusters are laid out for
+# the reach of a gate or a flop, and the repairs move the flops, which are
+# left free for the tree, away from their gates
+set flop_buckets {}
+foreach cell $cells {
+  if {[string match spare_*_flop [$cell getName]] && (!$free_only || [spare_is_free $cell])} {
+    set box [$cell getBBox]
+    dict lappend flop_buckets [list [expr {int(([$box xMin] + [$box xMax]) / 2 / $bucket)}] \
+      [expr {int(([$box yMin] + [$box yMax]) / 2 / $bucket)}]] \
+      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_farthest 0.0
+foreach cell $cells {
+  if {[string match spare_* [$cell getName]]} {
+    continue
+  }
+  set box [$cell getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set column [expr {int($x / $bucket)}]
+  set row [expr {int($y / $bucket)}]
+  set nearest Inf
+  for {set i -2} {$i <= 2} {incr i} {
+    for {set j -2} {$j <= 2} {incr j} {
+      set key [list [expr {$column + $i}] [expr {$row + $j}]]
+      if {[dict exists $flop_buckets $key]} {
+        foreach spare [dict get $flop_buckets $key] {
+          set nearest [expr {min($nearest, hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y))}]
+        }
+      }
+    }
+  }
+  set flop_farthest [expr {max($flop_farthest, [um $nearest])}]
+}
+puts [format "note  every cell within %.1f um of a spare flop" $flop_farthest]
+
 # B0: tie nets within the fanout limit, and full clusters over the lanes and
 # the drop table. A full cluster reaches a cell when its and4, or2 and nor2b
 # all lie within the spare reach.
