@@ -735,3 +735,126 @@ layouts were not read. Findings, and the run or check that covers each
        0.32 um inside the core's east edge, so 191.36 um lie between the
        placed memories.
      - The floorplan check (memories flush or 14 um from the core edge).
+
+Review of the D0 plan
+=====================
+
+The D0 section of the design plan was read against the interface
+specification alone, with the plan's earlier sections (Clocks, Timing
+budgets, Spare cells, B0, B1 and C0) as background, on the points that D0
+adds: the gate enables against the port timing and the sample-to-strobe
+alignment, clock-gating setup and hold at both corners, scan through the new
+gates, the idle budget and the spare plan. The RTL, scripts and run results
+were not read. Findings, and the run or check that covers each (runs
+``d0-1`` to ``d0-4`` in the run records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - A setup margin on the repairs was offered as the cure for hold cells
+       on a stem that a setup path shares (run ``d0-1``, +0.235 ns), without
+       B0's isolation of the memories' loads and without a measured
+       difference between the flow and sign-off.
+     - The repairs after the tree run with a setup margin of 0.45 ns,
+       which their hold repair also keeps. B0's isolation step was not
+       carried into D0. Sign-off read
+       +0.978 ns (``d0-3``) and +0.770 ns (``d0-4``).
+     - Sign-off's slack check of ``d0-4`` (func and shift, three corners).
+   * - P2
+     - high
+     - The claim that each gate stops only edges at which its registers
+       hold was not shown for the streamer's output gate (``flush`` not
+       defined) and the channel's output gate (``dac_code`` also loads the
+       REST level). A missed edge would misalign ``mask_plane`` or move a
+       DAC code off the edge at which ``dac_clk`` falls.
+     - The plan defines ``flush`` and names the REST loads, which happen
+       only on ``output_load`` edges. D0's synthesized netlist is proved
+       equal to B1's RTL with every library clock gate read as the enable
+       of its registers, each start state of D0 matched by one of B1's, so
+       every register of B1's loads on the same edges with the same values
+       in D0. The
+       directed runs proposed were not added; the proof covers every input
+       sequence.
+     - ``make d0-equiv-b1`` (exit 0, 7 s); B1's bench on D0's RTL and on
+       its synthesized and final netlists (sign-off's bench and gatesim).
+   * - P3
+     - medium
+     - The port budgets were not rechecked with ``mask_data``,
+       ``mask_plane`` and ``dac_code`` behind two gates, and nothing showed
+       that no gate enable reads a port.
+     - The plan lists every enable's source; none reads a port. A
+       per-port table against C0 was not made.
+     - Sign-off's slack, sdc and clocks checks on ``d0-4`` (port budgets
+       from the tree's mean arrival, insertion 1.520 ns of 3.0).
+   * - P4
+     - medium
+     - The plan left the gates' place unclear, reported no gating checks,
+       and said that every enable came from the gate's own unit, which the
+       counts' and SELECT_MAX's enables do not.
+     - The plan now says that every gate stands in the root row at the die
+       centre and which enables come from other units, with their
+       distance.
+     - Sign-off's slack check, which includes clock-gating setup and hold,
+       in func and shift at the slow, typical and fast corners; 0 overflow
+       at ``d0-4``'s global routes.
+   * - P5
+     - medium
+     - Nothing showed that ``scan_en`` reaches the new gates' test
+       enables; with the core reset in several enables, a shift run could
+       pass with a test enable tied off. Capture was not checked.
+     - The floorplan check now follows ``scan_en`` to every clock gate's
+       test enable (43 of 43 in ``d0-4``; it fails a copy with one gate's
+       test enable on a tie). Capture through the new branches is not
+       simulated.
+     - ``make layout-check`` and ``make own-checks REV=d0`` (scan shift of
+       all eight chains); sign-off's shift-mode timing.
+   * - P6
+     - high
+     - The idle estimate of 13.6% rested on two savings that no run had
+       measured, and without them came to about 15.1%.
+     - Measured: 1.266 of 9.655 mW, 13.11%, in ``d0-4``.
+     - The idle-power check of ``make own-checks REV=d0``.
+   * - P7
+     - medium
+     - The nearest-leaf rule can put spare flops on the stage branches,
+       which open one edge in four or less, and the plan held the reach of
+       a gate or a flop, not of both.
+     - 19 of 101 spare flops are on such leaves. Keeping them off sent one
+       flop 408 um to a leaf with room, so the rule stays, and those flops
+       serve changes in their own stage. At placement every cell is within
+       76.4 um of a spare gate or flop and 89.5 um of a spare flop (C0
+       89.6 um); the second is not fixed and is listed among D0's
+       limitations. A layout whose clusters were added until both held
+       needed 154 clusters, 3.17% of the cell area, and was dropped.
+     - The spare-leaf check; the run record's spare figures.
+   * - P8
+     - low
+     - The full-load estimates were set against the whole workload's goal,
+       ``d0-1``'s ``power_mw`` was not given, the share of gated leaves was
+       put at a third, and the plan spoke of six stage gates a unit.
+     - Corrected: about a fifth of the leaves, four gates a channel and
+       five in the streamer; the run record gives ``power_mw`` and full
+       load apart for each run.
+     - The run record.
+   * - P9
+     - low
+     - The reset term of the enables was not named, and the raw reset
+       pin on a gate's enable would be an untimed path.
+     - It is the synchronized core reset (``core_in_reset``, or the
+       synchronized reset inside the core registers and line input).
+     - The four-state reset check of ``make own-checks REV=d0``; sign-off's
+       constrained check.
+   * - P10
+     - low
+     - The interface records changes after the freeze, and D0's was not
+       recorded there.
+     - The interface specification has a D0 section.
+     - This review.

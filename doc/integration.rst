@@ -8,9 +8,10 @@ same port budgets: A0, the frozen block, and A1, its metal-only respin with
 two changes, both at 137.5 MHz, B0, a 165 MHz grade with A1's function on a
 layout of its own, and B1, B0's metal-only respin. A fifth, C0, has B1's
 function at 137.5 MHz in a smaller outline, with A0's ports on the same edges
-in the same order. A chip carries one of them. This note gives chip
+in the same order, and a sixth, D0, is C0 with clock gates for power in C0's
+footprint. A chip carries one of them. This note gives chip
 integration what it needs to place, connect, time, test and bring up each of
-them; the differences of B0, B1 and C0 are in their own sections below. Port
+them; the differences of B0, B1, C0 and D0 are in their own sections below. Port
 functions and registers are in *ginseng-hdc interface*, and the floorplan, budgets and the
 way A1 and B0 are built in *ginseng-hdc design plan*.
 
@@ -586,6 +587,93 @@ the narrower core where A0 has 26 of each, with Metal5 straps over the SRAM
 strips and Metal1 rails below. TopMetal2 stays free for the chip grid. C0's
 own sign-off run on the layout of run ``c0-2`` gives a worst static drop of
 0.06% on ``VDD`` and 0.05% on ``VSS``.
+
+D0, the low-power grade
+=======================
+
+D0 drops into C0's place on the chip. Its ports, pin shapes, pin places,
+pin order and outline are C0's, which its sign-off holds against C0's final
+layout (``[frozen]`` with ports, pins, pin order and outline), and its
+ports and registers behave as C0's do, cycle for cycle, at 137.5 MHz. Its
+RTL is C0's with clock gates added for power (*ginseng-hdc interface*, D0),
+and its placement, clock tree and routing are its own. ``make d0`` builds
+it in ``build/d0``; its sign-off configuration is
+``signoff/ginseng_hdc_d0.toml``.
+
+D0's views
+----------
+
+``make handoff-views`` writes D0's views into ``build/handoff/d0/``, and
+``make handoff`` copies in the reports of its sign-off run
+(``build/signoff/ginseng_hdc_d0``) and of its idle-power check. The
+read-back check holds D0's abstract to C0's: the same outline, pins, pin
+shapes and order, obstructions aside. The chip floorplan therefore needs no
+change for D0; its timing does. The port timing of D0's views against C0's,
+each figure at the entry for the smallest slew and load of its table, 730
+delay and constraint figures at each corner, D0's from run ``d0-4`` and
+C0's from run ``c0-2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Median change
+     - 90th percentile
+     - Largest
+   * - slow
+     - 0.139 ns
+     - 0.285 ns
+     - 0.580 ns
+   * - typical
+     - 0.081 ns
+     - 0.165 ns
+     - 0.348 ns
+   * - fast
+     - 0.047 ns
+     - 0.100 ns
+     - 0.216 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner (ns)
+     - D0
+     - C0
+   * - ``mask_data[0]`` clock-to-output
+     - 1.858
+     - 1.718
+   * - ``dac_sample[0]`` clock-to-output
+     - 2.379
+     - 1.915
+   * - ``ahb_hrdata[0]`` clock-to-output
+     - 1.157
+     - 1.227
+   * - ``line_data[0]`` setup
+     - -0.511
+     - -0.309
+   * - ``mask_ready`` setup (falling input)
+     - 0.912
+     - 1.351
+   * - ``scan_out[0]`` clock-to-output
+     - 2.241
+     - 1.661
+
+The DAC outputs move most, about 0.55 ns later at the slow corner, because
+``dac_code`` now sits behind the channel's output gate on a branch of its
+own from the die centre, and ``scan_out[0]`` 0.58 ns later, whose last flop
+stands elsewhere. Both stay within the block's output budgets, which
+sign-off checks. A chip timed with C0's views must be timed again with D0's.
+
+Power, test and supplies
+------------------------
+
+D0 draws 8.02 mW on the testbench's workload at the typical corner (C0
+12.13 mW), 9.655 mW printing at full load and 1.266 mW idle (C0 15.124 and
+1.591 mW), from the sign-off run and the idle-power check on ``d0-4``. Its
+eight chains keep the ports, clocks and shift rate, with 4,500 flops in
+D0's own order (``scan_chains.txt``); ``scan_en`` opens the 23 new gates as
+it opens the others. The SRAM test pins are tied as in C0 and the supply
+grid is C0's.
 
 Supplies and grid
 =================

@@ -666,3 +666,21 @@ stepping (``p`` and ``c`` both 3) never meets the downgrade, because it needs
 ``p`` = 3. A line under STATE_INIT starts every nozzle ready with ``n`` = 0,
 so it is never downgraded unless DRY is 0, in which case every nozzle with
 code 3 is downgraded. A blank line (``c`` = 0) never is.
+
+D0, the low-power grade
+=======================
+
+D0 behaves exactly as B1 at every port, in every cycle, at C0's clock of
+137.5 MHz, with C0's ports, pin places and outline. Its one change after
+the freeze is ``eco/d0_power.patch``, applied after B1's: clock gates,
+through the existing clock gate, on registers that already hold their value
+in the cycles that the gates stop (each channel's multiply, scale, offset
+and output stages, the streamer's queue entries and output registers,
+SELECT_MAX, and the line input's beat and late counts). The reason is D0's
+power target: at most 9.7 mW on the testbench's workload at the typical
+corner, with idle standard-cell power at most 15% of printing. No register,
+register field, reset value or memory access changes, and software written
+for B1 (or C0) runs on D0 unchanged.
+
+With ``scan_en`` high every gate is open, as A0's are, so the scan chains
+shift through the new branches.

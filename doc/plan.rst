@@ -1448,7 +1448,7 @@ share of the tree's leaves. The goal needs 2.43 mW off C0's 12.13.
 
    * - Change
      - Registers
-     - Estimate, full load
+     - Estimate, workload
      - Estimate, idle
    * - stage gates in each channel (product, scale, offset, output)
      - 396
@@ -1467,7 +1467,7 @@ share of the tree's leaves. The goal needs 2.43 mW off C0's 12.13.
      - -0.08 mW
      - -0.08 mW
 
-That is about 3.6 mW at full load, 1.2 mW more than the goal needs. The
+That is about 3.6 mW on the workload, 1.2 mW more than the goal needs. The
 first two changes cut full-load power by about a third and leave idle
 power as it is, so the idle ratio rises from C0's 10.5% to about 16%. The
 last two, and the place of the stage gates in the tree, are there to bring
@@ -1521,24 +1521,38 @@ the register would have held its value.
      - ``beat_count``, ``late_count``
 
 The gates whose registers have an asynchronous reset also open during the
-core reset, as A0's engine gates do, so that a simulation whose reset net
-starts low still resets them. The streamer's output gate leaves
-``mask_ready`` out of its enable: the output registers still take a word
-only when it is taken, through their own enable, and the port's 3.3 ns
-budget does not reach a gate at the root of the tree. Every enable comes
-from registers of the same unit, one or two gates deep.
+core reset, as A0's engine gates do, because a simulation whose reset net
+starts low shows no falling edge and would leave those registers unknown.
+The reset term is the synchronized core reset (``core_in_reset``, the
+inverse of ``u_core_reset_sync``'s output), which is timed to the core
+clock. The streamer's output gate leaves ``mask_ready`` out of its enable:
+the output registers still take a word only when it is taken, through
+their own enable, and the port's 3.3 ns budget does not have to reach a
+gate. ``flush`` is the streamer's own decode of a strobe, a pre-send point
+or the sequencer's ``stream_clear``; in a flush, and while nothing is
+offered, the output registers' next value is their own, so the gate may
+stay shut. The stage enables are registers of their own channel
+(``word_token``, ``multiply_token``, ``scale_token``) and the sequencer's
+``output_load``, on which ``dac_code`` also loads the REST level. The
+streamer's come from its own registers and the sequencer's strobe and
+pre-send registers. ``select_done`` and ``selection_start`` are the
+sequencer's, ``sheet_clear`` a decode of its registers, and the SELECT_MAX
+write the core registers' own decode. No enable reads a port.
 
-The six stage gates of a unit stand behind the unit's gate, at the top of
-the unit's branch, and not beside the unit gates at the root. Run ``d0-1``
-put them at the root first: each then drew a trunk of its own from the die
-centre, and their 21 clock pins and the leaves that feed the root row ran
-in idle, about 0.15 mW, which is a tenth of idle power. Behind the unit's
-gate they stop with it, and the unit's trunk, which its other registers
-need anyway, carries their clock to the channel. So each stage gate is the
-root of its stage's branch, every buffer of that branch is behind it, and
-its clock pin runs only while the unit's gate is open. The two gates on the
-free clock (``select_max`` and the counts) stand where the placer puts them,
-beside their registers.
+The floorplan places every gate whose clock comes from ``core_clk``,
+directly or through another gate, in one row at the die centre beside the
+tree's root (A0's ``flow/clock_gates.tcl``). So the new gates stand at the
+root too, and each drives its own branch from there to its registers. The
+channel's and streamer's new gates take their clock from their unit's
+gate, two sites away in the same row, and not from the core clock. Run
+``d0-1`` clocked them from the core clock: their 21 clock pins and the
+leaves that feed the root row then ran in idle, about 0.15 mW, a tenth of
+idle power. Behind the unit's gate they stop with it. The gates on the
+free clock (``select_max`` and the counts) take the core clock. Each enable
+reaches the row at the centre over up to 900 um, and the gates' clock
+arrives about 0.4 ns after the root, so the enable paths have some 5 ns at
+the slow corner, which sign-off's gating checks hold in both modes and at
+every corner.
 
 With scan shifting, ``scan_en`` opens every gate through its test enable,
 as it does A0's, so every chain shifts through the new branches.
@@ -1549,9 +1563,9 @@ Clock tree
 The tree keeps C0's settings, clusters of 8 (Liberty's fanout limit of 8
 on IHP binds them) and a skew bound of 0.15 ns, and the root gates stay in
 their row at the die centre. The new gates are sinks of their unit's branch
-and roots of their own, so the tree builder balances them like A0's memory
-gates. We expect about the same number of buffers, with a third of the
-leaves behind a gate that opens one edge in four or less.
+and roots of their own. We expect about the same number of buffers, with
+about a fifth of the leaves (736 of 4,500 registers) behind a gate that
+opens one edge in four or less.
 
 Timing and the setup margin
 ---------------------------
@@ -1559,11 +1573,12 @@ Timing and the setup margin
 Sign-off must read at least 0.3 ns of setup slack at the slow corner in
 func. Run ``d0-1`` read 0.235 ns on a host read (``u_core_regs.sample_addr[0]``
 to ``reg_rdata``), because hold repair put three delay cells on the stem
-that also feeds the channels' memory masks. D0's layout repairs setup to a
-margin of 0.45 ns and hold to C0's 0.1 ns, so hold repair can no longer
-spend the setup margin; the 0.15 ns over sign-off's 0.3 ns covers the
-difference between the flow's estimate and extraction that C0 showed. No
-sizing recovery is run, so nothing else spends slack either.
+that also feeds the channels' memory masks. D0's layout repairs after the
+tree with a setup margin of 0.45 ns, which the same call's hold repair
+keeps too, and hold with C0's 0.1 ns. The 0.15 ns over sign-off's 0.3 ns
+is a guess at the difference between the flow's wire estimate and
+extraction, which sign-off then measures. No sizing recovery is run, so
+nothing else spends slack.
 
 Idle budget
 -----------
@@ -1590,8 +1605,11 @@ in a lane that needs a register outside selection (a sticky status or a
 host-written bit, as A1's and B1's were): without them such a change would
 take a flop behind the selection gate and a new gate from spare cells, or a
 flop hundreds of um away. The budget above has room for them, so D0 keeps
-them. C0 left nine spare flops more than 80 um from their clock leaf, the
-farthest 219.5 um; D0 must have none farther.
+them. Every other spare flop takes its nearest leaf with room after the
+tree, as in B0 and C0, which can be a leaf behind one of D0's new gates; a
+flop there serves a change in that stage. C0 left nine spare flops more
+than 80 um from their clock leaf, the farthest 219.5 um; D0 must have none
+farther.
 
 Checks
 ------
@@ -1612,3 +1630,44 @@ Checks
   estimate and slow-corner timing, before detailed routing.
 * ``make handoff`` writes D0's views and holds its ports and pin order to
   C0's.
+
+As built
+--------
+
+Run ``d0-4`` is D0 (run record *D0: the low-power grade*). The layout is
+C0's, with one change the plan did not foresee: each channel's 64 read
+register bits are fenced in three rows in front of their memory's pins
+(``flow/d0/macros.tcl``). Without them the placer drew whole channels away
+from their memories, a DAC channel's 128 read buses left through its mouth,
+and global routing overflowed there (runs ``d0-2`` and ``d0-3``). With them
+both global routes read 0 overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C0 (``c0-2``)
+     - D0 (``d0-4``)
+   * - sign-off ``power_mw``
+     - 12.13
+     - 8.02
+   * - registers, tree buffers, gates, logic, memories (mW)
+     - 7.43, 4.01, 0.05, 0.42, 0.21
+     - 4.51, 2.78, 0.11, 0.42, 0.21
+   * - full load and idle (mW), ratio
+     - 15.124, 1.591, 10.52%
+     - 9.655, 1.266, 13.11%
+   * - setup (slow), hold (fast)
+     - +0.987, +0.043 ns
+     - +0.770, +0.079 ns
+   * - tree buffers, clock gates
+     - 754, 20
+     - 849, 43
+   * - insertion at the slow corner
+     - 1.347 ns
+     - 1.520 ns
+
+The changes saved what the plan estimated or more: 1.55 mW in the
+channels' registers, 1.15 mW in the streamer's, 1.20 mW in the tree and
+0.18 mW in the core registers and the line input, for 0.06 mW of new gates.
+

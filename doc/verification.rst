@@ -474,3 +474,61 @@ Known weaknesses of C0's checks:
   for what a metal change in a lane would need.
 * Nine spare flops lie more than 80 um from their clock leaf (the farthest
   219.5 um); no check limits that distance.
+
+D0
+==
+
+D0's RTL is B1's with ``eco/d0_power.patch``, and its bench is B1's,
+unchanged. In D0's sign-off (run ``d0-4``, core clock at 7.272 ns) all
+twelve runs pass on the RTL, and all of them on the synthesized and final
+netlists from three random starts and from all ones (gatesim, 24 items),
+with 213 selection cycles for eight lanes. The draw caught 29 of 30 (27
+failed runs, 2 hangs) and 20 of 20 in control logic (18 and 2). The one
+survivor is A0's ``host_start`` stuck at 1, whose reason stands in the
+table above; ``rest_level`` without reset, which C0's draw left undecided,
+was proved equivalent here. One control mutant, an entry register's own
+enable stuck at 1 inside its gated branch, was set aside by sign-off's
+rule, since the gate in front of it already opens on exactly that
+condition. Coverage is 100% of lines and 97.4% of branches (343 of 352), with
+C0's four uncovered branches and five new ones. The new ones are
+the ``else`` arms of the enables that the gated registers keep (the
+channels' product, scale, offset and output stages and the streamer's
+queue entries): the gate stops the clock whenever the enable is low, so the
+arm never runs. The registers keep their enables so that the RTL reads as
+B1's and each gate proves as its registers' enable.
+
+The proofs:
+
+* D0's synthesized netlist equals D0's RTL (``make d0-equiv-synth``), and
+  its final netlist, scan held off, equals D0's RTL (``make d0-equiv``).
+* D0's synthesized netlist equals B1's RTL with each library clock gate
+  read as the enable of its registers (``make d0-equiv-b1``, the reference
+  that C0's synthesis writes, no synthesis hints, each start state of D0
+  matched by one of B1's). With the first proof this shows that D0's RTL
+  loads every register of B1's on the same edges with the same values. It
+  took 7 s. On a copy whose product gates took the scale stage's token it
+  ended without an answer (exit 2) after 586 s, which counts as a failure.
+* The patch changes no memory input, enable or address, so no memory
+  needs a proof or an assertion of its own.
+
+``make own-checks REV=d0`` runs A0's own checks on D0 with C0's outline
+targets: the four-state reset check, the floorplan check (which now also
+follows ``scan_en`` to every clock gate's test enable, 43 of 43, and failed
+a copy with one gate's test enable on a tie), clock insertion (1.520 ns)
+with the ungated spare flop of the core registers and of each lane, TopMetal2,
+idle power with D0's own activity (13.11%), the shift of all eight chains
+through the new branches, the spare-leaf check and the free-spare test on
+D0's routed database. The ungated-flop rule now also measures a lane from
+the nearest point outside the memory keep-outs when the centre of its
+registers falls under a line buffer; it failed lane 4 of D0's layout before
+that, and it fails a copy of the layout with two lanes' flops renamed away.
+
+Known weaknesses of D0's checks:
+
+* Capture through the new branches is not simulated; the shift of every
+  chain and sign-off's shift-mode timing are.
+* At placement every cell is within 76.4 um of a spare gate or flop but up
+  to 89.5 um of a spare flop (C0 89.6 um); the floorplan check holds the
+  first and only reports the second.
+* 19 spare flops hang on leaves behind D0's new gates, which open one edge
+  in four or less.

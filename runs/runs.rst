@@ -270,3 +270,42 @@ the fast corner.
      - 0
      - 568,123, 568,123, 560,459, 560,459, 559,082
      - 12_c0
+   * - d0-1
+     - D0, stage gates at the root; timing, power and idle checks of sign-off
+       and the own checks
+     - +0.235
+     - 0
+     - +0.050
+     - not judged
+     - not run
+     - not read
+     - 13_d0
+   * - d0-2
+     - D0, gates behind their units and on the free clock; placement and
+       global route
+     - not read
+     - not read
+     - not read
+     - 8 (placement), 9 (after the tree)
+     - not run
+     - not read
+     - 13_d0
+   * - d0-3
+     - D0, with DAC channel mouths of 60 um; timing and power of sign-off
+     - +0.978
+     - 0
+     - +0.063
+     - 0 (placement), 5 (after the tree)
+     - not run
+     - not read
+     - 13_d0
+   * - d0-4
+     - D0, read registers fenced at their memories; whole sign-off with
+       record
+     - +0.770
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 554,497
+     - 13_d0

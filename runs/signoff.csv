@@ -84,3 +84,20 @@ ginseng_hdc_c0,setup_slack_ns,0.986726
 ginseng_hdc_c0,synth_cells,26195
 ginseng_hdc_c0,timed_endpoints,22604
 ginseng_hdc_c0,wire_length_um,2.35081e+06
+ginseng_hdc_d0,bench_lanes,8
+ginseng_hdc_d0,bench_select_cycles,213
+ginseng_hdc_d0,cell_area_um2,554497
+ginseng_hdc_d0,core_area_um2,2.06977e+06
+ginseng_hdc_d0,die_area_um2,2.13386e+06
+ginseng_hdc_d0,excepted_endpoints,2996
+ginseng_hdc_d0,exceptions,18
+ginseng_hdc_d0,hold_slack_ns,0.078632
+ginseng_hdc_d0,max_delays_ns,47.272
+ginseng_hdc_d0,multicycles,5
+ginseng_hdc_d0,period_ns,7.272
+ginseng_hdc_d0,power_mw,8.02049
+ginseng_hdc_d0,select_cycles_per_lane_budget,1704
+ginseng_hdc_d0,setup_slack_ns,0.769702
+ginseng_hdc_d0,synth_cells,26277
+ginseng_hdc_d0,timed_endpoints,22650
+ginseng_hdc_d0,wire_length_um,2.44015e+06
