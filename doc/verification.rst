@@ -523,6 +523,12 @@ the nearest point outside the memory keep-outs when the centre of its
 registers falls under a line buffer; it failed lane 4 of D0's layout before
 that, and it fails a copy of the layout with two lanes' flops renamed away.
 
+CI (``.ci/run``, ``make ci``) now also synthesizes D0, proves its netlist
+against D0's RTL and B1's, places it with the floorplan check and runs
+``signoff --early`` on it. A whole CI run on a clean clone of commit
+f7047fc with an empty home took 935 s (15.6 minutes), and its D0 netlist
+and placed DEF were byte for byte those of the workspace.
+
 Known weaknesses of D0's checks:
 
 * Capture through the new branches is not simulated; the shift of every
