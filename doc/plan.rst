@@ -1544,7 +1544,7 @@ directly or through another gate, in one row at the die centre beside the
 tree's root (A0's ``flow/clock_gates.tcl``). So the new gates stand at the
 root too, and each drives its own branch from there to its registers. The
 channel's and streamer's new gates take their clock from their unit's
-gate, two sites away in the same row, and not from the core clock. Run
+gate in the same row, and not from the core clock. Run
 ``d0-1`` clocked them from the core clock: their 21 clock pins and the
 leaves that feed the root row then ran in idle, about 0.15 mW, a tenth of
 idle power. Behind the unit's gate they stop with it. The gates on the

@@ -76,12 +76,12 @@ Runs
      - 8.23
      - 1.266 / 9.655 (13.11%)
 
-``d0-1`` was run before the plan was written, and so showed that the
-stage gates alone met the power goal and broke the idle limit. ``d0-2``
+``d0-1`` was run before the plan was written; it showed that the stage
+gates alone met the power goal and broke the idle limit. ``d0-2``
 went to GDS in the same make call before its global route was read; it was
 not judged further. ``d0-4`` is D0.
 
-Five more layouts after ``d0-4`` tried to bring the lanes' ungated spare
+Four more layouts after ``d0-4`` tried to bring the lanes' ungated spare
 flops nearer their registers, to keep spare flops off the stage branches
 and to give every cell a spare flop within 80 um (below, Spare flops);
 none was kept, and a rerun of ``d0-4``'s settings gave its DEF byte for
@@ -228,8 +228,8 @@ margin for a later metal change holds. ``d0-1`` read +0.235 ns on a host
 read (``u_core_regs.sample_addr[0]`` to ``reg_rdata``) through three hold
 delay cells, 1.5 ns together, that hold repair had put on the stem that
 also feeds the channels' memory masks. With the repairs' setup margin at
-0.45 ns no hold cell stands on a path with less setup slack than that in
-``d0-3`` and ``d0-4``.
+0.45 ns, no path in func has less setup slack than that in ``d0-3`` and
+``d0-4``, hold cells or not.
 
 Clock tree
 ==========
