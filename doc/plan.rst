@@ -1549,10 +1549,11 @@ gate in the same row, and not from the core clock. Run
 leaves that feed the root row then ran in idle, about 0.15 mW, a tenth of
 idle power. Behind the unit's gate they stop with it. The gates on the
 free clock (``select_max`` and the counts) take the core clock. Each enable
-reaches the row at the centre over up to 900 um, and the gates' clock
-arrives about 0.4 ns after the root, so the enable paths have some 5 ns at
-the slow corner, which sign-off's gating checks hold in both modes and at
-every corner.
+reaches the row at the centre over up to 900 um and must arrive before the
+gate's clock, which comes well before the registers' own. Sign-off's
+gating checks hold them in both modes and at every corner; in ``d0-4`` none
+reads below the block's worst setup slack (+0.770 ns at the slow corner) or
+worst hold slack (+0.079 ns at the fast one).
 
 With scan shifting, ``scan_en`` opens every gate through its test enable,
 as it does A0's, so every chain shifts through the new branches.
