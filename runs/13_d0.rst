@@ -229,7 +229,11 @@ read (``u_core_regs.sample_addr[0]`` to ``reg_rdata``) through three hold
 delay cells, 1.5 ns together, that hold repair had put on the stem that
 also feeds the channels' memory masks. With the repairs' setup margin at
 0.45 ns, no path in func has less setup slack than that in ``d0-3`` and
-``d0-4``, hold cells or not.
+``d0-4``, hold cells or not. ``d0-4``'s worst path is the same host read
+(``u_core_regs.sample_addr[0]`` to ``reg_rdata[7]``), still through two
+delay cells (1.0 ns) on that stem; the cause stays, and the margin holds.
+The worst hold path runs from the line input's ``input_data[4]`` into line
+buffer 0 at the fast corner.
 
 Clock tree
 ==========
