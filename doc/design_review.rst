@@ -765,8 +765,9 @@ were not read. Findings, and the run or check that covers each (runs
        difference between the flow and sign-off.
      - The repairs after the tree run with a setup margin of 0.45 ns,
        which their hold repair also keeps. B0's isolation step was not
-       carried into D0. Sign-off read
-       +0.978 ns (``d0-3``) and +0.770 ns (``d0-4``).
+       carried into D0, so the cause stays: ``d0-4``'s worst path is the
+       same host read through two delay cells (1.0 ns) on the shared stem.
+       Sign-off read +0.978 ns (``d0-3``) and +0.770 ns (``d0-4``).
      - Sign-off's slack check of ``d0-4`` (func and shift, three corners).
    * - P2
      - high
