@@ -271,8 +271,8 @@ own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift 
 # Every result from a clean checkout to GDS for A0, A1, B0, B1, C0 and D0,
 # with the hand-off views, then the six whole sign-off runs, the project's own
 # checks on each, and the hand-off reports. A0 and A1 must rebuild to release
-# 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's and C0 to release
-# 1.3's. A failing check fails the target after all have run. The six runs go
+# 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's, C0 to release 1.3's
+# and D0 to release 1.4's. A failing check fails the target after all have run. The six runs go
 # side by side on a share of the cores each (2 for A0 to B1, 3 for C0 and D0,
 # 14 of 15), but one after the other on more cores when they renew the
 # record, which all of them write. The own checks of A0 then A1, of B0 then
@@ -293,6 +293,7 @@ signoff:
 	sha256sum -c runs/release-1.1.sha256
 	sha256sum -c runs/release-1.2.sha256
 	sha256sum -c runs/release-1.3.sha256
+	sha256sum -c runs/release-1.4.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
