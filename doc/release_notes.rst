@@ -17,6 +17,11 @@ longer rebuilds to the same DEF fails sign-off.
      - Versions
      - Release run
      - DEF digests
+   * - 1.4
+     - 5c0e4dd
+     - A0, A1, B0, B1, C0, D0
+     - 7,121 s
+     - ``runs/release-1.4.sha256`` (D0)
    * - 1.3
      - 2bfb572
      - A0, A1, B0, B1, C0
@@ -37,6 +42,65 @@ longer rebuilds to the same DEF fails sign-off.
      - A0, A1
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
+
+Release 1.4
+===========
+
+Release 1.4 adds D0, the low-power grade, to A0, A1, B0, B1 and C0 and is
+declared on commit 5c0e4dd. D0 carries C0's function, outline, pins and
+pin order with 23 clock gates added for power, and draws 8.02 mW on the
+testbench's workload at the typical corner against C0's 12.13 mW. ``make
+signoff SIGNOFF_ARGS=--release`` on a clean checkout of that commit, with an
+empty ``build/``, an empty home and the locked files beside it, ended with
+exit 0 after 7,121 s (119 minutes, on 2026-12-27):
+
+* A0's and A1's DEFs equal to release 1.0's, B0's to release 1.1's, B1's to
+  release 1.2's and C0's to release 1.3's (``runs/release-1.*.sha256``), and
+  D0's equal to run ``d0-4``'s (SHA-256 5137aa82...2beb, now
+  ``runs/release-1.4.sha256``);
+* ``signoff run --release``, the six runs side by side on 2 threads each
+  for A0 to B1 and 3 for C0 and D0: **SIGNOFF PASS ginseng_hdc** (30 checks
+  passed), **SIGNOFF PASS ginseng_hdc_a1** (31), **SIGNOFF PASS
+  ginseng_hdc_b0** (31), **SIGNOFF PASS ginseng_hdc_b1** (31), **SIGNOFF
+  PASS ginseng_hdc_c0** (31) and **SIGNOFF PASS ginseng_hdc_d0** (31), each
+  with its lock check and its record check 19 of 19 against
+  ``runs/signoff.csv``, and nothing pending;
+* every own check on the six versions, with clock insertion of 1.489,
+  1.490, 1.783, 1.786, 1.347 and 1.520 ns and idle power of 11.12%, 11.13%,
+  10.01%, 10.04%, 10.52% and 13.11%, and on D0 the floorplan check with
+  C0's outline targets and every clock gate's test enable on ``scan_en``,
+  the ungated spare flop of the core registers and of each lane, the
+  spare-leaf check and the free-spare test;
+* the proofs of the six netlists against their RTL, D0's synthesized netlist
+  against B1's RTL with the clock gates read as enables, and the base-layer
+  XORs of A0 and A1 and of B0 and B1 through Cont, each empty;
+* the hand-off (``build/handoff/``) of the six versions, each read back,
+  D0's abstract held to C0's (the same outline and pins).
+
+D0 was signed off in run ``d0-4`` (with ``--record``, 30 passed, nothing
+pending), with a frozen table against C0 that keeps the ports, pins, pin
+order and outline. Full-load printing draws 9.655 mW and idle 1.266 mW
+(13.11%), against C0's 15.124 and 1.591 mW. Its worst setup path is a host
+read from ``u_core_regs.sample_addr[0]`` to ``reg_rdata[7]`` (+0.770 ns,
+over the 0.3 ns kept for a later metal change), its worst hold path the
+line input's ``input_data[4]`` into line buffer 0 (+0.079 ns); the static
+drop is 0.049% and the insertion delay 1.520 ns. The run record *D0: the
+low-power grade* gives each change with the power it saved.
+
+Known limitations, none failing a check (*ginseng-hdc verification*):
+
+* A spare flop is up to 89.5 um from a cell at placement (C0 89.6 um);
+  every cell has a spare gate or flop within 76.4 um.
+* 19 of D0's 101 spare flops hang on leaves behind its new gates, which
+  open one edge in four or less.
+* Capture through the new gated branches is not simulated.
+* D0's worst setup path still passes two hold delay cells (1.0 ns) on a
+  stem shared with the channels' memory masks.
+* D0's timing views differ from C0's by up to 0.58 ns at slow
+  (``scan_out[0]``, and the DAC outputs by 0.55 ns), so a chip timed with
+  C0's views must be timed again (*ginseng-hdc integration*, D0).
+
+The limitations of releases 1.3, 1.2, 1.1 and 1.0 still hold.
 
 Release 1.3
 ===========
