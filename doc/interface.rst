@@ -684,3 +684,79 @@ for B1 (or C0) runs on D0 unchanged.
 
 With ``scan_en`` high every gate is open, as A0's are, so the scan chains
 shift through the new branches.
+
+E0, the 2,560-nozzle derivative
+===============================
+
+E0 drives one head of 2,560 nozzles at the same 40 kHz, at C0's clock of
+137.5 MHz. Its function is D0's with the head's size doubled, built by
+``eco/e0_size.patch`` after D0's change. Six memories double in depth: both
+line buffers (512 x 16), both state banks and both mask buffers (512 x 64).
+The sample memories stay at 256 x 64, since a waveform does not depend on the
+head. No port changes, no register or field is added, removed or widened,
+and every reset value stays. Software written for D0 runs on E0 once it
+sends 160-beat lines and keeps the longer host rules below.
+
+Every rule of this document holds for E0 with the figures of the following
+table in place of D0's. Each figure scales with the head. Nothing else
+differs at the ports or registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - D0
+     - E0
+   * - Nozzles
+     - 1,280
+     - 2,560
+   * - Beats in a line (nozzles ``16b`` to ``16b + 15`` in beat ``b``)
+     - 80
+     - 160
+   * - Beats in a plane (blocks 0 up to)
+     - 20 (19)
+     - 40 (39)
+   * - Beats of planes 8, 9 and 0 at a pre-send, a deadline fallback, a
+       stop and after a core reset
+     - 60
+     - 120
+   * - End window: the deadline is the edge on which sample
+       LINE_PERIOD - W would leave, and a boundary at sample
+       LINE_PERIOD - W or later sends no strobe
+     - W = 16 (64 cycles)
+     - W = 32 (128 cycles)
+   * - Selection time, every line, eight lanes (four lanes)
+     - 213 (335)
+     - 413 (655)
+   * - Selection bound, ``6,720 / LANES`` for E0
+     - 420 (840)
+     - 840 (1,680)
+   * - Host keeps boundary 7, or channel 0's end of waveform, before the line
+       end by at least
+     - 20 DAC periods
+     - 35 DAC periods
+   * - Host keeps LINE_PERIOD at least
+     - 160
+     - 320
+
+The end window doubles with the pre-send, from 64 cycles for 60 beats to 128
+for 120. The host's margin after boundary 7 holds the pre-send's beats, up to
+16 cycles of ``mask_ready`` low and 4 cycles of the streamer's latency: 80
+cycles in D0 and 140 (35 DAC periods) in E0. A line of 40 kHz
+(LINE_PERIOD 859, 3,436 cycles) holds the line input (160 beats, at most one
+in two cycles, so at least 320 cycles), a selection of 413 cycles and ten
+planes of 40 beats (400 cycles), each in its own line slot (see Line
+schedule).
+
+Selection takes 320 rows of eight nozzles. With eight lanes every row takes
+one cycle and every block of eight rows two more for the transposer's
+writes, so a selection takes 320 + 80 + 13 = 413 cycles. With four lanes every
+row takes two passes, 640 + 15 = 655 cycles. SELECT_MAX (16 bits), the
+late-line count (up to 255) and LINE_PERIOD (10 bits, 859 for 40 kHz) need no
+more bits. The sample-to-strobe alignment stays as in Boundaries and strobes:
+a boundary sample and its strobe leave on the same edge, five cycles after
+the sample read.
+
+The memories' depth is not visible at the ports. Rows 320 to 511 of the state
+banks and line buffers, and words 400 to 511 of the mask buffers, are never
+addressed.
