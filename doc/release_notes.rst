@@ -136,12 +136,13 @@ after 6,168 s (103 minutes, on 2026-12-26):
   C0's held to A0's in its 269 ports, their edges and their order.
 
 C0 was signed off in run ``c0-2`` (with ``--record``, 30 passed, nothing
-pending), with a frozen table against A0 that keeps the ports and their
-order. Its worst setup path is the mask stream's ``mask_ready`` into the
-streamer (+0.987 ns), its worst hold path lane 4's state write-back into
-``u_state_bank0`` (+0.043 ns); the static drop is 0.056% and the insertion
-delay 1.347 ns. The run record *C0: the cost-down layout* gives the channel
-study, the floorplans tried and the congestion by channel.
+pending) on its layout of commit 1665a5c, with a frozen table against A0
+that keeps the ports and their order. Its worst setup path is the mask
+stream's ``mask_ready`` into the streamer (+0.987 ns), its worst hold path
+lane 4's state write-back into ``u_state_bank0`` (+0.043 ns); the static drop
+is 0.056% and the insertion delay 1.347 ns. The run record *C0: the
+cost-down layout* gives the channel study, the floorplans tried and the
+congestion by channel.
 
 Known limitations, none failing a check (*ginseng-hdc verification*):
 
@@ -191,8 +192,9 @@ home, ended with exit 0 after 5,746 s (96 minutes, on 2026-12-26):
   equal to A0's in abstract.
 
 B1 was signed off at 165 MHz in run ``b1-3`` (with ``--record``, 30 passed,
-nothing pending) with a frozen table against B0 that keeps ports, placement,
-base layers, clock tree, pins, pin order and outline without exception. Its
+nothing pending), on the layout that the ECO scripts of commit 3136dd4
+build, with a frozen table against B0 that keeps ports, placement, base
+layers, clock tree, pins, pin order and outline without exception. Its
 worst setup path runs from the bank select through lane 1's new gates into
 the index register (+0.196 ns), and its worst hold path is B0's, lane 2's
 state write-back into ``u_state_bank0`` (+0.058 ns). DRY_DOWNGRADE is held by
@@ -258,6 +260,8 @@ Release runs).
 Known limitations, none failing a check (*ginseng-hdc verification*):
 
 * B0 measures spare reach to spare gates and flops alone.
+* A spare flop is up to 91.3 um from a cell at placement, over 80 um,
+  although every cell has a spare gate or flop within 75.6 um.
 * 111 of B0's 113 spare flops are on gated branches, since each takes its
   nearest clock leaf.
 * The synchronizers' MTBF at 165 MHz was not computed.
@@ -293,7 +297,9 @@ after its first sign-off (run ``route-4``), when a review found that the
 kit's decaps do not break M1.b as had been held. A1 is built on it by two ECO
 steps from 9 and 24 of A0's spare cells. Both passed the whole sign-off in
 the ``func`` and ``shift`` modes at the slow, typical and fast corners (run
-record *Sign-off of A0 (decaps) and of A1*).
+record *Sign-off of A0 (decaps) and of A1*). A0's rows in
+``runs/signoff.csv`` were later renewed by a recording run (``--record``) of
+``route-5`` on commit be20faf.
 
 Known limitations, none failing a check: A1's worst setup path is lane 2's
 override (+0.884 ns), whose and4 stands 374 um from the lane's index
