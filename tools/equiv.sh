@@ -14,8 +14,12 @@ shift 4
 top=ginseng_hdc
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-line_buffer=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-bank=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+# Memories: E0 names its own in EQUIV_MACROS, the others use the 256-word pair
+macros=${EQUIV_MACROS:-RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+macro_libs=()
+for macro in $macros; do
+  macro_libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
+done
 
 # eqcheck refuses a path through a link and inputs in its own folder, so the
 # job runs in the real folder with its inputs one level down.
@@ -37,7 +41,7 @@ case $stage in
   layout)
     # Scan chains are stitched in the layout. Their outputs leave both
     # designs, and shift is held off, so the functional logic is compared.
-    gatesyn ref --top $top --lib $cells --lib $line_buffer --lib $bank --remove-port scan_out \
+    gatesyn ref --top $top --lib $cells ${macro_libs[@]/#/--lib } --remove-port scan_out \
       --findings "$work/in/$top.ref.found" -o "$work/in/$top.ref.v" "$@"
     python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re
@@ -86,7 +90,7 @@ input_paths:
   - ['in/net.v', 'in/$top.ref.v.boxes']
 verilog_design1_top: $top
 verilog_design2_top: $top
-liberty_files: ['$cells', '$line_buffer', '$bank']
+liberty_files: ['$cells'$(printf ", '%s'" "${macro_libs[@]}")]
 mode: replace
 golden_x: $open_values
 coarse_cells: true

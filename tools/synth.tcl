@@ -5,16 +5,25 @@ set top ginseng_hdc
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 4
 
+# Memories of the level: E0 names its own (tools/e0.mk), the others use
+# the 256-word pair
+set macros {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
+
 # Slow corner, macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
 
 # Technology, cells and macros
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+foreach macro $macros {
+  read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
 
 # Wire figures of the layout platform
 flow_source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
