@@ -23,7 +23,7 @@ foreach file [list $layout_def $constraints {*}[dict values $activity_files]] {
 # Views at the typical corner
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach size {256x16 256x64} {
+foreach size {256x16 256x64 512x16 512x64} {
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_typ_1p20V_25C.lib
 }

@@ -36,7 +36,8 @@ if {![file readable $final_def]} {
 }
 set db [odb::dbDatabase_create]
 foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
-    $sram_views/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist.lef] {
+    $sram_views/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+    $sram_views/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist.lef] {
   odb::read_lef $db $lef
 }
 set chip [odb::read_def [$db getTech] $final_def]

@@ -39,7 +39,7 @@ if {![info exists stdcell_views($corner)]} {
 # Layout
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach size {256x16 256x64} {
+foreach size {256x16 256x64 512x16 512x64} {
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
   read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_views($corner).lib
 }

@@ -124,7 +124,7 @@ proc order_lines {path} {
 # Abstract, beside the kit's views
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach size {256x16 256x64} {
+foreach size {256x16 256x64 512x16 512x64} {
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
 }
 if {[catch {read_lef $views/ginseng_hdc.lef} message]} {
@@ -254,7 +254,7 @@ array set sram_views {
 define_corners slow typ fast
 foreach corner {slow typ fast} {
   read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$stdcell_views($corner).lib
-  foreach size {256x16 256x64} {
+  foreach size {256x16 256x64 512x16 512x64} {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_views($corner).lib
   }
   if {[catch {read_liberty -corner $corner $views/ginseng_hdc_$corner.lib} message]} {

@@ -4,8 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram_views/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
-read_lef $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+foreach size {256x16 256x64 512x16 512x64} {
+  read_lef $sram_views/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+}
 read_def $::env(LAYOUT_DEF)
 
 # The grid's straps on TopMetal1 and Metal5 are left out, as they would hide

@@ -17,7 +17,7 @@ if {![file readable $layout_def]} {
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach size {256x16 256x64} {
+foreach size {256x16 256x64 512x16 512x64} {
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
 }
 read_def $layout_def
