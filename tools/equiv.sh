@@ -64,7 +64,28 @@ EOF
     ;;
   reference)
     cp $synth/$top.ref.v $synth/$top.ref.v.boxes $synth/$top.ref.found "$work/in/"
-    cp "$netlist" "$work/in/net.v"
+    # Macros are paired by instance name. Where the netlist's memory choice
+    # sits in a generate block (u_state_bank0.u_sram.u_macro) and the
+    # reference has the short name alone (u_state_bank0.u_macro), the macro
+    # takes the short name.
+    python3 - "$work/in/$top.ref.v" "$netlist" "$work/in/net.v" <<'EOF'
+import re
+import sys
+
+macro = re.compile(r"^(\s*RM_IHPSG13_\w+\s+\\)(\S+)(\s+\()", re.M)
+reference = {match.group(2) for match in macro.finditer(open(sys.argv[1]).read())}
+
+def rename(match):
+    path = match.group(2)
+    levels = path.split(".")
+    short = ".".join([levels[0], levels[-1]])
+    if path not in reference and len(levels) == 3 and short in reference:
+        print(f"equiv.sh: macro {path} compared as {short}")
+        path = short
+    return match.group(1) + path + match.group(3)
+
+open(sys.argv[3], "w").write(macro.sub(rename, open(sys.argv[2]).read()))
+EOF
     held="clock_gates: as_enables"
     ;;
   *)
