@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # Synthesis, layout, A1, B0 and B1 first: the revision below and the other
 # includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk)
+include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk)
 
 # Revision that the own checks judge: a0 (default), a1, b0, b1 or c0, e.g.
 # make own-checks REV=a1. A1's views come from make a1, its results go to
@@ -96,14 +96,28 @@ REV_SDC := $(D0_SDC)
 REV_CORE_PERIOD := 7.272
 REV_SPARE_RULE := ungated_units
 REV_OWN_CHECKS := d0-spare-leaves d0-free-spares
+else ifeq ($(REV),e0)
+REV_OUT := $(E0_DIR)
+REV_DEF := $(E0_LAYOUT_DIR)/final.def
+REV_GDS := $(E0_LAYOUT_DIR)/final.gds
+REV_NETLIST := $(E0_LAYOUT_DIR)/final.v
+REV_SPEF := $(E0_RESULTS)/6_final.spef
+REV_RTL := $(E0_RTL_FILES)
+REV_TB := $(E0_SRC)/tb
+REV_LAYOUT := e0-final
+REV_SOURCES := $(E0_SRC)/applied
+REV_SDC := $(E0_SDC)
+REV_CORE_PERIOD := 7.272
+REV_SPARE_RULE := ungated_units
+REV_OWN_CHECKS := e0-spare-leaves e0-free-spares e0-clock-plan
 else
-$(error REV is a0, a1, b0, b1, c0 or d0, not $(REV))
+$(error REV is a0, a1, b0, b1, c0, d0 or e0, not $(REV))
 endif
 POWER_DIR := $(REV_OUT)/power
 REV_SPARE_RULE ?= ungated_near
 REV_OWN_CHECKS ?=
 
-include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -150,8 +164,23 @@ b1-function: b1-sources
 # proof of B1's netlist, and last C0 through placement with its floorplan
 # check and the early constraint run (C0's RTL is B1's, whose bench runs
 # above), and D0's synthesis with its proofs against its RTL and B1's, its
-# placement with the floorplan check and its early constraint run
+# placement with the floorplan check and its early constraint run. E0's
+# synthesis, its two proofs (against E0's RTL, and at 1,280 nozzles against
+# D0's), its placement with the floorplan check and its early constraint run
+# go side by side with A0 to D0, on 4 layout threads, its output in
+# build/ci_e0.log.
+CI_E0_THREADS := 4
+
 ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
+	$(MAKE) d0-sources d0-synth e0-sources
+	$(MAKE) ci-e0 > build/ci_e0.log 2>&1 & e0=$$!; \
+		$(MAKE) ci-levels; status=$$?; \
+		wait $$e0; e0_status=$$?; \
+		cat build/ci_e0.log; echo "E0 stream: exit $$e0_status"; \
+		test $$status -eq 0 && test $$e0_status -eq 0
+
+.PHONY: ci-levels ci-e0
+ci-levels:
 	$(MAKE) -k layout
 	$(MAKE) equiv-layout layout-early
 	$(MAKE) layout-final
@@ -162,9 +191,14 @@ ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv 
 	$(MAKE) c0-synth c0-equiv-synth
 	$(MAKE) c0-layout
 	$(MAKE) c0-early
-	$(MAKE) d0-sources d0-synth d0-equiv-synth d0-equiv-b1
+	$(MAKE) d0-equiv-synth d0-equiv-b1
 	$(MAKE) d0-layout
 	$(MAKE) d0-early
+
+ci-e0:
+	$(MAKE) e0-synth e0-equiv-synth e0-equiv-d0
+	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) e0-layout
+	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) e0-early
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -261,6 +295,9 @@ spare-reach:
 else ifeq ($(REV),d0)
 spare-reach:
 	$(MAKE) --no-print-directory d0-check
+else ifeq ($(REV),e0)
+spare-reach:
+	$(MAKE) --no-print-directory e0-check
 else
 spare-reach: layout-check
 endif

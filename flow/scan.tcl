@@ -152,6 +152,50 @@ proc connect_new_net {block name iterms} {
   return $net
 }
 
+# Read register of a memory: its data input is a macro's read data pin
+proc is_read_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A chain's flops with neither end on a read register
+# The nearest flop in chain order that is no read register and no
+# synchronizer stage takes the end's place.
+proc ends_off_read_registers {flops follower} {
+  set pinned [concat [dict keys $follower] [dict values $follower]]
+  foreach end {first last} {
+    if {$end eq "last"} {
+      set flops [lreverse $flops]
+    }
+    if {[is_read_register [lindex $flops 0]]} {
+      set found -1
+      for {set index 1} {$index < [llength $flops]} {incr index} {
+        set inst [lindex $flops $index]
+        if {![is_read_register $inst] && $inst ni $pinned} {
+          set found $index
+          break
+        }
+      }
+      if {$found < 0} {
+        utl::error FLW 905 "Scan: every flop of a chain is a read register or a synchronizer stage."
+      }
+      set flops [linsert [lreplace $flops $found $found] 0 [lindex $flops $found]]
+    }
+    if {$end eq "last"} {
+      set flops [lreverse $flops]
+    }
+  }
+  return $flops
+}
+
 # Chains by location
 # Each clock gets chains in proportion to its flops, and the largest clock
 # takes what rounding leaves. A clock's flops are cut into bands of equal
@@ -242,6 +286,13 @@ proc stitch_scan_chains {chain_count} {
         if {[dict exists $follower $inst]} {
           lappend flops [dict get $follower $inst]
         }
+      }
+
+      # Where the read registers' clocks are planned late (E0), a chain that
+      # began or ended on one would give a scan port a register 0.7 ns off
+      # the mean arrival, against sign-off's 0.5 ns at the ports.
+      if {[info exists ::env(SCAN_ENDS_OFF_READ_REGISTERS)] && $::env(SCAN_ENDS_OFF_READ_REGISTERS)} {
+        set flops [ends_off_read_registers $flops $follower]
       }
 
       # Stitch

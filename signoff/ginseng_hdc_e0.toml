@@ -1,0 +1,79 @@
+# E0, the 2,560-nozzle derivative: D0's function for a head of 2,560
+# nozzles on 512-word line buffers, state banks and mask buffers, at 137.5
+# MHz in its own outline (design plan, E0). The specification's limits with
+# the selection goals scaled to the head, and a frozen table against D0's
+# final layout for the ports and their order.
+include = "signoff/ginseng_hdc_e0.limits.toml"
+name = "ginseng_hdc_e0"
+design = "design_e0.json"
+patience = 3
+
+[files]
+synth = "build/e0/synth/ginseng_hdc.v"
+def = "build/e0/layout/final.def"
+gds = "build/e0/layout/final.gds"
+
+[frozen]
+start = "build/d0/layout/final.def"
+keep = ["ports", "pin_order"]
+reason = "E0 is laid out in its own larger outline, but a chip team sees D0's pin list in the same order on the same edges"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# D0's line buffer, which E0 does not use: the frozen check reads D0's
+# final layout with it
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY) by HTRANS[1] alone, and BUSY gets the same OKAY as IDLE"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.stage", "u_core_reset_ahb_sync.meta", "u_core_reset_ahb_sync.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through a reset synchronizer in each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_crossing.request", "u_reg_crossing.acknowledge"]
+reason = "four-phase handshake of the register crossing, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_crossing.core_live[1]"]
+reason = "core status of the register crossing, high from the second core edge after the core reset until the next reset, and read on the AHB side only through u_core_up_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.held_write", "u_reg_crossing.held_addr", "u_reg_crossing.held_wdata"]
+reason = "held from before the request rises until the acknowledge is seen, and copied by the core side on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_crossing.response"]
+reason = "held while the acknowledge is high, and taken by the AHB side on the synchronized acknowledge"
