@@ -27,8 +27,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# D0's line buffer, which E0 does not use: the frozen check reads D0's
-# final layout with it
+# The 256-word line buffer, which E0's RTL names for a head of 1,280
+# nozzles and E0 does not place; the frozen check reads D0's final layout
+# with it
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
