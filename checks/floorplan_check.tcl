@@ -17,11 +17,15 @@ proc result {ok text} {
   }
 }
 
-# B0's spare and tie rules apply when the layout's settings are B0's, C0's
-# or D0's (LAYOUT_CONFIG, as make b0-layout, c0-layout and d0-layout pass
-# it); A0's otherwise. C0 has its own outline targets, and D0 keeps them.
+# B0's spare and tie rules apply when the layout's settings are B0's, C0's,
+# D0's or E0's (LAYOUT_CONFIG, as make b0-layout, c0-layout, d0-layout and
+# e0-layout pass it); A0's otherwise. C0 has its own outline targets, and D0
+# keeps them. E0 also holds the reach of each kind of spare to the limit,
+# and E0_SPARE_RULE=1 applies that rule to any other level's layout.
 set c0 [expr {[info exists ::env(LAYOUT_CONFIG)] && ([string match *c0/config.mk $::env(LAYOUT_CONFIG)] || [string match *d0/config.mk $::env(LAYOUT_CONFIG)])}]
-set b0 [expr {$c0 || ([info exists ::env(LAYOUT_CONFIG)] && [string match *b0/config.mk $::env(LAYOUT_CONFIG)])}]
+set e0 [expr {([info exists ::env(LAYOUT_CONFIG)] && [string match */e0/config.mk $::env(LAYOUT_CONFIG)])
+  || ([info exists ::env(E0_SPARE_RULE)] && $::env(E0_SPARE_RULE))}]
+set b0 [expr {$c0 || $e0 || ([info exists ::env(LAYOUT_CONFIG)] && [string match *b0/config.mk $::env(LAYOUT_CONFIG)])}]
 
 # Targets
 set start_utilization 52.0
@@ -94,7 +98,8 @@ proc read_layout {def} {
   }
   set db [odb::dbDatabase_create]
   foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
-      $sram_views/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist.lef] {
+      $sram_views/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+      $sram_views/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $sram_views/RM_IHPSG13_1P_512x64_c2_bm_bist.lef] {
     odb::read_lef $db $lef
   }
   set chip [odb::read_def [$db getTech] $def]
@@ -639,42 +644,95 @@ if {$b0} {
     [expr {$free_only ? "free " : ""}]]
 }
 
-# Reach of spare flops alone, reported only: the clusters are laid out for
-# the reach of a gate or a flop, and the repairs move the flops, which are
-# left free for the tree, away from their gates
-set flop_buckets {}
-foreach cell $cells {
-  if {[string match spare_*_flop [$cell getName]] && (!$free_only || [spare_is_free $cell])} {
-    set box [$cell getBBox]
-    dict lappend flop_buckets [list [expr {int(([$box xMin] + [$box xMax]) / 2 / $bucket)}] \
-      [expr {int(([$box yMin] + [$box yMax]) / 2 / $bucket)}]] \
-      [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# Reach of each kind of spare: a logic gate (any spare but a flop, a mux or
+# a tie), a mux and a scan flop, from every cell but the spares and ties.
+# E0 holds each to the limit. The earlier levels were signed off under the
+# rule above, so they report the three figures only, with a plain note
+# where one is over the limit. The search widens ring by ring of buckets
+# until no spare outside can be nearer, so that a far figure is exact.
+proc spare_kind {cell} {
+  set master [[$cell getMaster] getName]
+  if {[string match sg13g2_tie* $master]} {
+    return tie
+  } elseif {[string match sg13g2_sdf* $master]} {
+    return flop
+  } elseif {[string match sg13g2_mux* $master]} {
+    return mux
   }
+  return gate
 }
-set flop_farthest 0.0
+
+proc nearest_in {buckets x y rings} {
+  global bucket
+  if {[dict size $buckets] == 0} {
+    return Inf
+  }
+  set column [expr {int($x / $bucket)}]
+  set row [expr {int($y / $bucket)}]
+  set nearest Inf
+  for {set ring 0} {$ring <= $rings} {incr ring} {
+    if {$nearest <= ($ring - 1) * $bucket} {
+      break
+    }
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} {
+          continue
+        }
+        set key [list [expr {$column + $i}] [expr {$row + $j}]]
+        if {[dict exists $buckets $key]} {
+          foreach spare [dict get $buckets $key] {
+            set nearest [expr {min($nearest, hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y))}]
+          }
+        }
+      }
+    }
+  }
+  return $nearest
+}
+
+array set kind_buckets {gate {} mux {} flop {}}
+set measured {}
 foreach cell $cells {
-  if {[string match spare_* [$cell getName]]} {
+  set kind [spare_kind $cell]
+  if {$kind eq "tie"} {
     continue
   }
   set box [$cell getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set column [expr {int($x / $bucket)}]
-  set row [expr {int($y / $bucket)}]
-  set nearest Inf
-  for {set i -2} {$i <= 2} {incr i} {
-    for {set j -2} {$j <= 2} {incr j} {
-      set key [list [expr {$column + $i}] [expr {$row + $j}]]
-      if {[dict exists $flop_buckets $key]} {
-        foreach spare [dict get $flop_buckets $key] {
-          set nearest [expr {min($nearest, hypot([lindex $spare 0] - $x, [lindex $spare 1] - $y))}]
-        }
-      }
+  if {[string match spare_* [$cell getName]] && (!$free_only || [spare_is_free $cell])} {
+    dict lappend kind_buckets($kind) [list [expr {int($x / $bucket)}] [expr {int($y / $bucket)}]] [list $x $y]
+  } else {
+    lappend measured [list [$cell getName] $x $y]
+  }
+}
+set rings [expr {int(max([$die dx], [$die dy]) / $bucket) + 1}]
+foreach {kind label} {gate "logic gate" mux mux flop "scan flop"} {
+  set farthest 0.0
+  set farthest_cell ""
+  foreach entry $measured {
+    lassign $entry name x y
+    set nearest [nearest_in $kind_buckets($kind) $x $y $rings]
+    if {$nearest > $farthest || $farthest_cell eq ""} {
+      set farthest $nearest
+      set farthest_cell [format "%s at %.1f, %.1f um" $name [um $x] [um $y]]
     }
   }
-  set flop_farthest [expr {max($flop_farthest, [um $nearest])}]
+  set farthest [um $farthest]
+  set text [format "every cell within %.1f um of a %sspare %s, spares and ties left out" $farthest \
+    [expr {$free_only ? "free " : ""}] $label]
+  if {$e0} {
+    result [expr {[llength $measured] > 0 && $farthest <= $spare_reach}] \
+      [format "%s (limit %.0f um, farthest %s)%s" $text $spare_reach $farthest_cell \
+        [expr {$free_only ? ", $used_spares spare cells taken" : ""}]]
+  } elseif {$farthest > $spare_reach} {
+    puts [format "note  %s: over %.0f um, so the layout misses the specification's reading (a gate, a mux and a flop each within %.0f um of every cell); farthest %s" \
+      $text $spare_reach $spare_reach $farthest_cell]
+  } else {
+    puts "note  $text"
+  }
 }
-puts [format "note  every cell within %.1f um of a spare flop" $flop_farthest]
 
 # B0: tie nets within the fanout limit, and full clusters over the lanes and
 # the drop table. A full cluster reaches a cell when its and4, or2 and nor2b
