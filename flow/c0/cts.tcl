@@ -61,6 +61,16 @@ foreach inst [$block getInsts] {
     dict set leaves $net [list $driver_inst {*}[flop_location $driver_inst] [leaf_loads $net]]
   }
 }
+# Where the read registers' clocks are planned late (E0), their leaves are
+# no leaves for spares: a spare flop there would be as late, off its
+# branch's other registers.
+if {[info exists ::env(LATE_READ_REGISTERS)] && $::env(LATE_READ_REGISTERS)} {
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst] && [is_read_register $inst]} {
+      dict unset leaves [[$inst findITerm CLK] getNet]
+    }
+  }
+}
 if {$spare_flops eq "" || [dict size $leaves] == 0} {
   utl::error FLW 991 "Spare leaves: [llength $spare_flops] spare flops and [dict size $leaves] leaves of the core clock found."
 }

@@ -53,6 +53,12 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/e0/macros.tcl
 # this much later than the tree's (design plan, E0, Memories), as in B0.
 export B0_CAPTURE_LATENCY ?= 0.7
 export PRE_CTS_TCL = $(FLOW_DIR)/e0/pre_cts.tcl
-# No scan chain begins or ends on a read register, whose clock is late
-export SCAN_ENDS_OFF_READ_REGISTERS = 1
+# With the read registers late, no scan chain begins or ends on one, and no
+# spare flop takes one of their leaves
+export LATE_READ_REGISTERS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/e0/place.tcl
+
+# Spare clusters (flow/e0/spares.tcl): each cluster compact on two rows and
+# held, placed to reach every cell with a gate, a mux and a flop within
+# 80 um; after the tree each flop takes its nearest leaf by its nets alone
+export POST_CTS_TCL = $(FLOW_DIR)/e0/cts_spares.tcl
