@@ -4,6 +4,11 @@ set project [file normalize [file join [file dirname [info script]] ..]]
 set layout_def [expr {[info exists ::env(LAYOUT_DEF)] ? $::env(LAYOUT_DEF) : "$project/build/b0/layout/final.def"}]
 set constraints [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "$project/constraints/b0_func.sdc"}]
 set capture_latency [expr {[info exists ::env(B0_CAPTURE_LATENCY)] ? $::env(B0_CAPTURE_LATENCY) : 0.35}]
+# Memories whose read registers are planned late, by their macro's name: all
+# ten in B0, the six 512-word ones in E0 (CLOCK_PLAN_MACROS), with the read
+# registers and memories that the plan counts
+set planned_macros [expr {[info exists ::env(CLOCK_PLAN_MACROS)] ? $::env(CLOCK_PLAN_MACROS) : "RM_IHPSG13_1P_*"}]
+lassign [expr {[info exists ::env(CLOCK_PLAN_COUNTS)] ? $::env(CLOCK_PLAN_COUNTS) : "544 10"}] expected expected_macros
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -178,7 +183,7 @@ set block [ord::get_db_block]
 set read_macro {}
 set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || ![string match $planned_macros [[$inst getMaster] getName]]} {
     continue
   }
   lappend macros [$inst getName]
@@ -216,10 +221,9 @@ foreach inst [$block getInsts] {
 }
 
 # A wrong count fails at the end, and the registers found are judged anyway
-set expected [expr {8 * 64 + 2 * 16}]
 set read_count [format "%d read registers at %d memories" [dict size $read_macro] [llength $macros]]
 if {[dict size $read_macro] == 0} {
-  puts "FAIL  $read_count, expected $expected at 10"
+  puts "FAIL  $read_count, expected $expected at $expected_macros"
   verdict FAIL
 }
 
@@ -385,8 +389,8 @@ proc judge {ok pass_text fail_text list} {
   }
   set failed 1
 }
-judge [expr {[llength $macros] == 10 && [dict size $read_macro] == $expected}] \
-  $read_count "$read_count, expected $expected at 10" {}
+judge [expr {[llength $macros] == $expected_macros && [dict size $read_macro] == $expected}] \
+  $read_count "$read_count, expected $expected at $expected_macros" {}
 judge [expr {$problems eq ""}] "every read register and memory clock pin timed and on a branch" \
   "[llength $problems] items not judged:" $problems
 judge [expr {[llength $latenesses] == $expected}] "lateness over the branch found for all $expected read registers" \

@@ -1672,3 +1672,382 @@ The changes saved what the plan estimated or more: 1.55 mW in the
 channels' registers, 1.15 mW in the streamer's, 1.20 mW in the tree and
 0.18 mW in the core registers and the line input, for 0.06 mW of new gates.
 
+
+E0, the 2,560-nozzle derivative
+===============================
+
+E0 drives one head of 2,560 nozzles, the head vendor's next head, which
+fires at the same 40 kHz. It carries D0's function (B1's RTL with D0's clock
+gates) sized for that head, at 137.5 MHz and every target of the
+specification: A0's clocks, port budgets, IR drop, layers and insertion
+cap, idle power at most 15% of printing, and at least 0.3 ns of setup slack
+at the slow corner in func for a later metal change, as in D0. There is no
+power goal. The outline is E0's own, about 3:2 at 52% start utilization, and
+the ports and their order are D0's, on the same edges.
+
+The one change is ``eco/e0_size.patch``, applied after D0's in a copy
+under ``build/e0/src``. The head's size stands on one line of
+``ginseng_pkg.sv`` (``NOZZLES``), and every size that follows from it
+(beats, rows, blocks, address widths, memory depths, the end window)
+is derived there. Built for 1,280 nozzles, the same sources pick the
+256-word memories and are proved equal to D0's RTL. The testbench and the
+reference model take the head's size and nothing else from the patch.
+What E0 shows at its ports and registers is in *ginseng-hdc interface*, E0.
+
+Memories
+--------
+
+Six of the ten memories double in depth. The sample memories stay, since a
+waveform does not depend on the head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Words used
+   * - ``u_line_buf0``, ``u_line_buf1``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.8 x 191.3
+     - 320
+   * - ``u_state_bank0``, ``u_state_bank1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.5 x 191.3
+     - 320
+   * - ``u_mask_buf0``, ``u_mask_buf1``
+     - same
+     - 784.5 x 191.3
+     - 400 (ten planes of 40 blocks)
+   * - ``u_sample_mem0`` to ``u_sample_mem3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.5 x 118.8
+     - 256
+
+The ten macros take 1,063,751 um2, 262,053 um2 more than D0's. Their
+timing at the slow corner, from the kit's Liberty at a clock slew of
+0.107 ns and a load of 5.1 fF (one scan flop and its wire), against the
+period of 7.272 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read access (ns)
+     - Derated by 5% (ns)
+     - Address, data, enable setup (ns)
+   * - 256x64 (sample memories, and D0's)
+     - 5.203
+     - 5.463
+     - -0.733, -0.877, 0.322
+   * - 512x16 (line buffers)
+     - 6.300
+     - 6.615
+     - -0.733, -0.563, 0.322
+   * - 512x64 (state banks, mask buffers)
+     - 6.468
+     - 6.791
+     - -0.733, -0.875, 0.322
+
+The inputs have room, as in D0: setups are the same as the 256-word
+macros', and the enable's 0.32 ns is met with nearly the whole period to
+spare. The reads do not. With the read register's setup of about 0.32 ns
+and 0.218 ns of uncertainty, a read from a 512x64 macro leaves
+
+.. math::
+
+   s = 7.272 - 0.218 - 0.32 - 6.791 - t_w + (0.95\,L_r - 1.05\,L_m)
+     = -0.057 - t_w + (0.95\,L_r - 1.05\,L_m)
+
+where :math:`L_m` and :math:`L_r` are the tree's latencies to the macro's
+``A_CLK`` and to the register's clock pin below their last common buffer
+(B0, Clock plan at the memories). On a balanced tree of about 1.5 ns the
+derates alone take some 0.15 ns, and the wire from the pin to its register
+about 0.05 ns, so a read misses by about 0.26 ns, and the line buffers' by
+about 0.08 ns. D0's reads, from 256-word macros, kept about 1 ns.
+
+E0 therefore takes B0's clock plan at the six 512-word memories: every read
+register of theirs is asked to come :math:`d` later than the tree's clock,
+which the tree builds as skew, and the memories and every other register stay
+on the balanced tree. With :math:`d` = 0.7 ns each read gains 0.665 ns,
+which puts the worst read at about +0.40 ns, 0.1 ns above the margin that
+sign-off must keep. The sample memories keep about 1 ns without it and stay
+on the balanced tree. What the rest gives up:
+
+* The next stage launches 1.05 :math:`d` = 0.735 ns later. The state banks'
+  reads go into the lanes, the mask buffers' into the streamer's output and
+  the line buffers' into the lanes' code select. In B0, at 6.06 ns with
+  :math:`d` = 0.35 ns, each of these had 1.7 ns or more, so at 7.272 ns with
+  0.385 ns more lateness about 2.5 ns is left.
+* Hold at the fast corner: :math:`d` there is about 0.3 ns. The read's own
+  hold keeps about 1.4 ns, and the scan input of each read register loses
+  0.3 ns, which the layout's hold repair pads as in B0.
+* The paths into the memories give up nothing.
+* A scan chain that began or ended on a read register would put a register
+  0.7 ns off the mean arrival at a scan port, where sign-off allows 0.5 ns, so
+  no chain begins or ends on one, and no spare flop takes one of their
+  leaves.
+
+``flow/e0/clock_plan.tcl`` is B0's script on the 512-word memories: it finds
+their read registers by connectivity (each ``A_DOUT`` pin reaches exactly one
+scan flop with its reset tied off, 288 in all) and asks the latency before the
+placement's timing repair, so that the repair does not chase the reads'
+apparent miss, and again ahead of the tree. ``make e0-clock-plan`` runs B0's
+check on the final layout with E0's :math:`d` and memories.
+
+Line budget at 40 kHz
+---------------------
+
+A line at 40 kHz is LINE_PERIOD = 859 DAC periods, 3,436 cycles. Three lines
+are in flight, each in its own buffer (Line schedule), so each stage must
+fit one line period on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - D0 (cycles)
+     - E0 (cycles)
+     - Share of 3,436
+   * - line input, 160 beats at most every other cycle
+     - 160
+     - 320
+     - 9.3%
+   * - selection and transposition, eight lanes
+     - 213
+     - 413
+     - 12.0%
+   * - selection, four lanes
+     - 335
+     - 655
+     - 19.1%
+   * - ten planes of 40 beats streamed
+     - 200
+     - 400
+     - 11.6%
+
+Selection reads 320 rows of eight nozzles. With eight lanes a row takes one
+cycle, each block of eight rows two more so that the transposer writes its
+ten plane words, and the pipeline 13: 320 + 80 + 13 = 413 cycles, well
+inside the specification's bound of 6,720 / 8 = 840 (the locked goals:
+bench_select_cycles at most 1,680, and 6,720 for cycles times lanes). The
+stream is split by the boundaries: after boundary ``b`` plane ``b + 1``
+(40 beats), and from the pre-send point planes 8, 9 and 0 (120 beats).
+
+The sample-to-strobe alignment does not depend on the head: a boundary
+sample's code and its strobe leave on the same edge, five cycles after the
+sample read. What grows is the pre-send, and with it two margins. The
+deadline comes 32 DAC periods (128 cycles) before the next line's
+boundary-0 strobe, instead of 16 (64), so that 120 zero beats fit where 60
+did. The host keeps boundary 7 at least 35 DAC periods before the line end
+(120 beats, up to 16 cycles with ``mask_ready`` low and 4 of the streamer's
+latency), and LINE_PERIOD at least 320, which leaves room for a selection at
+the bound of 840 cycles, the pre-send and the end window:
+4 x 320 = 1,280 >= 840 + 120 + 16 + 4 + 5 + 128 = 1,113. At 40 kHz the
+planes of one line take 400 of 3,436 cycles, and boundary 7 may stand as
+late as sample 824.
+
+Floorplan
+---------
+
+E0 keeps the arrangement of A0 and C0, which follows the data flow: the
+line input on the west edge feeds the line buffers and the selection
+channel in the west column, the lanes' results cross the centre column to
+the transposer and streamer in the east column and leave on the east edge,
+and the channels sit in the DAC channels on the south with their pins on
+the south edge. The 512-word strips are 191.3 um tall, 72.6 um more than the
+256-word ones, and every memory keeps its pins on the edge that faces its
+channel:
+
+::
+
+                 north: ahb_*, core_clk, core_rst_n, scan, test_mode
+   +--------------------------------------------------------------------+
+   | [ u_state_bank1 R0, pins S ]    |          | [ u_mask_buf1 R0 ]     |
+   |   pin channel 60 um             |          |                        |
+   |  [LB0 MX][LB1 MX] 191.3 tall    |  centre  |  transposer channel    |
+   W|  selection channel             |  column  |  streamer             E|
+   |   lanes, drop table band        |          |                        |
+   | [ u_state_bank0 MX, pins N ]    |          | [ u_mask_buf0 MX ]     |
+   | [ u_sample_mem1 R0, pins S ]    |          | [ u_sample_mem3 R0 ]   |
+   |   DAC channel 100 um: ch 0, 1   |          |   ch 2, 3              |
+   | [ u_sample_mem0 MX, pins N ]    |          | [ u_sample_mem2 MX ]   |
+   +--------------------------------------------------------------------+
+                 south: dac_clk, dac_sample
+
+``flow/e0/macros.tcl`` is C0's script with the height of each row taken
+from its own memories, and D0's fence of each channel's 64 read register
+bits in three rows in front of its memory. The north row stands on the
+core's north edge, as in C0, and the core registers, the AHB slave and the
+crossing lie in the centre column under the north pins.
+
+Channel widths follow from the memory buses, which E0 does not widen (a
+64-bit word, one more address bit), and from what C0's channel study
+measured at C0's global route (C0, Outline):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - C0 (um)
+     - E0 (um)
+     - Why
+   * - pin channel, west
+     - 60
+     - 60
+     - the line buffers' and state bank 1's read buses, 149 routes of 240
+       tracks in C0
+   * - selection, west
+     - 341.7
+     - 369.7
+     - the lanes' logic is D0's; 1,041 routes of 1,494 tracks in C0,
+       more tracks now
+   * - halo under the line buffers, back to back
+     - 40, 40
+     - 40, 40
+     - as A0
+   * - DAC channels
+     - 100
+     - 100
+     - the sample buses are D0's, 304 routes of 395 tracks in C0
+   * - transposer, east
+     - 560.5
+     - 661.0
+     - set by the east column's height
+   * - centre column
+     - 191.4 wide
+     - 558.1 wide
+     - set by the outline; C0's worst cut carried 455 routes
+
+Outline
+-------
+
+The outline comes from E0's netlist as A0's did: cells with every flop
+counted as its scan twin, plus the memories, at 52% start utilization and
+3:2. E0's synthesis (26,258 cells, 4,408 registers) gives 504,993 um2 of
+cells with scan, so
+
+.. math::
+
+   A_{core} = (504{,}993 + 1{,}063{,}750) / 0.52 = 3.017\ \mathrm{mm^2},
+   \qquad w = \sqrt{1.5\,A_{core}} = 2{,}127.2\ \mathrm{um}
+
+rounded up to 4,432 sites (2,127.36 um), and h = 0.6667 w = 1,418.3 um
+rounded up to 376 rows (1,421.28 um): a core of 2,127.36 x 1,421.28 um
+(3.024 mm2, 1.497:1) at a start utilization of 51.9%. With A0's margin of
+10.08 um east and west and 11.34 um north and south, the **die is
+2,147.52 x 1,443.96 um, 3,100,932 um2**, 19.8% more than A0's 2,588,626 um2
+and 45.3% more than D0's. The 262,053 um2 of extra memory alone, at 52%,
+would add 0.504 mm2 of core; the cells with scan are 1,267 um2 more than
+C0's. The layout settings freeze these numbers, and the floorplan check
+holds the start utilization within a point of 52% and the aspect within
+0.01 of 1.5, as A0's does.
+
+The columns of memories stay 784.48 um wide, so the centre column is
+558.1 um between the placed memories, against C0's 191.4 um and A0's
+373.1 um. The west column's height gives the selection channel: from the
+core's 1,421.28 um the four memory rows take 620.2 um (two 191.3 um strips
+and two of 118.8 um), the line buffers 191.3 um, and the DAC channel, the
+back-to-back gap, the pin channel and the halo under the line buffers
+240 um, which leaves 369.7 um. The east column has no line buffers, so the
+transposer channel is 661.0 um.
+
+Pins
+----
+
+The ports and their order are D0's (C0's, A0's), on the same edges, placed
+by C0's script (``flow/c0/pins.tcl``): the line input's 35 pins on the west
+edge beside the pin channel, the mask stream's 71 on the east edge beside the
+transposer channel, the 49 DAC pins on the south edge under the centre
+column, and the 112 north pins over the centre column, 10 um inside its
+edges. ``signoff/ginseng_hdc_e0.toml`` holds the ports and their order to
+D0's final layout. The pin shapes move with the outline.
+
+Power grid and IR drop
+----------------------
+
+The grid is A0's: Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um
+pitch as the block's supply pins, and Metal5 straps 2 um wide at a 28 um
+pitch over every memory, joining their Metal4 supply pins. The 512-word
+macros have the same supply pins. E0 draws about D0's standard-cell
+current (D0's 8.0 mW at the typical corner, so some 7 mA at 1.2 V), spread
+over a wider core with more straps; D0 dropped 0.049% at sign-off, so the
+pitch stays, and sign-off measures E0's drop against the 3% limit.
+
+Clock tree and gating
+---------------------
+
+The tree is D0's: the root gates and D0's 23 stage gates in their row at the
+die centre (``flow/clock_gates.tcl``), clusters of 8 and a skew bound of
+0.15 ns, and the clock plan at the memories above, built with
+``-latency_as_skew``. The die is about 2.17 mm wide, against C0's 1.78 mm, so
+the tree's reach to the corners grows by about a fifth. D0's insertion was
+1.520 ns, and the 0.7 ns of lateness at the read registers is built as skew
+below the branches, not on the root, so we expect about 1.8 to 2.3 ns at
+the slow corner against the cap of 3.0 ns. The skew bound holds the port
+registers near the mean arrival, as in D0.
+
+Spare cells
+-----------
+
+The specification asks for clusters of gates, a mux and a scan flop within
+80 um of every cell, at about 2% of the cell area. Up to D0 the plan read
+this as a spare gate or flop within 80 um. For E0 every cell (spares and ties
+aside) must have a spare logic gate, a spare mux and a spare scan flop, each
+within 80 um centre to centre.
+
+On D0's layout the gates meet that (76.4 um), the muxes and flops do not
+(97.4 and 89.5 um). Two things cause it. B0's clusters stand as one row of
+cells, 31 um long for a lean cluster and 41 um for a full one, and B0's
+cover counts a cell as reached from either end of that row, so in effect a
+cell may lie some 91 um from the middle, where the flop stands, and more
+from the mux at the east end. And the flop is left free for the tree, so the
+first legalization puts it wherever a gap of its 16.8 um opens, up to 60 um
+from its gates on D0. E0 removes both:
+
+* Each cluster stands compact on two neighbouring rows at its place: the
+  flop between its ties on one, the gates with the mux in the middle on the
+  other, all within about 4 um of the place. Its cells are FIRM from then
+  on, so legalization, the tree and the repairs move other cells and never
+  a spare (``flow/e0/spares.tcl``).
+* B0's full clusters over the lanes and the drop table stay, C0's ungated
+  clusters beside the core registers and each lane stay, with their flops on
+  the free clock, and the lean clusters are placed by a cover counted from
+  each place at 77 um, 3 um inside the limit for the cluster's own size. A
+  last pass after the repairs gives any cell more than 78 um from a spare
+  of some kind a cluster of its own.
+* After the tree each spare flop takes its nearest leaf with room by its
+  nets alone, as in C0, never a leaf of the late read registers
+  (``flow/e0/cts_spares.tcl``). It stays in a chain, and no chain begins or
+  ends on a read register.
+
+The reach, not the cell count, sets the number of clusters. A hexagonal cover
+at 77 um places one cluster for every 15,400 um2 that holds cells, and E0's
+cells spread over about 1.9 mm2 beside the memories at 52%, so E0 needs at
+least about 125 places. On D0's layout, as a stand-in before E0's existed,
+these hooks gave 140 clusters (40 full), 2.92% of the cell area, with gate,
+mux and flop reaches of 75.7, 77.9 and 77.8 um, against D0's 101 clusters and
+2.19%. E0 therefore spends about 3% of its cell area on spares, more than the
+specification's "about 2%", which cannot hold the full reading on a core this
+sparse. The floorplan check measures the three reaches on every level and
+fails E0 when one is over 80 um; A0 to D0 keep their released layouts, and
+the check reports their figures as misses of this reading.
+
+Checks
+------
+
+* ``signoff/ginseng_hdc_e0.toml`` holds E0 to its locked limits (A0's
+  without A0's die goal, with the scaled selection goals), E0's testbench,
+  and a frozen table against D0's final layout that keeps the ports and
+  their order.
+* E0's synthesized and final netlists are proved equal to E0's RTL, and
+  E0 built for 1,280 nozzles, synthesized, to D0's RTL (``make e0-equiv-d0``).
+* ``make own-checks REV=e0`` runs A0's own checks on E0: four-state reset,
+  the floorplan check with E0's outline (aspect and utilization as A0's)
+  and the three spare reaches, clock insertion, TopMetal2, idle power with
+  its own activity, the scan shift of every chain through D0's gates, the
+  spare-leaf check, the free-spare test and B0's clock-plan check.
+* Each layout is judged at placement and at global route, with slow-corner
+  timing and the congestion map, before detailed routing.
+* ``make handoff`` writes E0's views and holds its ports and pin order to
+  D0's.
