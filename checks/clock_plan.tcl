@@ -14,7 +14,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Limits at the slow corner, derates included
 set macro_margin 0.2
-set lateness_tolerance 0.15
+set lateness_tolerance [expr {[info exists ::env(CLOCK_PLAN_TOLERANCE)] ? $::env(CLOCK_PLAN_TOLERANCE) : 0.15}]
 set other_limit 0.15
 
 proc verdict {text} {

@@ -859,3 +859,106 @@ were not read. Findings, and the run or check that covers each (runs
        recorded there.
      - The interface specification has a D0 section.
      - This review.
+
+Review of the E0 plan
+=====================
+
+The E0 section of the design plan was read against the requirements and the
+interface specification alone, with the plan's earlier sections (Line
+schedule, B0's clock plan at the memories, C0's outline) as background, on
+the points that E0 adds: the line budget at 40 kHz, the sample-to-strobe
+alignment with 40-beat planes, the 512-word memories' timing, channel
+capacity, the outline arithmetic and the spare plan. The figures were
+recomputed from the kit's Liberty and LEF; the RTL, scripts and run results
+were not read. Findings, and the run or check that covers each (runs
+``e0-1`` to ``e0-5`` in the run records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Nothing bounded how close two boundaries may stand, and E0 doubles
+       what a plane needs. A waveform legal on D0 with boundaries every 8 DAC
+       periods (32 cycles) would give planes 1 to 7 about 29 of their 40
+       beats on E0, dropping nozzles 1,856 to 2,559 in every line, against
+       the claim that D0's software runs on E0.
+     - The interface's E0 table gives the host rule for both: consecutive
+       boundaries at least 7 DAC periods apart in D0 (20 beats and 8 cycles)
+       and 12 in E0 (40 beats and 8 cycles), plus the cycles with
+       ``mask_ready`` low, and says that a D0 waveform with closer
+       boundaries must be spaced out for E0. The plan says the same.
+     - The bench's A1 test puts two boundaries exactly 12 DAC periods
+       apart and stalls that plane's first beat for 6 to 13 cycles, so that
+       it completes or comes short beat by beat (SEGMENT_SHORT checked each
+       time); every other E0 waveform of the bench keeps the rule.
+   * - E2
+     - medium
+     - The locked selection goals scale with the head (1,680 cycles, 6,720
+       cycles times lanes), though E0 meets the unscaled 420 with eight
+       lanes; a regression to 826 cycles would still pass them.
+     - The goals are E0's locked limits, so they stay; the plan gives
+       both bounds, and the bench holds the selection to exactly 413 cycles
+       with eight lanes and 655 with four (``SELECT_CYCLES_EIGHT`` and
+       ``_FOUR``), so a longer selection fails it. The minimum LINE_PERIOD
+       of 320 is stated as chosen (279 would do).
+     - The bench's exact selection-time check on E0's RTL and netlists.
+   * - E3
+     - medium
+     - The plan put the spares at about 3% of the cell area from a
+       hexagonal bound and D0's stand-in. A greedy cover of E0's own cell
+       regions at 77 um needs about 210 clusters, some 4.4%, more than twice
+       the specification's "about 2%".
+     - The plan gives E0's own count and share, and states the share as a
+       miss of "about 2%" with its reason: at 52% start utilization the
+       reach, not the cell count, sets the number of clusters.
+     - The floorplan check's spare-area note on E0's placement.
+   * - E4
+     - medium
+     - Clusters added by the last pass seemed to get no leaf and no chain,
+       since the plan put the pass "after the repairs" and the leaf step
+       "after the tree"; its trigger "a spare of some kind" also read as
+       any kind.
+     - The pass runs at placement, after the placement's repairs and before
+       the tree; each new flop is spliced into the chain beside it, and the
+       leaf step after the tree covers every spare flop. The trigger counts
+       each kind alone. The plan now says so.
+     - The floorplan check (every flop in a chain, 8 chains) and the
+       spare-leaf check on the final layout.
+   * - E5
+     - low
+     - The cover counts 77 um from each cluster's place, but a cluster's
+       cells stand up to 3.97 um from it, so a cell could lie 80.97 um from
+       a mux or flop.
+     - The floorplan check measures every cell to every spare as placed
+       and fails E0 above 80 um, so such a layout cannot pass.
+     - The floorplan check's three reaches on E0's placement.
+   * - E6
+     - low
+     - B0's clock-plan check accepts a lateness of 0.7 +/- 0.15 ns, and at
+       0.55 ns the worst read would keep only about 0.27 ns of the 0.3 ns
+       margin.
+     - E0's run of the check holds the lateness to 0.7 +/- 0.1 ns, which
+       keeps about 0.31 ns at its edge.
+     - ``make e0-clock-plan`` and sign-off's slack check.
+   * - E7
+     - low
+     - The memory setups were read from the rise tables only; the fall
+       tables give larger figures (address -0.596, data -0.767 and -0.512,
+       enable 0.446 ns).
+     - The plan quotes the larger of rise and fall. The conclusion holds.
+     - Sign-off's slack check into the memories.
+
+The review also recomputed, and found as the plan gives them: the read
+access and its derate (6.791 ns for the 512x64 macro), the reads' miss
+without the clock plan and +0.41 ns with it, the next stage's 2.5 ns, the
+line budget (320, 413, 655 and 400 cycles of 3,436), the late-boundary
+case with a stall (140 cycles, as D0's 80), the outline (4,432 sites by 376
+rows, 51.9%), the column heights and the channels' tracks against C0's
+routes.

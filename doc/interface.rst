@@ -695,7 +695,8 @@ line buffers (512 x 16), both state banks and both mask buffers (512 x 64).
 The sample memories stay at 256 x 64, since a waveform does not depend on the
 head. No port changes, no register or field is added, removed or widened,
 and every reset value stays. Software written for D0 runs on E0 once it
-sends 160-beat lines and keeps the longer host rules below.
+sends 160-beat lines and keeps the longer host rules below, which may mean
+spacing a waveform's boundaries further apart.
 
 Every rule of this document holds for E0 with the figures of the following
 table in place of D0's. Each figure scales with the head. Nothing else
@@ -738,11 +739,20 @@ differs at the ports or registers.
    * - Host keeps LINE_PERIOD at least
      - 160
      - 320
+   * - Host keeps consecutive boundaries 0 to 7 apart by at least, plus the
+       cycles with ``mask_ready`` low in that plane
+     - 7 DAC periods
+     - 12 DAC periods
 
 The end window doubles with the pre-send, from 64 cycles for 60 beats to 128
 for 120. The host's margin after boundary 7 holds the pre-send's beats, up to
 16 cycles of ``mask_ready`` low and 4 cycles of the streamer's latency: 80
-cycles in D0 and 140 (35 DAC periods) in E0. A line of 40 kHz
+cycles in D0 and 140 (35 DAC periods) in E0. Between two boundaries the
+plane that the first one starts must be taken whole before the second one's
+strobe: its beats and 8 cycles, 28 cycles in D0 and 48 in E0. A waveform
+whose boundaries stand closer than 12 DAC periods plays on E0 with the rest
+of those planes dropped (and SEGMENT_SHORT set), so a D0 waveform with
+closer boundaries must be spaced out for E0. A line of 40 kHz
 (LINE_PERIOD 859, 3,436 cycles) holds the line input (160 beats, at most one
 in two cycles, so at least 320 cycles), a selection of 413 cycles and ten
 planes of 40 beats (400 cycles), each in its own line slot (see Line

@@ -1726,8 +1726,9 @@ waveform does not depend on the head:
 
 The ten macros take 1,063,751 um2, 262,053 um2 more than D0's. Their
 timing at the slow corner, from the kit's Liberty at a clock slew of
-0.107 ns and a load of 5.1 fF (one scan flop and its wire), against the
-period of 7.272 ns:
+0.107 ns and a load of 5.1 fF (one scan flop and its wire), the setups at a
+data slew of 0.107 ns and the larger of rise and fall, against the period
+of 7.272 ns:
 
 .. list-table::
    :header-rows: 1
@@ -1739,19 +1740,19 @@ period of 7.272 ns:
    * - 256x64 (sample memories, and D0's)
      - 5.203
      - 5.463
-     - -0.733, -0.877, 0.322
+     - -0.596, -0.767, 0.446
    * - 512x16 (line buffers)
      - 6.300
      - 6.615
-     - -0.733, -0.563, 0.322
+     - -0.596, -0.512, 0.446
    * - 512x64 (state banks, mask buffers)
      - 6.468
      - 6.791
-     - -0.733, -0.875, 0.322
+     - -0.596, -0.767, 0.446
 
 The inputs have room, as in D0: setups are the same as the 256-word
-macros', and the enable's 0.32 ns is met with nearly the whole period to
-spare. The reads do not. With the read register's setup of about 0.32 ns
+macros' or smaller, and the enable's 0.45 ns is met with nearly the whole
+period to spare. The reads do not. With the read register's setup of about 0.32 ns
 and 0.218 ns of uncertainty, a read from a 512x64 macro leaves
 
 .. math::
@@ -1793,7 +1794,9 @@ their read registers by connectivity (each ``A_DOUT`` pin reaches exactly one
 scan flop with its reset tied off, 288 in all) and asks the latency before the
 placement's timing repair, so that the repair does not chase the reads'
 apparent miss, and again ahead of the tree. ``make e0-clock-plan`` runs B0's
-check on the final layout with E0's :math:`d` and memories.
+check on the final layout with E0's :math:`d` and memories, and with the
+lateness held to 0.7 +/- 0.1 ns: at 0.6 ns the worst read keeps about
+0.31 ns, where B0's band of 0.15 ns would let it fall to 0.27 ns.
 
 Line budget at 40 kHz
 ---------------------
@@ -1829,8 +1832,9 @@ fit one line period on its own:
 Selection reads 320 rows of eight nozzles. With eight lanes a row takes one
 cycle, each block of eight rows two more so that the transposer writes its
 ten plane words, and the pipeline 13: 320 + 80 + 13 = 413 cycles, well
-inside the specification's bound of 6,720 / 8 = 840 (the locked goals:
-bench_select_cycles at most 1,680, and 6,720 for cycles times lanes). The
+inside the bound of 6,720 / 8 = 840 that scales the specification's with
+the head (the locked goals: bench_select_cycles at most 1,680, and 6,720 for
+cycles times lanes), and inside the unscaled 420 as well, by 7 cycles. The
 stream is split by the boundaries: after boundary ``b`` plane ``b + 1``
 (40 beats), and from the pre-send point planes 8, 9 and 0 (120 beats).
 
@@ -1841,11 +1845,15 @@ deadline comes 32 DAC periods (128 cycles) before the next line's
 boundary-0 strobe, instead of 16 (64), so that 120 zero beats fit where 60
 did. The host keeps boundary 7 at least 35 DAC periods before the line end
 (120 beats, up to 16 cycles with ``mask_ready`` low and 4 of the streamer's
-latency), and LINE_PERIOD at least 320, which leaves room for a selection at
-the bound of 840 cycles, the pre-send and the end window:
-4 x 320 = 1,280 >= 840 + 120 + 16 + 4 + 5 + 128 = 1,113. At 40 kHz the
-planes of one line take 400 of 3,436 cycles, and boundary 7 may stand as
-late as sample 824.
+latency), consecutive boundaries at least 12 DAC periods apart (a plane's
+40 beats and 8 cycles), and LINE_PERIOD at least 320. That figure is chosen,
+twice D0's 160: it leaves room for a selection at the bound of 840 cycles,
+the pre-send and the end window, 4 x 320 = 1,280 >= 840 + 120 + 16 + 4 + 5 +
+128 = 1,113, where 279 would do. At 40 kHz the planes of one line take 400 of
+3,436 cycles, and boundary 7 may stand as late as sample 824. The
+boundaries of a waveform therefore do depend on the head: a D0 waveform
+whose boundaries stand 7 to 11 DAC periods apart must be spaced out for
+E0.
 
 Floorplan
 ---------
@@ -2014,8 +2022,11 @@ from its gates on D0. E0 removes both:
   clusters beside the core registers and each lane stay, with their flops on
   the free clock, and the lean clusters are placed by a cover counted from
   each place at 77 um, 3 um inside the limit for the cluster's own size. A
-  last pass after the repairs gives any cell more than 78 um from a spare
-  of some kind a cluster of its own.
+  last pass at placement, after the repairs there, gives any cell more than
+  78 um from the nearest spare gate, mux or flop (each kind counted alone) a
+  cluster of its own, whose flop joins the chain beside it. The check then
+  measures the cells as placed, so a cell that the cluster's own spread of
+  up to 4 um puts over 80 um fails it.
 * After the tree each spare flop takes its nearest leaf with room by its
   nets alone, as in C0, never a leaf of the late read registers
   (``flow/e0/cts_spares.tcl``). It stays in a chain, and no chain begins or
