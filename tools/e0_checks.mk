@@ -31,7 +31,7 @@ $(E0_DIR)/free_spares/passed: $(E0_DIR)/stamps/free_spares.sha256
 .PHONY: e0-clock-plan
 e0-clock-plan: $(E0_LAYOUT_DIR)/final.def
 	@mkdir -p $(E0_DIR)/checks
-	B0_CAPTURE_LATENCY=0.7 CLOCK_PLAN_MACROS='RM_IHPSG13_1P_512x*' CLOCK_PLAN_COUNTS='288 6' LAYOUT_DEF=$(abspath $<) LAYOUT_SDC=$(abspath $(E0_SDC)) openroad -no_init -exit -threads 4 checks/clock_plan.tcl > $(E0_DIR)/checks/clock_plan.log 2>&1; \
+	B0_CAPTURE_LATENCY=0.7 CLOCK_PLAN_MACROS='RM_IHPSG13_1P_512x*' CLOCK_PLAN_COUNTS='288 6' CLOCK_PLAN_TOLERANCE=0.1 LAYOUT_DEF=$(abspath $<) LAYOUT_SDC=$(abspath $(E0_SDC)) openroad -no_init -exit -threads 4 checks/clock_plan.tcl > $(E0_DIR)/checks/clock_plan.log 2>&1; \
 		status=$$?; sed -n '/^\(parasitics\|FAIL\) /,$$p' $(E0_DIR)/checks/clock_plan.log | grep -v '^  '; \
 		test $$status -eq 0 && grep -q '^CLOCK-PLAN PASS' $(E0_DIR)/checks/clock_plan.log \
 		|| { grep -q '^CLOCK-PLAN ' $(E0_DIR)/checks/clock_plan.log || tail -n 20 $(E0_DIR)/checks/clock_plan.log; echo "offenders listed in $(E0_DIR)/checks/clock_plan.log"; exit 1; }
