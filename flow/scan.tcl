@@ -152,14 +152,16 @@ proc connect_new_net {block name iterms} {
   return $net
 }
 
-# Read register of a memory: its data input is a macro's read data pin
-proc is_read_register {inst} {
+# Read register of a memory whose macro's name matches the pattern: its data
+# input is that macro's read data pin
+proc is_read_register {inst macros} {
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [string match $macros [$master getName]] && [string match {A_DOUT*} [[$iterm getMTerm] getName]]} {
       return 1
     }
   }
@@ -169,17 +171,17 @@ proc is_read_register {inst} {
 # A chain's flops with neither end on a read register
 # The nearest flop in chain order that is no read register and no
 # synchronizer stage takes the end's place.
-proc ends_off_read_registers {flops follower} {
+proc ends_off_read_registers {flops follower macros} {
   set pinned [concat [dict keys $follower] [dict values $follower]]
   foreach end {first last} {
     if {$end eq "last"} {
       set flops [lreverse $flops]
     }
-    if {[is_read_register [lindex $flops 0]]} {
+    if {[is_read_register [lindex $flops 0] $macros]} {
       set found -1
       for {set index 1} {$index < [llength $flops]} {incr index} {
         set inst [lindex $flops $index]
-        if {![is_read_register $inst] && $inst ni $pinned} {
+        if {![is_read_register $inst $macros] && $inst ni $pinned} {
           set found $index
           break
         }
@@ -288,11 +290,12 @@ proc stitch_scan_chains {chain_count} {
         }
       }
 
-      # Where the read registers' clocks are planned late (E0), a chain that
-      # began or ended on one would give a scan port a register 0.7 ns off
-      # the mean arrival, against sign-off's 0.5 ns at the ports.
-      if {[info exists ::env(SCAN_ENDS_OFF_READ_REGISTERS)] && $::env(SCAN_ENDS_OFF_READ_REGISTERS)} {
-        set flops [ends_off_read_registers $flops $follower]
+      # Where some memories' read registers are planned late (E0, the
+      # memories that LATE_READ_REGISTERS names), a chain that began or ended
+      # on one would give a scan port a register 0.7 ns off the mean arrival,
+      # against sign-off's 0.5 ns at the ports.
+      if {[info exists ::env(LATE_READ_REGISTERS)] && $::env(LATE_READ_REGISTERS) ne ""} {
+        set flops [ends_off_read_registers $flops $follower $::env(LATE_READ_REGISTERS)]
       }
 
       # Stitch

@@ -61,12 +61,12 @@ foreach inst [$block getInsts] {
     dict set leaves $net [list $driver_inst {*}[flop_location $driver_inst] [leaf_loads $net]]
   }
 }
-# Where the read registers' clocks are planned late (E0), their leaves are
-# no leaves for spares: a spare flop there would be as late, off its
-# branch's other registers.
-if {[info exists ::env(LATE_READ_REGISTERS)] && $::env(LATE_READ_REGISTERS)} {
+# Where some memories' read registers are planned late (E0, the memories
+# that LATE_READ_REGISTERS names), their leaves are no leaves for spares: a
+# spare flop there would be as late, off its branch's other registers.
+if {[info exists ::env(LATE_READ_REGISTERS)] && $::env(LATE_READ_REGISTERS) ne ""} {
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && [is_read_register $inst]} {
+    if {[is_scan_flop $inst] && [is_read_register $inst $::env(LATE_READ_REGISTERS)]} {
       dict unset leaves [[$inst findITerm CLK] getNet]
     }
   }

@@ -53,9 +53,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/e0/macros.tcl
 # this much later than the tree's (design plan, E0, Memories), as in B0.
 export B0_CAPTURE_LATENCY ?= 0.7
 export PRE_CTS_TCL = $(FLOW_DIR)/e0/pre_cts.tcl
-# With the read registers late, no scan chain begins or ends on one, and no
-# spare flop takes one of their leaves
-export LATE_READ_REGISTERS = 1
+# With the 512-word memories' read registers late, no scan chain begins or
+# ends on one, and no spare flop takes one of their leaves
+export LATE_READ_REGISTERS = RM_IHPSG13_1P_512x*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/e0/place.tcl
 
 # Spare clusters (flow/e0/spares.tcl): each cluster compact on two rows and
