@@ -6,9 +6,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Every cell is held to 80 um from the nearest spare logic gate, mux and
 # scan flop each. A compact cluster has its flop, its mux and a gate within
-# about 3 um of its place, and nothing moves it later, so the lean clusters
-# are laid out for 77 um from their places. After the repairs, a cell
-# farther than 78 um from a spare of any kind gets a cluster of its own.
+# about 3 um of its place, and nothing moves it later, so the clusters are
+# laid out for 77 um from their places (the lean cover for 76 um, below).
+# After the repairs, a cell farther than 78 um from a spare of any kind gets
+# a cluster of its own.
 set spares::kind_aim [expr {77.0 * $dbu}]
 set spares::kind_limit [expr {78.0 * $dbu}]
 
@@ -254,31 +255,77 @@ proc spares::drop_lean {} {
 }
 
 # Lean cover
-# A greedy cover, from the open places, of the cells that no held cluster
-# reaches within the aim, then every place that no cell needs is dropped,
-# those that reach fewest cells first.
+# The lean clusters cover, at 76 um from their places, every cell and pin
+# that no held cluster reaches. Their mux and flop then stand within 78 um
+# of such a cell, and their nearest gate too. The places are points in the
+# open on an 8 um grid. A hexagonal lattice comes first, each point snapped
+# to its nearest place, then a greedy fill-in and the pruning of places that
+# no cell needs. Places are then taken out one at a time, fewest cells of
+# their own first, and the others move by up to 24 um to take the cells back.
+# Cells still left out weigh more on every pass. A removal that the moves
+# can't repair is undone, and after six such in a row the cover stands.
+set spares::lean_aim [expr {76.0 * $dbu}]
+set spares::lean_step 8.0
+set spares::lean_moves 24.0
+set spares::lean_passes 40
+set spares::lean_tries 6
+
+proc spares::lean_gain {members} {
+  upvar 1 reaching reaching weight weight
+  set gain 0
+  foreach member $members {
+    if {[lindex $reaching $member] == 0} {
+      incr gain [lindex $weight $member]
+    }
+  }
+  return $gain
+}
+
+proc spares::lean_add {members change} {
+  upvar 1 reaching reaching
+  foreach member $members {
+    lset reaching $member [expr {[lindex $reaching $member] + $change}]
+  }
+}
+
 proc spares::cover_lean {kinds} {
-  variable kind_aim
+  variable lean_aim
   variable held
-  variable insts
   variable x
   variable y
-  variable buckets
-  variable candidates
   variable count
+  variable lean_step
+  variable lean_moves
+  variable lean_passes
+  variable lean_tries
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set held_buckets {}
   foreach place [dict values $held] {
     dict lappend held_buckets [bucket_of {*}$place] $place
   }
-  set far {}
-  for {set index 0} {$index < [llength $insts]} {incr index} {
-    set cell_x [lindex $x $index]
-    set cell_y [lindex $y $index]
+
+  # Far cells, numbered from 0
+  # The pins count as cells too, because the repairs after the chains put
+  # buffers beside them that are not placed yet.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set points [lmap cell_x $x cell_y $y {list $cell_x $cell_y}]
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list \
+      [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
+      [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+  }
+  set far_buckets {}
+  set far_x {}
+  set far_y {}
+  foreach point $points {
+    lassign $point cell_x cell_y
     set reached 0
     foreach key [near_buckets $cell_x $cell_y] {
       if {[dict exists $held_buckets $key]} {
         foreach place [dict get $held_buckets $key] {
-          if {hypot([lindex $place 0] - $cell_x, [lindex $place 1] - $cell_y) <= $kind_aim} {
+          if {hypot([lindex $place 0] - $cell_x, [lindex $place 1] - $cell_y) <= $lean_aim} {
             set reached 1
             break
           }
@@ -286,52 +333,91 @@ proc spares::cover_lean {kinds} {
       }
     }
     if {!$reached} {
-      set is_far($index) 1
-      lappend far $index
+      dict lappend far_buckets [bucket_of $cell_x $cell_y] [llength $far_x]
+      lappend far_x $cell_x
+      lappend far_y $cell_y
     }
+  }
+  set far_count [llength $far_x]
+  if {$far_count == 0} {
+    utl::info FLW 996 "Spares: no lean clusters needed."
+    return
   }
 
-  # Places near far cells, one in each 16 um square
-  set step [expr {16.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set option_keys {}
-  foreach index $far {
-    foreach key [near_buckets [lindex $x $index] [lindex $y $index]] {
-      dict set option_keys $key 1
-    }
-  }
+  # Open places on the grid near far cells, and the far cells that each
+  # reaches
+  set step [expr {$lean_step * $dbu}]
   set options {}
-  set seen {}
-  foreach key [dict keys $option_keys] {
-    if {![dict exists $candidates $key]} {
-      continue
-    }
-    foreach place [dict get $candidates $key] {
-      set square [list [expr {int([lindex $place 0] / $step)}] [expr {int([lindex $place 1] / $step)}]]
-      if {![dict exists $seen $square]} {
-        dict set seen $square 1
-        lappend options $place
-      }
-    }
-  }
   set option_reached {}
-  foreach place $options {
-    lassign $place place_x place_y
-    set members {}
-    foreach key [near_buckets $place_x $place_y] {
-      foreach member [dict get $buckets $key] {
-        if {[info exists is_far($member)]
-            && hypot([lindex $x $member] - $place_x, [lindex $y $member] - $place_y) <= $kind_aim} {
-          lappend members $member
+  set option_buckets {}
+  set from_x [expr {max([$core xMin], [tcl::mathfunc::min {*}$far_x] - $lean_aim)}]
+  set to_x [expr {min([$core xMax], [tcl::mathfunc::max {*}$far_x] + $lean_aim)}]
+  set from_y [expr {max([$core yMin], [tcl::mathfunc::min {*}$far_y] - $lean_aim)}]
+  set to_y [expr {min([$core yMax], [tcl::mathfunc::max {*}$far_y] + $lean_aim)}]
+  for {set place_y [expr {$from_y + $step / 2}]} {$place_y < $to_y} {set place_y [expr {$place_y + $step}]} {
+    for {set place_x [expr {$from_x + $step / 2}]} {$place_x < $to_x} {set place_x [expr {$place_x + $step}]} {
+      if {![is_open $place_x $place_y]} {
+        continue
+      }
+      lassign [bucket_of $place_x $place_y] column row
+      set members {}
+      for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+          set near [list [expr {$column + $i}] [expr {$row + $j}]]
+          if {![dict exists $far_buckets $near]} {
+            continue
+          }
+          foreach member [dict get $far_buckets $near] {
+            if {hypot([lindex $far_x $member] - $place_x, [lindex $far_y $member] - $place_y) <= $lean_aim} {
+              lappend members $member
+            }
+          }
         }
       }
+      if {$members ne ""} {
+        dict lappend option_buckets [bucket_of $place_x $place_y] [llength $options]
+        lappend options [list $place_x $place_y]
+        lappend option_reached $members
+      }
     }
-    lappend option_reached $members
   }
 
-  set gains [lmap members $option_reached {llength $members}]
-  set left [llength $far]
-  set places {}
-  set reached {}
+  # Hexagonal lattice for the aim, snapped to the open places
+  set pitch [expr {sqrt(3.0) * $lean_aim}]
+  set row_pitch [expr {1.5 * $lean_aim}]
+  set snap [expr {0.6 * $lean_aim}]
+  set chosen {}
+  for {set j 0} {$j * $row_pitch <= [$core yMax] + $row_pitch} {incr j} {
+    set lattice_y [expr {($j + 0.5) * $row_pitch}]
+    for {set i -1} {$i * $pitch <= [$core xMax] + $pitch} {incr i} {
+      set lattice_x [expr {($i + 0.4 + 0.5 * ($j % 2)) * $pitch}]
+      set nearest ""
+      set nearest_distance $snap
+      foreach key [near_buckets_of $option_buckets $lattice_x $lattice_y] {
+        foreach option [dict get $option_buckets $key] {
+          lassign [lindex $options $option] place_x place_y
+          set distance [expr {hypot($place_x - $lattice_x, $place_y - $lattice_y)}]
+          if {$distance <= $nearest_distance} {
+            set nearest $option
+            set nearest_distance $distance
+          }
+        }
+      }
+      if {$nearest ne ""} {
+        dict set chosen $nearest 1
+      }
+    }
+  }
+  set chosen [dict keys $chosen]
+  set reaching [lrepeat $far_count 0]
+  set weight [lrepeat $far_count 1]
+  foreach option $chosen {
+    lean_add [lindex $option_reached $option] 1
+  }
+
+  # Greedy fill-in
+  set gains [lmap members $option_reached {lean_gain $members}]
+  set left [llength [lsearch -all -exact $reaching 0]]
   while {$left > 0} {
     set order [lsort -integer -decreasing -indices $gains]
     set best [lindex $order 0]
@@ -339,50 +425,125 @@ proc spares::cover_lean {kinds} {
       utl::warn FLW 995 "Spares: $left cells are out of reach of every open place."
       break
     }
-    set gain 0
-    foreach member [lindex $option_reached $best] {
-      if {[info exists is_far($member)]} {
-        incr gain
-      }
-    }
+    set gain [lean_gain [lindex $option_reached $best]]
     lset gains $best $gain
     if {[llength $order] > 1 && $gain < [lindex $gains [lindex $order 1]]} {
       continue
     }
-    foreach member [lindex $option_reached $best] {
-      if {[info exists is_far($member)]} {
-        unset is_far($member)
-        incr left -1
-      }
-      incr reaching($member)
-    }
+    incr left -$gain
+    lean_add [lindex $option_reached $best] 1
     lset gains $best 0
-    lappend places [lindex $options $best]
-    lappend reached [lindex $option_reached $best]
+    lappend chosen $best
   }
 
+  # Pruning, places that reach fewest cells first
   set kept {}
-  foreach index [lsort -integer -indices [lmap members $reached {llength $members}]] {
+  foreach option [lsort -command [list spares::by_size $option_reached] $chosen] {
     set needed 0
-    foreach member [lindex $reached $index] {
-      if {$reaching($member) < 2} {
+    foreach member [lindex $option_reached $option] {
+      if {[lindex $reaching $member] < 2} {
         set needed 1
         break
       }
     }
     if {$needed} {
-      lappend kept [lindex $places $index]
+      lappend kept $option
     } else {
-      foreach member [lindex $reached $index] {
-        incr reaching($member) -1
+      lean_add [lindex $option_reached $option] -1
+    }
+  }
+  set start_count [llength $kept]
+
+  # Removals, each repaired by moves
+  set moves [expr {$lean_moves * $dbu}]
+  set neighbours {}
+  set tries 0
+  while {$tries < $lean_tries && [llength $kept] > 1} {
+    set unique {}
+    foreach option $kept {
+      set alone 0
+      foreach member [lindex $option_reached $option] {
+        if {[lindex $reaching $member] == 1} {
+          incr alone
+        }
+      }
+      lappend unique $alone
+    }
+    set saved_kept $kept
+    set saved_reaching $reaching
+    set removed [lindex [lsort -integer -indices $unique] $tries]
+    lean_add [lindex $option_reached [lindex $kept $removed]] -1
+    set kept [lreplace $kept $removed $removed]
+    set weight [lrepeat $far_count 1]
+    for {set pass 0} {$pass < $lean_passes} {incr pass} {
+      for {set slot 0} {$slot < [llength $kept]} {incr slot} {
+        set option [lindex $kept $slot]
+        if {![dict exists $neighbours $option]} {
+          lassign [lindex $options $option] place_x place_y
+          set near {}
+          foreach key [near_buckets_of $option_buckets $place_x $place_y] {
+            foreach other [dict get $option_buckets $key] {
+              lassign [lindex $options $other] other_x other_y
+              if {$other != $option && hypot($other_x - $place_x, $other_y - $place_y) <= $moves} {
+                lappend near $other
+              }
+            }
+          }
+          dict set neighbours $option $near
+        }
+        lean_add [lindex $option_reached $option] -1
+        set best $option
+        set best_gain [lean_gain [lindex $option_reached $option]]
+        foreach other [dict get $neighbours $option] {
+          set gain [lean_gain [lindex $option_reached $other]]
+          if {$gain > $best_gain} {
+            set best $other
+            set best_gain $gain
+          }
+        }
+        lean_add [lindex $option_reached $best] 1
+        lset kept $slot $best
+      }
+      set open [lsearch -all -exact $reaching 0]
+      if {$open eq ""} {
+        break
+      }
+      foreach member $open {
+        lset weight $member [expr {[lindex $weight $member] + 1}]
+      }
+    }
+    if {[lsearch -exact $reaching 0] >= 0} {
+      set kept $saved_kept
+      set reaching $saved_reaching
+      incr tries
+    } else {
+      set tries 0
+    }
+  }
+
+  foreach option $kept {
+    add_cluster $count {*}[lindex $options $option] $kinds
+    incr count
+  }
+  utl::info FLW 996 "Spares: [llength $kept] lean clusters for the $far_count cells and pins that the full clusters leave out of reach ($start_count from the lattice, fill-in and pruning)."
+}
+
+proc spares::by_size {reached a b} {
+  return [expr {[llength [lindex $reached $a]] - [llength [lindex $reached $b]]}]
+}
+
+proc spares::near_buckets_of {bucket_dict place_x place_y} {
+  lassign [bucket_of $place_x $place_y] column row
+  set keys {}
+  for {set i -1} {$i <= 1} {incr i} {
+    for {set j -1} {$j <= 1} {incr j} {
+      set key [list [expr {$column + $i}] [expr {$row + $j}]]
+      if {[dict exists $bucket_dict $key]} {
+        lappend keys $key
       }
     }
   }
-  foreach place $kept {
-    add_cluster $count {*}$place $kinds
-    incr count
-  }
-  utl::info FLW 996 "Spares: [llength $kept] lean clusters for the [llength $far] cells that the full clusters leave out of reach."
+  return $keys
 }
 
 # Cells farther than the limit from the nearest spare of any kind, ties left
