@@ -305,19 +305,20 @@ endif
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
 
-# Every result from a clean checkout to GDS for A0, A1, B0, B1, C0 and D0,
-# with the hand-off views, then the six whole sign-off runs, the project's own
-# checks on each, and the hand-off reports. A0 and A1 must rebuild to release
-# 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's, C0 to release 1.3's
-# and D0 to release 1.4's. A failing check fails the target after all have run. The six runs go
-# side by side on a share of the cores each (2 for A0 to B1, 3 for C0 and D0,
-# 14 of 15), but one after the other on more cores when they renew the
-# record, which all of them write. The own checks of A0 then A1, of B0 then
-# B1, of C0 and of D0 go in four streams side by side.
+# Every result from a clean checkout to GDS for A0, A1, B0, B1, C0, D0 and
+# E0, with the hand-off views, then the seven whole sign-off runs, the
+# project's own checks on each, and the hand-off reports. A0 and A1 must
+# rebuild to release 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's,
+# C0 to release 1.3's and D0 to release 1.4's. A failing check fails the
+# target after all have run. The seven runs go side by side on a share of
+# the cores each (2 for A0 to D0, 3 for E0, 15 of 15), but one after the
+# other on more cores when they renew the record, which all of them write.
+# The own checks of A0 then A1, of B0 then B1, of C0 then D0, and of E0 go
+# in four streams side by side.
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_SHARED_THREADS := 2
 SIGNOFF_DERIVATIVE_THREADS := 3
-SIGNOFF_REVISIONS := a0 a1 b0 b1 c0 d0
+SIGNOFF_REVISIONS := a0 a1 b0 b1 c0 d0 e0
 
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
@@ -326,6 +327,7 @@ signoff:
 	$(MAKE) b1 b1-timing
 	$(MAKE) c0
 	$(MAKE) d0
+	$(MAKE) e0
 	sha256sum -c runs/release-1.0.sha256
 	sha256sum -c runs/release-1.1.sha256
 	sha256sum -c runs/release-1.2.sha256
@@ -342,27 +344,30 @@ signoff:
 		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_THREADS) || status=1; \
 		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_THREADS) || status=1; \
 		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_THREADS) || status=1; \
+		run $(E0_SIGNOFF_CONFIG) ginseng_hdc_e0 $(SIGNOFF_THREADS) || status=1; \
 	else \
 		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
 		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) & a1=$$!; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
 		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_SHARED_THREADS) & b1=$$!; \
-		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_DERIVATIVE_THREADS) & c0=$$!; \
-		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_DERIVATIVE_THREADS) & d0=$$!; \
+		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_SHARED_THREADS) & c0=$$!; \
+		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_SHARED_THREADS) & d0=$$!; \
+		run $(E0_SIGNOFF_CONFIG) ginseng_hdc_e0 $(SIGNOFF_DERIVATIVE_THREADS) & e0=$$!; \
 		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; \
-		wait $$c0 || status=1; wait $$d0 || status=1; \
+		wait $$c0 || status=1; wait $$d0 || status=1; wait $$e0 || status=1; \
 	fi; \
-	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0 ginseng_hdc_d0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
+	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0 ginseng_hdc_d0 ginseng_hdc_e0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
 	$(MAKE) c0-layout || status=1; \
 	$(MAKE) d0-layout || status=1; \
+	$(MAKE) e0-layout || status=1; \
 	own_checks() { $(MAKE) -k own-checks REV=$$1 > $(SIGNOFF_LOGS)/own_checks_$$1.log 2>&1 && echo passed > $(SIGNOFF_LOGS)/own_checks_$$1.status || echo FAILED > $(SIGNOFF_LOGS)/own_checks_$$1.status; }; \
 	rm -f $(SIGNOFF_LOGS)/own_checks_*.status; \
 	{ own_checks a0; own_checks a1; } & a0_a1=$$!; \
 	{ own_checks b0; own_checks b1; } & b0_b1=$$!; \
-	own_checks c0 & c0=$$!; \
-	own_checks d0 & d0=$$!; \
-	wait $$a0_a1; wait $$b0_b1; wait $$c0; wait $$d0; \
+	{ own_checks c0; own_checks d0; } & c0_d0=$$!; \
+	own_checks e0 & e0=$$!; \
+	wait $$a0_a1; wait $$b0_b1; wait $$c0_d0; wait $$e0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
 		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \
