@@ -14,7 +14,14 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Limits at the slow corner, derates included
 set macro_margin 0.2
-set lateness_tolerance [expr {[info exists ::env(CLOCK_PLAN_TOLERANCE)] ? $::env(CLOCK_PLAN_TOLERANCE) : 0.15}]
+# Band of lateness over the branch: the asked latency +/- 0.15 ns, unless
+# CLOCK_PLAN_BAND gives its lower and upper edge (E0: 0.6 to 0.85 ns, whose
+# lower edge keeps the reads' 0.3 ns of setup margin)
+set lateness_low [expr {$capture_latency - 0.15}]
+set lateness_high [expr {$capture_latency + 0.15}]
+if {[info exists ::env(CLOCK_PLAN_BAND)]} {
+  lassign $::env(CLOCK_PLAN_BAND) lateness_low lateness_high
+}
 set other_limit 0.15
 
 proc verdict {text} {
@@ -311,7 +318,7 @@ foreach macro [lsort $macros] {
     set lateness [expr {$value - [dict get $branch_mean $root]}]
     lappend macro_latenesses $lateness
     lappend latenesses $lateness
-    if {abs($lateness - $capture_latency) > $lateness_tolerance} {
+    if {$lateness < $lateness_low || $lateness > $lateness_high} {
       lappend lateness_offenders [format "%s %.3f ns over its branch (%s)" $register $lateness $root]
     }
   }
@@ -400,8 +407,8 @@ judge [expr {$macro_offenders eq ""}] \
   [format "%d read registers less than %.2f ns after their memory's A_CLK:" [llength $macro_offenders] $macro_margin] \
   $macro_offenders
 judge [expr {$lateness_offenders eq ""}] \
-  [format "every read register %.2f +/- %.2f ns over its branch's other registers" $capture_latency $lateness_tolerance] \
-  [format "%d read registers not %.2f +/- %.2f ns over their branch's other registers:" [llength $lateness_offenders] $capture_latency $lateness_tolerance] \
+  [format "every read register %.2f to %.2f ns over its branch's other registers" $lateness_low $lateness_high] \
+  [format "%d read registers not %.2f to %.2f ns over their branch's other registers:" [llength $lateness_offenders] $lateness_low $lateness_high] \
   $lateness_offenders
 judge [expr {$other_offenders eq ""}] \
   [format "no other register more than %.2f ns over its branch's mean" $other_limit] \

@@ -100,15 +100,21 @@ proc clock_root {net} {
 }
 
 # Leaves of the memories' read registers, late by B0's clock plan, take no
-# spare flop
+# spare flop: every memory's in B0, those of the memories that
+# LATE_READ_REGISTERS names in E0
 set skewed {}
-if {$spare_rule eq "nearest_leaf"} {
+set late_macros [expr {[info exists ::env(LATE_READ_REGISTERS)] ? $::env(LATE_READ_REGISTERS) : ""}]
+if {$spare_rule eq "nearest_leaf" || $late_macros ne ""} {
+  if {$late_macros eq ""} {
+    set late_macros *
+  }
   foreach inst [$block getInsts] {
     if {![is_flop $inst] || [[$inst findITerm D] getNet] eq "NULL"} {
       continue
     }
     set data_driver [[[$inst findITerm D] getNet] getFirstOutput]
-    if {$data_driver ne "NULL" && [[[$data_driver getInst] getMaster] isBlock]} {
+    if {$data_driver ne "NULL" && [[[$data_driver getInst] getMaster] isBlock]
+        && [string match $late_macros [[[$data_driver getInst] getMaster] getName]]} {
       dict set skewed [[$inst findITerm CLK] getNet] 1
     }
   }
