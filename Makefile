@@ -253,8 +253,8 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 
 # Layout pictures for the documents, reduced from the final layouts' pictures.
 # C0's is drawn at A0's scale and set beside A0's.
-.PHONY: runs-picture c0-picture d0-picture
-runs-picture: layout-final b0-final b1-layout c0-picture d0-picture
+.PHONY: runs-picture c0-picture d0-picture e0-picture
+runs-picture: layout-final b0-final b1-layout c0-picture d0-picture e0-picture
 	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
 	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
 	$(MAKE) --no-print-directory $(B1_DIR)/changed_nets.png
@@ -270,6 +270,9 @@ c0-picture: layout-final c0-final
 
 d0-picture: d0-final
 	convert $(D0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/13_d0_routed.png
+
+e0-picture: e0-final
+	convert $(E0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/14_e0_routed.png
 
 # Spare reach: on A0 and B0 with the floorplan check of their own floorplan
 # and placement; on A1, whose placement is A0's, the free spares of the final
