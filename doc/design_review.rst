@@ -917,7 +917,9 @@ were not read. Findings, and the run or check that covers each (runs
        the specification's "about 2%".
      - The plan gives E0's own count and share, and states the share as a
        miss of "about 2%" with its reason: at 52% start utilization the
-       reach, not the cell count, sets the number of clusters.
+       reach, not the cell count, sets the number of clusters. A lattice
+       cover, shrunk place by place, took E0 from the greedy cover's 215
+       clusters (4.17%, run ``e0-4``) to 162 (3.24%, ``e0-5``).
      - The floorplan check's spare-area note on E0's placement.
    * - E4
      - medium
@@ -944,8 +946,9 @@ were not read. Findings, and the run or check that covers each (runs
      - B0's clock-plan check accepts a lateness of 0.7 +/- 0.15 ns, and at
        0.55 ns the worst read would keep only about 0.27 ns of the 0.3 ns
        margin.
-     - E0's run of the check holds the lateness to 0.7 +/- 0.1 ns, which
-       keeps about 0.31 ns at its edge.
+     - E0's run of the check holds the lateness between 0.6 and 0.85 ns,
+       which keeps about 0.31 ns at the lower edge; the tree built 0.74 to
+       0.84 ns in ``e0-5``, where sign-off read +0.585 ns.
      - ``make e0-clock-plan`` and sign-off's slack check.
    * - E7
      - low

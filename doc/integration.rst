@@ -675,6 +675,96 @@ D0's own order (``scan_chains.txt``); ``scan_en`` opens the 23 new gates as
 it opens the others. The SRAM test pins are tied as in C0 and the supply
 grid is C0's.
 
+E0, the 2,560-nozzle derivative
+===============================
+
+E0 drives one 2,560-nozzle head. Its ports are D0's, with the same names,
+directions and order, and every signal pin stands on D0's edge in D0's
+order along it (north 112, east 71, south 49, west 35). Its outline is its
+own: a die of **2,147.52 x 1,443.96 um (3.101 mm2)**, 45% more than D0's
+1,780.80 x 1,198.26 um, so the pins move with the edges and the chip
+floorplan must make room. Its sign-off holds the ports and pin order to
+D0's final layout (``[frozen]`` with ports and pin order). What its ports
+and registers show that D0's do not is in *ginseng-hdc interface*, E0: lines
+of 160 beats, planes of 40 beats, the longer end window and the host rules
+on boundaries and LINE_PERIOD. ``make e0`` builds it in ``build/e0``; its
+sign-off configuration is ``signoff/ginseng_hdc_e0.toml``.
+
+E0's views
+----------
+
+``make handoff-views`` writes E0's views into ``build/handoff/e0/``, and
+``make handoff`` copies in the reports of its sign-off run
+(``build/signoff/ginseng_hdc_e0``) and of its idle-power check. The
+read-back check holds E0's abstract to D0's ports, pin edges and pin order
+(the outline and pin places differ by design). The port timing of E0's views
+against D0's, each figure at the entry for the smallest slew and load of
+its table, 730 delay and constraint figures at each corner, E0's from run
+``e0-5`` and D0's from run ``d0-4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Median change
+     - 90th percentile
+     - Largest
+   * - slow
+     - 0.196 ns
+     - 0.324 ns
+     - 1.039 ns
+   * - typical
+     - 0.141 ns
+     - 0.223 ns
+     - 0.706 ns
+   * - fast
+     - 0.104 ns
+     - 0.169 ns
+     - 0.496 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the slow corner (ns)
+     - E0
+     - D0
+   * - ``mask_data[0]`` clock-to-output
+     - 2.223
+     - 1.858
+   * - ``dac_sample[0]`` clock-to-output
+     - 2.159
+     - 2.379
+   * - ``ahb_hrdata[0]`` clock-to-output
+     - 1.314
+     - 1.157
+   * - ``line_data[0]`` setup, hold
+     - -0.764, 0.955
+     - -0.511, 0.661
+   * - ``mask_ready`` setup (falling input)
+     - 1.020
+     - 0.912
+   * - ``scan_out[0]`` clock-to-output
+     - 2.504
+     - 2.241
+
+The core clock's tree is deeper on the larger die (insertion at the slow
+corner up to 2.590 ns, D0's up to 1.520 ns), so clock-to-output and input
+hold grow with it; every port stays within the block's budgets, which sign-off
+checks. A chip must be timed with E0's own views.
+
+Power, test and supplies
+------------------------
+
+E0 draws 10.00 mW on the testbench's workload at the typical corner (D0
+8.02 mW), 12.082 mW printing at full load and 1.628 mW idle, from the
+sign-off run and the idle-power check on ``e0-5``. Its eight chains keep
+the ports, clocks and shift rate, with 4,570 flops in E0's own order
+(``scan_chains.txt``). The grid is D0's scheme over the larger core:
+TopMetal1 straps at 75.6 um (29 VDD and 28 VSS pin shapes), Metal5 over the
+memories; the static drop at sign-off is 0.05%. The memories' test pins are
+tied as in D0, and the 512-word macros take their supply on the same Metal4
+pins.
+
 Supplies and grid
 =================
 

@@ -538,3 +538,90 @@ Known weaknesses of D0's checks:
   first and only reports the second.
 * 19 spare flops hang on leaves behind D0's new gates, which open one edge
   in four or less.
+
+E0
+==
+
+E0's RTL is D0's with ``eco/e0_size.patch``, and so is its bench: the
+patch changes in ``tb/ginseng_hdc_tb.sv`` and ``tb/ginseng_model.sv`` only
+the head's size and the figures that follow from it (nozzles, beats, plane
+beats and the 120-beat pre-send, the end window, the selection times 413
+and 655 and their bound, the host margins and the shortest LINE_PERIOD the
+bench uses, 320 with eight lanes and 489 with four), and widens the
+boundary gaps of its waveforms that were sized to hold a 20-beat plane by
+the 20 extra beats (5 DAC periods), so that each plane keeps D0's spare
+cycles. Gaps meant to cut a plane short stay. Putting D0's values back gives
+the locked files byte for byte; the scan-shift and four-state reset benches
+hold no head size and are unchanged. A copy of E0's bench that kept D0's end
+window failed the boundaries test (219 errors) and the A1 test (6), and
+E0's bench fails on D0's RTL.
+
+In E0's sign-off (run ``e0-5``, core clock at 7.272 ns) all twelve runs
+pass on the RTL, and on the synthesized and final netlists from three random
+starts and from all ones (gatesim, 24 items), with 413 selection cycles
+for eight lanes (``bench_select_cycles``). The runs take 51 to 61 s
+together in sign-off's build, over its advice of 40 s, since every line is
+twice as long. The draw caught 29 of 30 (27 failed runs, 2 hangs) and 18 of
+20 in control logic (16 and 2). The survivors:
+
+* ``host_start`` stuck at 1 (all), A0's, whose reason stands above.
+* ``u_fire_sequencer.rest_level`` without its reset (control), A0's
+  second, which C0's draw also left standing and B1's and D0's proved
+  equivalent; its reason stands in the table above (it acts only when a DAC
+  output loads, and after a reset the divider stays stopped until the
+  clearing strobe, whose edge sets it).
+* In ``sram_512x16``, ``write`` stuck at 0 in the read enable of line
+  buffer 1 (control), which makes the macro read on its write cycles too.
+  The line input writes only a free buffer, and selection reads only a full
+  one, so nothing takes buffer 1's read data in a cycle in which it is
+  written; its read register is loaded but never used until selection
+  reads the buffer again. No test at the ports can tell the two apart.
+
+Coverage is 100% of lines (852 of 852) and 97.4% of branches (343 of 352),
+the same nine uncovered branches as D0's: C0's four and the five ``else``
+arms of the enables that D0's gated registers keep.
+
+The proofs:
+
+* E0's synthesized netlist equals E0's RTL (``make e0-equiv-synth``), and
+  its final netlist, scan held off, equals E0's RTL (``make e0-equiv``).
+* E0's RTL built for 1,280 nozzles, synthesized, equals D0's RTL
+  (``make e0-equiv-d0``, 6 s), with each macro in a generate block
+  compared under D0's name. A copy with one mask-buffer read address bit
+  cut ended not equal (exit 1). With the bench's byte-for-byte return to
+  the locked files, this is what shows that the patch only sizes.
+
+``make own-checks REV=e0`` runs A0's own checks on E0 with A0's outline
+targets: the four-state reset check, the floorplan check (start utilization
+51.9%, 1.497:1, and the three spare reaches 75.9, 77.7 and 77.1 um, each
+held to 80 um; a copy of a stand-in layout with one cluster's flop taken
+out failed the flop reach at 110.3 um), clock insertion (2.590 ns),
+TopMetal2, idle power with E0's own activity (13.47%), the shift of all
+eight chains through D0's gates, the spare-leaf check with the 512-word
+memories' read-register leaves closed to spares (a copy of the final DEF
+with a spare flop moved onto such a leaf failed it), the free-spare test
+of E0's routed database (936 spare cells free), and B0's clock-plan check on
+the six 512-word memories, holding each read register 0.6 to 0.85 ns over
+its branch (with the band at 0.6 to 0.8 ns it failed 136 of ``e0-5``'s
+registers, at up to 0.84 ns). On A0 to D0 the floorplan check now also
+reports the three reaches, which the released layouts miss under this
+reading (release notes, 1.5).
+
+CI (``.ci/run``, ``make ci``) now also synthesizes E0, proves it against
+E0's RTL and, at 1,280 nozzles, against D0's, places it with the floorplan
+check and runs ``signoff --early`` on it, side by side with A0 to D0 on 4
+layout threads. A whole CI run on a clean clone of commit 55f49ed with an
+empty home passed in 1,123 s (18.7 minutes), while a whole sign-off run of
+E0 shared the machine.
+
+Known weaknesses of E0's checks:
+
+* The shift of every chain passes, but the simulator reports 41 setup
+  misses at the data input of ``u_reg_crossing.u_request_sync.meta``, the
+  request synchronizer's first stage, whose data comes from the AHB side; in
+  shift its scan mux takes the scan input.
+* Capture through D0's gates is not simulated, as in D0.
+* 13 spare flops stand over 80 um from their clock leaf, the farthest
+  155.7 um (D0 151.3 um), where the nearest leaves are full or late.
+* The spares take 3.24% of the cell area, more than the specification's
+  "about 2%" (design plan, E0, Spare cells).
