@@ -101,3 +101,20 @@ ginseng_hdc_d0,setup_slack_ns,0.769702
 ginseng_hdc_d0,synth_cells,26277
 ginseng_hdc_d0,timed_endpoints,22650
 ginseng_hdc_d0,wire_length_um,2.44015e+06
+ginseng_hdc_e0,bench_lanes,8
+ginseng_hdc_e0,bench_select_cycles,413
+ginseng_hdc_e0,cell_area_um2,574272
+ginseng_hdc_e0,core_area_um2,3.02357e+06
+ginseng_hdc_e0,die_area_um2,3.10093e+06
+ginseng_hdc_e0,excepted_endpoints,3006
+ginseng_hdc_e0,exceptions,18
+ginseng_hdc_e0,hold_slack_ns,0.053156
+ginseng_hdc_e0,max_delays_ns,47.272
+ginseng_hdc_e0,multicycles,5
+ginseng_hdc_e0,period_ns,7.272
+ginseng_hdc_e0,power_mw,10.0013
+ginseng_hdc_e0,select_cycles_per_lane_budget,3304
+ginseng_hdc_e0,setup_slack_ns,0.584981
+ginseng_hdc_e0,synth_cells,26248
+ginseng_hdc_e0,timed_endpoints,22830
+ginseng_hdc_e0,wire_length_um,2.85627e+06
