@@ -319,3 +319,53 @@ the fast corner.
      - 0
      - 568,123, 568,123, 560,459, 560,459, 559,082, 554,497
      - 13_d0
+   * - e0-1
+     - E0, own outline and floorplan, clock plan on all ten memories;
+       placement, then the tree step stopped
+     - -0.035 (placement)
+     - -7.87
+     - not reached
+     - 0 (placement)
+     - not run
+     - not read
+     - 14_e0
+   * - e0-2
+     - E0, clock plan on the 512-word memories from placement on; routed,
+       sign-off's timing, logic and layout groups
+     - +0.538
+     - 0
+     - +0.069
+     - 0
+     - 0 (router)
+     - not read
+     - 14_e0
+   * - e0-3
+     - E0, port buffers, no chain ending on a read register; sign-off's
+       clocks, electrical, frozen and slack checks
+     - +0.560
+     - 0
+     - +0.059
+     - not read
+     - 0 (router)
+     - not read
+     - 14_e0
+   * - e0-4
+     - E0, held spare clusters by greedy cover; whole sign-off until the
+       clock slew failed, stopped before DRC
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+     - 14_e0
+   * - e0-5
+     - E0, lattice cover of the spares, late leaves of the 512-word memories
+       alone; whole sign-off, then with record
+     - +0.585
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 574,272
+     - 14_e0
