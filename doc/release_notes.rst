@@ -43,6 +43,56 @@ longer rebuilds to the same DEF fails sign-off.
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
 
+Spare reaches of the released layouts
+=====================================
+
+The specification asks for spare clusters of gates, a mux and a scan flop
+within 80 um of every cell. Releases 1.0 to 1.4 read this as a spare gate
+or flop within 80 um, and were signed off under that reading, which each of
+them meets. Read as a spare logic gate, a spare mux and a spare scan flop,
+each within 80 um of every cell, no released layout meets it. The floorplan
+check now measures the three reaches on every level, at placement, and
+reports these misses without failing the released levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate or flop (signed off)
+     - Logic gate
+     - Mux
+     - Scan flop
+   * - A0 (``route-5``)
+     - 77.2 um, ties counted
+     - 90.4 um, miss
+     - 97.8 um, miss
+     - 91.7 um, miss
+   * - A1, free spares
+     - 77.2 um, ties counted
+     - 92.7 um, miss
+     - 103.0 um, miss
+     - 132.6 um, miss
+   * - B0 (``b0-6``), and B1 on B0's placement
+     - 75.6 um
+     - 75.6 um
+     - 95.6 um, miss
+     - 91.3 um, miss
+   * - C0 (``c0-2``)
+     - 76.6 um
+     - 76.6 um
+     - 94.8 um, miss
+     - 89.6 um, miss
+   * - D0 (``d0-4``)
+     - 76.4 um
+     - 76.4 um
+     - 97.4 um, miss
+     - 89.5 um, miss
+
+B1's free spares, after its change took 31 cells, reach every cell within
+81.7 um (gate), 191.5 um (mux) and 181.9 um (flop). The released layouts
+stay as they are. E0 is laid out for the full reading (*ginseng-hdc design
+plan*, E0, Spare cells).
+
 Release 1.4
 ===========
 
