@@ -312,10 +312,11 @@ own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift 
 # E0, with the hand-off views, then the seven whole sign-off runs, the
 # project's own checks on each, and the hand-off reports. A0 and A1 must
 # rebuild to release 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's,
-# C0 to release 1.3's and D0 to release 1.4's. A failing check fails the
-# target after all have run. The seven runs go side by side on a share of
-# the cores each (2 for A0 to D0, 3 for E0, 15 of 15), but one after the
-# other on more cores when they renew the record, which all of them write.
+# C0 to release 1.3's, D0 to release 1.4's and E0 to release 1.5's. A
+# failing check fails the target after all have run. The seven runs go side
+# by side on a share of the cores each (2 for A0 to D0, 3 for E0, 15 of 15),
+# but one after the other on more cores when they renew the record, which
+# all of them write.
 # The own checks of A0 then A1, of B0 then B1, of C0 then D0, and of E0 go
 # in four streams side by side.
 SIGNOFF_LOGS := build/signoff
@@ -336,6 +337,7 @@ signoff:
 	sha256sum -c runs/release-1.2.sha256
 	sha256sum -c runs/release-1.3.sha256
 	sha256sum -c runs/release-1.4.sha256
+	sha256sum -c runs/release-1.5.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
