@@ -17,6 +17,11 @@ longer rebuilds to the same DEF fails sign-off.
      - Versions
      - Release run
      - DEF digests
+   * - 1.5
+     - 9894d55
+     - A0, A1, B0, B1, C0, D0, E0
+     - 8,056 s
+     - ``runs/release-1.5.sha256`` (E0)
    * - 1.4
      - 5c0e4dd
      - A0, A1, B0, B1, C0, D0
@@ -42,6 +47,67 @@ longer rebuilds to the same DEF fails sign-off.
      - A0, A1
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
+
+Release 1.5
+===========
+
+Release 1.5 adds E0, the 2,560-nozzle derivative, to A0, A1, B0, B1, C0 and
+D0 and is declared on commit 9894d55. E0 carries D0's function for a head of
+2,560 nozzles on 512-word line buffers, state banks and mask buffers, at
+137.5 MHz, in its own die of 2,147.52 x 1,443.96 um (3.101 mm2, 51.9% start
+utilization at 3:2) with D0's ports and pin order. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of that commit, with an empty
+``build/``, an empty home and the locked files beside it, ended with exit 0
+after 8,056 s (134 minutes, on 2026-12-27):
+
+* A0's and A1's DEFs equal to release 1.0's, B0's to release 1.1's, B1's to
+  release 1.2's, C0's to release 1.3's and D0's to release 1.4's
+  (``runs/release-1.*.sha256``), and E0's equal to run ``e0-5``'s (SHA-256
+  49ed1e97...92dc, now ``runs/release-1.5.sha256``);
+* ``signoff run --release``, the seven runs side by side on 2 threads each
+  for A0 to D0 and 3 for E0: **SIGNOFF PASS ginseng_hdc** (30 checks passed), **SIGNOFF PASS
+  ginseng_hdc_a1** (31), **SIGNOFF PASS ginseng_hdc_b0** (31), **SIGNOFF
+  PASS ginseng_hdc_b1** (31), **SIGNOFF PASS ginseng_hdc_c0** (31),
+  **SIGNOFF PASS ginseng_hdc_d0** (31) and **SIGNOFF PASS ginseng_hdc_e0**
+  (31), each with its lock check and its record check against
+  ``runs/signoff.csv``, and nothing pending;
+* every own check on the seven versions, on E0 with A0's outline targets,
+  the three spare reaches held to 80 um, the clock plan at the 512-word
+  memories, the spare-leaf check and the free-spare test;
+* the proofs of the seven netlists against their RTL, E0 built for 1,280
+  nozzles against D0's RTL, D0's synthesized netlist against B1's RTL, and
+  the base-layer XORs of A0 and A1 and of B0 and B1 through Cont, each
+  empty;
+* the hand-off (``build/handoff/``) of the seven versions, each read back,
+  E0's ports and pin order held to D0's.
+
+E0 was signed off in run ``e0-5`` (with ``--record``, 30 passed, nothing
+pending). Its worst setup path is a read of ``u_mask_buf1`` into the
+streamer (+0.585 ns at the slow corner, over the 0.3 ns kept for a later
+metal change), its worst hold path a scan input in the transposer
+(+0.053 ns); insertion is 2.590 ns, the static drop 0.056%, the workload
+power 10.00 mW and idle 13.47% of full load. Selection takes 413 cycles
+with eight lanes. Every cell has a spare logic gate, mux and scan flop within
+75.9, 77.7 and 77.1 um. The run record *E0: the 2,560-nozzle derivative*
+gives each change.
+
+Known limitations, none failing a check (*ginseng-hdc verification*, E0):
+
+* E0's spares take 3.24% of the cell area, more than the specification's
+  "about 2%".
+* 13 of E0's spare flops stand over 80 um from their clock leaf, the
+  farthest 155.7 um.
+* The scan-shift simulation reports 41 setup misses at the data input of the
+  request synchronizer's first stage, whose data comes from the AHB side;
+  every chain shifts whole.
+* E0's bench runs take 51 to 61 s together in sign-off's build, over its
+  advice of 40 s.
+* A D0 waveform whose boundaries stand closer than 12 DAC periods must be
+  spaced out for E0 (*ginseng-hdc interface*, E0).
+* A0 to D0 miss the reading of a spare gate, mux and flop each within 80 um
+  (Spare reaches of the released layouts, above) and keep their layouts.
+
+The limitations of releases 1.4, 1.3, 1.2, 1.1 and 1.0 still hold.
 
 Spare reaches of the released layouts
 =====================================

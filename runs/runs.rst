@@ -369,3 +369,13 @@ the fast corner.
      - 0
      - 574,272
      - 14_e0
+   * - release-1.5
+     - clean checkout, make signoff with the release bars, A0, A1, B0, B1, C0,
+       D0 and E0
+     - +1.063, +0.884, +0.395, +0.196, +0.987, +0.770, +0.585
+     - 0
+     - +0.049, +0.048, +0.079, +0.058, +0.043, +0.079, +0.053
+     - 0
+     - 0
+     - 568,123, 568,123, 560,459, 560,459, 559,082, 554,497, 574,272
+     - 14_e0
