@@ -612,8 +612,9 @@ E0's RTL and, at 1,280 nozzles, against D0's, places it with the floorplan
 check and runs ``signoff --early`` on it, side by side with A0 to D0 on 4
 layout threads. A whole CI run on a clean clone of commit 55f49ed with an
 empty home passed in 1,123 s (18.7 minutes), while a whole sign-off run of
-E0 shared the machine, and one of commit 9894d55 in 1,157 s at the lowest
-priority beside a release run.
+E0 shared the machine, one of commit 9894d55 in 1,157 s at the lowest
+priority beside a release run, and one of commit 7d488d6 on an otherwise
+idle machine in 1,273 s (21.2 minutes), a little over the 20-minute aim.
 
 Known weaknesses of E0's checks:
 
