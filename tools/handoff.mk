@@ -1,4 +1,4 @@
-# Hand-off views and reports of A0, A1, B0, B1, C0, D0 and E0
+# Hand-off views and reports of A0, A1, B0, B1, C0, D0, E0 and E1
 #
 # make handoff-views writes each revision's views and scan chain order and
 # reads them back, with no sign-off run. make handoff adds the sign-off,
@@ -14,7 +14,7 @@
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 4
-HANDOFF_REVISIONS ?= a0 a1 b0 b1 c0 d0 e0
+HANDOFF_REVISIONS ?= a0 a1 b0 b1 c0 d0 e0 e1
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 HANDOFF_KIT_VIEWS := \
 	$(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef \
@@ -43,7 +43,8 @@ HANDOFF_VIEW_NAMES := ginseng_hdc.gds ginseng_hdc.v func.sdc shift.sdc ginseng_h
 # its pins at other places, and is held to A0's ports, pin sides and pin
 # order alone. D0 is a layout of its own in C0's footprint and is held to
 # C0's abstract. E0 is a layout of its own in its own outline and is held to
-# D0's ports, pin sides and pin order alone.
+# D0's ports, pin sides and pin order alone. E1 is E0 in other metal and is
+# held to all three of E0's.
 HANDOFF_LAYOUT_a0 := build/layout
 HANDOFF_LAYOUT_a1 := build/a1
 HANDOFF_LAYOUT_b0 := build/b0/layout
@@ -51,6 +52,7 @@ HANDOFF_LAYOUT_b1 := build/b1
 HANDOFF_LAYOUT_c0 := build/c0/layout
 HANDOFF_LAYOUT_d0 := build/d0/layout
 HANDOFF_LAYOUT_e0 := build/e0/layout
+HANDOFF_LAYOUT_e1 := build/e1
 HANDOFF_FUNC_SDC_a0 := constraints/func.sdc
 HANDOFF_FUNC_SDC_a1 := constraints/func.sdc
 HANDOFF_FUNC_SDC_b0 := constraints/b0_func.sdc
@@ -58,6 +60,7 @@ HANDOFF_FUNC_SDC_b1 := constraints/b0_func.sdc
 HANDOFF_FUNC_SDC_c0 := constraints/func.sdc
 HANDOFF_FUNC_SDC_d0 := constraints/func.sdc
 HANDOFF_FUNC_SDC_e0 := constraints/func.sdc
+HANDOFF_FUNC_SDC_e1 := constraints/func.sdc
 HANDOFF_SIGNOFF_a0 ?= build/signoff/ginseng_hdc
 HANDOFF_SIGNOFF_a1 ?= build/signoff/ginseng_hdc_a1
 HANDOFF_SIGNOFF_b0 ?= build/signoff/ginseng_hdc_b0
@@ -65,6 +68,7 @@ HANDOFF_SIGNOFF_b1 ?= build/signoff/ginseng_hdc_b1
 HANDOFF_SIGNOFF_c0 ?= build/signoff/ginseng_hdc_c0
 HANDOFF_SIGNOFF_d0 ?= build/signoff/ginseng_hdc_d0
 HANDOFF_SIGNOFF_e0 ?= build/signoff/ginseng_hdc_e0
+HANDOFF_SIGNOFF_e1 ?= build/signoff/ginseng_hdc_e1
 HANDOFF_IDLE_POWER_a0 ?= build/power/idle_power.log
 HANDOFF_IDLE_POWER_a1 ?= build/a1/power/idle_power.log
 HANDOFF_IDLE_POWER_b0 ?= build/b0/power/idle_power.log
@@ -72,6 +76,7 @@ HANDOFF_IDLE_POWER_b1 ?= build/b1/power/idle_power.log
 HANDOFF_IDLE_POWER_c0 ?= build/c0/power/idle_power.log
 HANDOFF_IDLE_POWER_d0 ?= build/d0/power/idle_power.log
 HANDOFF_IDLE_POWER_e0 ?= build/e0/power/idle_power.log
+HANDOFF_IDLE_POWER_e1 ?= build/e1/power/idle_power.log
 HANDOFF_REFERENCE_a0 :=
 HANDOFF_REFERENCE_a1 := a0
 HANDOFF_REFERENCE_b0 := a0
@@ -79,18 +84,21 @@ HANDOFF_REFERENCE_b1 := b0
 HANDOFF_REFERENCE_c0 := a0
 HANDOFF_REFERENCE_d0 := c0
 HANDOFF_REFERENCE_e0 := d0
+HANDOFF_REFERENCE_e1 := e0
 HANDOFF_COMPARE_a1 := abstract timing scan
 HANDOFF_COMPARE_b0 := abstract
 HANDOFF_COMPARE_b1 := abstract timing scan
 HANDOFF_COMPARE_c0 := ports
 HANDOFF_COMPARE_d0 := abstract
 HANDOFF_COMPARE_e0 := ports
+HANDOFF_COMPARE_e1 := abstract timing scan
 HANDOFF_REFERENCE_VIEWS_a1 := $(HANDOFF_VIEW_NAMES)
 HANDOFF_REFERENCE_VIEWS_b0 := ginseng_hdc.lef
 HANDOFF_REFERENCE_VIEWS_b1 := $(HANDOFF_VIEW_NAMES)
 HANDOFF_REFERENCE_VIEWS_c0 := ginseng_hdc.lef
 HANDOFF_REFERENCE_VIEWS_d0 := ginseng_hdc.lef
 HANDOFF_REFERENCE_VIEWS_e0 := ginseng_hdc.lef
+HANDOFF_REFERENCE_VIEWS_e1 := $(HANDOFF_VIEW_NAMES)
 
 # Constraints that the timing views are written with, one file for each
 # functional SDC
@@ -101,6 +109,7 @@ HANDOFF_TIMING_SDC_b1 := $(HANDOFF_WORK)/b0/timing.sdc
 HANDOFF_TIMING_SDC_c0 := $(HANDOFF_WORK)/timing.sdc
 HANDOFF_TIMING_SDC_d0 := $(HANDOFF_WORK)/timing.sdc
 HANDOFF_TIMING_SDC_e0 := $(HANDOFF_WORK)/timing.sdc
+HANDOFF_TIMING_SDC_e1 := $(HANDOFF_WORK)/timing.sdc
 
 define handoff_stamp
 	@mkdir -p $(dir $@)
@@ -126,7 +135,8 @@ handoff-views: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revisio
 
 # Each XOR needs both revisions
 HANDOFF_XOR := $(if $(filter a0,$(HANDOFF_REVISIONS)),$(if $(filter a1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/base_layer_xor.txt)) \
-	$(if $(filter b0,$(HANDOFF_REVISIONS)),$(if $(filter b1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/b1_base_layer_xor.txt))
+	$(if $(filter b0,$(HANDOFF_REVISIONS)),$(if $(filter b1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/b1_base_layer_xor.txt)) \
+	$(if $(filter e0,$(HANDOFF_REVISIONS)),$(if $(filter e1,$(HANDOFF_REVISIONS)),$(HANDOFF_DIR)/e1_base_layer_xor.txt))
 
 handoff: handoff-views $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/reports.txt) $(HANDOFF_XOR)
 	@for revision in $(HANDOFF_REVISIONS); do \
@@ -243,7 +253,7 @@ $(HANDOFF_WORK)/$(1)/reports.txt: $(HANDOFF_LAYOUT_$(1))/final.def flow/handoff_
 
 endef
 
-$(foreach revision,a0 a1 b0 b1 c0 d0 e0,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,a0 a1 b0 b1 c0 d0 e0 e1,$(eval $(call handoff_revision,$(revision))))
 
 # Base-layer XOR of A1 against A0, from make base-layer-xor, which compares
 # the final GDS files that the hand-off copies
@@ -255,5 +265,11 @@ $(HANDOFF_DIR)/base_layer_xor.txt: build/a1/base_layer_xor.txt $(HANDOFF_DIR)/a0
 # Base-layer XOR of B1 against B0, from make b1-base-layer-xor
 $(HANDOFF_DIR)/b1_base_layer_xor.txt: build/b1/base_layer_xor.txt $(HANDOFF_DIR)/b0/ginseng_hdc.gds $(HANDOFF_DIR)/b1/ginseng_hdc.gds
 	cmp -s $(HANDOFF_LAYOUT_b0)/final.gds $(HANDOFF_DIR)/b0/ginseng_hdc.gds && cmp -s $(HANDOFF_LAYOUT_b1)/final.gds $(HANDOFF_DIR)/b1/ginseng_hdc.gds \
+		|| { echo "make handoff: the XOR compared other GDS files than the hand-off holds" >&2; exit 1; }
+	cp $< $@
+
+# Base-layer XOR of E1 against E0, from make e1-base-layer-xor
+$(HANDOFF_DIR)/e1_base_layer_xor.txt: build/e1/base_layer_xor.txt $(HANDOFF_DIR)/e0/ginseng_hdc.gds $(HANDOFF_DIR)/e1/ginseng_hdc.gds
+	cmp -s $(HANDOFF_LAYOUT_e0)/final.gds $(HANDOFF_DIR)/e0/ginseng_hdc.gds && cmp -s $(HANDOFF_LAYOUT_e1)/final.gds $(HANDOFF_DIR)/e1/ginseng_hdc.gds \
 		|| { echo "make handoff: the XOR compared other GDS files than the hand-off holds" >&2; exit 1; }
 	cp $< $@
