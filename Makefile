@@ -7,7 +7,7 @@ SHELL := /bin/bash
 # Synthesis, layout, A1, B0 and B1 first: the revision below and the other
 # includes use their variables
 include tools/synth.mk
-include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk)
+include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk tools/e1.mk)
 
 # Revision that the own checks judge: a0 (default), a1, b0, b1 or c0, e.g.
 # make own-checks REV=a1. A1's views come from make a1, its results go to
@@ -110,14 +110,28 @@ REV_SDC := $(E0_SDC)
 REV_CORE_PERIOD := 7.272
 REV_SPARE_RULE := ungated_units
 REV_OWN_CHECKS := e0-spare-leaves e0-free-spares e0-clock-plan
+else ifeq ($(REV),e1)
+REV_OUT := $(E1_DIR)
+REV_DEF := $(E1_DIR)/final.def
+REV_GDS := $(E1_DIR)/final.gds
+REV_NETLIST := $(E1_DIR)/final.v
+REV_SPEF := $(E1_DIR)/final.spef
+REV_RTL := $(E1_RTL_FILES)
+REV_TB := $(E1_SRC)/tb
+REV_LAYOUT := e1-layout
+REV_SOURCES := $(E1_SRC)/applied
+REV_SDC := $(E0_SDC)
+REV_CORE_PERIOD := 7.272
+REV_SPARE_RULE := ungated_units
+REV_OWN_CHECKS := e1-spare-leaves e1-free-spares e1-clock-plan e1-base-layer-xor e1-masked-equiv e1-free-reach
 else
-$(error REV is a0, a1, b0, b1, c0, d0 or e0, not $(REV))
+$(error REV is a0, a1, b0, b1, c0, d0, e0 or e1, not $(REV))
 endif
 POWER_DIR := $(REV_OUT)/power
 REV_SPARE_RULE ?= ungated_near
 REV_OWN_CHECKS ?=
 
-include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk,$(sort $(wildcard tools/*.mk)))
+include $(filter-out tools/synth.mk tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk tools/e1.mk,$(sort $(wildcard tools/*.mk)))
 
 # Layout stages, filled in by the layout's make include
 ifeq ($(wildcard tools/layout.mk),)
@@ -157,6 +171,12 @@ B1_SIGNOFF_CONFIG := signoff/ginseng_hdc_b1.toml
 b1-function: b1-sources
 	signoff run $(B1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/b1_function -j $(SIGNOFF_THREADS)
 
+# E1's testbench (E0's with the CLAMPED and METAL_REVISION run) on its
+# sources
+.PHONY: e1-function
+e1-function: e1-sources
+	signoff run $(E1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/e1_function -j $(CI_E0_THREADS)
+
 # Continuous integration: function on A0, A1, B0 and B1, synthesis and its
 # proof, the layout through placement with its checks, the early
 # constraint run, then the routed A0, the A1 steps on it and the proof of A1's
@@ -166,9 +186,10 @@ b1-function: b1-sources
 # above), and D0's synthesis with its proofs against its RTL and B1's, its
 # placement with the floorplan check and its early constraint run. E0's
 # synthesis, its two proofs (against E0's RTL, and at 1,280 nozzles against
-# D0's), its placement with the floorplan check and its early constraint run
-# go side by side with A0 to D0, on 4 layout threads, its output in
-# build/ci_e0.log.
+# D0's), its placement with the floorplan check and its early constraint run,
+# then E1's testbench on its sources and the proof of E1's RTL with the new
+# bits masked against E0's, go side by side with A0 to D0, on 4 threads, its
+# output in build/ci_e0.log.
 CI_E0_THREADS := 4
 
 ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
@@ -199,6 +220,7 @@ ci-e0:
 	$(MAKE) e0-synth e0-equiv-synth e0-equiv-d0
 	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) e0-layout
 	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) e0-early
+	$(MAKE) e1-function e1-masked-equiv
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -301,6 +323,9 @@ spare-reach:
 else ifeq ($(REV),e0)
 spare-reach:
 	$(MAKE) --no-print-directory e0-check
+else ifeq ($(REV),e1)
+spare-reach: e0-synth
+	$(MAKE) --no-print-directory e0-check
 else
 spare-reach: layout-check
 endif
@@ -308,21 +333,22 @@ endif
 # The project's own checks of targets that the sign-off command does not measure
 own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
 
-# Every result from a clean checkout to GDS for A0, A1, B0, B1, C0, D0 and
-# E0, with the hand-off views, then the seven whole sign-off runs, the
+# Every result from a clean checkout to GDS for A0, A1, B0, B1, C0, D0, E0
+# and E1, with the hand-off views, then the eight whole sign-off runs, the
 # project's own checks on each, and the hand-off reports. A0 and A1 must
 # rebuild to release 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's,
 # C0 to release 1.3's, D0 to release 1.4's and E0 to release 1.5's. A
-# failing check fails the target after all have run. The seven runs go side
-# by side on a share of the cores each (2 for A0 to D0, 3 for E0, 15 of 15),
-# but one after the other on more cores when they renew the record, which
-# all of them write.
-# The own checks of A0 then A1, of B0 then B1, of C0 then D0, and of E0 go
-# in four streams side by side.
+# failing check fails the target after all have run. The runs go side by
+# side on a share of the cores each (2 for A0 to D0, 3 for E0, 15 of 15),
+# and E1's on 4 once A0's and A1's have ended; but one after the other on
+# more cores when they renew the record, which all of them write.
+# The own checks of A0 then A1, of B0 then B1, of C0 then D0, and of E0 then
+# E1 go in four streams side by side.
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_SHARED_THREADS := 2
 SIGNOFF_DERIVATIVE_THREADS := 3
-SIGNOFF_REVISIONS := a0 a1 b0 b1 c0 d0 e0
+SIGNOFF_LATE_THREADS := 4
+SIGNOFF_REVISIONS := a0 a1 b0 b1 c0 d0 e0 e1
 
 signoff:
 	$(MAKE) synth equiv layout-final equiv-layout a0-equiv
@@ -332,6 +358,7 @@ signoff:
 	$(MAKE) c0
 	$(MAKE) d0
 	$(MAKE) e0
+	$(MAKE) e1 e1-timing
 	sha256sum -c runs/release-1.0.sha256
 	sha256sum -c runs/release-1.1.sha256
 	sha256sum -c runs/release-1.2.sha256
@@ -350,18 +377,23 @@ signoff:
 		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_THREADS) || status=1; \
 		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_THREADS) || status=1; \
 		run $(E0_SIGNOFF_CONFIG) ginseng_hdc_e0 $(SIGNOFF_THREADS) || status=1; \
+		run $(E1_SIGNOFF_CONFIG) ginseng_hdc_e1 $(SIGNOFF_THREADS) || status=1; \
 	else \
-		run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
-		run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) & a1=$$!; \
+		rm -f $(SIGNOFF_LOGS)/late_runs.status; \
+		{ run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
+		  run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) || echo a1 >> $(SIGNOFF_LOGS)/late_runs.status; \
+		  wait $$a0 || echo a0 >> $(SIGNOFF_LOGS)/late_runs.status; \
+		  run $(E1_SIGNOFF_CONFIG) ginseng_hdc_e1 $(SIGNOFF_LATE_THREADS) || echo e1 >> $(SIGNOFF_LOGS)/late_runs.status; } & a0_a1_e1=$$!; \
 		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
 		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_SHARED_THREADS) & b1=$$!; \
 		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_SHARED_THREADS) & c0=$$!; \
 		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_SHARED_THREADS) & d0=$$!; \
 		run $(E0_SIGNOFF_CONFIG) ginseng_hdc_e0 $(SIGNOFF_DERIVATIVE_THREADS) & e0=$$!; \
-		wait $$a0 || status=1; wait $$a1 || status=1; wait $$b0 || status=1; wait $$b1 || status=1; \
+		wait $$a0_a1_e1; wait $$b0 || status=1; wait $$b1 || status=1; \
 		wait $$c0 || status=1; wait $$d0 || status=1; wait $$e0 || status=1; \
+		test ! -s $(SIGNOFF_LOGS)/late_runs.status || status=1; \
 	fi; \
-	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0 ginseng_hdc_d0 ginseng_hdc_e0; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
+	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0 ginseng_hdc_d0 ginseng_hdc_e0 ginseng_hdc_e1; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
 	$(MAKE) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def || status=1; \
 	$(MAKE) c0-layout || status=1; \
 	$(MAKE) d0-layout || status=1; \
@@ -371,8 +403,8 @@ signoff:
 	{ own_checks a0; own_checks a1; } & a0_a1=$$!; \
 	{ own_checks b0; own_checks b1; } & b0_b1=$$!; \
 	{ own_checks c0; own_checks d0; } & c0_d0=$$!; \
-	own_checks e0 & e0=$$!; \
-	wait $$a0_a1; wait $$b0_b1; wait $$c0_d0; wait $$e0; \
+	{ own_checks e0; own_checks e1; } & e0_e1=$$!; \
+	wait $$a0_a1; wait $$b0_b1; wait $$c0_d0; wait $$e0_e1; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
 		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \
