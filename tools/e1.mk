@@ -154,13 +154,13 @@ $(E1_DIR)/equiv/passed: $(E1_DIR)/stamps/equiv.sha256
 # Timing records of each step, as B1's, against E0's constraints
 e1-timing: $(foreach step,$(E1_ORDER),$(E1_DIR)/$(step)/timing.txt) $(E1_DIR)/clamped/clock_pin.txt
 
-# The CLAMPED flop's clock pin, against the sinks near it in the tree
+# The CLAMPED flops' clock pins, against the sinks near them in the tree
 $(E1_DIR)/clamped/clock_pin.txt: $(E1_RESULTS_ROOT)/$(E1_VARIANT_clamped)/6_final.gds flow/eco_clock_pin.tcl
 	rm -f $@ $@.tmp
-	flop=$$(sed -n 's/^bit flop \([^ ]*\) .*/\1/p' $(E1_DIR)/clamped/changes.txt); test -n "$$flop" || exit 1; \
+	flops=$$(sed -n 's/^bit flop [0-9] \([^ ]*\) .*/\1/p' $(E1_DIR)/clamped/changes.txt); test $$(echo $$flops | wc -w) -eq 4 || exit 1; \
 	for corner in slow fast; do \
 		ECO_TIMING_SDC=$(abspath $(E0_SDC)) ECO_TIMING_CORNER=$$corner ECO_TIMING_DEF=$(abspath $(E1_RESULTS_ROOT)/$(E1_VARIANT_clamped)/6_final.def) \
-		ECO_CLOCK_FLOPS=$$flop openroad -no_init -threads 4 -exit flow/eco_clock_pin.tcl > $(E1_DIR)/clamped/clock_pin_$$corner.log 2>&1 \
+		ECO_CLOCK_FLOPS="$$flops" openroad -no_init -threads 4 -exit flow/eco_clock_pin.tcl > $(E1_DIR)/clamped/clock_pin_$$corner.log 2>&1 \
 			|| { tail -20 $(E1_DIR)/clamped/clock_pin_$$corner.log; exit 1; }; \
 		grep -q '^PASS' $(E1_DIR)/clamped/clock_pin_$$corner.log || exit 1; \
 		grep '^clock ' $(E1_DIR)/clamped/clock_pin_$$corner.log >> $@.tmp; \
@@ -221,11 +221,11 @@ e1-spare-leaves: $(E1_DIR)/final.def
 # Picture of the nets that E1's changes added, for the run record
 $(E1_DIR)/changed_nets.png: $(E1_DIR)/final.def flow/picture_nets.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $<) LAYOUT_IMAGE=$(abspath $@) LAYOUT_IMAGE_WIDTH=800 \
-		PICTURE_NETS="e1_* $$(sed -n 's/^bit flop \([^ ]*\) .*/\1/p' $(E1_DIR)/clamped/changes.txt)" \
+		PICTURE_NETS="e1_* $$(sed -n 's/^bit flop [0-9] \([^ ]*\) .*/\1/p' $(E1_DIR)/clamped/changes.txt)" \
 		openroad -gui -no_init -exit flow/picture_nets.tcl > $(E1_DIR)/changed_nets.log 2>&1 || { tail -5 $(E1_DIR)/changed_nets.log; exit 1; }
 	test -s $@
 
-# E1 with the new read bits masked is E0: the patched RTL with STATUS[12]
+# E1 with the new read bits masked is E0: the patched RTL with STATUS[15:12]
 # and CONFIG[11:8] read as 0, synthesized and proved equal to E0's RTL. The
 # same with CONFIG[8] left unmasked must fail (E1_MASK_KEEP=revision).
 E1_MASK_DIR := $(E1_DIR)/masked$(if $(E1_MASK_KEEP),_$(E1_MASK_KEEP))
@@ -240,8 +240,8 @@ $(E1_MASK_DIR)/equiv/passed: $(E1_MASK_DIR)/stamps/inputs.sha256
 	rm -rf $(E1_MASK_DIR)/src $(E1_MASK_DIR)/synth $@
 	mkdir -p $(E1_MASK_DIR)/src $(E1_MASK_DIR)/synth
 	cp -r $(E1_SRC)/rtl $(E1_MASK_DIR)/src/
-	sed -i 's/^\(        register_value\[12\] = \)clamped;$$/\11'\''b0;/' $(E1_MASK_DIR)/src/rtl/core_regs.sv
-	grep -q "^        register_value\[12\] = 1'b0;" $(E1_MASK_DIR)/src/rtl/core_regs.sv
+	sed -i 's/^\(        register_value\[15:12\] = \)clamped;$$/\14'\''d0;/' $(E1_MASK_DIR)/src/rtl/core_regs.sv
+	grep -q "^        register_value\[15:12\] = 4'd0;" $(E1_MASK_DIR)/src/rtl/core_regs.sv
 	sed -i 's/^\(        register_value\[11:8\] = \)METAL_REVISION;$$/\1$(if $(filter revision,$(E1_MASK_KEEP)),4'\''d1,4'\''d0);/' $(E1_MASK_DIR)/src/rtl/core_regs.sv
 	grep -q "^        register_value\[11:8\] = 4'd[01];" $(E1_MASK_DIR)/src/rtl/core_regs.sv
 	SYNTH_MACROS="$(E0_MACROS)" gatesyn tools/synth.tcl $(E1_MASK_DIR)/synth $(E0_SDC) $(E1_MASK_RTL_FILES) 2> $(E1_MASK_DIR)/synth/synth.log || { tail -20 $(E1_MASK_DIR)/synth/synth.log; exit 1; }
