@@ -965,3 +965,115 @@ line budget (320, 413, 655 and 400 cycles of 3,436), the late-boundary
 case with a stall (140 cycles, as D0's 80), the outline (4,432 sites by 376
 rows, 51.9%), the column heights and the channels' tracks against C0's
 routes.
+
+Review of the E1 plan
+=====================
+
+The E1 section of the design plan was read against the requirements and the
+interface specification alone. The cases were worked by hand at gate level
+and cycle by cycle: a clamp in each channel at both limits, a clear while the
+channels' stage is stopped, a clear and a set in one cycle, writes while
+RUNNING, each reset alone and in mid-traffic, scan shift through the new
+flop, and the plan's budgets and cell counts. The RTL, scripts and run
+results were not read. The plan then narrowed CLAMPED to one bit for all
+four channels in 25 cells. Findings, and the run or check that covers each
+(runs ``e1-1`` to ``e1-3`` in the run records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - The plan narrowed CLAMPED to one bit because four would take at
+       least 32 cells. The sum runs from -2,048 to 10,235 in 15 bits, so a
+       negative sum (0x7800 to 0x7FFF) has bits 13 and 12 set, and
+       ``s13 | s12`` alone is the clamp: -2,048, -1, 4,096 and 10,235 set
+       it, 0 and 4,095 do not. Without bit 14 each channel's event takes two
+       gates, and four bits fit under 30.
+     - The event is ``output_load & offset_token & (s13 | s12)`` in the RTL,
+       with an assertion that bit 14 comes with bits 13 and 12, and CLAMPED
+       is STATUS[15:12], one bit per channel, in 28 cells (run ``e1-3``).
+       The interface and the plan give four bits.
+     - The bench's ``e1`` run (a clamp at each limit in each channel, sums
+       of exactly 0 and 4,095), the assertion in every run on the RTL, and
+       the proof of E1's netlist against the patched RTL.
+   * - M2
+     - high
+     - After E1 the nearest free mux is over 80 um from some cells (116 um
+       with one bit, 148 um with four), against E0's reach of each kind.
+       Three of the four METAL_REVISION muxes select a tie low, where E0
+       already loads 0.
+     - None in the design: the specification asks for each revision bit
+       from a gate of its own with a tie, so that a later respin sets any
+       value by ties, and a mux2 is the only spare kind that does it in one
+       gate; the read of each CLAMPED bit needs one more. The reaches after
+       E1 are measured and listed plainly as misses of E0's reading, as are
+       the flops' and the full clusters'.
+     - ``make e1-free-reach`` (mux 147.7 um, flop 127.6 um, full cluster
+       252.1 um over the lanes; gates 75.9 um).
+   * - M3
+     - medium
+     - The guard against a clamped sum setting a bit again looks at the
+       channels' shared branch only. If a channel's token were held by its
+       stage's own gate while another channel kept the branch running, the
+       event would repeat at every output load after a clear.
+     - The tokens are registers of the channels' branch, not of the stages'
+       gates; the plan now says so. The RTL asserts at every event that the
+       branch runs on the next edge.
+     - ``clamp_event_single`` in every RTL run of the bench; the ``e1``
+       run's clear after a clamp with the channels idle and with one channel
+       ended while another plays.
+   * - M4
+     - low
+     - The plan's split of the 25 cells by region did not match its gate
+       list (14 in the channels, not 11), and the flop reach was given as
+       both 77.0 and 77.1 um.
+     - The plan was rewritten for the four-bit build with its own split
+       (7 in the channels, 4 flops, 12 near the flops, 5 at the read).
+     - The step's record of each spare taken.
+   * - M5
+     - low
+     - The read decodes named only ``reg_addr[3:0]``. If the register read
+       did not hold ``reg_addr[13:4]`` at 0, reads of TABLE1, TABLE7,
+       0x005C or the sample words would return the new bits.
+     - The plan states the decode: the register read is
+       ``reg_access & ~reg_write`` with ``reg_addr[13:4]`` = 0, found by its
+       function over all fourteen address bits.
+     - The proof of E1's netlist against the RTL, whose decode is full; the
+       bench's ``registers`` and ``e1`` runs read the table and samples.
+   * - M6
+     - low
+     - The timing text's budget did not match its records (an event path
+       takes about 4 ns; a revision read lost up to 0.68 ns, not 0.5), hold
+       was said to gain on every path though the read mux's select is
+       faster, and the flop's reset pin had no figure.
+     - The plan quotes the records' figures, states the small hold loss
+       on the read paths, and leaves recovery and removal of the new reset
+       pins to sign-off's slack check.
+     - ``make e1-timing``; sign-off's slack and electrical checks on E1.
+   * - M7
+     - low
+     - The interface spoke of "the 30 that a metal change may take", while
+       E1 takes 31 cells in its two steps.
+     - The limit holds for each change, and the plan says so; E1's steps
+       take 28 and 6.
+     - Each step's cell count, which fails at 30.
+
+Found sound in the review: the clamp at both limits and the edges, the
+sticky logic (a clear alone clears, a set and a clear on one edge leave the
+bit set, a write with the bit clear changes nothing), the set on the edge of
+the sample's output, REST and the clearing sequence never setting it, a
+clear while the channels are stopped (the flop is on the ungated clock and
+the clear comes from the access pulse), a core reset clearing the bit and an
+access held over it never clearing it, an AHB reset alone leaving it, scan
+shift (the new logic feeds only the flop's functional input, and the chain
+order is kept), the choice of an ungated flop over a gated one with its
+clock pin moved, the clock slew and insertion of the flop that stands far
+from its leaf, idle power (the flops were on ungated leaves before), and the
+masked proof with its failing case.

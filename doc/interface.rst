@@ -789,11 +789,11 @@ pins, timing at the ports and host rules.
      - Description
    * - 0x0004
      - STATUS
-     - [12] CLAMPED
+     - [15:12] CLAMPED, bit 12 + ``c`` for channel ``c``
      - W1C
      - 0
-     - A sample that one of the four channels played was clamped by its
-       trim. Reset by the core reset only.
+     - A sample that channel ``c`` played was clamped by its trim. Reset by
+       the core reset only.
    * - 0x001C
      - CONFIG
      - [11:8] METAL_REVISION
@@ -804,35 +804,30 @@ pins, timing at the ports and host rules.
 In E0 and every earlier version both fields read 0, since fields not listed
 read zero. Software tells E1 from E0 by METAL_REVISION (1 against 0), and a
 later metal respin of E0 may give it another value. LANES and every other
-field of CONFIG and STATUS keep their values. STATUS[15:13] read 0 in E1.
+field of CONFIG and STATUS keep their values.
 
 A sample of channel ``c`` is clamped when ``floor(code x GAIN / 2048) +
 OFFSET``, with channel ``c``'s TRIM, is below 0 or above 4,095, so that the
-channel drives 0 or 4,095 in its place. CLAMPED is set on the edge on which
-that sample's output changes on ``dac_sample`` (five cycles after its read).
-A read of STATUS sees it from then on, and a read whose core-side cycle
-falls on that edge may see either value. These never set it:
+channel drives 0 or 4,095 in its place. Bit 12 + ``c`` is set on the edge on
+which that sample's output changes on ``dac_sample`` (five cycles after its
+read). A read of STATUS sees it from then on, and a read whose core-side
+cycle falls on that edge may see either value. These never set a bit:
 
 * a sample whose result is exactly 0 or 4,095, or any value in between;
+* a clamp in another channel;
 * the output held after a channel's end-of-waveform sample, and the output
   held after a line ends while no sample is read;
 * the REST level, which is not trimmed;
 * the clearing sequence after a stop or a core reset, which drives REST.
 
-A write of STATUS with bit 12 set clears CLAMPED on the edge on which the
-core takes the write, as for LATE_CODES, whether or not the block is
-printing and whatever the channels are doing. A set and a clear on the same
-edge leave it set. A write with bit 12 clear leaves it as it is. A core
-reset clears it, and an AHB reset alone does not. The bit is read and
-cleared through the register crossing with the same wait states as the
+A write of STATUS clears each CLAMPED bit written with 1 on the edge on which
+the core takes the write, as for LATE_CODES, whether or not the block is
+printing and whatever the channels are doing. A set and a clear of a bit on
+the same edge leave it set. A bit written with 0 stays as it is. A core
+reset clears all four, and an AHB reset alone does not. The bits are read
+and cleared through the register crossing with the same wait states as the
 other STATUS bits.
 
-CLAMPED is one bit for all four channels, not one bit per channel in
-STATUS[15:12]. Four bits need at least 32 of E0's spare cells, over the 30
-that a metal change may take (see the design plan, E1), so the change was
-narrowed to one bit. Software that needs to know which channel clips
-can set one channel's trim at a time, or compute the trimmed codes of its
-waveforms. CLAMPED follows the trim that each sample played with, so for a
-TRIM written while RUNNING, whether the samples next to the write are judged
-with the old trim or the new one is free, as the shared-resources table
-gives.
+CLAMPED follows the trim that each sample played with, so for a TRIM written
+while RUNNING, whether the samples next to the write are judged with the old
+trim or the new one is free, as the shared-resources table gives.

@@ -2136,12 +2136,13 @@ E1, the metal-only respin of E0
 
 Bar makers trim each channel of the 2,560-nozzle head, and a trim that
 clips the waveform at 0 or 4,095 changes the drop volume with no sign at
-the registers. E1 adds STATUS[12] CLAMPED, a sticky bit set by a clamp in
-any channel, and CONFIG[11:8] METAL_REVISION, which reads 1 (*ginseng-hdc
-interface*, E1 stepping). E0's base layers are frozen, so E1 takes both
-changes in metal alone, from E0's spare clusters and ties, as B1 did on B0:
-no instance is added, moved or resized, no clock pin moves, and every layer
-up to Cont matches E0 by layout XOR. E1 meets every target of E0 at
+the registers. E1 adds STATUS[15:12] CLAMPED, a sticky bit per channel set
+by a clamp in that channel, and CONFIG[11:8] METAL_REVISION, which reads 1
+(*ginseng-hdc interface*, E1 stepping). E0's base layers are frozen, so E1
+takes both changes in metal alone, from E0's spare clusters and ties, as B1
+did on B0: no instance is added, moved or resized, no clock pin moves, and
+every layer up to Cont matches E0 by layout XOR. Each change is one ECO step
+and is held under 30 spare cells on its own. E1 meets every target of E0 at
 137.5 MHz. The RTL, reference model and testbench changes are one patch,
 ``eco/e1_status.patch``, applied after E0's.
 
@@ -2152,97 +2153,97 @@ The four channels' offset and output stages stand at the south edge (the
 output registers about 45 um from it, between x = 990 and 1,260 um). The
 core registers' read register ``reg_rdata`` stands in the middle of the
 centre column (bits 8 to 15 near 1,050, 650 um), and the sticky status bits
-above it (LATE_CODES at 1,025, 845 um). So the new paths are 600 to 700 um
-long, not the 1.2 to 1.4 mm that a read register at the north end would
-need. The south channel carries 78.5% (west) and 72.5% (east) of its
-tracks in E0, and D0's fenced read registers stand in it. The lean clusters
-there hold a nand2, a nor2, an inverter, a mux2 and a flop each. The or2,
-and4 and nor2b stand only in the 42 full clusters, by the lanes, the drop
-table, the streamer and the core registers.
+above it (LATE_CODES at 1,025, 845 um). So the new paths run 500 um to 1 mm,
+not the 1.2 to 1.4 mm that a read register at the north end would need. The
+south channel carries 78.5% (west) and 72.5% (east) of its tracks in E0, and
+D0's fenced read registers stand in it. The lean clusters there hold a
+nand2, a nor2, an inverter, a mux2 and a flop each. The or2, and4 and nor2b
+stand only in the 42 full clusters, by the lanes, the drop table, the
+streamer and the core registers.
 
 CLAMPED at gate level
 ---------------------
 
-A channel clamps when its offset stage's sum ``offset_sum`` (15 bits,
-signed, from -2,048 to 10,235) is negative (bit 14) or above 4,095 (bit 13
-or 12 with bit 14 clear), and the output register loads the clamped code
-when the channel's offset token ``offset_token`` and ``output_load`` are
-both high. The RTL's event is exactly that:
-``output_load & offset_token & (s14 | s13 | s12)``. The held output after
-an end-of-waveform sample, REST and the clearing sequence all load without
-the offset token, so they never set the bit.
+A channel clamps when its offset stage's sum ``offset_sum`` is out of range,
+and the output register loads the clamped code when the channel's offset
+token ``offset_token`` and ``output_load`` are both high. The sum has 15
+bits and runs from -2,048 to 10,235, so a negative sum has bits 14 to 11
+set, and a sum is out of range exactly when bit 13 or bit 12 is set. The
+RTL's event is therefore ``output_load & offset_token & (s13 | s12)``, and
+an assertion holds bits 13 and 12 set with bit 14 at every token. The held
+output after an end-of-waveform sample, REST and the clearing sequence all
+load without the offset token, so they never set a bit.
 
 E0 has, for every channel, the nand of the token and the load (the select
-of the output register's input), and in channel 0 a net of ``s13 | s12``.
-Each channel takes, beside its offset stage:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate (each channel)
-     - Function
-   * - nor2 and inverter (channels 1 to 3)
-     - ``high`` = ``s13 | s12``; channel 0 uses E0's own net
-   * - nor2
-     - ``in_range`` = ``~(s14 | high)``
-   * - nor2
-     - ``event`` = ``~(~(token & load) | in_range)``
-
-Between the channels, two nor2 and a nand2 give ``any``, the OR of the
-four events. By the core registers:
+of the output register's input), and in channel 0 a net of ``~(s13 | s12)``.
+Each channel ``c`` takes:
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Function
+     - Where
+   * - nor2 (channels 1 to 3)
+     - ``in_range`` = ``~(s13 | s12)``; channel 0 uses E0's own net
+     - beside the offset stage
+   * - nor2
+     - ``event`` = ``~(~(token & load) | in_range)``
+     - beside the offset stage
    * - spare scan flop
-     - the bit, on the ungated core clock, reset by the core reset
-   * - nor2, inverter
-     - ``clear`` = STATUS write and ``reg_wdata[12]``, from E0's nets of
-       their complements; its complement
-   * - nand2
-     - ``keep_n`` = ``~(bit & ~clear)``
-   * - inverter, nand2
-     - next value ``any | ~keep_n``: a set wins over a clear
-   * - nand2
-     - ``~(register read & index 1)``
+     - bit 12 + ``c``, on the ungated core clock, reset by the core reset
+     - between the channel and the read
+   * - nor2 or nor2b
+     - ``clear`` = STATUS write and ``reg_wdata[12 + c]``: a nor2 of E0's
+       complements of both for bit 12, a nor2b of the write's complement and
+       the data bit for the others, which E0 has only true
+     - near the flop
+   * - nor2b
+     - ``keep`` = ``bit & ~clear``
+     - near the flop
+   * - or2
+     - next value ``event | keep``: a set wins over a clear
+     - near the flop
    * - mux2
-     - ``reg_rdata[12]``'s next value: the bit on a STATUS read, else its
+     - ``reg_rdata[12 + c]``'s next value: the bit on a STATUS read, else its
        value in E0
+     - beside ``reg_rdata``
 
-A read of STATUS loads 0 into ``reg_rdata[12]`` in E0, since no field
-answers there, so the mux changes nothing but that read. The nets that the
+The four read muxes share one nand2, ``~(register read & index 1)``, where
+the register read is ``reg_access & ~reg_write`` with ``reg_addr[13:4]`` = 0,
+so TABLE1, the sample words and the unmapped offsets never select the bit.
+A read of STATUS loads 0 into ``reg_rdata[15:12]`` in E0, since no field
+answers there, so the muxes change nothing but that read. The nets that the
 gates join are found by their function: the step evaluates every net that
 depends on the crossing's access, direction and address registers alone,
-or on a channel's token, the DAC phase and the sum's top bits, over all
-their values, and takes the nearest net that equals the decode. The STATUS
-write is the one that clears LATE_CODES, ``reg_access & reg_write`` with the
-address decode, where ``reg_access`` is a one-cycle pulse that the core
-reset clears, so an access held over a core reset never clears the bit.
+or on a channel's token, the DAC phase and the sum's bits 13 and 12, over
+all their values, and takes the nearest net that equals the decode. The
+STATUS write is the one that clears LATE_CODES, ``reg_access & reg_write``
+with the address decode, where ``reg_access`` is a one-cycle pulse that the
+core reset clears, so an access held over a core reset never clears a bit.
 
-That is 25 spare cells: 11 in the channels, 3 between them, 9 by the flop
-and 2 at the read. Only nand2, nor2, inverters, one mux2 and one flop are
-taken, so the 42 full clusters stay whole for the lanes.
+That is 28 spare cells: 7 gates in the channels, 4 flops, 12 gates near the
+flops, 4 muxes and the nand2 at the read (6 for channel 0, 7 for the
+others, and the shared nand2). A first count that took bit 14 into the
+event and built the logic from the lean clusters' gates alone came to 32 and
+more; the arithmetic above saves a gate in three channels, and the full
+clusters' nor2b and or2 save two per bit. The full clusters that lend them
+are no longer whole (below).
 
-Four bits, one per channel, would take at least 32 cells. Each bit needs
-its own flop, clear, keep, next and read gates (5 cells and the flop, with
-the full clusters' nor2b and or2 and a mux2 for next), its channel's event
-(2 cells in channel 0, 3 elsewhere with a mux2), and the four bits share
-the read decode: 7 + 3 x 8 + 1 = 32. With the lean clusters' gates alone it
-is 43. Both are over the 30 that a metal change may take, so the change is
-narrowed to one bit for all four channels, as the interface states.
+The flops and their clocks
+--------------------------
 
-The flop and its clock
-----------------------
-
-The bit's flop must see an edge at every STATUS write and at every output
-load of every channel. The channels' stages sit behind D0's gates (the
-channel branch and each stage's own gate), which stop when the channels are
-idle, and the core registers' configuration branch runs only while an
-access is in progress. So the flop must be on the ungated core clock. The
-candidates, with their distances to the centre of the four output stages
-(1,102, 45 um) and to ``reg_rdata[12]``:
+Each bit's flop must see an edge at every STATUS write and at every output
+load of its channel. The channels' stages sit behind D0's gates (the
+channels' branch and each stage's own gate), which stop when the channels
+are idle, and the core registers' configuration branch runs only while an
+access is in progress. So the flops must be on the ungated core clock, where
+E0 has 16 spare flops. A nearer flop on a gated branch would need its clock
+pin moved in metal to an ungated leaf: that leaf would drive one more
+register than the tree was built for, the frozen table would need a
+clock-tree exception, and the leaf's skew, hold and insertion would have to
+be measured again. The paths have slack to spare, so a farther flop costs
+only wire. The candidates near the channels, with their distances:
 
 .. list-table::
    :header-rows: 1
@@ -2250,7 +2251,7 @@ candidates, with their distances to the centre of the four output stages
    * - Spare flop
      - Branch
      - To the output stages
-     - To ``reg_rdata[12]``
+     - To ``reg_rdata[13]``
      - To its leaf driver
    * - ``spare_235_flop``
      - channel 1's output gate, runs only on output loads
@@ -2262,46 +2263,47 @@ candidates, with their distances to the centre of the four output stages
      - 136 um
      - 508 um
      - 20 um
-   * - ``spare_131_flop``
-     - ungated core clock (leaf ``clknet_leaf_14_core_clk``)
+   * - ``spare_131_flop`` (bit 12)
+     - ungated (leaf ``clknet_leaf_14_core_clk``)
      - 439 um
-     - 189 um
+     - 182 um
      - 98 um
-   * - ``spare_219_flop``
-     - ungated core clock (leaf ``clknet_leaf_22_core_clk``)
+   * - ``spare_219_flop`` (bit 13)
+     - ungated (leaf ``clknet_leaf_22_core_clk``)
      - 698 um
-     - 78 um
+     - 83 um
      - 27 um
-   * - ``spare_206_flop``
-     - ungated core clock (leaf ``clknet_leaf_15_core_clk``)
+   * - ``spare_206_flop`` (bit 14)
+     - ungated (leaf ``clknet_leaf_15_core_clk``)
      - 711 um
-     - 180 um
+     - 179 um
      - 26 um
+   * - ``spare_158_flop`` (bit 15)
+     - ungated (leaf ``clknet_leaf_20_core_clk``)
+     - 946 um
+     - 379 um
+     - 41 um
 
-A nearer flop on a gated branch would need its clock pin moved in metal to
-an ungated leaf: that leaf would drive one more register than the tree was
-built for, the frozen table would need a clock-tree exception, and the
-leaf's skew, hold and insertion would have to be measured again. The event
-path has slack to spare, so a farther flop costs only wire. Of the ungated
-flops, ``spare_131_flop`` stands between the channels and the read, and its
-loss keeps every cell within 77.0 um of a free spare flop, where taking
-``spare_219_flop`` would leave a cell 114.8 um from one. It is one of the 13
+The step takes, for each channel in turn, the ungated flop nearest the
+centre of its event gate, its read register and the STATUS write, among
+those that keep the flop reach (below). ``spare_131_flop`` is one of the 13
 spare flops of E0 that stand more than 80 um from their leaf driver (98 um,
-on a leaf of its own). Its clock pin sees a slew of 73 ps at the slow
-corner and 28 ps at the fast one, and its clock arrives 0.52 ns (slow) and
-0.21 ns (fast) after the two sinks of the nearest branch point of the tree,
-at 1.64 ns (slow), inside the 3.0 ns insertion cap. Its paths are timed
-with that arrival (below). Its reset pin moves from its cluster's tie to the
-nearest copy of the core reset that the sticky bits use, and it keeps its
-place in scan chain 2.
+on a leaf of its own). Its clock pin sees a slew of 73 ps at the slow corner
+and 28 ps at the fast one, and its clock arrives 0.52 ns (slow) and 0.21 ns
+(fast) after the two sinks of the nearest branch point of the tree, at
+1.64 ns (slow), inside the 3.0 ns insertion cap. The other three arrive
+with their leaves (1.65 to 1.69 ns at slow, slews 42 to 80 ps). The flops'
+paths are timed with these arrivals (below). Each flop's reset pin moves
+from its cluster's tie to the nearest copy of the core reset that the
+sticky bits use, and each keeps its place in its scan chain (2, 3, 3 and 1).
 
-Because the flop runs at every edge, a clamped sum held in a stopped offset
-stage would set the bit again on every output load if the offset token
-stayed high while the channels' branch stopped. It does not: the token
-falls on the edge after its sample, and the branch runs on that edge. The
-RTL asserts this at every clamp event (``clamp_event_single``: the
-channels' gate is enabled in the cycle of the event), in every run of the
-bench on the RTL.
+Because the flops run at every edge, a clamped sum held in a stopped offset
+stage would set a bit again on every output load if the offset token stayed
+high while the token's clock stopped. The tokens are registers of the
+channels' branch, not of the stages' own gates, and the token falls on the
+edge after its sample. The RTL asserts at every clamp event that the
+channels' gate is enabled, so that the branch runs on that next edge
+(``clamp_event_single``), in every run of the bench on the RTL.
 
 METAL_REVISION at gate level
 ----------------------------
@@ -2310,10 +2312,12 @@ A read of CONFIG loads 0 into ``reg_rdata[11:8]`` in E0. Beside each of the
 four registers a spare mux2 takes the register's D net on A0 and a tie of
 its own cluster on A1, with the CONFIG read on its select. The tie is high
 for bit 8 and low for bits 9 to 11, so the bits read 1, and a later metal
-change sets any revision by moving ties alone. The CONFIG read is
+change sets any revision by moving ties alone. The mux is the only spare
+kind that takes a tie in one gate this way. The CONFIG read is
 ``nor2(~register read, nand2(addr[1:0] = 3, addr[3:2] = 1))``, from three
-nets of E0's decode. That is 6 spare cells. Writes to CONFIG change nothing,
-since no register loads from them.
+nets of E0's decode, the register read again with ``reg_addr[13:4]`` = 0.
+That is 6 spare cells. Writes to CONFIG change nothing, since no register
+loads from them.
 
 Spares and their reach
 ----------------------
@@ -2321,25 +2325,31 @@ Spares and their reach
 Each spare is the nearest free one of its kind that keeps the cells around
 it within 80 um of another free spare of its class (gate, mux or flop),
 among those within 60 um of the nearest; where none does, the one that
-leaves the smallest gap. The gates come from the lean clusters' nand2, nor2
-and inverters. The five mux2 (one read, four revision bits) stand near the
-core registers on a lattice of about 76 um, where every mux taken leaves a
-gap of 110 to 116 um, so after E1 the nearest free mux is up to 116.2 um
-from a cell there. The free gates keep 78.8 um and the free flops 77.1 um,
-and the lanes and drop table keep a whole full cluster within 76.2 um.
+leaves the smallest gap. The spare cells stand about 76 um apart in each
+kind's lattice, so taking a mux or a flop where no other covers its cells
+leaves a gap of 105 to 150 um, and the two changes take eight muxes and
+four flops near the core registers. After E1, measured on E0's placement
+with the taken cells counted as cells (``make e1-free-reach``), every cell
+is within 75.9 um of a free spare gate, 147.7 um of a free mux and 127.6 um
+of a free flop, and the lanes and drop table within 252.1 um of a whole
+full cluster (34 of 42 remain whole). The mux, flop and full-cluster
+figures are over the 80 um that E0 holds, which four bits of CLAMPED and
+four tie-set bits of METAL_REVISION leave no way to keep; a later metal
+change there must reach farther.
 
 Timing budget
 -------------
 
-At 7.272 ns and the slow corner, each new path has a few gates of about
-0.15 to 0.3 ns and 300 to 700 um of wire, which a size-1 gate drives in
-0.3 to 0.6 ns (about 0.17 fF/um, 100 fF for 600 um, well inside the 300 fF
-that the cells allow). The budget is therefore about 2.5 ns per path
-against more than 5 ns available, and the read paths into ``reg_rdata``,
-which keep 1.4 to 2.0 ns in E0, lose the delay of one mux2, about 0.5 ns.
-Hold gains on every changed path, since the gates only add delay ahead of
-registers. The steps' timing records (run ``e1-2``, the platform's
-extraction with 12% more wire capacitance at slow and 12% less at fast):
+At 7.272 ns and the slow corner, an event path has two gates in the channel,
+up to 1 mm of wire from a size-1 nor2 (about 0.17 fF/um, 170 fF, inside the
+300 fF that the cell allows), and two gates near the flop: about 2.5 to
+4 ns, against about 5.5 ns from a token launched at 1.3 ns to a flop
+clocked at 1.65 ns. The read paths into ``reg_rdata`` keep 1.4 to 2.0 ns in
+E0 and lose the delay of one mux2 and its wire, 0.4 to 0.8 ns. Hold on the
+read paths falls by up to 0.04 ns where the mux's select is the faster
+path. The steps' timing records (run ``e1-3``, the platform's extraction
+with 12% more wire capacitance at slow and 12% less at fast, which reads
+E0's worst hold at -0.014 ns where sign-off reads +0.053 ns):
 
 .. list-table::
    :header-rows: 1
@@ -2347,21 +2357,24 @@ extraction with 12% more wire capacitance at slow and 12% less at fast):
    * - Path
      - E0
      - E1
-   * - the bit's D (events, clear), setup, slow
+   * - the four bits' D (event, clear), setup, slow
      - 
-     - +2.808 ns
-   * - ``reg_rdata[12]``'s D, setup, slow
-     - +2.038 ns
-     - +1.467 ns
+     - +1.605 to +2.311 ns
+   * - ``reg_rdata[12]`` to ``[15]``'s D, setup, slow
+     - +1.690 to +2.038 ns
+     - +0.983 to +1.466 ns
    * - ``reg_rdata[8]`` to ``[11]``'s D, setup, slow
-     - +1.361 to +1.968 ns
-     - +0.684 to +1.429 ns
-   * - the bit's D, hold, fast
+     - +1.360 to +1.968 ns
+     - +0.710 to +1.416 ns
+   * - the four bits' D, hold, fast
      - 
-     - +0.344 ns
-   * - ``reg_rdata[8]`` to ``[12]``'s D, hold, fast
-     - +0.291 to +0.355 ns
-     - +0.248 to +0.541 ns
+     - +0.360 to +0.499 ns
+   * - ``reg_rdata[8]`` to ``[15]``'s D, hold, fast
+     - +0.277 to +0.355 ns
+     - +0.252 to +0.531 ns
+
+Sign-off's slew, capacitance, recovery and removal checks cover the long
+new nets and the flops' reset pins.
 
 Checks
 ------
@@ -2375,12 +2388,13 @@ Checks
   instance, and on a route marker, antenna fault or open. It records the
   spares it took, their distance to the nets they join, and the paths it
   touched for the timing records (``make e1-timing``, which also measures
-  the flop's clock pin).
+  the flops' clock pins).
 * ``signoff/ginseng_hdc_e1.toml`` holds E1 to E0's limits with a frozen
   table against E0's final layout that keeps ports, placement, base layers,
   clock tree, pins, pin order and outline, with no exception. Its testbench
   is E0's on the patched RTL plus the run ``e1``.
-* ``make e1-masked-equiv`` proves E1's RTL with STATUS[12] and CONFIG[11:8]
-  read as 0 equal to E0's RTL; with CONFIG[8] left unmasked it fails.
+* ``make e1-masked-equiv`` proves E1's RTL with STATUS[15:12] and
+  CONFIG[11:8] read as 0 equal to E0's RTL; with CONFIG[11:8] left unmasked
+  it fails.
 * ``make own-checks REV=e1`` runs E0's own checks on E1, the base-layer XOR
-  against E0 through Cont, and the free-spare reach.
+  against E0 through Cont, the masked proof and the free-spare reach.
