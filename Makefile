@@ -9,8 +9,8 @@ SHELL := /bin/bash
 include tools/synth.mk
 include $(wildcard tools/layout.mk tools/eco.mk tools/b0.mk tools/b1.mk tools/c0.mk tools/d0.mk tools/e0.mk tools/e1.mk)
 
-# Revision that the own checks judge: a0 (default), a1, b0, b1 or c0, e.g.
-# make own-checks REV=a1. A1's views come from make a1, its results go to
+# Revision that the own checks judge: a0 (default), a1, b0, b1, c0, d0, e0
+# or e1, e.g. make own-checks REV=a1. A1's views come from make a1, its results go to
 # build/a1, B0's from make b0, with its results in build/b0, B1's from make
 # b1, in build/b1, and C0's from make c0, in build/c0. Each revision's checks
 # read its own functional constraints, and its gate-level runs clock the core
@@ -177,28 +177,31 @@ b1-function: b1-sources
 e1-function: e1-sources
 	signoff run $(E1_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/e1_function -j $(CI_E0_THREADS)
 
-# Continuous integration: function on A0, A1, B0 and B1, synthesis and its
-# proof, the layout through placement with its checks, the early
-# constraint run, then the routed A0, the A1 steps on it and the proof of A1's
-# netlist beside B1's synthesis and the routed B0, the B1 steps on B0 and the
-# proof of B1's netlist, and last C0 through placement with its floorplan
-# check and the early constraint run (C0's RTL is B1's, whose bench runs
-# above), and D0's synthesis with its proofs against its RTL and B1's, its
-# placement with the floorplan check and its early constraint run. E0's
-# synthesis, its two proofs (against E0's RTL, and at 1,280 nozzles against
-# D0's), its placement with the floorplan check and its early constraint run,
-# then E1's testbench on its sources and the proof of E1's RTL with the new
-# bits masked against E0's, go side by side with A0 to D0, on 4 threads, its
-# output in build/ci_e0.log.
+# Continuous integration, in two streams side by side. The first runs the
+# function checks (the testbench, design rules, mutants and coverage on A0,
+# the testbenches of A1, B0 and B1, B1's lane assertions, synthesis and its
+# proof, the four-state reset check), then the levels one after another: A0
+# through placement with its checks and the early constraint run, the routed
+# A0, the A1 steps and their proof beside B1's synthesis and the routed B0,
+# the B1 steps and their proof, C0 and D0 through placement with their
+# proofs and early runs. The second starts at once, on 4 threads: E0's
+# synthesis and its two proofs (against E0's RTL, and at 1,280 nozzles
+# against D0's), its placement with the floorplan check and early run, then
+# E1's testbench on its sources and the proof of E1's RTL with the new bits
+# masked against E0's. Its output goes to build/ci_e0.log. E1's ECO steps
+# need E0 routed and run in make signoff only.
 CI_E0_THREADS := 4
 
-ci: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
+ci:
 	$(MAKE) d0-sources d0-synth e0-sources
 	$(MAKE) ci-e0 > build/ci_e0.log 2>&1 & e0=$$!; \
-		$(MAKE) ci-levels; status=$$?; \
+		$(MAKE) ci-function && $(MAKE) ci-levels; status=$$?; \
 		wait $$e0; e0_status=$$?; \
 		cat build/ci_e0.log; echo "E0 stream: exit $$e0_status"; \
 		test $$status -eq 0 && test $$e0_status -eq 0
+
+.PHONY: ci-function
+ci-function: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
 
 .PHONY: ci-levels ci-e0
 ci-levels:
@@ -281,6 +284,8 @@ runs-picture: layout-final b0-final b1-layout c0-picture d0-picture e0-picture
 	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
 	$(MAKE) --no-print-directory $(B1_DIR)/changed_nets.png
 	convert $(B1_DIR)/changed_nets.png -colors 256 PNG8:runs/11_b1_nets.png
+	$(MAKE) --no-print-directory e1-layout $(E1_DIR)/changed_nets.png
+	convert $(E1_DIR)/changed_nets.png -colors 256 PNG8:runs/15_e1_nets.png
 
 c0-picture: layout-final c0-final
 	width=$$(awk '/^DIEAREA/ {c = $$7} END {print c}' $(C0_LAYOUT_DIR)/final.def); \

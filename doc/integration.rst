@@ -765,6 +765,54 @@ memories; the static drop at sign-off is 0.05%. The memories' test pins are
 tied as in D0, and the 512-word macros take their supply on the same Metal4
 pins.
 
+E1, the metal-only respin of E0
+===============================
+
+E1 is E0 with two register fields more, STATUS[15:12] CLAMPED (one sticky
+bit per channel, set when the channel plays a sample that its trim clamped)
+and CONFIG[11:8] METAL_REVISION, which reads 1 (*ginseng-hdc interface*, E1
+stepping). Both read 0 in E0, so software tells the two apart by
+METAL_REVISION. Every other register, port and host rule is E0's.
+
+E1 differs from E0 in metal alone: every instance, its place and
+orientation, the clock tree and every layer up to Cont are E0's (sign-off's
+frozen check against E0's final layout, and the base-layer XOR). Four spare
+flops and 30 spare gates of E0 are joined by new wires, and the four flops'
+reset pins move from their ties to the core reset. The footprint, pins and
+pin order are E0's.
+
+``make e1`` builds it on E0's routed database, with its views in
+``build/e1``; ``signoff/ginseng_hdc_e1.toml`` is its sign-off configuration
+and ``make own-checks REV=e1`` its own checks. ``make handoff-views`` writes
+its views into ``build/handoff/e1/`` and holds them to E0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - View
+     - E1 against E0
+   * - ``ginseng_hdc.lef``
+     - E0's outline, 267 signal pins and pin order; the obstructions follow
+       E1's metal
+   * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - The same pins and the same 1,334 figures as E0's, with E1's own
+       values; the largest change is 0.020 ns at slow (``dac_sample[3]``'s
+       clock-to-output, 0.012 ns at typical, 0.007 ns at fast)
+   * - ``func.sdc``, ``shift.sdc``
+     - E0's
+   * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
+     - E1's own
+   * - ``scan_chains.txt``
+     - E0's chains and order: the four CLAMPED flops (``spare_131_flop``,
+       ``spare_219_flop``, ``spare_206_flop``, ``spare_158_flop``) keep their
+       places in chains 2, 3, 3 and 1, and no flop joins or leaves a chain
+
+A chip timed with E0's views is within 0.02 ns of E1 at every port, but
+must be timed again with E1's views. The CLAMPED flops stood on the ungated
+core clock in E0 already, so E1 adds no clock load; its power and scan
+figures are in the release notes.
+
 Supplies and grid
 =================
 

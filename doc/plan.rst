@@ -2392,7 +2392,9 @@ Checks
 * ``signoff/ginseng_hdc_e1.toml`` holds E1 to E0's limits with a frozen
   table against E0's final layout that keeps ports, placement, base layers,
   clock tree, pins, pin order and outline, with no exception. Its testbench
-  is E0's on the patched RTL plus the run ``e1``.
+  is E0's on the patched RTL, with E1's directed cases and the clipping
+  workload chained after A1's and B1's in the run ``a1_b1_e1``, since
+  sign-off takes twelve runs.
 * ``make e1-masked-equiv`` proves E1's RTL with STATUS[15:12] and
   CONFIG[11:8] read as 0 equal to E0's RTL; with CONFIG[11:8] left unmasked
   it fails.

@@ -379,3 +379,33 @@ the fast corner.
      - 0
      - 568,123, 568,123, 560,459, 560,459, 559,082, 554,497, 574,272
      - 14_e0
+   * - e1-1
+     - E1 on E0's routed database, CLAMPED as one bit from the nearest
+       spares; sign-off's logic, timing and layout groups through frozen
+     - passed, not read
+     - 0
+     - passed, not read
+     - 0 (ECO route)
+     - 0 (router)
+     - 574,272
+     - 15_e1
+   * - e1-2
+     - E1, one bit from the lean clusters' gates, spares chosen to keep the
+       others' reach; sign-off's groups through routing
+     - passed, not read
+     - 0
+     - passed, not read
+     - 0 (ECO route)
+     - 0 (router)
+     - 574,272
+     - 15_e1
+   * - e1-3
+     - E1, CLAMPED as four bits (28 cells) and METAL_REVISION (6); sign-off's
+       logic, timing and layout groups with DRC and LVS
+     - +0.586
+     - 0
+     - +0.053
+     - 0 (ECO route)
+     - 0
+     - 574,272
+     - 15_e1
