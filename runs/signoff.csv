@@ -118,3 +118,20 @@ ginseng_hdc_e0,setup_slack_ns,0.584981
 ginseng_hdc_e0,synth_cells,26248
 ginseng_hdc_e0,timed_endpoints,22830
 ginseng_hdc_e0,wire_length_um,2.85627e+06
+ginseng_hdc_e1,bench_lanes,8
+ginseng_hdc_e1,bench_select_cycles,413
+ginseng_hdc_e1,cell_area_um2,574272
+ginseng_hdc_e1,core_area_um2,3.02357e+06
+ginseng_hdc_e1,die_area_um2,3.10093e+06
+ginseng_hdc_e1,excepted_endpoints,3014
+ginseng_hdc_e1,exceptions,18
+ginseng_hdc_e1,hold_slack_ns,0.052743
+ginseng_hdc_e1,max_delays_ns,47.272
+ginseng_hdc_e1,multicycles,5
+ginseng_hdc_e1,period_ns,7.272
+ginseng_hdc_e1,power_mw,10.0017
+ginseng_hdc_e1,select_cycles_per_lane_budget,3304
+ginseng_hdc_e1,setup_slack_ns,0.586378
+ginseng_hdc_e1,synth_cells,26285
+ginseng_hdc_e1,timed_endpoints,22846
+ginseng_hdc_e1,wire_length_um,2.87097e+06
