@@ -627,3 +627,81 @@ Known weaknesses of E0's checks:
   155.7 um (D0 151.3 um), where the nearest leaves are full or late.
 * The spares take 3.24% of the cell area, more than the specification's
   "about 2%" (design plan, E0, Spare cells).
+
+E1
+==
+
+E1's RTL is E0's with ``eco/e1_status.patch``, and so is its bench. The
+reference model predicts each CLAMPED bit in every run: the bench records
+each channel's value before the clamp as the model plays a sample, sets the
+channel's bit on the edge on which the clamped code leaves on
+``dac_sample``, and judges the four bits at every STATUS read with the
+sticky-bit windows that SEGMENT_SHORT's checks use (a set and a read on one
+edge may go either way, a clear lands within its access). A sample written
+in the DAC period in which it is read is resolved by the code that leaves;
+where the old and new codes are equal but only one clips, either value is
+allowed until the next clear. CONFIG reads must give METAL_REVISION 1 and
+the LANES value read at power-up. Sign-off takes twelve runs, so E1's
+directed cases and its clipping workload run in ``a1_b1_e1``, after A1's
+and B1's; ``+test=e1`` runs them alone.
+
+The directed cases: each channel alone clipping above 4,095 and below 0,
+setting its own bit and no other; two channels at once; codes that reach
+exactly 0 and 4,095, and REST at both, leaving every bit clear; the largest
+and smallest sums a trim can give (10,234 and -2,048); a clipped
+end-of-waveform code held to the line end, and a clipped last sample before
+a stop; a clear of one bit leaving the others, while printing and while
+stopped, and a write of all four; clears swept across a set edge on two
+channels' bits; two AHB resets keeping the bits and two core resets clearing
+them, with STATUS and CONFIG read in the first cycle after each; CONFIG
+written with all ones and with zero; then the sustained workload, seven
+lines at 40 kHz, with a trim that clips on each channel and the bits
+cleared in every line. The same bench found that its wait for a bus
+response (``wait (bus_served > ticket)``) made Verilator evaluate one
+trigger per call site at every step; waiting on the counter's changes
+instead took the twelve runs from about 70 s to 5.5 s in sign-off's build,
+with the simulator's logs unchanged. The ``e1`` run fails on E0's RTL.
+
+In E1's sign-off (run ``e1-3``, with ``--record``) all twelve runs pass on
+the RTL, and on the synthesized and final netlists from three random starts
+and from all ones (gatesim), with 413 selection cycles for eight lanes. The
+draw caught 29 of 30 and 19 of 20 in control logic. The survivors are E0's:
+``host_start`` stuck at 1 (all, A0's, whose reason stands above) and line
+buffer 1's read enable with ``write`` stuck at 0 (control, E0's, whose
+reason stands under E0). The draw fell on none of E1's new logic, which the
+mutants made by hand cover (below). Coverage is 100% of lines and 97.5% of
+branches.
+
+The proofs:
+
+* E1's synthesized netlist equals E1's RTL (``make e1-equiv-synth``), and
+  the netlist that the ECO steps wrote equals it (``make e1-equiv``, and
+  sign-off's ``rtl`` and ``equiv`` checks).
+* E1's RTL with STATUS[15:12] and CONFIG[11:8] read as 0, synthesized,
+  equals E0's RTL (``make e1-masked-equiv``, 8 s); with CONFIG[11:8] left
+  at 1 it ends not equal (exit 1). So outside the two fields E1 is E0 by
+  proof.
+
+``make own-checks REV=e1`` runs E0's own checks on E1's layout (four-state
+reset, E0's floorplan check on its placement, clock insertion 2.594 ns
+(E0 2.590 ns; the latest register is a line buffer's read register in
+both), TopMetal2, idle power at 13.45% of full load
+(1.629 of 12.113 mW), the shift of all eight chains with 4,570 flops, the
+spare-leaf and clock-plan checks), the free-spare test, the base-layer XOR
+against E0 through Cont, the masked proof, and the free reach, which
+reports the spares that E1 left free (run record *E1: CLAMPED and
+METAL_REVISION on E0 in metal alone*).
+
+Known weaknesses of E1's checks:
+
+* The edge on which a clear lands and the edge on which a read samples are
+  not fixed by the specification, so a bench at the ports cannot tell "set
+  wins" from "clear wins", or a set one edge late; the RTL holds the rule,
+  and the proof holds the netlist to it.
+* The clear window (two edges before the access ends) comes from the design
+  plan, not the specification.
+* With clipping trims most CLAMPED reads of the workload fall inside a set.
+* A TRIM written while printing is not tested, and a STATUS clear cut off
+  by an AHB reset is not modelled.
+* A hold after a line end is seen only at a stop, since lines follow each
+  other without a gap.

@@ -43,7 +43,10 @@ Runs
        CLAMPED is STATUS[15:12], one bit per channel; the sticky logic from
        the full clusters' nor2b and or2 again, since the lean gates alone
        would take 36 cells
-     - 28 and 6 cells; whole sign-off (below). Free reach gate 75.9 um, mux
+     - 28 and 6 cells; sign-off in two runs on the same GDS: the logic,
+       timing and layout groups with DRC and LVS (22 passed), then the
+       function groups and the rest with the final bench and ``--record``
+       (28 passed), nothing failed or pending. Free reach gate 75.9 um, mux
        147.7 um, flop 127.6 um, the lanes 252.1 um from a whole full
        cluster (34 left). This is E1 as built
 

@@ -401,7 +401,8 @@ the fast corner.
      - 15_e1
    * - e1-3
      - E1, CLAMPED as four bits (28 cells) and METAL_REVISION (6); sign-off's
-       logic, timing and layout groups with DRC and LVS
+       logic, timing and layout groups with DRC and LVS, then the rest with
+       the final bench and ``--record`` on the same GDS
      - +0.586
      - 0
      - +0.053
