@@ -48,6 +48,50 @@ longer rebuilds to the same DEF fails sign-off.
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
 
+E1, not yet released
+====================
+
+E1, the metal-only respin of E0, is not yet in a release; release 1.5
+stands. E1 adds STATUS[15:12] CLAMPED, a sticky bit per channel set when the
+channel plays a sample that its trim clamped, and CONFIG[11:8]
+METAL_REVISION, which reads 1, built from 28 and 6 of E0's spare cells in
+two ECO steps on E0's routed database, with E0's base layers, placement,
+clock tree, pins and outline. A release run, ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit dad9e3e, rebuilt A0
+to E0 to their releases' DEFs and E1 to run ``e1-3``'s DEF (SHA-256
+96dbafb2...ed5a); its eight sign-off runs are E1's first whole run, and
+release 1.6 is declared only on their SIGNOFF PASS and its own checks.
+
+E1's sign-off checks passed in run ``e1-3``: the logic, timing and layout
+groups with DRC and LVS, and then the function groups with ``--record``
+(28 passed) on the same GDS. Its worst setup path is E0's, a read of
+``u_mask_buf1`` into the streamer (+0.586 ns at the slow corner), and its
+worst hold path E0's scan input in the transposer (+0.053 ns). The new
+paths keep 1.6 ns of setup or more into the CLAMPED flops and 0.71 ns or
+more into ``reg_rdata``. Insertion is 2.590 ns, the static drop 0.056%, the
+workload power 10.00 mW. The run record *E1: CLAMPED and METAL_REVISION on
+E0 in metal alone* gives each spare cell taken.
+
+Known limitations, none failing a check (*ginseng-hdc verification*, E1):
+
+* After E1 the nearest free spare mux is up to 147.7 um from a cell and the
+  nearest free spare flop up to 127.6 um, over the 80 um that E0 holds, and
+  the lanes stand up to 252.1 um from a whole full cluster (34 of 42 left);
+  the free gates keep 75.9 um. A later metal change near the core
+  registers must reach farther.
+* ``spare_131_flop``, one of the four CLAMPED flops, is one of the 13 spare
+  flops of E0 that stand over 80 um from their leaf (98 um); its clock
+  arrives 0.52 ns after the nearest branch point's other sinks at the slow
+  corner.
+* A bench at the ports cannot tell a clear that wins over a set on the same
+  edge from one that loses, nor a set one edge late; the RTL holds the rule
+  and the proof holds the netlist to it.
+* The clear window that the bench takes for CLAMPED rests on the design
+  plan, not the specification; a TRIM written while printing and a STATUS
+  clear cut off by an AHB reset are not tested.
+
+The limitations of releases 1.5 to 1.0 still hold.
+
 Release 1.5
 ===========
 

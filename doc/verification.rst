@@ -692,6 +692,15 @@ against E0 through Cont, the masked proof, and the free reach, which
 reports the spares that E1 left free (run record *E1: CLAMPED and
 METAL_REVISION on E0 in metal alone*).
 
+CI (``.ci/run``, ``make ci``) now runs E0's stream from the start, beside the
+function checks, and adds E1's bench on its patched RTL and the masked proof
+of E1's RTL against E0's to it. E1's ECO steps need E0 routed and stay in
+``make signoff``. A whole CI run on a clean clone of commit dad9e3e with an
+empty home passed in 1,109 s (18.5 minutes) at lowered priority (nice 10),
+while the build of a release run took 8 threads of the machine; E0's and
+E1's stream ended after about 330 s, so A0 to D0 set the time. E1's bench
+itself runs in 5.5 s in sign-off's build.
+
 Known weaknesses of E1's checks:
 
 * The edge on which a clear lands and the edge on which a read samples are
