@@ -668,9 +668,28 @@ and from all ones (gatesim), with 413 selection cycles for eight lanes. The
 draw caught 29 of 30 and 19 of 20 in control logic. The survivors are E0's:
 ``host_start`` stuck at 1 (all, A0's, whose reason stands above) and line
 buffer 1's read enable with ``write`` stuck at 0 (control, E0's, whose
-reason stands under E0). The draw fell on none of E1's new logic, which the
-mutants made by hand cover (below). Coverage is 100% of lines and 97.5% of
-branches.
+reason stands under E0). The draw fell on none of E1's new logic. Coverage
+is 100% of lines and 97.5% of branches.
+
+45 mutants of the new logic were made by hand in copies of the patched RTL
+and run through every run of the bench: each bit's reset value, a bit never
+set or set by another channel, two channels' bits swapped, every channel
+ORed into one bit or into bit 12, a channel's event missing, the clamp
+also at exactly 0 or 4,095, only above or only below, without the offset
+token, without the output load, a set one edge late, the clear on any
+STATUS write, on any register write, on a read, by the AHB reset, on the
+wrong data bit or a neighbour's, never, or winning over a set, a write that
+sets, the read at other bits or in CTRL, METAL_REVISION at 0, 2 or other
+bits or writable, and LANES changed or writable. 42 are caught (``e1`` and
+``a1_b1_e1`` catch all 42). Three survive:
+
+* The event without ``output_load``: equivalent, since the offset token is
+  high only on output-load edges (the RTL asserts it) and the divider never
+  stops once it runs.
+* A clear that wins over a set on the same edge, and a set one edge late:
+  the specification does not fix the core edge on which a clear lands or a
+  read samples, so no test at the ports tells them apart; the RTL holds the
+  rule and the proof holds the netlist to it.
 
 The proofs:
 
