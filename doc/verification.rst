@@ -651,12 +651,14 @@ exactly 0 and 4,095, and REST at both, leaving every bit clear; the largest
 and smallest sums a trim can give (10,234 and -2,048); a clipped
 end-of-waveform code held to the line end, and a clipped last sample before
 a stop; a clear of one bit leaving the others, while printing and while
-stopped, and a write of all four; clears swept across a set edge on two
-channels' bits; two AHB resets keeping the bits and two core resets clearing
+stopped, and a write of all four; clears swept across a set edge on
+channels 3 and 1; two AHB resets keeping the bits and two core resets clearing
 them, with STATUS and CONFIG read in the first cycle after each; CONFIG
 written with all ones and with zero; then the sustained workload, seven
-lines at 40 kHz, with a trim that clips on each channel and the bits
-cleared in every line. The same bench found that its wait for a bus
+lines at 40 kHz, with a trim on every channel that clips both ways (GAIN
+0xC00, 0x900, 0xFFF, 0xA00 and OFFSET -1,024, -200, -2,047, -100) and the
+bits cleared in every line; in the simulator channels 0 to 3 set their bits
+329, 70, 350 and 140 times. The same bench found that its wait for a bus
 response (``wait (bus_served > ticket)``) made Verilator evaluate one
 trigger per call site at every step; waiting on the counter's changes
 instead took the twelve runs from about 70 s to 5.5 s in sign-off's build,
@@ -733,3 +735,12 @@ Known weaknesses of E1's checks:
   by an AHB reset is not modelled.
 * A hold after a line end is seen only at a stop, since lines follow each
   other without a gap.
+* The clear-against-set sweep runs on channels 3 and 1 only (28 clears
+  each); channels 0 and 2 are cleared in the directed cases and the
+  workload. Two channels clip on one edge only as the pairs 1 and 2, 0 and
+  3, and all four. A sample written in its own read period is tested on
+  channel 1 only.
+* In ``a1_b1_e1`` the E1 part does not check the bits' power-up value,
+  which ``+test=e1`` alone and the read after a core reset do.
+* When the sweep's check that the clears reach from before a set to after
+  it fails, it reports its message twice for the channel.
