@@ -662,7 +662,8 @@ bits cleared in every line; in the simulator channels 0 to 3 set their bits
 response (``wait (bus_served > ticket)``) made Verilator evaluate one
 trigger per call site at every step; waiting on the counter's changes
 instead took the twelve runs from about 70 s to 5.5 s in sign-off's build,
-with the simulator's logs unchanged. The ``e1`` run fails on E0's RTL.
+with the simulator's logs unchanged. The ``e1`` run fails on E0's RTL (514
+errors).
 
 In E1's sign-off (run ``e1-3``, with ``--record``) all twelve runs pass on
 the RTL, and on the synthesized and final netlists from three random starts
