@@ -180,20 +180,21 @@ e1-function: e1-sources
 # Continuous integration, in two streams side by side. The first runs the
 # function checks (the testbench, design rules, mutants and coverage on A0,
 # the testbenches of A1, B0 and B1, B1's lane assertions, synthesis and its
-# proof, the four-state reset check), then the levels one after another: A0
-# through placement with its checks and the early constraint run, the routed
-# A0, the A1 steps and their proof beside B1's synthesis and the routed B0,
-# the B1 steps and their proof, C0 and D0 through placement with their
-# proofs and early runs. The second starts at once, on 4 threads: E0's
-# synthesis and its two proofs (against E0's RTL, and at 1,280 nozzles
-# against D0's), its placement with the floorplan check and early run, then
-# E1's testbench on its sources and the proof of E1's RTL with the new bits
-# masked against E0's. Its output goes to build/ci_e0.log. E1's ECO steps
-# need E0 routed and run in make signoff only.
+# proof, the four-state reset check), then A0 through placement with its
+# checks and the early constraint run, the routed A0, the A1 steps and their
+# proof beside B1's synthesis and the routed B0, and the B1 steps and their
+# proof. The second starts at once, on 4 threads: E0's synthesis and its two
+# proofs (against E0's RTL, and at 1,280 nozzles against D0's), its
+# placement with the floorplan check and early run, C0 and D0 through
+# synthesis, their proofs (D0's also against B1's RTL), placement and early
+# runs, then E1's testbench on its sources and the proof of E1's RTL with
+# the new bits masked against E0's. Its output goes to build/ci_e0.log. The
+# sources and synthesis that both streams read are made first. E1's ECO
+# steps need E0 routed and run in make signoff only.
 CI_E0_THREADS := 4
 
 ci:
-	$(MAKE) d0-sources d0-synth e0-sources
+	$(MAKE) b1-synth d0-sources d0-synth e0-sources
 	$(MAKE) ci-e0 > build/ci_e0.log 2>&1 & e0=$$!; \
 		$(MAKE) ci-function && $(MAKE) ci-levels; status=$$?; \
 		wait $$e0; e0_status=$$?; \
@@ -212,17 +213,17 @@ ci-levels:
 		$(MAKE) b1-synth b1-equiv-synth b0-final; status=$$?; \
 		wait $$a1 && test $$status -eq 0
 	$(MAKE) b1
-	$(MAKE) c0-synth c0-equiv-synth
-	$(MAKE) c0-layout
-	$(MAKE) c0-early
-	$(MAKE) d0-equiv-synth d0-equiv-b1
-	$(MAKE) d0-layout
-	$(MAKE) d0-early
 
 ci-e0:
 	$(MAKE) e0-synth e0-equiv-synth e0-equiv-d0
 	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) e0-layout
 	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) e0-early
+	$(MAKE) c0-synth c0-equiv-synth
+	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) c0-layout
+	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) c0-early
+	$(MAKE) d0-equiv-synth d0-equiv-b1
+	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) d0-layout
+	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) d0-early
 	$(MAKE) e1-function e1-masked-equiv
 
 # Core clock insertion delay at the slow corner, on the final layout
