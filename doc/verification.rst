@@ -714,14 +714,36 @@ against E0 through Cont, the masked proof, and the free reach, which
 reports the spares that E1 left free (run record *E1: CLAMPED and
 METAL_REVISION on E0 in metal alone*).
 
-CI (``.ci/run``, ``make ci``) now runs E0's stream from the start, beside the
-function checks, and adds E1's bench on its patched RTL and the masked proof
-of E1's RTL against E0's to it. E1's ECO steps need E0 routed and stay in
-``make signoff``. A whole CI run on a clean clone of commit dad9e3e with an
-empty home passed in 1,109 s (18.5 minutes) at lowered priority (nice 10),
-while the build of a release run took 8 threads of the machine; E0's and
-E1's stream ended after about 330 s, so A0 to D0 set the time. E1's bench
-itself runs in 5.5 s in sign-off's build.
+CI (``.ci/run``, ``make ci``) now runs a second stream from the start,
+beside the function checks and A0 to B1: E0, C0 and D0 through synthesis,
+their proofs, placement and ``signoff --early``, then E1's bench on its
+patched RTL and the masked proof of E1's RTL against E0's, on 4 threads.
+E1's ECO steps need E0 routed and stay in ``make signoff``. Whole CI runs on
+clean clones with an empty home, each at lowered priority beside a release
+run of commit dad9e3e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Order
+     - Time
+     - Beside it
+   * - dad9e3e
+     - E0's and E1's stream from the start, C0 and D0 after B1
+     - 1,109 s
+     - the release run's build, 8 threads
+   * - 975cd5e
+     - the same
+     - 1,207 s
+     - E1's release sign-off, 4 threads
+   * - 4b97c6b
+     - C0 and D0 in the second stream
+     - 864 s (14.4 minutes)
+     - the release run's own checks
+
+In the last, the second stream ended after 671 s and A0 to B1 set the
+time. E1's bench itself runs in 5.5 s in sign-off's build.
 
 Known weaknesses of E1's checks:
 
