@@ -343,7 +343,8 @@ own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift 
 # and E1, with the hand-off views, then the eight whole sign-off runs, the
 # project's own checks on each, and the hand-off reports. A0 and A1 must
 # rebuild to release 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's,
-# C0 to release 1.3's, D0 to release 1.4's and E0 to release 1.5's. A
+# C0 to release 1.3's, D0 to release 1.4's, E0 to release 1.5's and E1 to
+# release 1.6's. A
 # failing check fails the target after all have run. The runs go side by
 # side on a share of the cores each (2 for A0 to D0, 3 for E0, 15 of 15),
 # and E1's on 4 once A0's and A1's have ended; but one after the other on
@@ -371,6 +372,7 @@ signoff:
 	sha256sum -c runs/release-1.3.sha256
 	sha256sum -c runs/release-1.4.sha256
 	sha256sum -c runs/release-1.5.sha256
+	sha256sum -c runs/release-1.6.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \

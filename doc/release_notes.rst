@@ -17,6 +17,11 @@ longer rebuilds to the same DEF fails sign-off.
      - Versions
      - Release run
      - DEF digests
+   * - 1.6
+     - dad9e3e
+     - A0, A1, B0, B1, C0, D0, E0, E1
+     - 10,715 s
+     - ``runs/release-1.6.sha256`` (E1)
    * - 1.5
      - 9894d55
      - A0, A1, B0, B1, C0, D0, E0
@@ -48,19 +53,38 @@ longer rebuilds to the same DEF fails sign-off.
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
 
-E1, not yet released
-====================
+Release 1.6
+===========
 
-E1, the metal-only respin of E0, is not yet in a release; release 1.5
-stands. E1 adds STATUS[15:12] CLAMPED, a sticky bit per channel set when the
-channel plays a sample that its trim clamped, and CONFIG[11:8]
-METAL_REVISION, which reads 1, built from 28 and 6 of E0's spare cells in
-two ECO steps on E0's routed database, with E0's base layers, placement,
-clock tree, pins and outline. A release run, ``make signoff
-SIGNOFF_ARGS=--release`` on a clean checkout of commit dad9e3e, rebuilt A0
-to E0 to their releases' DEFs and E1 to run ``e1-3``'s DEF (SHA-256
-96dbafb2...ed5a); its eight sign-off runs are E1's first whole run, and
-release 1.6 is declared only on their SIGNOFF PASS and its own checks.
+Release 1.6 adds E1, the metal-only respin of E0, to A0, A1, B0, B1, C0, D0
+and E0 and is declared on commit dad9e3e. E1 adds STATUS[15:12] CLAMPED, a
+sticky bit per channel set when the channel plays a sample that its trim
+clamped, and CONFIG[11:8] METAL_REVISION, which reads 1, built from 28 and
+6 of E0's spare cells in two ECO steps on E0's routed database, with E0's
+base layers, placement, clock tree, pins and outline. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of that commit, with an empty
+``build/``, an empty home and the locked files beside it, ended with exit 0
+after 10,715 s (179 minutes, on 2026-12-27):
+
+* A0's and A1's DEFs equal to release 1.0's, B0's to release 1.1's, B1's to
+  release 1.2's, C0's to release 1.3's, D0's to release 1.4's and E0's to
+  release 1.5's (``runs/release-1.*.sha256``), and E1's equal to run
+  ``e1-3``'s (SHA-256 96dbafb2...ed5a, now ``runs/release-1.6.sha256``);
+* ``signoff run --release``, the runs side by side on 2 threads each for A0
+  to D0, 3 for E0 and 4 for E1 once A0's and A1's had ended: **SIGNOFF PASS
+  ginseng_hdc** (30 checks passed), **SIGNOFF PASS ginseng_hdc_a1** (31),
+  **SIGNOFF PASS ginseng_hdc_b0** (31), **SIGNOFF PASS ginseng_hdc_b1**
+  (31), **SIGNOFF PASS ginseng_hdc_c0** (31), **SIGNOFF PASS
+  ginseng_hdc_d0** (31), **SIGNOFF PASS ginseng_hdc_e0** (31) and
+  **SIGNOFF PASS ginseng_hdc_e1** (31), each with its lock check and its
+  record check against ``runs/signoff.csv``, and nothing pending; E1's is
+  its first whole run;
+* every own check on the eight versions, on E1 with E0's, the base-layer
+  XOR against E0 through Cont (empty), the masked proof against E0's RTL
+  and the free-spare reach;
+* the proofs of the eight netlists against their RTL, and the hand-off
+  (``build/handoff/``) of the eight versions, each read back, E1's views
+  held to E0's abstract, timing arcs and scan order.
 
 E1's sign-off checks passed in run ``e1-3``: the logic, timing and layout
 groups with DRC and LVS, and then the function groups with ``--record``

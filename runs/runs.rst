@@ -410,3 +410,13 @@ the fast corner.
      - 0
      - 574,272
      - 15_e1
+   * - release-1.6
+     - clean checkout, make signoff with the release bars, A0, A1, B0, B1, C0,
+       D0, E0 and E1
+     - +1.063, +0.884, +0.395, +0.196, +0.987, +0.770, +0.585, +0.586
+     - 0
+     - +0.049, +0.048, +0.079, +0.058, +0.043, +0.079, +0.053, +0.053
+     - 0
+     - 0
+     - 568,123, 568,123, 560,459, 560,459, 559,082, 554,497, 574,272, 574,272
+     - 15_e1
