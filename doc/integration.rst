@@ -869,12 +869,15 @@ Bring-up
    clearing strobe on the mask stream.
 2. Load TRIM0 to TRIM3, REST, THRESHOLDS, LINE_PERIOD and the 64 table
    entries, and write the waveforms into SAMPLES0 to SAMPLES3.
-3. Write CTRL.STATE_INIT once after power-up, because the state banks are not
-   cleared.
+3. Write CTRL.STATE_INIT after power-up and after every core reset, because
+   the state banks are not cleared and a core reset loses track of which bank
+   to read.
 4. Send lines 0 and 1 of the sheet on the line input, then write CTRL.START.
    Send line k+2 while line k fires.
-5. Write CTRL.STOP during the sheet's last line. Wait for READY before sending
-   the next sheet.
+5. Send one line of zero codes after the last, so that the line selected
+   while the last one fires is not late and LATE_CODES stays clear. Write
+   CTRL.STOP during the sheet's last line. Wait for READY before sending the
+   next sheet.
 
 On A1, SEGMENT_SHORT set after a sheet means that a strobe cut a segment's
 mask short, for example because the serializer held ``mask_ready`` low too

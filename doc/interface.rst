@@ -71,8 +71,8 @@ Ports
    * - ``mask_plane[3:0]``
      - out
      - core
-     - The plane of the beat: 0 to 7 are segment masks, 8 and 9 the two rail
-       choice bits.
+     - The plane of the beat: 0 to 7 are segment masks, 8 and 9 the rail
+       choice bits CHOICE[0] and CHOICE[1].
    * - ``mask_valid``
      - out
      - core
@@ -99,7 +99,8 @@ Ports
    * - ``ahb_hclk``
      - in
      -
-     - Fabric clock, 50 MHz, asynchronous to ``core_clk``.
+     - Fabric clock, 50 MHz, asynchronous to ``core_clk``. It may stop
+       between transfers.
    * - ``ahb_hresetn``
      - in
      - ahb
@@ -217,7 +218,10 @@ When a line ends, the block does one of three things:
      - LINE_LENGTH is set and the line is discarded. The buffer stays free.
 
 Beats after the 80th of a line are taken and dropped until ``line_last``. So
-after a reset of either side the block realigns at the next ``line_last``.
+after a reset of either side the block realigns at the next ``line_last``. An
+upstream that is reset in mid-line sends the cut line again. The stub and that
+line end as one line of the wrong length, which prints blank in the cut line's
+place.
 
 A buffer stays full until the selection of its line ends. If the next line's
 buffer is not full when its selection starts, the line is selected with all
@@ -313,6 +317,8 @@ start (8, 9 and 0, 60 beats) follow the pre-send point, which is the first of:
   cycles before the next line's boundary-0 strobe.
 
 Each pre-send point drops the rest of the plane being sent, as a strobe does.
+Where channel 0's end-of-waveform sample is also a boundary, its strobe leaves
+and the pre-send follows, so no further segment plane is sent.
 
 The pre-send waits until the next line's mask buffer is selected. If that
 buffer is still not selected at the deadline, the streamer
@@ -324,16 +330,21 @@ that plane is dropped and the streamer goes on with the next plane. The block
 then drops the planes silently (the A1 stepping adds a status bit for it).
 
 The host keeps boundary 7, or channel 0's end-of-waveform sample where fewer
-boundaries are flagged, at least 20 DAC periods before the line end, and LINE_PERIOD at least 160. With
-``mask_ready`` low for at most 16 cycles during a pre-send, every line then
-fires with all its planes.
+boundaries are flagged, at least 20 DAC periods before the line end,
+consecutive boundaries 0 to 7 at least 7 DAC periods apart, plus the cycles
+with ``mask_ready`` low in the plane between them, and LINE_PERIOD at least
+160. With ``mask_ready`` low for at most 16 cycles during a pre-send, every
+line then fires with all its planes.
 
 Stop
 ----
 
 STOP takes effect at the end of the line in progress (or of the priming
-period). No further line starts, the streamer drops any pre-send in progress
-and sends 60 zero beats (planes 8, 9 and 0) followed by a strobe one cycle
+period), and no further line starts. In the line's last DAC period, three
+cycles before the line end, the streamer drops any pre-send in progress,
+because the sequencer acts on the stop one DAC period before the line end and
+the streamer follows one cycle later. It offers the first of 60 zero beats
+(planes 8, 9 and 0) on the edge of the line end and sends a strobe one cycle
 after the last of them is taken, so that every switch opens. The channels hold
 their last code until then. On the first edge after the strobe at which
 ``dac_clk`` falls, the channels drive the REST level, RUNNING clears, READY is
@@ -354,6 +365,10 @@ zero beats and a strobe, as at a stop. The first of these beats is offered
 strobe and first falls four cycles after it. On that falling edge the channels
 drive the REST level (0 after reset) and READY is set. A latched switch never
 stays closed across a core reset longer than these 60 beats.
+
+The state banks keep their contents, but the reset clears the pointer to the
+bank that the last fired line wrote, so the next sheet may read the other
+bank. The host writes STATE_INIT before the next START.
 
 Clocks and resets
 =================
@@ -391,13 +406,14 @@ The slave takes 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses.
 Every access to a mapped address crosses into the core domain and ends within
 16 ``ahb_hclk`` cycles of its address phase, with wait states. An access of
 another size gets an ERROR response and has no effect. An access to an
-unmapped address gets OKAY, reads zero and has no effect. IDLE and BUSY
-transfers get a zero-wait OKAY. ERROR takes the two cycles that AHB-Lite
-requires. An access that the slave answers on its own (an unmapped address, or
-a size other than 2) has exactly one wait state before its OKAY or its two
-ERROR cycles. In the first cycle after ``ahb_hresetn`` rises such an access
-has four wait states, because the slave answers nothing before its
-synchronized reset has ended.
+unmapped address gets OKAY (ERROR while the core is in reset, as every access
+does), reads zero and has no effect. IDLE and BUSY transfers get a zero-wait
+OKAY. ERROR takes the two cycles that AHB-Lite requires. An access that the
+slave answers on its own (an unmapped address, or a size other than 2) has one
+wait state before its OKAY or its two ERROR cycles. In the first three cycles
+after ``ahb_hresetn`` rises such an access has four, three and two wait
+states, because the slave answers nothing before the register crossing's
+synchronizers have settled after the reset.
 
 Registers
 =========
@@ -508,7 +524,8 @@ with 1.
      - [15:0]
      - R, W
      - 0
-     - Longest selection in cycles. Any write clears it.
+     - Longest selection in cycles. Any write clears it. A write in the
+       cycle in which a selection ends leaves that selection's time.
    * - 0x001C
      - CONFIG
      - [3:0] LANES
@@ -527,7 +544,7 @@ with 1.
      - RW
      - 0
      - Drop table entry ``i``.
-   * - 0x2000 + 0x800c + 4k
+   * - 0x2000 + 0x800 x c + 4k
      - SAMPLES0 to SAMPLES3
      - [15:0] sample 2k, [31:16] sample 2k+1
      - RW
