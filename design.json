@@ -65,7 +65,8 @@
       "+test=core_reset",
       "+test=ahb_reset",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=registers"
+      "+test=registers",
+      "+test=trim"
     ]
   },
   "spec": "doc/interface.rst",

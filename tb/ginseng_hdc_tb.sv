@@ -747,6 +747,7 @@ module ginseng_hdc_tb;
       if (channel_ended[c])
         continue;
       model.sample_at(c, index, at_edge - 5, first, second);
+      follow_trim(c, at_edge, first, second);
       if (first[END_BIT:BOUNDARY_BIT] != second[END_BIT:BOUNDARY_BIT])
         model.fault("a sample written while it may be read changes its flags");
       expect_first[c] = model.trim(c, first[11:0]);
@@ -766,6 +767,109 @@ module ginseng_hdc_tb;
       end
     end
     dac_known = 1'b1;
+  endfunction
+
+  // TRIM writes while printing. The model keeps a channel's old trim until the channel plays a
+  // sample with the new one, and only the new one after that, so every code, and every CLAMPED
+  // set where STATUS has the field, is judged with the trim that its sample played with.
+  bit trim_pending [CHANNELS] = '{default: 1'b0};
+  bit trim_taken [CHANNELS] = '{default: 1'b0};
+  bit [31:0] trim_before [CHANNELS];
+  bit [31:0] trim_after [CHANNELS];
+  longint trim_from [CHANNELS];
+  longint trim_to [CHANNELS];
+  longint trim_begin [CHANNELS];
+  longint trim_first_read [CHANNELS];
+  int trim_resets [CHANNELS];
+  int trim_old_samples = 0;
+  int trim_new_samples = 0;
+  int trim_bad_samples = 0;
+  int trim_clipped_old = 0;
+  int trim_clipped_new = 0;
+  int trim_first_new [int];
+  int trim_phases [CHANNELS][4] = '{default: '{default: 0}};
+
+  // floor(code x GAIN / 2048) + OFFSET of a TRIM word, before the clamp
+  function automatic longint trim_sum(bit [31:0] trim, bit [11:0] code);
+    return ((longint'(code) * longint'(trim[11:0])) >> 11) + longint'($signed(trim[27:16]));
+  endfunction
+
+  function automatic bit trim_clips(bit [31:0] trim, bit [11:0] code);
+    return trim_sum(trim, code) < 0 || trim_sum(trim, code) > 4095;
+  endfunction
+
+  function automatic bit [11:0] trim_code(bit [31:0] trim, bit [11:0] code);
+    longint sum;
+    sum = trim_sum(trim, code);
+    if (sum < 0)
+      return 12'd0;
+    if (sum > 4095)
+      return 12'd4095;
+    return 12'(sum);
+  endfunction
+
+  function automatic bit [31:0] model_trim(int channel);
+    return {4'b0, model.offset[channel], 4'b0, model.gain[channel]};
+  endfunction
+
+  // The window of a TRIM write closes at the first sample read more than two edges after the
+  // access ended
+  function automatic void close_trim(int channel);
+    if (!trim_taken[channel])
+      model.write_trim(channel, trim_after[channel]);
+    else
+      trim_first_new[int'(trim_first_read[channel] - trim_begin[channel])]++;
+    trim_pending[channel] = 1'b0;
+  endfunction
+
+  function automatic void follow_trim(int channel, longint at_edge, bit [15:0] first, bit [15:0] second);
+    bit [11:0] seen;
+    bit [11:0] old_code;
+    bit [11:0] new_code;
+    string again;
+
+    if (!trim_pending[channel] || at_edge < trim_from[channel])
+      return;
+    if (core_resets != trim_resets[channel]) begin
+      trim_pending[channel] = 1'b0;
+      return;
+    end
+    if (at_edge - 5 > trim_to[channel]) begin
+      close_trim(channel);
+      return;
+    end
+    if (first != second) begin
+      model.fault("a sample write and a TRIM write meet on one sample");
+      return;
+    end
+
+    seen = dac_sample[12*channel +: 12];
+    old_code = trim_code(trim_before[channel], first[11:0]);
+    new_code = trim_code(trim_after[channel], first[11:0]);
+    if (old_code == new_code)
+      model.fault($sformatf("code %0d plays alike with both trims of channel %0d", first[11:0], channel));
+    if (seen === new_code) begin
+      if (!trim_taken[channel]) begin
+        model.write_trim(channel, trim_after[channel]);
+        trim_taken[channel] = 1'b1;
+        trim_first_read[channel] = at_edge - 5;
+      end
+      trim_new_samples++;
+      if (trim_clips(trim_after[channel], first[11:0]))
+        trim_clipped_new++;
+    end else if (seen === old_code && !trim_taken[channel]) begin
+      trim_old_samples++;
+      if (trim_clips(trim_before[channel], first[11:0]))
+        trim_clipped_old++;
+    end else begin
+      trim_bad_samples++;
+      again = trim_taken[channel] ? " (played before)" : "";
+      if (trim_bad_samples <= 20)
+        $display("TRIM write: channel %0d plays %0d for code %0d read at edge %0d, old trim %0d, new trim %0d%s, old gain with new offset %0d, new gain with old offset %0d",
+                 channel, seen, first[11:0], at_edge - 5, old_code, new_code, again,
+                 trim_code({trim_after[channel][31:16], trim_before[channel][15:0]}, first[11:0]),
+                 trim_code({trim_before[channel][31:16], trim_after[channel][15:0]}, first[11:0]));
+    end
   endfunction
 
   function automatic void presend_point(longint at_edge);
@@ -1336,7 +1440,12 @@ module ginseng_hdc_tb;
     ticket = bus_tickets;
     bus_requests.push_back(request);
     bus_tickets++;
-    wait (bus_served > ticket);
+
+    // Wait on changes of bus_served alone. A wait on an expression that holds this call's own
+    // ticket costs the Verilator build one trigger for every place that calls the bus, each
+    // evaluated at every step.
+    while (bus_served <= ticket)
+      @(bus_served);
     result = bus_results[ticket];
     bus_results.delete(ticket);
   endtask
@@ -1832,8 +1941,11 @@ module ginseng_hdc_tb;
           end
         join
 
-        // ERROR unless the reset began within the final cycle
-        if (cut_response == OKAY && core_reset_time < final_cycle_time)
+        // ERROR unless the AHB side saw the reset only after the access had
+        // been answered: the core status reaches the slave through two
+        // synchronizer edges, so a reset in the final cycle or the two before
+        // it may still end OKAY
+        if (cut_response == OKAY && core_reset_time < final_cycle_time - 2 * ahb_period)
           fail($sformatf("access to %h with a reset in cycle %0d ends OKAY, reset at %0.3f ns, final cycle from %0.3f ns",
                          address, cycle, core_reset_time, final_cycle_time));
 
@@ -2196,6 +2308,193 @@ module ginseng_hdc_tb;
     print_sheet(4, 2, 150);
   endtask
 
+  // Trims of the trim run. Each channel has a base trim, which keeps every code of its waveform
+  // in range, and two others. The second clips often, above 4,095 on channels 0 and 2 and below
+  // 0 on channels 1 and 3. Channel 0's first pair is GAIN 1.0 and OFFSET 0 against 0.5 and -100.
+  localparam int TRIM_FIRST_SAMPLE = 8;
+  localparam int TRIM_ROOM = 40;
+  bit [11:0] trim_gain [CHANNELS][3] = '{'{12'h800, 12'h400, 12'hA00}, '{12'h900, 12'h600, 12'h400},
+                                         '{12'h5C0, 12'h900, 12'hA00}, '{12'h7FF, 12'h480, 12'h300}};
+  bit [11:0] trim_offset [CHANNELS][3] = '{'{12'd0, 12'(-100), 12'd1200}, '{12'd150, 12'(-300), 12'(-1200)},
+                                           '{12'd300, 12'(-50), 12'd1500}, '{12'd40, 12'd1000, 12'(-900)}};
+
+  function automatic bit [31:0] trim_value(int channel, int which);
+    return {4'b0, trim_offset[channel][which], 4'b0, trim_gain[channel][which]};
+  endfunction
+
+  // A code fits a channel when its base trim keeps it in range, and when for both pairs the old
+  // trim, the new trim and the two mixtures of their fields give four different codes, so that
+  // the code played tells which trim the sample played with
+  function automatic bit trim_code_fits(int channel, bit [11:0] code);
+    bit [31:0] base;
+    base = trim_value(channel, 0);
+    if (trim_clips(base, code))
+      return 1'b0;
+    for (int which = 1; which < 3; which++) begin
+      bit [31:0] other;
+      bit [11:0] codes [4];
+      other = trim_value(channel, which);
+      codes[0] = trim_code(base, code);
+      codes[1] = trim_code(other, code);
+      codes[2] = trim_code({other[31:16], base[15:0]}, code);
+      codes[3] = trim_code({base[31:16], other[15:0]}, code);
+      for (int i = 0; i < 4; i++)
+        for (int j = i + 1; j < 4; j++)
+          if (codes[i] == codes[j])
+            return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Waveforms of fitting codes, all of one length, with boundaries every 40 samples
+  task automatic trim_waveforms(int length);
+    for (int c = 0; c < CHANNELS; c++) begin
+      bit [15:0] samples [$];
+      for (int i = 0; i < length; i++) begin
+        bit [15:0] value;
+        value = '0;
+        do
+          value[11:0] = 12'($urandom());
+        while (!trim_code_fits(c, value[11:0]));
+        value[15:14] = 2'($urandom());
+        value[BOUNDARY_BIT] = c == 0 && i % 40 == 0 && i + 40 < length;
+        value[END_BIT] = i == length - 1;
+        samples.push_back(value);
+      end
+      if (samples.size() % 2 == 1)
+        samples.push_back(samples[samples.size() - 1] & 16'hDFFF);
+      for (int k = 0; k < samples.size() / 2; k++)
+        write_register(samples_address(c, k), {samples[2*k+1], samples[2*k]});
+    end
+  endtask
+
+  // Position of a time after the read edge of the samples, in core cycles from 0 to 4. Core
+  // edge n comes at (n - 0.5) periods.
+  function automatic real read_position(realtime at_time);
+    real position;
+    position = at_time / core_period + 0.5 - real'(line_start_edge - 5);
+    return position - 4.0 * $floor(position / 4.0);
+  endfunction
+
+  // One TRIM write, its address phase on the first ahb_hclk edge in the given half cycle of the
+  // DAC period after a read edge, while every channel reads from the middle of its waveform
+  task automatic trim_write(int channel, int which, int half, int length);
+    bit [31:0] data;
+    bus_result_t result;
+    realtime address_time;
+    int guard;
+
+    guard = 0;
+    while (!(phase == PHASE_PRINTING && current_line >= 0
+             && core_edge >= line_start_edge + 4 * TRIM_FIRST_SAMPLE
+             && core_edge < line_start_edge + 4 * (length - TRIM_ROOM))) begin
+      @(negedge core_clk);
+      guard++;
+      if (guard > 200000) begin
+        fail("no line came for a TRIM write");
+        finish_bench();
+      end
+    end
+    guard = 0;
+    do begin
+      @(negedge ahb_hclk);
+      guard++;
+      if (guard > 64) begin
+        model.fault($sformatf("no ahb_hclk edge falls in half cycle %0d of the DAC period", half));
+        break;
+      end
+    end while (int'($floor(2.0 * read_position($realtime + ahb_period / 2.0))) != half);
+    address_time = $realtime + ahb_period / 2.0;
+
+    if (trim_pending[channel]) begin
+      if (core_edge - 5 <= trim_to[channel])
+        model.fault($sformatf("a TRIM write to channel %0d while the last one may still take effect", channel));
+      close_trim(channel);
+    end
+    data = {4'($urandom()), trim_offset[channel][which], 4'($urandom()), trim_gain[channel][which]};
+    trim_before[channel] = model_trim(channel);
+    trim_after[channel] = data;
+    trim_from[channel] = core_edge;
+    trim_to[channel] = NEVER;
+    trim_taken[channel] = 1'b0;
+    trim_resets[channel] = core_resets;
+    trim_pending[channel] = 1'b1;
+    bus_call(REQUEST_RAW, 1'b1, TRIM_ADDRESS + 16'(4 * channel), data, 3'd2, ALLOW_OKAY, 1'b1, result);
+    if (result.response != OKAY)
+      fail($sformatf("TRIM write to channel %0d while printing ends %s", channel, response_name(result.response)));
+    if (result.begin_edge != longint'($floor(address_time / core_period + 0.5)))
+      model.fault($sformatf("a TRIM write's address phase is at edge %0d, not at the edge placed", result.begin_edge));
+    trim_phases[channel][int'((result.begin_edge - line_start_edge + 5) % 4)]++;
+    trim_begin[channel] = result.begin_edge;
+    trim_to[channel] = result.end_edge + 2;
+  endtask
+
+  // TRIM writes while every channel prints. A write reaches the core a fixed time after its
+  // address phase, so the landing edge is the first core edge after that time. Each channel takes
+  // 32 writes: from the base trim to the first other and back, then to the second other and
+  // back, every one of these four in each half cycle of the DAC period. Eight address phases half
+  // a cycle apart put the landing edge on each of the four core edges of a DAC period twice. A
+  // write that lands k edges after sample n's read (k = 1 to 4) meets sample n in stage k of its
+  // five-cycle computation and sample n - 1 in stage k + 4, so stages 1 to 5 are all met.
+  task automatic test_trim();
+    int length;
+    int first;
+
+    common_setup(usual_period());
+    length = model.line_period - 60;
+    for (int c = 0; c < CHANNELS; c++)
+      write_trim(c, trim_gain[c][0], trim_offset[c][0]);
+    trim_waveforms(length);
+    write_ctrl(32'h1 << STATE_INIT_BIT);
+    first = queue_sheet(40, 100);
+    wait_tag(first + 1);
+    start_printing();
+
+    // CLAMPED (STATUS[15:12] where it exists) is read while another trim holds and cleared
+    // after the base trims are back
+    write_register(STATUS_ADDRESS, 32'h0000_F000);
+    for (int round = 0; round < 32; round++) begin
+      int pair;
+      bit back;
+      int half;
+      pair = (round / 2) % 2;
+      back = round % 2;
+      half = round / 4;
+      for (int c = 0; c < CHANNELS; c++)
+        trim_write(c, back ? 0 : pair + 1, half, length);
+      if (back)
+        write_register(STATUS_ADDRESS, 32'h0000_F000);
+      check_register(STATUS_ADDRESS);
+    end
+    stop_in_line(current_line + 1, 4 * TRIM_FIRST_SAMPLE);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (trim_pending[c])
+        close_trim(c);
+      check_register(TRIM_ADDRESS + 16'(4 * c));
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("TRIM writes to channel %0d with the address phase 0, 1, 2 and 3 edges after a read: %0d %0d %0d %0d",
+               c, trim_phases[c][0], trim_phases[c][1], trim_phases[c][2], trim_phases[c][3]);
+      foreach (trim_phases[c][edge_after])
+        if (trim_phases[c][edge_after] == 0)
+          model.fault($sformatf("no TRIM write to channel %0d has its address phase %0d edges after a read", c,
+                                edge_after));
+    end
+    if (trim_clipped_old == 0 || trim_clipped_new == 0)
+      model.fault("no clipped sample met a TRIM write with the old trim and with the new");
+    $display("TRIM writes while printing 128; samples in their windows with the old trim %0d, with the new %0d, with neither %0d",
+             trim_old_samples, trim_new_samples, trim_bad_samples);
+    $display("clipped samples in the windows with the old trim %0d, with the new %0d", trim_clipped_old,
+             trim_clipped_new);
+    foreach (trim_first_new[offset])
+      $display("new trim first played by the sample read %0d edges after the address phase: %0d writes", offset,
+               trim_first_new[offset]);
+    if (trim_bad_samples > 0)
+      fail($sformatf("%0d samples after TRIM writes played neither the old trim nor the new one",
+                     trim_bad_samples));
+  endtask
+
   // Back-to-back transfers of a pipelining master: each address phase is presented during the
   // wait states of the transfer before, at once or after some IDLE cycles
   task automatic pipelined_transfers(int count);
@@ -2439,6 +2738,7 @@ module ginseng_hdc_tb;
       "samples": test_samples();
       "access_reset": test_access_reset();
       "restart": test_restart();
+      "trim": test_trim();
       "lines": test_lines();
       "core_reset": test_core_reset();
       "ahb_reset": test_ahb_reset();
@@ -2447,6 +2747,12 @@ module ginseng_hdc_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_core(50);
+
+    // A level's longest run takes the trim test after its own, with +then_trim
+    if ($test$plusargs("then_trim")) begin
+      test_trim();
+      wait_core(50);
+    end
     finish_bench();
   end
 
