@@ -1,8 +1,7 @@
-diff --git a/rtl/core_regs.sv b/rtl/core_regs.sv
-index 2e45b42..10e81a1 100644
+diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
-@@ -85,6 +85,7 @@ module core_regs
+@@ -89,6 +89,7 @@
    logic late_codes;
    logic line_length;
    logic [15:0] select_max;
@@ -10,7 +9,7 @@ index 2e45b42..10e81a1 100644
    logic [31:0] register_value;
  
    // Configuration branch. The gate also runs during reset, so the
-@@ -270,7 +271,14 @@ module core_regs
+@@ -295,7 +296,14 @@
    end
  
    // Longest selection, a selection ending with the clearing write is kept
@@ -26,11 +25,10 @@ index 2e45b42..10e81a1 100644
      if (!core_rst_n) begin
        select_max <= '0;
      end else if (register_write && index == INDEX_SELECT_MAX) begin
-diff --git a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
-index 712dafc..1759e04 100644
+diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
 --- a/rtl/ginseng_hdc.sv
 +++ b/rtl/ginseng_hdc.sv
-@@ -430,6 +430,7 @@ module ginseng_hdc
+@@ -426,6 +426,7 @@
    line_input u_line_input (
      .clk(core_clk),
      .rst_n(core_rst_sync_n),
@@ -38,7 +36,7 @@ index 712dafc..1759e04 100644
      .capture_clk(capture_clk),
      .capture_enable(capture_enable),
      .line_data(line_data),
-@@ -626,6 +627,8 @@ module ginseng_hdc
+@@ -622,6 +623,8 @@
    mask_streamer u_mask_streamer (
      .clk(stream_clk),
      .rst_n(core_rst_sync_n),
@@ -47,47 +45,46 @@ index 712dafc..1759e04 100644
      .strobe(strobe),
      .strobe_index(strobe_index),
      .presend(presend),
-@@ -650,6 +653,8 @@ module ginseng_hdc
+@@ -646,6 +649,8 @@
    wave_channel u_wave_channel0 (
      .clk(channel_clk),
      .rst_n(core_rst_sync_n),
 +    .in_reset(core_in_reset),
 +    .test_enable(scan_en),
      .sample_read(sample_read),
+     .sample_ahead(sample_ahead),
      .sample_index(sample_index),
-     .output_load(output_load),
-@@ -678,6 +683,8 @@ module ginseng_hdc
+@@ -675,6 +680,8 @@
    wave_channel u_wave_channel1 (
      .clk(channel_clk),
      .rst_n(core_rst_sync_n),
 +    .in_reset(core_in_reset),
 +    .test_enable(scan_en),
      .sample_read(sample_read),
+     .sample_ahead(sample_ahead),
      .sample_index(sample_index),
-     .output_load(output_load),
-@@ -706,6 +713,8 @@ module ginseng_hdc
+@@ -704,6 +711,8 @@
    wave_channel u_wave_channel2 (
      .clk(channel_clk),
      .rst_n(core_rst_sync_n),
 +    .in_reset(core_in_reset),
 +    .test_enable(scan_en),
      .sample_read(sample_read),
+     .sample_ahead(sample_ahead),
      .sample_index(sample_index),
-     .output_load(output_load),
-@@ -734,6 +743,8 @@ module ginseng_hdc
+@@ -733,6 +742,8 @@
    wave_channel u_wave_channel3 (
      .clk(channel_clk),
      .rst_n(core_rst_sync_n),
 +    .in_reset(core_in_reset),
 +    .test_enable(scan_en),
      .sample_read(sample_read),
+     .sample_ahead(sample_ahead),
      .sample_index(sample_index),
-     .output_load(output_load),
-diff --git a/rtl/line_input.sv b/rtl/line_input.sv
-index 814bb60..30abf47 100644
+diff -ruN a/rtl/line_input.sv b/rtl/line_input.sv
 --- a/rtl/line_input.sv
 +++ b/rtl/line_input.sv
-@@ -9,6 +9,7 @@ module line_input
+@@ -9,6 +9,7 @@
  (
    input  logic        clk,
    input  logic        rst_n,
@@ -95,7 +92,7 @@ index 814bb60..30abf47 100644
    input  logic        capture_clk,
    output logic        capture_enable,
  
-@@ -54,6 +55,7 @@ module line_input
+@@ -54,6 +55,7 @@
    logic        selecting;
    logic        late_selection;
    logic [LATE_BITS-1:0] late_count;
@@ -103,7 +100,7 @@ index 814bb60..30abf47 100644
    logic        late_discard;
  
    // Input registers, loaded with a beat that line_ready accepts. They run on
-@@ -92,8 +94,17 @@ module line_input
+@@ -92,8 +94,17 @@
  
    assign beat_busy = input_valid | beat_high;
  
@@ -122,7 +119,7 @@ index 814bb60..30abf47 100644
      if (!rst_n) begin
        beat_count <= '0;
      end else if (sheet_clear) begin
-@@ -132,7 +143,7 @@ module line_input
+@@ -132,7 +143,7 @@
    assign late_selection = selection_start & ~buffer_full[read_buffer];
    assign late_discard = line_end & ((late_count != '0) | late_selection);
  
@@ -131,8 +128,7 @@ index 814bb60..30abf47 100644
      if (!rst_n) begin
        late_count <= '0;
      end else if (sheet_clear) begin
-diff --git a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
-index f4d1051..4d87e23 100644
+diff -ruN a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
 --- a/rtl/mask_streamer.sv
 +++ b/rtl/mask_streamer.sv
 @@ -7,12 +7,19 @@
@@ -155,7 +151,7 @@ index f4d1051..4d87e23 100644
  
    // Line events from the sequencer
    input  logic        strobe,
-@@ -99,6 +106,9 @@ module mask_streamer
+@@ -99,6 +106,9 @@
    logic        output_take;
    logic [2:0]  words_held;
  
@@ -165,7 +161,7 @@ index f4d1051..4d87e23 100644
    // Event decode
    assign wait_active = presend | presend_waiting;
    assign wait_buffer = presend ? presend_buffer : stream_buffer;
-@@ -300,10 +310,19 @@ module mask_streamer
+@@ -300,10 +310,19 @@
      end
    end
  
@@ -189,7 +185,7 @@ index f4d1051..4d87e23 100644
      end
    end
  
-@@ -320,7 +339,14 @@ module mask_streamer
+@@ -320,7 +339,14 @@
      end
    end
  
@@ -205,14 +201,13 @@ index f4d1051..4d87e23 100644
      if (!rst_n) begin
        mask_data <= '0;
        mask_plane <= '0;
-diff --git a/rtl/wave_channel.sv b/rtl/wave_channel.sv
-index b7e856c..e1e9800 100644
+diff -ruN a/rtl/wave_channel.sv b/rtl/wave_channel.sv
 --- a/rtl/wave_channel.sv
 +++ b/rtl/wave_channel.sv
-@@ -3,12 +3,18 @@
- // load it into the DAC output register five cycles after the read, on the
+@@ -4,12 +4,18 @@
  // edge at which dac_clk falls. Host accesses to the memory take any cycle that
- // is not the channel's read cycle.
+ // is not the channel's read cycle, and drive the macro from registers alone,
+ // so a core reset never changes its pins in the middle of a write.
 +//
 +// The multiply, scale, offset and output stages load once a sample, so each
 +// has its own clock gate behind the channel's. The stages keep their enables
@@ -228,7 +223,7 @@ index b7e856c..e1e9800 100644
  
    // Schedule from the sequencer
    input  logic        sample_read,
-@@ -73,6 +79,11 @@ module wave_channel
+@@ -76,6 +82,11 @@
    logic [14:0] offset_sum;
    logic [11:0] clamped;
  
@@ -239,8 +234,8 @@ index b7e856c..e1e9800 100644
 +
    // Read schedule, stopping after the end-of-waveform sample
    assign channel_read = sample_read & (reading | (sample_index == 10'd0));
-   assign host_busy = host_issued | host_ack;
-@@ -182,7 +193,37 @@ module wave_channel
+   assign host_busy = host_issued | host_wait | host_ack;
+@@ -192,7 +203,37 @@
      end
    end
  
@@ -279,7 +274,7 @@ index b7e856c..e1e9800 100644
      if (word_token) begin
        product_low <= partials[0][14:3];
        for (int digit = 1; digit < 4; digit++) begin
-@@ -196,7 +237,7 @@ module wave_channel
+@@ -206,7 +247,7 @@
    // low part passes on only its carry, which the offset stage adds.
    assign low_sum = {2'b00, products[3][1:0], 6'd0} + {2'b00, products[2][4:0], 3'd0} + {2'b00, products[1][7:0]} + {2'b00, product_low[7:0]};
  
@@ -288,7 +283,7 @@ index b7e856c..e1e9800 100644
      if (multiply_token) begin
        scaled_high <= products[3][14:2] + {3'd0, products[2][14:5]} + {6'd0, products[1][14:8]} + {9'd0, product_low[11:8]};
        scaled_carry <= 2'(low_sum >> 8);
-@@ -204,7 +245,7 @@ module wave_channel
+@@ -214,7 +255,7 @@
    end
  
    // Offset
@@ -297,7 +292,7 @@ index b7e856c..e1e9800 100644
      if (scale_token) begin
        offset_sum <= {2'b00, scaled_high} + {13'd0, scaled_carry} + {{3{cfg_offset[11]}}, cfg_offset};
      end
-@@ -221,7 +262,7 @@ module wave_channel
+@@ -231,7 +272,7 @@
      end
    end
  

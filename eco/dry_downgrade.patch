@@ -1,4 +1,4 @@
-diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
+diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
 @@ -17,6 +17,7 @@
@@ -9,7 +9,7 @@ diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
    output logic [11:0] cfg_rest,
    output logic [3:0][11:0] cfg_gain,
    output logic [3:0][11:0] cfg_offset,
-@@ -118,7 +119,7 @@
+@@ -126,7 +127,7 @@
          register_value[10] = segment_short;
        end
        INDEX_LINE_PERIOD: register_value[9:0] = cfg_line_period;
@@ -18,7 +18,7 @@ diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
        INDEX_REST: register_value[11:0] = cfg_rest;
        INDEX_LINE_COUNT: register_value[15:0] = line_count;
        INDEX_SELECT_MAX: register_value[15:0] = select_max;
-@@ -258,6 +259,16 @@
+@@ -283,6 +284,16 @@
      end
    end
  
@@ -35,7 +35,7 @@ diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
    // Longest selection, a selection ending with the clearing write is kept
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
+diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
 --- a/rtl/ginseng_hdc.sv
 +++ b/rtl/ginseng_hdc.sv
 @@ -45,6 +45,7 @@
@@ -46,7 +46,7 @@ diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    logic [11:0]       cfg_rest;
    logic [3:0][11:0]  cfg_gain;
    logic [3:0][11:0]  cfg_offset;
-@@ -285,6 +286,7 @@
+@@ -278,6 +279,7 @@
      .cfg_settle(cfg_settle),
      .cfg_recover(cfg_recover),
      .cfg_dry(cfg_dry),
@@ -54,7 +54,7 @@ diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
      .cfg_rest(cfg_rest),
      .cfg_gain(cfg_gain),
      .cfg_offset(cfg_offset),
-@@ -509,6 +511,7 @@
+@@ -505,6 +507,7 @@
      .cfg_settle(cfg_settle),
      .cfg_recover(cfg_recover),
      .cfg_dry(cfg_dry),
@@ -62,7 +62,7 @@ diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
      .entries(table_entries),
      .line_read(line_read),
      .line_addr(line_read_addr),
-diff -ru a/rtl/nozzle_select.sv b/rtl/nozzle_select.sv
+diff -ruN a/rtl/nozzle_select.sv b/rtl/nozzle_select.sv
 --- a/rtl/nozzle_select.sv
 +++ b/rtl/nozzle_select.sv
 @@ -23,6 +23,7 @@
@@ -81,7 +81,7 @@ diff -ru a/rtl/nozzle_select.sv b/rtl/nozzle_select.sv
        .entries(entries),
        .state_writeback(lane_writeback[lane]),
        .result(results[lane])
-diff -ru a/rtl/select_lane.sv b/rtl/select_lane.sv
+diff -ruN a/rtl/select_lane.sv b/rtl/select_lane.sv
 --- a/rtl/select_lane.sv
 +++ b/rtl/select_lane.sv
 @@ -13,6 +13,7 @@
@@ -130,7 +130,7 @@ diff -ru a/rtl/select_lane.sv b/rtl/select_lane.sv
    end
  
    // Meniscus override (A1). A nozzle whose previous and new codes are both 3
-diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
+diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
 --- a/tb/ginseng_hdc_tb.sv
 +++ b/tb/ginseng_hdc_tb.sv
 @@ -563,11 +563,13 @@
@@ -173,7 +173,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      select_start[line + 1] = at_edge - 5;
      last_select_start = at_edge - 5;
      selections_since_clear++;
-@@ -1027,10 +1029,13 @@
+@@ -1131,10 +1133,13 @@
      bit [31:0] ignored;
      bit sample;
      bit rest;
@@ -187,7 +187,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      if (address >= TABLE_ADDRESS && address < TABLE_ADDRESS + 4 * TABLE_DEPTH
          && (phase == PHASE_PRIMING || phase == PHASE_PRINTING || phase == PHASE_STOPPING))
        model.fault("the table is written while printing");
-@@ -1041,6 +1046,9 @@
+@@ -1145,6 +1150,9 @@
        model.rest = data[11:0];
        rest_settle_edge = NEVER;
      end
@@ -197,7 +197,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
  
      ahb_access(1'b1, address, data, 3'd2, now, response, ignored, begin_edge, end_edge);
      if (!allowed(response, allow))
-@@ -1057,6 +1065,16 @@
+@@ -1161,6 +1169,16 @@
          model.rest = rest_previous;
        rest_settle_edge = end_edge + 6;
      end
@@ -214,7 +214,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      if (response == OKAY && core_resets == resets_before)
        write_effect(address, data, begin_edge, end_edge);
    endtask
-@@ -1154,7 +1172,7 @@
+@@ -1258,7 +1276,7 @@
      if (address == LINE_PERIOD_ADDRESS)
        return {22'b0, model.line_period};
      if (address == THRESHOLDS_ADDRESS)
@@ -223,7 +223,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      if (address >= TRIM_ADDRESS && address < TRIM_ADDRESS + 16)
        return {4'b0, model.offset[(address - TRIM_ADDRESS) / 4], 4'b0, model.gain[(address - TRIM_ADDRESS) / 4]};
      return {22'b0, model.drop_table[(address - TABLE_ADDRESS) / 4]};
-@@ -1265,7 +1283,7 @@
+@@ -1369,7 +1387,7 @@
      line_start_edges.delete();
      sheet_planes.delete();
      select_start.delete();
@@ -232,7 +232,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      select_start[0] = at_edge;
      last_select_start = at_edge;
      selections_since_clear++;
-@@ -1298,6 +1316,7 @@
+@@ -1402,6 +1420,7 @@
    function automatic void finish_start(longint begin_edge, longint end_edge);
      start_begin_edge = begin_edge;
      start_end_edge = end_edge;
@@ -240,7 +240,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      running_history.settle(end_edge + 2);
      ready_history.settle(end_edge + 2);
      priming_history.settle(end_edge + 2);
-@@ -1691,18 +1710,26 @@
+@@ -1800,18 +1819,26 @@
    // Tests
    // ---------------------------------------------------------------------
  
@@ -270,7 +270,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      wait_tag(first + 1);
      start_printing();
      for (int line = 0; line < 7; line++) begin
-@@ -1712,9 +1739,14 @@
+@@ -1821,9 +1848,14 @@
      end
      stop_in_line(6, 1000);
      read_register(SELECT_MAX_ADDRESS, data);
@@ -288,7 +288,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      check_register(LINE_COUNT_ADDRESS);
      stall_per_mille = 0;
  
-@@ -2812,6 +2844,391 @@
+@@ -3111,6 +3143,391 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -680,7 +680,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
    // Main
    // ---------------------------------------------------------------------
  
-@@ -2834,7 +3251,7 @@
+@@ -3133,7 +3550,7 @@
  
      power_up();
      case (test_name)
@@ -689,7 +689,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        "idle": test_idle();
        "boundaries": test_boundaries();
        "samples": test_samples();
-@@ -2846,6 +3263,12 @@
+@@ -3146,6 +3563,12 @@
        "resets": test_resets();
        "registers": test_registers();
        "a1": test_a1();
@@ -702,7 +702,7 @@ diff -ru a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        default: fail($sformatf("no test named %s", test_name));
      endcase
      wait_core(50);
-diff -ru a/tb/ginseng_model.sv b/tb/ginseng_model.sv
+diff -ruN a/tb/ginseng_model.sv b/tb/ginseng_model.sv
 --- a/tb/ginseng_model.sv
 +++ b/tb/ginseng_model.sv
 @@ -45,6 +45,7 @@

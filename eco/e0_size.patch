@@ -1,7 +1,7 @@
 diff -ruN a/rtl/fire_sequencer.sv b/rtl/fire_sequencer.sv
 --- a/rtl/fire_sequencer.sv
 +++ b/rtl/fire_sequencer.sv
-@@ -333,8 +333,8 @@
+@@ -341,8 +341,8 @@
        word_slot_prime <= 1'b0;
      end else begin
        read_slot_first <= slot_first;
@@ -15,7 +15,7 @@ diff -ruN a/rtl/fire_sequencer.sv b/rtl/fire_sequencer.sv
 diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
 --- a/rtl/ginseng_hdc.sv
 +++ b/rtl/ginseng_hdc.sv
-@@ -110,7 +110,7 @@
+@@ -112,7 +112,7 @@
  
    // Line input
    logic [1:0]        line_write;
@@ -24,7 +24,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    logic [15:0]       line_wdata;
    logic              line_full;
    logic              line_blank;
-@@ -119,17 +119,17 @@
+@@ -121,17 +121,17 @@
    // Selection
    logic [63:0][9:0]  table_entries;
    logic [1:0]        line_read;
@@ -45,7 +45,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    logic              result_pass;
    logic [LANES-1:0][9:0] results;
    logic              result_mask_buffer;
-@@ -137,12 +137,12 @@
+@@ -139,12 +139,12 @@
  
    // Transposer and streamer
    logic [1:0]        mask_write;
@@ -60,7 +60,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    logic [1:0][63:0]  mask_rdata;
  
    // Channels
-@@ -467,25 +467,52 @@
+@@ -463,25 +463,52 @@
      .gated_clk(line_buf_clk[1])
    );
  
@@ -132,7 +132,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
  
    // Drop table
    drop_table u_drop_table (
-@@ -549,25 +576,49 @@
+@@ -545,25 +572,49 @@
      .gated_clk(state_bank_clk[1])
    );
  
@@ -201,7 +201,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
  
    // Transposer
    mask_transposer u_mask_transposer (
-@@ -603,25 +654,49 @@
+@@ -599,25 +650,49 @@
      .gated_clk(mask_buf_clk[1])
    );
  
@@ -695,7 +695,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      end else begin
        foreach (groups[0].planes[i])
          for (int b = 0; b < PLANE_BEATS; b++)
-@@ -1296,7 +1296,7 @@
+@@ -1400,7 +1400,7 @@
      groups.push_back(group);
  
      run_period = model.line_period;
@@ -704,7 +704,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        model.fault($sformatf("line period %0d is too short for %0d lanes", run_period, lanes));
      phase = PHASE_PRIMING;
      ready_confirmed = 1'b0;
-@@ -1689,7 +1689,7 @@
+@@ -1798,7 +1798,7 @@
    endtask
  
    task automatic plain_waveforms();
@@ -713,7 +713,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      load_waveform(1, 20, no_boundaries, 19);
      load_waveform(2, 30, '{3}, 29);
      load_waveform(3, 12, no_boundaries, 11);
-@@ -1697,13 +1697,13 @@
+@@ -1806,13 +1806,13 @@
  
    // The shortest line period, and the usual one, that leave room for a selection at the
    // lane count's limit and a pre-send with 16 stall cycles. The usual one has bit 2 set, which
@@ -730,7 +730,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
    endfunction
  
    // ---------------------------------------------------------------------
-@@ -1718,7 +1718,7 @@
+@@ -1827,7 +1827,7 @@
      common_setup(859);
      if (downgrade)
        write_register(THRESHOLDS_ADDRESS, thresholds(1'b1, 4'd3, 4'd2, 4'd1));
@@ -739,7 +739,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      load_waveform(1, 71, '{5}, 70);
      load_waveform(2, 91, no_boundaries, 90);
      load_waveform(3, 100, no_boundaries, 99);
-@@ -1771,7 +1771,7 @@
+@@ -1880,7 +1880,7 @@
      write_ctrl(32'h1 << STATE_INIT_BIT);
  
      // Channel 0 ends its waveform long before selection can end
@@ -748,7 +748,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      load_waveform(1, 10, no_boundaries, 9);
      load_waveform(2, 10, no_boundaries, 9);
      load_waveform(3, 10, no_boundaries, 9);
-@@ -1782,18 +1782,18 @@
+@@ -1891,18 +1891,18 @@
      load_waveform(0, 40, '{5, 10, 15, 20, 25, 30, 35}, 38);
      print_sheet(5, 3, 100);
  
@@ -770,7 +770,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        stall_from.push_back(presend + 6);
        stall_to.push_back(presend + 13);
        stall_from.push_back(presend + 30);
-@@ -1803,24 +1803,24 @@
+@@ -1912,24 +1912,24 @@
      stall_from.delete();
      stall_to.delete();
  
@@ -801,7 +801,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      end
      stop_in_line(3, 500);
      stall_from.delete();
-@@ -1842,7 +1842,7 @@
+@@ -1951,7 +1951,7 @@
  
      common_setup(usual_period());
      for (int c = 0; c < CHANNELS; c++)
@@ -810,7 +810,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      write_ctrl(32'h1 << STATE_INIT_BIT);
      first = queue_sheet(8, 100);
      wait_tag(first + 1);
-@@ -2011,7 +2011,7 @@
+@@ -2123,7 +2123,7 @@
  
      // Malformed lines while stopped are discarded
      void'(queue_line(random_codes(500), 60, 0, 0));
@@ -819,7 +819,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      wait_tag(tag);
      wait_core(8);
      check_register(STATUS_ADDRESS);
-@@ -2021,7 +2021,7 @@
+@@ -2133,7 +2133,7 @@
      // Lines 3 short, 5 long, 8 late
      first = next_tag;
      for (int i = 0; i < 8; i++)
@@ -828,7 +828,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      wait_tag(first + 1);
      start_printing();
      wait_line(0, 10);
-@@ -2544,7 +2544,7 @@
+@@ -2843,7 +2843,7 @@
      check_segment(1'b0, "a sheet without stalls at the shortest plain boundary gap");
  
      lines = 8;
@@ -837,7 +837,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      first = queue_sheet(lines + 3, 100);
      wait_tag(first + 1);
      start_printing();
-@@ -2562,7 +2562,7 @@
+@@ -2861,7 +2861,7 @@
          hold_last_beat(5, strobe_edge(90) + 1, strobe_edge(115) + 4);
  
        short_before = segment_sets;
@@ -846,7 +846,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        if (segment_sets > short_before)
          $display("plane 3 with its first beat stalled %0d cycles: %0d beats short", line + 6, missing_beats);
        else
-@@ -2624,7 +2624,7 @@
+@@ -2923,7 +2923,7 @@
      check_segment(1'b0, "pre-send stalled and dropped by a stop");
  
      // No end of waveform on channel 0, and plane 7 cut by the deadline
@@ -855,7 +855,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      first = queue_sheet(5, 100);
      wait_tag(first + 1);
      start_printing();
-@@ -2699,7 +2699,7 @@
+@@ -2998,7 +2998,7 @@
      bit outcome [$];
  
      sites = '{41, 81, 121};
@@ -864,7 +864,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      first = queue_sheet(12, 100);
      wait_tag(first + 1);
      start_printing();
-@@ -3036,7 +3036,7 @@
+@@ -3335,7 +3335,7 @@
          stop_line = 11;
        if (sheet == 4) begin
          change_line = '{2, 4, 6, 8, 10};

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
-@@ -50,6 +50,7 @@
+@@ -51,6 +51,7 @@
    input  logic        event_late_codes,
    input  logic        event_line_length,
    input  logic        event_segment_short,
@@ -9,7 +9,7 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
    input  logic [15:0] line_count,
    input  logic        select_done,
    input  logic [15:0] select_cycles,
-@@ -72,9 +73,11 @@
+@@ -73,9 +74,11 @@
    localparam logic [3:0] INDEX_LINE_COUNT = 4'd5;
    localparam logic [3:0] INDEX_SELECT_MAX = 4'd6;
    localparam logic [3:0] INDEX_CONFIG = 4'd7;
@@ -21,7 +21,7 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
    logic in_registers;
    logic in_table;
    logic in_samples;
-@@ -118,13 +121,17 @@
+@@ -126,13 +129,17 @@
          register_value[8] = late_codes;
          register_value[9] = line_length;
          register_value[10] = segment_short;
@@ -40,7 +40,7 @@ diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
        default: begin
          register_value[11:0] = cfg_gain[index[1:0]];
          register_value[27:16] = cfg_offset[index[1:0]];
-@@ -260,6 +267,23 @@
+@@ -285,6 +292,23 @@
      end
    end
  
@@ -76,7 +76,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    logic [15:0]       line_count;
    logic              select_done;
    logic [15:0]       select_cycles;
-@@ -311,6 +313,7 @@
+@@ -305,6 +307,7 @@
      .event_late_codes(event_late_codes),
      .event_line_length(event_line_length),
      .event_segment_short(event_segment_short),
@@ -84,7 +84,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
      .line_count(line_count),
      .select_done(select_done),
      .select_cycles(select_cycles),
-@@ -353,9 +356,11 @@
+@@ -347,9 +350,11 @@
    // Outside a sheet the channels wake for host accesses and for a new REST.
    assign rest_update = (dac_sample != {4{cfg_rest}});
  
@@ -97,7 +97,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
      .test_enable(scan_en),
      .gated_clk(channel_clk)
    );
-@@ -752,7 +757,8 @@
+@@ -749,7 +754,8 @@
      .flag_valid(flag_valid),
      .flag_boundary(flag_boundary),
      .flag_end(flag_end),
@@ -107,7 +107,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    );
  
    wave_channel u_wave_channel1 (
-@@ -782,7 +788,8 @@
+@@ -780,7 +786,8 @@
      .flag_valid(),
      .flag_boundary(),
      .flag_end(),
@@ -117,7 +117,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    );
  
    wave_channel u_wave_channel2 (
-@@ -812,7 +819,8 @@
+@@ -811,7 +818,8 @@
      .flag_valid(),
      .flag_boundary(),
      .flag_end(),
@@ -149,7 +149,7 @@ diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
 diff -ruN a/rtl/wave_channel.sv b/rtl/wave_channel.sv
 --- a/rtl/wave_channel.sv
 +++ b/rtl/wave_channel.sv
-@@ -48,7 +48,10 @@
+@@ -50,7 +50,10 @@
    output logic        flag_boundary,
    output logic        flag_end,
  
@@ -161,9 +161,9 @@ diff -ruN a/rtl/wave_channel.sv b/rtl/wave_channel.sv
  );
  
    logic        reading;
-@@ -274,6 +277,14 @@
-     end
-   end
+@@ -288,6 +291,14 @@
+   host_apart_from_reads : assert property (@(posedge clk) disable iff (!rst_n)
+     !(host_issued && channel_read));
  
 +  // Clamp event (E1), on the edge at which the clamped code loads. Sums run
 +  // from -2,048 to 10,235, so one is out of range exactly when bit 13 or 12
@@ -251,7 +251,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      line_start_edges.delete();
      sheet_planes.delete();
      select_start.delete();
-@@ -793,6 +819,10 @@
+@@ -794,6 +820,10 @@
          model.fault("a sample written while it may be read changes its flags");
        expect_first[c] = model.trim(c, first[11:0]);
        expect_second[c] = model.trim(c, second[11:0]);
@@ -262,7 +262,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        if (first[END_BIT])
          channel_ended[c] = 1'b1;
        if (c == 0) begin
-@@ -859,6 +889,52 @@
+@@ -963,6 +993,52 @@
      dac_known = 1'b1;
    endfunction
  
@@ -315,7 +315,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
    function automatic void check_dac(bit dac_rises);
      if (!dac_known)
        return;
-@@ -1099,6 +1175,9 @@
+@@ -1203,6 +1279,9 @@
        // flops of ahb_hclk, so the clear has landed two edges before the access ends
        if (data[SEGMENT_SHORT_BIT])
          segment_history.clear(begin_edge, end_edge - 2);
@@ -325,7 +325,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      end else if (address == LINE_PERIOD_ADDRESS) begin
        model.line_period = data[9:0];
      end else if (address == THRESHOLDS_ADDRESS) begin
-@@ -1160,11 +1239,12 @@
+@@ -1264,11 +1343,12 @@
    endfunction
  
    // The read samples the bit on an edge inside its access, so the window opens one edge early
@@ -342,7 +342,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
    endfunction
  
    // Read value of a plain read-write register
-@@ -1201,13 +1281,16 @@
+@@ -1305,13 +1385,16 @@
              fail($sformatf("CTRL.STATE_INIT reads %0d, expected %0d", data[STATE_INIT_BIT], pending));
          end
          STATUS_ADDRESS: begin
@@ -361,7 +361,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
            if (data[READY_BIT] && (dac_start_edge < 0 || dac_start_edge > end_edge))
              fail("READY set before dac_clk started");
          end
-@@ -1239,9 +1322,11 @@
+@@ -1343,9 +1426,11 @@
              fail("SELECT_MAX reads zero after a selection");
          end
          CONFIG_ADDRESS: begin
@@ -374,21 +374,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
          end
          default:
            compare_field($sformatf("register %h", address), data, '0, '1);
-@@ -1406,7 +1491,12 @@
-     ticket = bus_tickets;
-     bus_requests.push_back(request);
-     bus_tickets++;
--    wait (bus_served > ticket);
-+
-+    // Wait on changes of bus_served alone. A wait on an expression that holds this call's own
-+    // ticket costs the Verilator build one trigger for every place that calls the bus, each
-+    // evaluated at every step.
-+    while (bus_served <= ticket)
-+      @(bus_served);
-     result = bus_results[ticket];
-     bus_results.delete(ticket);
-   endtask
-@@ -1525,8 +1615,10 @@
+@@ -1634,8 +1719,10 @@
    task automatic read_lanes();
      bit [31:0] data;
      read_register(CONFIG_ADDRESS, data);
@@ -400,7 +386,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      select_bound = SELECT_BUDGET / lanes;
      select_cycles = lanes == 8 ? SELECT_CYCLES_EIGHT : SELECT_CYCLES_FOUR;
    endtask
-@@ -1711,17 +1803,22 @@
+@@ -1820,17 +1907,22 @@
    // ---------------------------------------------------------------------
  
    // Sustained printing at 40 kHz with varied codes, table, thresholds and waveforms. With
@@ -425,7 +411,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      write_ctrl(32'h1 << STATE_INIT_BIT);
      stall_per_mille = 30;
      first = next_tag;
-@@ -1735,6 +1832,8 @@
+@@ -1844,6 +1936,8 @@
      for (int line = 0; line < 7; line++) begin
        wait_line(line, 400);
        check_register(STATUS_ADDRESS);
@@ -434,7 +420,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
        check_register(LINE_COUNT_ADDRESS);
      end
      stop_in_line(6, 1000);
-@@ -1742,6 +1841,8 @@
+@@ -1851,6 +1945,8 @@
      if (downgrade) begin
        $display("select cycles with DRY_DOWNGRADE set %0d", data[15:0]);
        report_downgrades("workload");
@@ -443,7 +429,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      end else begin
        $display("FIGURE select_cycles %0d", data[15:0]);
        read_register(CONFIG_ADDRESS, data);
-@@ -2884,8 +2985,7 @@
+@@ -3183,8 +3279,7 @@
    endfunction
  
    // Reset value, write and read back, clearing by the core reset, and an access in the first
@@ -453,7 +439,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
    task automatic b1_register();
      bit [15:0] addresses [$];
      bit [31:0] values [$];
-@@ -3155,6 +3255,557 @@
+@@ -3454,6 +3549,557 @@
      return codes;
    endfunction
  
@@ -1011,7 +997,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
  `ifdef LANE_ASSERTIONS
    // Only RTL runs define LANE_ASSERTIONS, because the netlist runs of this bench have no lane
    // hierarchy to name.
-@@ -3241,6 +3892,8 @@
+@@ -3540,6 +4186,8 @@
      length_history = new(1'b0);
      state_init_history = new(1'b0);
      segment_history = new();
@@ -1020,7 +1006,7 @@ diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
      foreach (stall_log[i])
        stall_log[i] = 0;
      foreach (received[p, b]) begin
-@@ -3269,6 +3922,13 @@
+@@ -3569,6 +4217,13 @@
          test_b1();
          test_workload(1'b1);
        end

@@ -1,4 +1,4 @@
-diff -ru a/rtl/select_lane.sv b/rtl/select_lane.sv
+diff -ruN a/rtl/select_lane.sv b/rtl/select_lane.sv
 --- a/rtl/select_lane.sv
 +++ b/rtl/select_lane.sv
 @@ -57,7 +57,7 @@
@@ -31,65 +31,10 @@ diff -ru a/rtl/select_lane.sv b/rtl/select_lane.sv
    end
  
  endmodule
---- a/tb/ginseng_model.sv
-+++ b/tb/ginseng_model.sv
-@@ -139,6 +139,13 @@
-     // Model faults, which are faults of the stimulus
-     int faults;
- 
-+    // Selections by their {previous, code, advanced meniscus}, and by the stored meniscus
-+    // where previous and new code are both 3
-+    int combination_count [TABLE_DEPTH];
-+    int override_count [4];
-+    int override_moved;
-+    int init_over_three;
-+
-     function new();
-       foreach (samples[c, i]) begin
-         samples[c][i] = '0;
-@@ -146,6 +153,10 @@
-       end
-       foreach (bank[b, n]) bank[b][n] = '0;
-       faults = 0;
-+      foreach (combination_count[i]) combination_count[i] = 0;
-+      foreach (override_count[m]) override_count[m] = 0;
-+      override_moved = 0;
-+      init_over_three = 0;
-       lines_discarded = 0;
-       lines_blank = 0;
-       core_reset();
-@@ -226,6 +237,7 @@
-         bit [3:0] idle;
-         bit [1:0] code;
-         bit [1:0] advanced;
-+        bit [1:0] index_meniscus;
-         bit [3:0] idle_next;
-         bit [9:0] entry;
- 
-@@ -235,7 +247,19 @@
-         idle = stored[7:4];
-         code = codes.code[n];
-         advanced = advance_meniscus(previous, meniscus, idle);
--        entry = drop_table[{previous, code, advanced}];
-+
-+        // Previous and new code both 3 read the settling entry; the state keeps m'
-+        index_meniscus = advanced;
-+        if (previous == 2'd3 && code == 2'd3) begin
-+          index_meniscus = MENISCUS_SETTLING;
-+          override_count[meniscus]++;
-+          if (advanced != MENISCUS_SETTLING)
-+            override_moved++;
-+        end
-+        if (from_reset && bank[read_bank][n][1:0] == 2'd3 && code == 2'd3)
-+          init_over_three++;
-+        combination_count[{previous, code, advanced}]++;
-+        entry = drop_table[{previous, code, index_meniscus}];
-         if (code != 2'd0)
-           idle_next = 4'd0;
-         else if (idle == 4'd15)
+diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
 --- a/tb/ginseng_hdc_tb.sv
 +++ b/tb/ginseng_hdc_tb.sv
-@@ -2711,6 +2711,90 @@
+@@ -3010,6 +3010,90 @@
      end
    endtask
  
@@ -180,7 +125,7 @@ diff -ru a/rtl/select_lane.sv b/rtl/select_lane.sv
    task automatic test_a1();
      common_setup(usual_period());
      write_ctrl(32'h1 << STATE_INIT_BIT);
-@@ -2722,6 +2806,7 @@
+@@ -3021,6 +3105,7 @@
      plain_waveforms();
      write_ctrl(32'h1 << STATE_INIT_BIT);
      a1_clear_against_set();
@@ -188,3 +133,60 @@ diff -ru a/rtl/select_lane.sv b/rtl/select_lane.sv
      if (strobes_taken_on_edge == 0 || strobes_held_across == 0 || strobes_short_inside == 0)
        fail("the strobe cases did not all come up");
    endtask
+diff -ruN a/tb/ginseng_model.sv b/tb/ginseng_model.sv
+--- a/tb/ginseng_model.sv
++++ b/tb/ginseng_model.sv
+@@ -139,6 +139,13 @@
+     // Model faults, which are faults of the stimulus
+     int faults;
+ 
++    // Selections by their {previous, code, advanced meniscus}, and by the stored meniscus
++    // where previous and new code are both 3
++    int combination_count [TABLE_DEPTH];
++    int override_count [4];
++    int override_moved;
++    int init_over_three;
++
+     function new();
+       foreach (samples[c, i]) begin
+         samples[c][i] = '0;
+@@ -146,6 +153,10 @@
+       end
+       foreach (bank[b, n]) bank[b][n] = '0;
+       faults = 0;
++      foreach (combination_count[i]) combination_count[i] = 0;
++      foreach (override_count[m]) override_count[m] = 0;
++      override_moved = 0;
++      init_over_three = 0;
+       lines_discarded = 0;
+       lines_blank = 0;
+       core_reset();
+@@ -226,6 +237,7 @@
+         bit [3:0] idle;
+         bit [1:0] code;
+         bit [1:0] advanced;
++        bit [1:0] index_meniscus;
+         bit [3:0] idle_next;
+         bit [9:0] entry;
+ 
+@@ -235,7 +247,19 @@
+         idle = stored[7:4];
+         code = codes.code[n];
+         advanced = advance_meniscus(previous, meniscus, idle);
+-        entry = drop_table[{previous, code, advanced}];
++
++        // Previous and new code both 3 read the settling entry; the state keeps m'
++        index_meniscus = advanced;
++        if (previous == 2'd3 && code == 2'd3) begin
++          index_meniscus = MENISCUS_SETTLING;
++          override_count[meniscus]++;
++          if (advanced != MENISCUS_SETTLING)
++            override_moved++;
++        end
++        if (from_reset && bank[read_bank][n][1:0] == 2'd3 && code == 2'd3)
++          init_over_three++;
++        combination_count[{previous, code, advanced}]++;
++        entry = drop_table[{previous, code, index_meniscus}];
+         if (code != 2'd0)
+           idle_next = 4'd0;
+         else if (idle == 4'd15)

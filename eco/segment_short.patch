@@ -1,7 +1,7 @@
-diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
+diff -ruN a/rtl/core_regs.sv b/rtl/core_regs.sv
 --- a/rtl/core_regs.sv
 +++ b/rtl/core_regs.sv
-@@ -48,6 +48,7 @@
+@@ -49,6 +49,7 @@
    input  logic        status_state_init,
    input  logic        event_late_codes,
    input  logic        event_line_length,
@@ -9,7 +9,7 @@ diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
    input  logic [15:0] line_count,
    input  logic        select_done,
    input  logic [15:0] select_cycles,
-@@ -95,12 +96,6 @@
+@@ -99,12 +100,6 @@
      .gated_clk(config_clk)
    );
  
@@ -22,7 +22,7 @@ diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
    // Address decode
    assign in_registers = (reg_addr[13:4] == 10'd0);
    assign in_table = (reg_addr[13:6] == 8'h01);
-@@ -251,6 +246,18 @@
+@@ -276,6 +271,18 @@
      end
    end
  
@@ -41,7 +41,7 @@ diff -ru a/rtl/core_regs.sv b/rtl/core_regs.sv
    // Longest selection, a selection ending with the clearing write is kept
    always_ff @(posedge core_clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
+diff -ruN a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
 --- a/rtl/ginseng_hdc.sv
 +++ b/rtl/ginseng_hdc.sv
 @@ -68,6 +68,7 @@
@@ -52,7 +52,7 @@ diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    logic [15:0]       line_count;
    logic              select_done;
    logic [15:0]       select_cycles;
-@@ -307,6 +308,7 @@
+@@ -301,6 +302,7 @@
      .status_state_init(status_state_init),
      .event_late_codes(event_late_codes),
      .event_line_length(event_line_length),
@@ -60,7 +60,7 @@ diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
      .line_count(line_count),
      .select_done(select_done),
      .select_cycles(select_cycles),
-@@ -637,7 +639,8 @@
+@@ -633,7 +635,8 @@
      .mask_plane(mask_plane),
      .mask_valid(mask_valid),
      .mask_ready(mask_ready),
@@ -70,7 +70,7 @@ diff -ru a/rtl/ginseng_hdc.sv b/rtl/ginseng_hdc.sv
    );
  
    // Waveform channels
-diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
+diff -ruN a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
 --- a/rtl/mask_streamer.sv
 +++ b/rtl/mask_streamer.sv
 @@ -35,7 +35,10 @@
@@ -107,101 +107,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
    // The issue limit keeps the queue within its four words.
    queue_room : assert property (@(posedge clk) disable iff (!rst_n)
      !word_valid || offer_count != 3'd4);
---- a/tb/ginseng_model.sv
-+++ b/tb/ginseng_model.sv
-@@ -469,6 +469,7 @@
-     bit clearing;
-     bit soft_cut;
-     int slack;
-+    longint last_edge;
- 
-     function new(line_planes source, int line_number, int boundary_number, longint earliest);
-       if (source == null)
-@@ -483,6 +484,7 @@
-       clearing = 1'b0;
-       soft_cut = 1'b0;
-       slack = 8;
-+      last_edge = -1;
-       if (boundary_number == 0) begin
-         planes.push_back(8);
-         planes.push_back(9);
-@@ -500,6 +502,12 @@
-       return position >= total();
-     endfunction
- 
-+    // A strobe that latches this group sets SEGMENT_SHORT while one of its beats is untaken.
-+    // The clearing strobe never does, since it follows the last zero beat.
-+    function bit short_at_strobe();
-+      return !clearing && !complete();
-+    endfunction
-+
-     function int next_plane();
-       return planes[position / PLANE_BEATS];
-     endfunction
-@@ -580,4 +588,63 @@
-     endfunction
-   endclass
- 
-+  // A W1C status bit that is set on known edges and cleared by writes that land somewhere in a
-+  // window of edges. A set and a clear on the same edge leave the bit set.
-+  class sticky_history;
-+    longint sets [$];
-+    longint clear_from [$];
-+    longint clear_to [$];
-+
-+    function new();
-+      reset();
-+    endfunction
-+
-+    function void reset();
-+      sets.delete();
-+      clear_from.delete();
-+      clear_to.delete();
-+    endfunction
-+
-+    function void set(longint at_edge);
-+      sets.push_back(at_edge);
-+    endfunction
-+
-+    function void clear(longint from_edge, longint to_edge);
-+      clear_from.push_back(from_edge);
-+      clear_to.push_back(to_edge);
-+    endfunction
-+
-+    // Value after the given edge: 0, 1, or 2 where a clear may or may not have landed since
-+    // the last set
-+    function int at(longint at_edge);
-+      longint last_set;
-+      int value;
-+      last_set = -1;
-+      foreach (sets[i])
-+        if (sets[i] <= at_edge && sets[i] > last_set)
-+          last_set = sets[i];
-+      if (last_set < 0)
-+        return 0;
-+      value = 1;
-+      foreach (clear_from[i]) begin
-+        if (clear_to[i] <= last_set || clear_from[i] > at_edge)
-+          continue;
-+        if (clear_from[i] > last_set && clear_to[i] <= at_edge)
-+          return 0;
-+        value = 2;
-+      end
-+      return value;
-+    endfunction
-+
-+    // 0 or 1 after every edge of the window, or 2
-+    function int over(longint from_edge, longint to_edge);
-+      int value;
-+      value = at(from_edge);
-+      for (longint at_edge = from_edge + 1; at_edge <= to_edge; at_edge++)
-+        if (at(at_edge) != value)
-+          return 2;
-+      return value;
-+    endfunction
-+  endclass
-+
- endpackage
+diff -ruN a/tb/ginseng_hdc_tb.sv b/tb/ginseng_hdc_tb.sv
 --- a/tb/ginseng_hdc_tb.sv
 +++ b/tb/ginseng_hdc_tb.sv
 @@ -178,6 +178,13 @@
@@ -307,7 +213,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
    function automatic void clearing_strobe(longint at_edge);
      strobes_seen++;
      serializer_latch();
-@@ -1037,6 +1077,10 @@
+@@ -1141,6 +1181,10 @@
          model.line_length = 1'b0;
          length_history.change(begin_edge, end_edge + 2, 1'b0);
        end
@@ -318,7 +224,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
      end else if (address == LINE_PERIOD_ADDRESS) begin
        model.line_period = data[9:0];
      end else if (address == THRESHOLDS_ADDRESS) begin
-@@ -1052,9 +1096,8 @@
+@@ -1156,9 +1200,8 @@
  
    // Register read, judged a few edges later so that every event up to its end is known
    task automatic serve_read(input bit [15:0] address, input int allow, input bit now,
@@ -330,7 +236,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
      int resets_before;
      bit unknown;
  
-@@ -1098,6 +1141,14 @@
+@@ -1202,6 +1245,14 @@
        fail($sformatf("STATUS.%s reads %0d, expected %0d", name, data[position], value));
    endfunction
  
@@ -345,7 +251,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
    // Read value of a plain read-write register
    function automatic bit [31:0] setting(bit [15:0] address);
      if (address == LINE_PERIOD_ADDRESS)
-@@ -1132,12 +1183,13 @@
+@@ -1236,12 +1287,13 @@
              fail($sformatf("CTRL.STATE_INIT reads %0d, expected %0d", data[STATE_INIT_BIT], pending));
          end
          STATUS_ADDRESS: begin
@@ -360,7 +266,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
            if (data[READY_BIT] && (dac_start_edge < 0 || dac_start_edge > end_edge))
              fail("READY set before dac_clk started");
          end
-@@ -1306,9 +1358,8 @@
+@@ -1410,9 +1462,8 @@
            serve_write(request.address, request.data, request.allow, request.now, result.response,
                        result.begin_edge, result.end_edge);
          REQUEST_READ: begin
@@ -372,7 +278,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
          end
          REQUEST_CTRL:
            serve_ctrl(request.data, request.allow, result.response, result.begin_edge, result.end_edge);
-@@ -2412,6 +2463,270 @@
+@@ -2711,6 +2762,270 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -643,7 +549,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
    // Main
    // ---------------------------------------------------------------------
  
-@@ -2423,6 +2738,7 @@
+@@ -2722,6 +3037,7 @@
      late_history = new(1'b0);
      length_history = new(1'b0);
      state_init_history = new(1'b0);
@@ -651,7 +557,7 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
      foreach (stall_log[i])
        stall_log[i] = 0;
      foreach (received[p, b]) begin
-@@ -2444,6 +2760,7 @@
+@@ -2744,6 +3060,7 @@
        "ahb_reset": test_ahb_reset();
        "resets": test_resets();
        "registers": test_registers();
@@ -659,3 +565,99 @@ diff -ru a/rtl/mask_streamer.sv b/rtl/mask_streamer.sv
        default: fail($sformatf("no test named %s", test_name));
      endcase
      wait_core(50);
+diff -ruN a/tb/ginseng_model.sv b/tb/ginseng_model.sv
+--- a/tb/ginseng_model.sv
++++ b/tb/ginseng_model.sv
+@@ -469,6 +469,7 @@
+     bit clearing;
+     bit soft_cut;
+     int slack;
++    longint last_edge;
+ 
+     function new(line_planes source, int line_number, int boundary_number, longint earliest);
+       if (source == null)
+@@ -483,6 +484,7 @@
+       clearing = 1'b0;
+       soft_cut = 1'b0;
+       slack = 8;
++      last_edge = -1;
+       if (boundary_number == 0) begin
+         planes.push_back(8);
+         planes.push_back(9);
+@@ -500,6 +502,12 @@
+       return position >= total();
+     endfunction
+ 
++    // A strobe that latches this group sets SEGMENT_SHORT while one of its beats is untaken.
++    // The clearing strobe never does, since it follows the last zero beat.
++    function bit short_at_strobe();
++      return !clearing && !complete();
++    endfunction
++
+     function int next_plane();
+       return planes[position / PLANE_BEATS];
+     endfunction
+@@ -580,4 +588,63 @@
+     endfunction
+   endclass
+ 
++  // A W1C status bit that is set on known edges and cleared by writes that land somewhere in a
++  // window of edges. A set and a clear on the same edge leave the bit set.
++  class sticky_history;
++    longint sets [$];
++    longint clear_from [$];
++    longint clear_to [$];
++
++    function new();
++      reset();
++    endfunction
++
++    function void reset();
++      sets.delete();
++      clear_from.delete();
++      clear_to.delete();
++    endfunction
++
++    function void set(longint at_edge);
++      sets.push_back(at_edge);
++    endfunction
++
++    function void clear(longint from_edge, longint to_edge);
++      clear_from.push_back(from_edge);
++      clear_to.push_back(to_edge);
++    endfunction
++
++    // Value after the given edge: 0, 1, or 2 where a clear may or may not have landed since
++    // the last set
++    function int at(longint at_edge);
++      longint last_set;
++      int value;
++      last_set = -1;
++      foreach (sets[i])
++        if (sets[i] <= at_edge && sets[i] > last_set)
++          last_set = sets[i];
++      if (last_set < 0)
++        return 0;
++      value = 1;
++      foreach (clear_from[i]) begin
++        if (clear_to[i] <= last_set || clear_from[i] > at_edge)
++          continue;
++        if (clear_from[i] > last_set && clear_to[i] <= at_edge)
++          return 0;
++        value = 2;
++      end
++      return value;
++    endfunction
++
++    // 0 or 1 after every edge of the window, or 2
++    function int over(longint from_edge, longint to_edge);
++      int value;
++      value = at(from_edge);
++      for (longint at_edge = from_edge + 1; at_edge <= to_edge; at_edge++)
++        if (at(at_edge) != value)
++          return 2;
++      return value;
++    endfunction
++  endclass
++
+ endpackage

@@ -33,6 +33,7 @@ module core_regs
   input  logic [9:0]  table_rdata,
 
   // Sample memories
+  input  logic        trim_slot,
   output logic        sample_req,
   output logic [1:0]  sample_channel,
   output logic        sample_write,
@@ -79,6 +80,9 @@ module core_regs
   logic [3:0] index;
   logic register_write;
   logic register_read;
+  logic trim_write;
+  logic trim_pending;
+  logic trim_apply;
   logic table_read_wait;
   logic late_codes;
   logic line_length;
@@ -108,6 +112,10 @@ module core_regs
   assign index = reg_addr[3:0];
   assign register_write = reg_access & reg_write & in_registers;
   assign register_read = reg_access & ~reg_write & in_registers;
+
+  // A TRIM write waits for the channels' read edge and is answered then
+  assign trim_write = register_write & (index[3:2] == 2'b10);
+  assign trim_apply = trim_pending & trim_slot;
 
   // Register read mux
   always_comb begin
@@ -145,21 +153,34 @@ module core_regs
       cfg_rest <= '0;
       cfg_gain <= {4{12'h800}};
       cfg_offset <= '0;
-    end else if (register_write) begin
-      case (index)
-        INDEX_LINE_PERIOD: cfg_line_period <= reg_wdata[9:0];
-        INDEX_THRESHOLDS: begin
-          cfg_settle <= reg_wdata[3:0];
-          cfg_recover <= reg_wdata[7:4];
-          cfg_dry <= reg_wdata[11:8];
-        end
-        INDEX_REST: cfg_rest <= reg_wdata[11:0];
-        4'd8, 4'd9, 4'd10, 4'd11: begin
-          cfg_gain[index[1:0]] <= reg_wdata[11:0];
-          cfg_offset[index[1:0]] <= reg_wdata[27:16];
-        end
-        default: ;
-      endcase
+    end else begin
+      if (register_write) begin
+        case (index)
+          INDEX_LINE_PERIOD: cfg_line_period <= reg_wdata[9:0];
+          INDEX_THRESHOLDS: begin
+            cfg_settle <= reg_wdata[3:0];
+            cfg_recover <= reg_wdata[7:4];
+            cfg_dry <= reg_wdata[11:8];
+          end
+          INDEX_REST: cfg_rest <= reg_wdata[11:0];
+          default: ;
+        endcase
+      end
+      if (trim_apply) begin
+        cfg_gain[index[1:0]] <= reg_wdata[11:0];
+        cfg_offset[index[1:0]] <= reg_wdata[27:16];
+      end
+    end
+  end
+
+  // The crossing holds the address and data until the access is answered
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      trim_pending <= 1'b0;
+    end else if (trim_write) begin
+      trim_pending <= 1'b1;
+    end else if (trim_apply) begin
+      trim_pending <= 1'b0;
     end
   end
 
@@ -193,22 +214,25 @@ module core_regs
     end
   end
 
-  // Sample memory window, request held until the engine acknowledges
+  // Sample memory window, request held until the engine acknowledges. The
+  // access itself takes no reset: it drives the macro pins, which must not
+  // change when a core reset cuts a write.
   always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_req <= 1'b0;
-      sample_channel <= '0;
-      sample_write <= 1'b0;
-      sample_addr <= '0;
-      sample_wdata <= '0;
     end else if (reg_access && in_samples) begin
       sample_req <= 1'b1;
+    end else if (sample_ack) begin
+      sample_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (reg_access && in_samples) begin
       sample_channel <= reg_addr[10:9];
       sample_write <= reg_write;
       sample_addr <= reg_addr[8:0];
       sample_wdata <= reg_wdata;
-    end else if (sample_ack) begin
-      sample_req <= 1'b0;
     end
   end
 
@@ -218,7 +242,8 @@ module core_regs
       reg_done <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_done <= (reg_access & ~in_table & ~in_samples)
+      reg_done <= (reg_access & ~in_table & ~in_samples & ~trim_write)
+                | trim_apply
                 | table_read_wait
                 | (reg_access & reg_write & in_table)
                 | (sample_req & sample_ack);

@@ -33,6 +33,8 @@ module fire_sequencer
   // DAC clock and channel schedule
   output logic        dac_clk,
   output logic        sample_read,
+  output logic        sample_ahead,
+  output logic        trim_slot,
   output logic [9:0]  sample_index,
   output logic        output_load,
   output logic        channel_rest,
@@ -228,6 +230,12 @@ module fire_sequencer
   end
 
   assign sample_read = (dac_phase == 2'd2) & (sheet_state == SHEET_FIRING);
+  assign sample_ahead = (dac_phase == 2'd1);
+
+  // A sample takes its gain on the edge after its read and its offset on the
+  // next read edge, so a TRIM that changes on a read edge, or while the
+  // divider stands, reaches every sample whole.
+  assign trim_slot = (dac_phase == 2'd2) | ~divider_run;
 
   // Line count and state bank
   always_ff @(posedge sequence_clk or negedge rst_n) begin

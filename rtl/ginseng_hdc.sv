@@ -88,6 +88,8 @@ module ginseng_hdc
 
   // Sequencer
   logic              sample_read;
+  logic              sample_ahead;
+  logic              trim_slot;
   logic [9:0]        sample_index;
   logic              output_load;
   logic              channel_rest;
@@ -183,7 +185,6 @@ module ginseng_hdc
 
   logic        reg_access;
   logic        reg_busy;
-  logic        core_reset_ahb_n;
   logic        reg_write;
   logic [13:0] reg_addr;
   logic [31:0] reg_wdata;
@@ -203,13 +204,6 @@ module ginseng_hdc
     .rst_in_n(ahb_hresetn),
     .test_mode(test_mode),
     .rst_out_n(ahb_rst_sync_n)
-  );
-
-  reset_sync u_core_reset_ahb_sync (
-    .clk(ahb_hclk),
-    .rst_in_n(core_rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_reset_ahb_n)
   );
 
   // AHB-Lite slave
@@ -242,7 +236,6 @@ module ginseng_hdc
   reg_crossing u_reg_crossing (
     .ahb_hclk(ahb_hclk),
     .ahb_rst_n(ahb_rst_sync_n),
-    .core_reset_ahb_n(core_reset_ahb_n),
     .host_clk(host_clk),
     .host_start(host_start),
     .host_write(host_write),
@@ -294,6 +287,7 @@ module ginseng_hdc
     .table_addr(table_addr),
     .table_wdata(table_wdata),
     .table_rdata(table_rdata),
+    .trim_slot(trim_slot),
     .sample_req(sample_req),
     .sample_channel(sample_channel),
     .sample_write(sample_write),
@@ -383,6 +377,8 @@ module ginseng_hdc
     .cmd_state_init(cmd_state_init),
     .dac_clk(dac_clk),
     .sample_read(sample_read),
+    .sample_ahead(sample_ahead),
+    .trim_slot(trim_slot),
     .sample_index(sample_index),
     .output_load(output_load),
     .channel_rest(channel_rest),
@@ -645,6 +641,7 @@ module ginseng_hdc
     .clk(channel_clk),
     .rst_n(core_rst_sync_n),
     .sample_read(sample_read),
+    .sample_ahead(sample_ahead),
     .sample_index(sample_index),
     .output_load(output_load),
     .channel_rest(channel_rest),
@@ -673,6 +670,7 @@ module ginseng_hdc
     .clk(channel_clk),
     .rst_n(core_rst_sync_n),
     .sample_read(sample_read),
+    .sample_ahead(sample_ahead),
     .sample_index(sample_index),
     .output_load(output_load),
     .channel_rest(channel_rest),
@@ -701,6 +699,7 @@ module ginseng_hdc
     .clk(channel_clk),
     .rst_n(core_rst_sync_n),
     .sample_read(sample_read),
+    .sample_ahead(sample_ahead),
     .sample_index(sample_index),
     .output_load(output_load),
     .channel_rest(channel_rest),
@@ -729,6 +728,7 @@ module ginseng_hdc
     .clk(channel_clk),
     .rst_n(core_rst_sync_n),
     .sample_read(sample_read),
+    .sample_ahead(sample_ahead),
     .sample_index(sample_index),
     .output_load(output_load),
     .channel_rest(channel_rest),

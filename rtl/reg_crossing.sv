@@ -2,7 +2,8 @@
 // side loads address and data into held registers as it raises the request,
 // and the core side copies them once its synchronized request rises, runs the
 // access and holds the response while it acknowledges. A core reset seen on
-// the AHB side aborts the request with an error. After a reset neither side
+// the AHB side through the core status synchronizer aborts the request with
+// an error. After a reset neither side
 // starts until its synchronizers show real samples, and the core side takes a
 // request only after it has seen it low, so an aborted write never lands late.
 
@@ -10,7 +11,6 @@ module reg_crossing (
   // AHB side
   input  logic        ahb_hclk,
   input  logic        ahb_rst_n,
-  input  logic        core_reset_ahb_n,
   input  logic        host_clk,
   input  logic        host_start,
   input  logic        host_write,
@@ -43,7 +43,6 @@ module reg_crossing (
   logic [13:0] held_addr;
   logic [31:0] held_wdata;
   logic acknowledge_sync;
-  logic core_up_reset_n;
   logic core_up_sync;
 
   logic [1:0] core_live;
@@ -94,14 +93,13 @@ module reg_crossing (
     .q(acknowledge_sync)
   );
 
-  // The core reset, asserted at once on this side, clears the core status
-  // synchronizer, so an access waiting on the core ends with ERROR in the
-  // cycle after the reset falls instead of two edges later.
-  assign core_up_reset_n = ahb_rst_n & core_reset_ahb_n;
-
+  // The core status takes the AHB reset alone. Clearing it with the core
+  // reset as well would reach request and the slave's registers through
+  // logic, at any point of the ahb_hclk period, and could leave a waiting
+  // access with no response.
   sync_2ff #(.WIDTH(1)) u_core_up_sync (
     .clk(ahb_hclk),
-    .rst_n(core_up_reset_n),
+    .rst_n(ahb_rst_n),
     .d(core_live[1]),
     .q(core_up_sync)
   );

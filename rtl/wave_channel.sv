@@ -2,7 +2,8 @@
 // the channel's memory, scale it by the gain, add the offset, clamp it and
 // load it into the DAC output register five cycles after the read, on the
 // edge at which dac_clk falls. Host accesses to the memory take any cycle that
-// is not the channel's read cycle.
+// is not the channel's read cycle, and drive the macro from registers alone,
+// so a core reset never changes its pins in the middle of a write.
 
 module wave_channel
   import ginseng_pkg::*;
@@ -12,6 +13,7 @@ module wave_channel
 
   // Schedule from the sequencer
   input  logic        sample_read,
+  input  logic        sample_ahead,
   input  logic [9:0]  sample_index,
   input  logic        output_load,
   input  logic        channel_rest,
@@ -50,6 +52,7 @@ module wave_channel
   logic        host_access;
   logic        host_busy;
   logic        host_issued;
+  logic        host_wait;
 
   logic        read_token;
   logic        word_token;
@@ -75,8 +78,8 @@ module wave_channel
 
   // Read schedule, stopping after the end-of-waveform sample
   assign channel_read = sample_read & (reading | (sample_index == 10'd0));
-  assign host_busy = host_issued | host_ack;
-  assign host_access = host_request & ~host_busy & ~channel_read;
+  assign host_busy = host_issued | host_wait | host_ack;
+  assign host_access = host_request & ~host_busy & ~sample_ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -88,21 +91,26 @@ module wave_channel
     end
   end
 
-  // Memory port
-  assign mem_enable = channel_read | host_access;
-  assign mem_write = host_access & host_write;
-  assign mem_addr = channel_read ? sample_index[9:2] : host_addr[8:1];
+  // Memory port. A host access is decided a cycle ahead and never in the
+  // cycle before a read slot, so its pins come from host_issued and from the
+  // core registers' request, which take no asynchronous reset.
+  assign mem_enable = channel_read | host_issued;
+  assign mem_write = host_issued & host_write;
+  assign mem_addr = host_issued ? host_addr[8:1] : sample_index[9:2];
   assign mem_wdata = {2{host_wdata}};
   assign mem_wmask = host_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
-  // Host handshake
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Host handshake. The core reset clears it at a clock edge, so a write
+  // whose pins are up lands whole and no later one starts.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_issued <= 1'b0;
+      host_wait <= 1'b0;
       host_ack <= 1'b0;
     end else begin
       host_issued <= host_access;
-      host_ack <= host_issued;
+      host_wait <= host_issued;
+      host_ack <= host_wait;
     end
   end
 
@@ -155,7 +163,9 @@ module wave_channel
 
   // Gain multiples for the radix-8 digits of the code. They are registered
   // together, so that every sample sees one gain, and a new TRIM reaches the
-  // multiply one cycle later than the register.
+  // multiply one cycle later than the register. The core registers change a
+  // TRIM only on a read edge, so each sample takes its gain and its offset
+  // from the same one.
   always_ff @(posedge clk) begin
     gain_times1 <= cfg_gain;
     gain_times3 <= {1'b0, cfg_gain, 1'b0} + {2'b00, cfg_gain};
@@ -232,6 +242,10 @@ module wave_channel
       end
     end
   end
+
+  // Host pins never meet a read slot
+  host_apart_from_reads : assert property (@(posedge clk) disable iff (!rst_n)
+    !(host_issued && channel_read));
 
   // Every sample reaches the output stage on an edge at which dac_clk falls.
   sample_on_falling_edge : assert property (@(posedge clk) disable iff (!rst_n)

@@ -45,9 +45,9 @@ reason = "an AHB-Lite slave tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.meta", "u_core_reset_sync.stage", "u_core_reset_ahb_sync.meta", "u_core_reset_ahb_sync.stage"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.stage"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a reset synchronizer in each clock"
+reason = "the core reset is asserted asynchronously and released through the core clock's reset synchronizer; the AHB side sees it only through the core status synchronizer, which the AHB reset alone clears"
 
 [[crossing]]
 scheme = "synchroniser"
