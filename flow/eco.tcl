@@ -586,6 +586,16 @@ proc eco::copy_nets {net polarity} {
 # (a set is a list of net names), with the master matching a pattern;
 # returns its output net
 proc eco::gate_on {pattern sets} {
+  set found [eco::gates_on $pattern $sets]
+  if {[llength $found] != 1} {
+    eco::fail "[llength $found] gates $pattern sit on the nets asked for"
+  }
+  return [[eco::output_iterm [lindex $found 0]] getNet]
+}
+
+# Every such gate, for a change that makes the signal itself where synthesis
+# left none
+proc eco::gates_on {pattern sets} {
   variable block
   set found {}
   set first [lindex $sets 0]
@@ -618,10 +628,7 @@ proc eco::gate_on {pattern sets} {
       }
     }
   }
-  if {[llength $found] != 1} {
-    eco::fail "[llength $found] gates $pattern sit on the nets asked for"
-  }
-  return [[eco::output_iterm [lindex $found 0]] getNet]
+  return $found
 }
 
 # Points for the timing records: nets and pins whose paths the change

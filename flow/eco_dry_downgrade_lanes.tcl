@@ -52,26 +52,37 @@ foreach lane $lanes {
   set d [lmap register $writeback {[$register findITerm D] getNet}]
   set code0 [lindex $d 0]
 
-  # Loads of c[0] to move: the index's load input, then the write-back's D
+  # Loads of c[0] to move: the index's load input, then the write-back's D.
+  # The index may take c[0] from another copy of its source, behind buffers
+  # or an inverter, so every copy is searched; a load on an inverted copy
+  # takes ~c[0] | down in place of c[0] & ~down.
   set cone [eco::d_cone $index]
+  lassign [eco::source_of $code0] code_source source_polarity
   set write_pins {}
   set index_pins {}
-  foreach iterm [$code0 getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {$inst eq [lindex $writeback 0] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend write_pins $iterm
-    } elseif {[lsearch -exact $cone [$inst getName]] >= 0} {
-      lappend index_pins $iterm
+  set index_polarity 0
+  foreach item [eco::copies $code_source] {
+    lassign $item copy copy_polarity
+    foreach iterm [$copy getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {$copy eq $code0 && $inst eq [lindex $writeback 0] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend write_pins $iterm
+      } elseif {[lsearch -exact $cone [$inst getName]] >= 0 && ![eco::is_buffer $master] && ![eco::is_inverter $master]} {
+        lappend index_pins $iterm
+        set index_polarity [expr {$copy_polarity ^ $source_polarity}]
+      }
     }
   }
   if {[llength $write_pins] != 1 || [llength $index_pins] != 1} {
     eco::fail "lane $lane: c\[0\] on [$code0 getName] has [llength $write_pins] write-back and [llength $index_pins] index loads, not one of each"
   }
   set moves [concat $index_pins $write_pins]
-  eco::note "lane $lane: c\[0\] on [$code0 getName], c\[1\] on [[lindex $d 1] getName], m' on [[lindex $d 3] getName] and [[lindex $d 2] getName]"
+  set polarities [list $index_polarity 0]
+  eco::note "lane $lane: c\[0\] on [$code0 getName], c\[1\] on [[lindex $d 1] getName], m' on [[lindex $d 3] getName] and [[lindex $d 2] getName], index load on [[[lindex $index_pins 0] getNet] getName] at polarity $index_polarity"
 
   set places [lmap iterm $moves {eco::centre [$iterm getInst]}]
   set late [lmap net [lrange $d 2 3] {eco::centre [[$net getFirstOutput] getInst]}]
@@ -86,7 +97,17 @@ foreach lane $lanes {
   # 60 um farther than the nearest mux2: that much more wire costs the and4
   # about 0.1 ns. The index's load input chooses first, because two more
   # gates (its load mux) follow it to the register.
-  foreach iterm $moves place $places name {index write} {
+  foreach iterm $moves place $places name {index write} polarity $polarities {
+    if {$polarity} {
+      # ~c[0] | down
+      set gate [eco::take or2_1 $place]
+      set code [eco::drive $gate "b1_downgrade_${name}_code0_$lane"]
+      eco::connect $gate A $down
+      eco::connect $gate B [$iterm getNet]
+      eco::connect [$iterm getInst] [[$iterm getMTerm] getName] $code
+      lappend points "net [$code getName]"
+      continue
+    }
     lassign [eco::nearest nor2b_1 $place] nor_gate nor_distance
     lassign [eco::nearest mux2_1 $place] mux_gate mux_distance
     if {$nor_gate ne "NULL" && $nor_distance <= $mux_distance + 60.0 * $eco::dbu} {

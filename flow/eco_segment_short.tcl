@@ -37,10 +37,28 @@ set fetch_valid u_mask_streamer.fetch_valid
 set word_valid u_mask_streamer.word_valid
 set strobe u_fire_sequencer.strobe
 
-# mask_valid & ~mask_ready, the output register's held beat (~output_take)
+# mask_valid & ~mask_ready, the output register's held beat (~output_take).
+# Synthesis does not always leave that gate standing alone. Then a spare
+# mux2 beside the output register makes it, from the cluster's tie low:
+#   held = mux2(mask_valid, low, mask_ready)
 set mask_ready [[eco::block] findNet mask_ready]
-set held_beat [eco::gate_on {^sg13g2_nor2_[0-9]+$} [list \
+set held_gates [eco::gates_on {^sg13g2_nor2_[0-9]+$} [list \
   [eco::value_nets u_mask_streamer.mask_valid 1] [eco::copy_nets $mask_ready 0]]]
+if {[llength $held_gates] > 1} {
+  eco::fail "[llength $held_gates] gates make the held beat"
+} elseif {[llength $held_gates] == 1} {
+  set held_beat [[eco::output_iterm [lindex $held_gates 0]] getNet]
+} else {
+  set held_gate [eco::take mux2_1 $east]
+  set held_beat [eco::drive $held_gate a1_segment_held]
+  set held_low [[eco::block] findNet "[eco::spare_cluster $held_gate]_low"]
+  if {$held_low eq "NULL" || [[[[$held_low getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    eco::fail "no tie-low net in the cluster of [$held_gate getName]"
+  }
+  eco::connect $held_gate A0 [lindex [eco::value_near u_mask_streamer.mask_valid [eco::centre $held_gate]] 0]
+  eco::connect $held_gate A1 $held_low
+  eco::connect $held_gate S [lindex [eco::copy_near $mask_ready [eco::centre $held_gate]] 0]
+}
 # Offer count zero: the queue holds no word once the retiring one is counted
 set count_zero [eco::gate_on {^sg13g2_nor3_[0-9]+$} [list \
   [eco::value_nets {u_mask_streamer.queue_count\[1\]} 0] \
@@ -85,8 +103,7 @@ set event_q [[$event_flop findITerm Q] getNet]
 
 # By the core registers
 # The clears of STATUS[8] and [9] share two nets, the STATUS decode and the
-# register write; the read gate of STATUS[10] is the one that takes the
-# decode and a tie.
+# register write, which the new bit's clear takes too.
 proc cone_inputs {register} {
   set names {}
   set d_driver [[[$register findITerm D] getNet] getFirstOutput]
@@ -114,26 +131,72 @@ foreach name [cone_inputs $late_codes] {
     lappend shared $name
   }
 }
-if {[llength $shared] != 2} {
-  eco::fail "the clears of STATUS\[8\] and \[9\] share [llength $shared] nets, not two: $shared"
+# Synthesis may also have joined the two into one net. That net meets
+# reg_wdata[8] in one gate of the STATUS[8] clear, where the two are ANDed,
+# so it is active at the level at which reg_wdata[8] comes in (a pin named
+# _N inverts).
+if {[llength $shared] < 1 || [llength $shared] > 2} {
+  eco::fail "the clears of STATUS\[8\] and \[9\] share [llength $shared] nets, not one or two: $shared"
 }
-set read_pins {}
-foreach name $shared {
-  foreach iterm [[[eco::block] findNet $name] getITerms] {
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {![$pin isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-        continue
-      }
-      if {[[[[$net getFirstOutput] getInst] getMaster] getName] eq "sg13g2_tielo"} {
-        lappend read_pins $pin
+set shared_low 0
+if {[llength $shared] == 1} {
+  set wdata8 {u_reg_crossing.reg_wdata\[8\]}
+  set wdata8_levels {}
+  foreach item [eco::copies [eco::q_net $wdata8]] {
+    dict set wdata8_levels [[lindex $item 0] getName] [expr {[lindex $item 1] ^ [eco::q_inverted $wdata8]}]
+  }
+  set levels {}
+  foreach iterm [[[eco::block] findNet [lindex $shared 0]] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set shared_bubble [string match *_N [[$iterm getMTerm] getName]]
+    foreach pin [[$iterm getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [dict exists $wdata8_levels [[$pin getNet] getName]]} {
+        set bubble [string match *_N [[$pin getMTerm] getName]]
+        lappend levels [expr {[dict get $wdata8_levels [[$pin getNet] getName]] ^ $bubble ^ $shared_bubble}]
       }
     }
   }
+  if {[llength [lsort -unique $levels]] != 1} {
+    eco::fail "the joined clear net [lindex $shared 0] meets reg_wdata\[8\] at [llength $levels] levels: $levels"
+  }
+  set shared_low [lindex $levels 0]
+}
+# The read gate of STATUS[10] is the one gate in the fan-in of reg_rdata[10]
+# with an input on a tie low that no spare cluster owns (the RTL's tie, which
+# the flow's tie repair renames after its load).
+set read_pins {}
+set seen {}
+set front [list [[eco::register {u_core_regs.reg_rdata\[10\]}] findITerm D]]
+for {set level 0} {$level < 8 && [llength $front] > 0} {incr level} {
+  set next {}
+  foreach pin $front {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set gate [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $seen [$gate getName]] >= 0 || [[$gate getMaster] findMTerm Q] ne "NULL"} {
+      continue
+    }
+    lappend seen [$gate getName]
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set source [[[$input getNet] getFirstOutput] getInst]
+      if {[[$source getMaster] getName] eq "sg13g2_tielo" && [eco::spare_cluster $source] eq ""} {
+        lappend read_pins $input
+      } else {
+        lappend next $input
+      }
+    }
+  }
+  set front $next
 }
 if {[llength $read_pins] != 1} {
-  eco::fail "[llength $read_pins] tie inputs sit on gates of the STATUS decode, not one"
+  eco::fail "[llength $read_pins] tie inputs sit in the fan-in of reg_rdata\[10\], not one"
 }
 set read_pin [lindex $read_pins 0]
 set read_gate [$read_pin getInst]
@@ -148,13 +211,31 @@ set wdata {u_reg_crossing.reg_wdata\[10\]}
 
 # The bit's next-state gates stand beside its flop, in the core registers'
 # cluster, and fetch their inputs from there.
-set clear_gate [eco::take and4_1 $top]
-set clear [eco::drive $clear_gate a1_segment_clear]
-foreach pin {A B} name $shared {
-  eco::connect $clear_gate $pin [lindex [eco::copy_near [[eco::block] findNet $name] [eco::centre $clear_gate]] 0]
+if {$shared_low} {
+  # clear = mux2(reg_wdata[10], low, joined), which leaves the few nor2b
+  # spares to the meniscus override
+  set clear_gate [eco::take mux2_1 $top]
+  set clear [eco::drive $clear_gate a1_segment_clear]
+  set clear_low [[eco::block] findNet "[eco::spare_cluster $clear_gate]_low"]
+  if {$clear_low eq "NULL" || [[[[$clear_low getFirstOutput] getInst] getMaster] getName] ne "sg13g2_tielo"} {
+    eco::fail "no tie-low net in the cluster of [$clear_gate getName]"
+  }
+  eco::connect $clear_gate A0 [lindex [eco::value_near $wdata [eco::centre $clear_gate]] 0]
+  eco::connect $clear_gate A1 $clear_low
+  eco::connect $clear_gate S [lindex [eco::copy_near [[eco::block] findNet [lindex $shared 0]] [eco::centre $clear_gate]] 0]
+} else {
+  set clear_gate [eco::take and4_1 $top]
+  set clear [eco::drive $clear_gate a1_segment_clear]
+  foreach pin {A B} name $shared {
+    if {$name eq ""} {
+      eco::connect $clear_gate $pin [eco::tie_high $clear_gate]
+    } else {
+      eco::connect $clear_gate $pin [lindex [eco::copy_near [[eco::block] findNet $name] [eco::centre $clear_gate]] 0]
+    }
+  }
+  eco::connect $clear_gate C [lindex [eco::value_near $wdata [eco::centre $clear_gate]] 0]
+  eco::connect $clear_gate D [eco::tie_high $clear_gate]
 }
-eco::connect $clear_gate C [lindex [eco::value_near $wdata [eco::centre $clear_gate]] 0]
-eco::connect $clear_gate D [eco::tie_high $clear_gate]
 
 set keep_gate [eco::take nor2b_1 $top]
 set keep [eco::drive $keep_gate a1_segment_keep]
@@ -179,7 +260,7 @@ eco::write_points $::env(ECO_POINTS) [list \
   "net [[eco::q_net $strobe] getName]" \
   "net [[[$output_register findITerm Q] getNet] getName]" \
   "pin [$read_gate getName]/[[$read_pin getMTerm] getName]" \
-  "net [[eco::q_net $wdata] getName]" "net [lindex $shared 0]" "net [lindex $shared 1]"]
+  "net [[eco::q_net $wdata] getName]" {*}[lmap name $shared {string cat "net " $name}]]
 
 eco::route $::env(REPORTS_DIR)/eco_segment_short_drc.rpt
 eco::write_log $::env(ECO_LOG)

@@ -1,7 +1,10 @@
 # Figures at global route, and the gate to detailed routing
-# The stage already fails on any overflow. Detailed routing also waits for
-# setup at the slow corner and hold at the fast one to be nearly met, because
-# its wires change setup by no more than a few tens of picoseconds.
+# The router stops the stage on congestion that it cannot clear. A few gcell
+# edges that reach into the layer adjustments' reserve while they still have
+# free tracks (GRT-9010) go on, as the placement's check allows. Detailed
+# routing also waits for setup at the slow corner and hold at the fast one to
+# be nearly met, because its wires change setup by no more than a few tens of
+# picoseconds.
 
 set setup_limit -0.05
 set hold_limit -0.02

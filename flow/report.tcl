@@ -129,16 +129,29 @@ record $summary [format "cells %d, %.0f um2, macros %.0f um2, core %.2f x %.2f u
 # Global route for congestion
 source $::env(FASTROUTE_TCL)
 tee -variable route_log [list global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose]
+
+# Overflow counts against the capacity that the layer adjustments leave. An
+# excess into that reserve on an edge that still has free tracks is the
+# routing stage's to take, as it does (GRT-9010), and is recorded here; an
+# edge short of tracks fails the placement.
 set overflow -1
+set short -1
+set reserve_edges 0
 foreach line [split $route_log \n] {
   if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> value]} {
     set overflow $value
+  } elseif {[regexp {Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks} $line -> value]} {
+    set short $value
+  } elseif {[regexp {(\d+) gcell edges exceed the adjusted capacity by \d+ tracks; all have free tracks} $line -> value]} {
+    set reserve_edges $value
   }
 }
 if {$overflow < 0} {
   lappend failures "no overflow figure in the global route's report"
-} elseif {$overflow > 0} {
+} elseif {$overflow > 0 && !($reserve_edges > 0 && $short == 0)} {
   lappend failures "global route overflow of $overflow"
+} elseif {$overflow > 0} {
+  record $summary "global route: $reserve_edges gcell edges into the layer adjustments' reserve, each with free tracks"
 }
 write_db $::env(RESULTS_DIR)/3_6_global_route.odb
 estimate_parasitics -global_routing

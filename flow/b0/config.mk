@@ -8,6 +8,9 @@ include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../config.mk
 export B0_CAPTURE_LATENCY ?= 0.35
 export PRE_CTS_TCL = $(FLOW_DIR)/b0/pre_cts.tcl
 
+# Floorplan: A0's, with state bank 0's read register fenced at its pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/b0/macros.tcl
+
 # Placement and the repair after the tree, with B0's spare and tie plan
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/b0/place.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/b0/cts.tcl
