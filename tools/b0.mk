@@ -30,6 +30,7 @@ B0_LAYOUT_VARS := LAYOUT_DIR=$(B0_LAYOUT_DIR) \
 	LAYOUT_SDC=$(B0_SDC) \
 	LAYOUT_CONFIG=flow/b0/config.mk \
 	LAYOUT_CONFIG_FILES="flow/config.mk flow/b0/config.mk" \
+	LAYOUT_FLOORPLAN_EXTRA="flow/b0/macros.tcl" \
 	LAYOUT_PLACE_EXTRA="$(B0_PLACE_SCRIPTS)" \
 	LAYOUT_CTS_EXTRA="$(B0_CTS_SCRIPTS)" \
 	LAYOUT_SIGNOFF_CONFIG=signoff/ginseng_hdc_b0.toml \
