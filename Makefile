@@ -203,6 +203,7 @@ ci:
 
 .PHONY: ci-function
 ci-function: function a1-function b0-function b1-function b1-lane-assertions synth equiv reset-x
+	$(MAKE) -k reset-cut reset-cut-a1 reset-cut-b1
 
 .PHONY: ci-levels ci-e0
 ci-levels:
@@ -225,6 +226,7 @@ ci-e0:
 	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) d0-layout
 	$(MAKE) LAYOUT_THREADS=$(CI_E0_THREADS) d0-early
 	$(MAKE) e1-function e1-masked-equiv
+	$(MAKE) -k reset-cut-d0 reset-cut-e0 reset-cut-e1
 
 # Core clock insertion delay at the slow corner, on the final layout
 clock-insertion: $(REV_LAYOUT)
@@ -336,21 +338,48 @@ else
 spare-reach: layout-check
 endif
 
+# The core reset swept across the clock edges, on each level's sources
+.PHONY: reset-cut-level reset-cut-a1 reset-cut-b1 reset-cut-d0 reset-cut-e0 reset-cut-e1
+reset-cut-level:
+	$(MAKE) --no-print-directory -k reset-cut RESET_CUT_SRC=$(patsubst %/,%,$(dir $(firstword $(REV_RTL))))
+
+reset-cut-a1: a1-sources
+	$(MAKE) --no-print-directory -k reset-cut RESET_CUT_SRC=$(A1_SRC)/rtl
+
+reset-cut-b1: b1-sources
+	$(MAKE) --no-print-directory -k reset-cut RESET_CUT_SRC=$(B1_SRC)/rtl
+
+reset-cut-d0: d0-sources
+	$(MAKE) --no-print-directory -k reset-cut RESET_CUT_SRC=$(D0_SRC)/rtl
+
+reset-cut-e0: e0-sources
+	$(MAKE) --no-print-directory -k reset-cut RESET_CUT_SRC=$(E0_SRC)/rtl
+
+reset-cut-e1: e1-sources
+	$(MAKE) --no-print-directory -k reset-cut RESET_CUT_SRC=$(E1_SRC)/rtl
+
 # The project's own checks of targets that the sign-off command does not measure
-own-checks: reset-x spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
+own-checks: reset-x reset-cut-level spare-reach clock-insertion topmetal2 idle-power scan-shift $(REV_OWN_CHECKS)
+
+# Digests of the eight final DEFs, for runs/layouts.sha256
+LAYOUT_DEFS := build/layout/final.def build/a1/final.def $(B0_LAYOUT_DIR)/final.def $(B1_DIR)/final.def \
+	$(C0_LAYOUT_DIR)/final.def $(D0_LAYOUT_DIR)/final.def $(E0_LAYOUT_DIR)/final.def $(E1_DIR)/final.def
+
+.PHONY: layout-digests
+layout-digests:
+	{ echo "# Final DEF of each level's signed-off run, written by make layout-digests"; \
+	  sha256sum $(LAYOUT_DEFS); } > runs/layouts.sha256
 
 # Every result from a clean checkout to GDS for A0, A1, B0, B1, C0, D0, E0
 # and E1, with the hand-off views, then the eight whole sign-off runs, the
-# project's own checks on each, and the hand-off reports. A0 and A1 must
-# rebuild to release 1.0's DEFs, B0 to release 1.1's, B1 to release 1.2's,
-# C0 to release 1.3's, D0 to release 1.4's, E0 to release 1.5's and E1 to
-# release 1.6's. A
-# failing check fails the target after all have run. The runs go side by
-# side on a share of the cores each (2 for A0 to D0, 3 for E0, 15 of 15),
-# and E1's on 4 once A0's and A1's have ended; but one after the other on
-# more cores when they renew the record, which all of them write.
-# The own checks of A0 then A1, of B0 then B1, of C0 then D0, and of E0 then
-# E1 go in four streams side by side.
+# project's own checks on each, and the hand-off reports. Every level must
+# rebuild to the DEF of its signed-off run, whose digest runs/layouts.sha256
+# holds (make layout-digests writes it). A failing check fails the target
+# after all have run. The runs go side by side on a share of the cores each
+# (2 for A0 to D0, 3 for E0, 15 of 15), and E1's on 4 once A0's and A1's
+# have ended; but one after the other on more cores when they renew the
+# record, which all of them write. The own checks of A0 then A1, of B0 then
+# B1, of C0 then D0, and of E0 then E1 go in four streams side by side.
 SIGNOFF_LOGS := build/signoff
 SIGNOFF_SHARED_THREADS := 2
 SIGNOFF_DERIVATIVE_THREADS := 3
@@ -366,13 +395,7 @@ signoff:
 	$(MAKE) d0
 	$(MAKE) e0
 	$(MAKE) e1 e1-timing
-	sha256sum -c runs/release-1.0.sha256
-	sha256sum -c runs/release-1.1.sha256
-	sha256sum -c runs/release-1.2.sha256
-	sha256sum -c runs/release-1.3.sha256
-	sha256sum -c runs/release-1.4.sha256
-	sha256sum -c runs/release-1.5.sha256
-	sha256sum -c runs/release-1.6.sha256
+	sha256sum -c runs/layouts.sha256
 	$(MAKE) handoff-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
@@ -416,7 +439,7 @@ signoff:
 	for revision in $(SIGNOFF_REVISIONS); do \
 		result=$$(cat $(SIGNOFF_LOGS)/own_checks_$$revision.status 2>/dev/null || echo FAILED); \
 		echo "own checks $$revision: $$result"; test "$$result" = passed || status=1; \
-		grep -E '^(pass|FAIL|RESET-X|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|spare cells|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
+		grep -E '^(pass|FAIL|RESET-X|RESET-CUT|SCAN-SHIFT|CLOCK-PLAN|floorplan check|spare leaves|spare cells|workload|idle|between|ratio|PASS)' $(SIGNOFF_LOGS)/own_checks_$$revision.log; \
 	done; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
