@@ -9,16 +9,17 @@
 #   in_range = nor2(s13, s12), E0's own net where the channel has one
 #   event    = nor2(~(token & load), in_range)
 # A spare flop on the ungated core clock, reset by the core reset, holds the
-# channel's bit, with near it
+# channel's bit. By the STATUS write's driver
 #   clear = STATUS write and reg_wdata[12 + c]: nor2 of the complements, or
 #           nor2b(~STATUS write, reg_wdata[12 + c])
+# and near the flop
 #   keep  = nor2b(clear, bit)                        bit & ~clear
 #   next  = or2(event, keep)                         set wins
 # and by the core registers its read into reg_rdata[12 + c], whose next value
 # is 0 whenever a register read of STATUS loads it:
 #   D     = mux2(bit, D before, nand2(register read, index 1))
-# The nand2 is shared. Each spare is chosen to keep the reach of the others
-# (flow/eco_reach.tcl).
+# The nand2 is shared. Each spare but the flops is chosen to keep the reach
+# of the others (flow/eco_reach.tcl); a flop is taken from a full cluster.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_INPUT_SDC)
@@ -67,6 +68,42 @@ eco::connect $decode_gate A [eco::nearest_of $read_nets [eco::centre $decode_gat
 eco::connect $decode_gate B [eco::nearest_of $index_nets [eco::centre $decode_gate] 0 "index 1"]
 set points [list "net [$status_read_n getName]"]
 
+# The bit's flop: the free one on the given clock nearest the place among
+# those whose cluster still has its nor2b and or2, so that the keep and next
+# gates stand beside it. A lean cluster's flop, taken for the reach it kept,
+# left both 370 um and more away (run e1-4).
+proc full_cluster_flop {place clock} {
+  set best ""
+  set best_distance Inf
+  foreach inst [[eco::block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || ![eco::is_free $inst]
+        || [eco::clock_root [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    set cluster [eco::spare_cluster $inst]
+    set complete 1
+    foreach kind {nor2b or2} {
+      set gate [[eco::block] findInst ${cluster}_$kind]
+      if {$gate eq "NULL" || ![eco::is_free $gate]} {
+        set complete 0
+      }
+    }
+    set distance [eco::distance [eco::centre $inst] $place]
+    if {$complete && $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    eco::fail "no free flop on $clock in a cluster with its nor2b and or2"
+  }
+  lappend eco::used [$best getName]
+  lappend eco::reach_cells [eco::centre $best]
+  lassign [eco::centre $best] x y
+  eco::note "takes [$best getName] (sg13g2_sdfrbpq_1) at [eco::um $x], [eco::um $y] um, [eco::um $best_distance] um from its nets, in a full cluster"
+  return $best
+}
+
 set phase {{u_fire_sequencer.dac_phase\[0\]} {u_fire_sequencer.dac_phase\[1\]}}
 for {set channel 0} {$channel < 4} {incr channel} {
   set bit_index [expr {12 + $channel}]
@@ -111,20 +148,23 @@ for {set channel 0} {$channel < 4} {incr channel} {
   set rdata_place [eco::centre $rdata]
   set write_n [eco::nearest_of $write_nets $rdata_place 1 "the STATUS write"]
   set aim [eco::centroid [list [eco::centre $event_gate] $rdata_place [eco::pin_near $write_n $rdata_place]]]
-  set bit_flop [eco::take_keeping sdfrbpq_1 $aim $core_clock]
+  set bit_flop [full_cluster_flop $aim $core_clock]
   set flop_place [eco::centre $bit_flop]
   set bit [[$bit_flop findITerm Q] getNet]
   eco::note "bit flop $channel [$bit_flop getName] on [[[$bit_flop findITerm CLK] getNet] getName], [eco::um [eco::distance $flop_place $rdata_place]] um from u_core_regs.reg_rdata\[$bit_index\], [eco::um [eco::distance $flop_place [eco::centre $event_gate]]] um from channel $channel's event gate"
 
-  # Its load
-  lassign [eco::value_near "u_reg_crossing.reg_wdata\\\[$bit_index\\\]" $flop_place any] data data_polarity
+  # Its load. The clear stands by the STATUS write's driver, a small gate
+  # that the four clears share: beside the four flops, 300 um and more apart,
+  # they hung 211 fF on it (1.95 ns of slew, run e1-4).
+  set write_place [eco::centre [[$write_n getFirstOutput] getInst]]
+  lassign [eco::value_near "u_reg_crossing.reg_wdata\\\[$bit_index\\\]" $write_place any] data data_polarity
   if {$data_polarity == 1} {
-    set clear_gate [eco::take_keeping nor2_1 $flop_place]
+    set clear_gate [eco::take_keeping nor2_1 $write_place]
     set clear [eco::drive $clear_gate e1_clamp${channel}_clear]
     eco::connect $clear_gate A [eco::nearest_of $write_nets [eco::centre $clear_gate] 1 "the STATUS write"]
     eco::connect $clear_gate B $data
   } else {
-    set clear_gate [eco::take_keeping nor2b_1 $flop_place]
+    set clear_gate [eco::take_keeping nor2b_1 $write_place]
     set clear [eco::drive $clear_gate e1_clamp${channel}_clear]
     eco::connect $clear_gate A [eco::nearest_of $write_nets [eco::centre $clear_gate] 1 "the STATUS write"]
     eco::connect $clear_gate B_N $data

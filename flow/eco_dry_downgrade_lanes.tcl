@@ -4,7 +4,7 @@
 # In each lane, the write-back register takes {n', m', c} and the index
 # register {p, c, m'} from the same nets, so the downgrade goes ahead of both,
 # on the code's low bit:
-#   down = and4(bit, c[1], m'[1], m'[0])          the write-back's D nets
+#   down = and4(m'[1], m'[0], c[1], bit)          the write-back's D nets
 #   c[0] = c[0] & ~down                           nor2b(down, c[0]), or
 #                                                 mux2(c[0], tie low, down)
 # The write-back's D and the index's load input each take a gate of their
@@ -88,7 +88,9 @@ foreach lane $lanes {
   set late [lmap net [lrange $d 2 3] {eco::centre [[$net getFirstOutput] getInst]}]
   set down_gate [eco::take and4_1 [eco::centroid [concat $late $places]]]
   set down [eco::drive $down_gate "b1_downgrade_down_$lane"]
-  foreach pin {B C D} bit_index {1 3 2} {
+  # m' comes last and takes the and4's fastest inputs, A and B (at the slow
+  # corner about 40 ps ahead of D); the bit, which comes early, takes D.
+  foreach pin {A B C} bit_index {3 2 1} {
     eco::connect $down_gate $pin [lindex [eco::copy_near [lindex $d $bit_index] [eco::centre $down_gate]] 0]
   }
 
@@ -143,7 +145,7 @@ foreach group $groups side {west east} {
   set gate [eco::take inv_1 [eco::centroid $places]]
   set net [eco::drive $gate "b1_downgrade_bit_$side"]
   foreach lane $group {
-    eco::connect [dict get $lane_gates $lane] A $net
+    eco::connect [dict get $lane_gates $lane] D $net
   }
   lappend group_gates $gate
   lappend points "net [$net getName]"
