@@ -57,7 +57,25 @@ if {[llength $held_gates] > 1} {
   }
   eco::connect $held_gate A0 [lindex [eco::value_near u_mask_streamer.mask_valid [eco::centre $held_gate]] 0]
   eco::connect $held_gate A1 $held_low
-  eco::connect $held_gate S [lindex [eco::copy_near $mask_ready [eco::centre $held_gate]] 0]
+  # mask_ready from behind its port buffer: a gate on the port's own net
+  # would meet the port without a buffer
+  set ready_copy ""
+  set ready_cost Inf
+  foreach item [eco::copies $mask_ready] {
+    lassign $item copy copy_polarity
+    if {$copy eq $mask_ready || $copy_polarity != 0} {
+      continue
+    }
+    set cost [eco::net_distance $copy [eco::centre $held_gate]]
+    if {$cost < $ready_cost} {
+      set ready_copy $copy
+      set ready_cost $cost
+    }
+  }
+  if {$ready_copy eq ""} {
+    eco::fail "no copy of mask_ready behind its port buffer"
+  }
+  eco::connect $held_gate S $ready_copy
 }
 # Offer count zero: the queue holds no word once the retiring one is counted
 set count_zero [eco::gate_on {^sg13g2_nor3_[0-9]+$} [list \
