@@ -279,30 +279,15 @@ build/a1/base_layer_xor.txt: build/layout/final.gds build/a1/final.gds checks/ba
 	mv $@.tmp $@
 	tail -3 build/a1/base_layer_xor.log
 
-# Layout pictures for the documents, reduced from the final layouts' pictures.
-# C0's is drawn at A0's scale and set beside A0's.
-.PHONY: runs-picture c0-picture d0-picture e0-picture
-runs-picture: layout-final b0-final b1-layout c0-picture d0-picture e0-picture
-	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/09_routed.png
-	convert $(B0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/10_b0_routed.png
-	$(MAKE) --no-print-directory $(B1_DIR)/changed_nets.png
-	convert $(B1_DIR)/changed_nets.png -colors 256 PNG8:runs/11_b1_nets.png
+# Layout pictures for the documents, reduced from the final layouts' pictures:
+# the present layouts' (runs/16_*.png). The pictures of earlier records stay
+# as their runs drew them.
+.PHONY: runs-picture
+runs-picture: layout-final e0-final
+	convert build/layout/final.png -resize 600x -colors 256 PNG8:runs/16_a0_routed.png
+	convert $(E0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/16_e0_routed.png
 	$(MAKE) --no-print-directory e1-layout $(E1_DIR)/changed_nets.png
-	convert $(E1_DIR)/changed_nets.png -colors 256 PNG8:runs/15_e1_nets.png
-
-c0-picture: layout-final c0-final
-	width=$$(awk '/^DIEAREA/ {c = $$7} END {print c}' $(C0_LAYOUT_DIR)/final.def); \
-	a0_width=$$(awk '/^DIEAREA/ {c = $$7} END {print c}' build/layout/final.def); \
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(C0_LAYOUT_DIR)/final.def) LAYOUT_IMAGE=$(abspath $(C0_DIR)/final_a0_scale.png) \
-		LAYOUT_IMAGE_WIDTH=$$(( 800 * width / a0_width )) openroad -no_init -exit flow/picture.tcl > $(C0_DIR)/final_a0_scale.log 2>&1
-	convert build/layout/final.png \( $(C0_DIR)/final_a0_scale.png -background black -gravity west -splice 20x0 \) \
-		-background black -gravity south +append -resize 900x -colors 256 PNG8:runs/12_c0_beside_a0.png
-
-d0-picture: d0-final
-	convert $(D0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/13_d0_routed.png
-
-e0-picture: e0-final
-	convert $(E0_LAYOUT_DIR)/final.png -resize 600x -colors 256 PNG8:runs/14_e0_routed.png
+	convert $(E1_DIR)/changed_nets.png -colors 256 PNG8:runs/16_e1_nets.png
 
 # Spare reach: on A0 and B0 with the floorplan check of their own floorplan
 # and placement; on A1, whose placement is A0's, the free spares of the final
