@@ -366,9 +366,12 @@ strobe and first falls four cycles after it. On that falling edge the channels
 drive the REST level (0 after reset) and READY is set. A latched switch never
 stays closed across a core reset longer than these 60 beats.
 
-The state banks keep their contents, but the reset clears the pointer to the
-bank that the last fired line wrote, so the next sheet may read the other
-bank. The host writes STATE_INIT before the next START.
+The state banks keep their contents unless the reset cuts a selection, which
+can leave the bank that it writes corrupt. The reset also clears the pointer
+to the bank that the last fired line wrote, so the next sheet may read the
+other bank. The host writes STATE_INIT before the next START. The line and
+mask buffers are written whole before they are read, so a cut write there
+never reaches the head.
 
 Clocks and resets
 =================
@@ -382,22 +385,29 @@ Clocks and resets
    * - ``core_rst_n``
      - 4 periods of ``core_clk`` and 4 of ``ahb_hclk`` (80 ns)
      - Everything in the core domain: registers, table, flags, timer and
-       channels. Memories keep their contents.
+       channels. The sample memories keep their contents. A selection, line
+       or mask write that the reset cuts can leave the state bank, line buffer
+       or mask buffer that it was writing corrupt (see Core reset).
    * - ``ahb_hresetn``
      - 4 periods of ``ahb_hclk`` and 4 of ``core_clk`` (80 ns)
      - The AHB slave and the AHB side of the register crossing.
 
-A core reset alone stops printing at once. While it is asserted, and until the
-AHB side has seen it end, every AHB access to the block gets an ERROR response,
-and an access that was waiting on the core ends with ERROR. No write lands
-in the core after the reset has begun. After the reset, ``line_ready`` and
-``mask_valid`` come up again as above.
+A core reset alone stops printing at once. The AHB side sees it through the
+register crossing's core status, on the second ``ahb_hclk`` edge after
+``core_rst_n`` falls. From then until it has seen the reset end, every AHB
+access to the block gets an ERROR response, and an access that was waiting on
+the core ends with ERROR within 16 cycles of its address phase. An access
+that the core answered before the AHB side saw the reset may end with OKAY. A
+sample-memory write that the core has started when the reset reaches it
+lands whole in its own word, no write starts after that, and every other
+word keeps its contents. After the reset, ``line_ready`` and ``mask_valid``
+come up again as above.
 
 An AHB reset alone leaves the core printing. A transfer that it cuts off may or
 may not have taken effect in the core, and the core completes its side of the
 handshake on its own. The first access after ``ahb_hresetn`` rises, even in the
-first cycle, is taken and served normally; it waits until the slave's own
-synchronized reset has ended.
+first cycle, is taken and served normally; it waits until the register
+crossing's synchronizers have settled after the reset.
 
 AHB-Lite slave
 ==============
@@ -569,9 +579,12 @@ Shared resources
        of the line in selection see the new entry is free. The host writes the
        table while not RUNNING when a line must use one table throughout.
    * - THRESHOLDS, TRIM or REST write while RUNNING
-     - Takes effect within two cycles after the core sees it, and never in
-       the middle of one sample's computation. Which sample or nozzle sees it
-       first is free.
+     - THRESHOLDS and REST take effect within two cycles after the core sees
+       the write. A TRIM write takes effect on the next core edge one cycle
+       after ``dac_clk`` rises (at once while ``dac_clk`` stands still), at
+       most four cycles after the core sees it. The channels read their
+       samples on those edges, so each sample plays with the GAIN and OFFSET
+       of one TRIM. Which sample or nozzle sees it first is free.
    * - Line input against selection of the same buffer
      - Never meet: the input writes only a free buffer, and a buffer becomes
        free when its selection ends.
@@ -583,9 +596,9 @@ Shared resources
      - START is ignored unless READY, STOP unless RUNNING, so only the one
        that applies to the present state acts.
    * - Core reset during an AHB access
-     - The access ends with ERROR. A register write is undone by the reset. A
-       sample-memory write may have landed before the reset began, and never
-       lands after it.
+     - The access ends with ERROR, or with OKAY if the core answered it before
+       the AHB side saw the reset. A register write is undone by the reset. A
+       sample-memory write lands whole in its own word or not at all.
    * - AHB reset during an AHB access
      - The access may or may not take effect; its order against later
        accesses is kept.

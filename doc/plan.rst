@@ -14,6 +14,11 @@ This plan is the specification's architecture: units, memories, clocks,
 floorplan and budgets. What the ports and registers do is in *ginseng-hdc
 interface*.
 
+Every level is built from the present RTL. A0, B0, C0, D0 and E0 each have
+a layout of their own, made by the flow from their sources, and A1, B1 and
+E1 are metal-only changes of the A0, B0 and E0 layouts, made by their ECO
+steps from the spare cells alone, as the sections below describe.
+
 Line schedule
 =============
 
@@ -90,6 +95,14 @@ Units
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
 wrappers ``sram_256x16``, ``sram_256x64``, ``clock_gate``, ``sync_2ff`` and
 ``reset_sync``.
+
+A channel takes a sample's gain on the edge after its read and adds the
+offset four edges later, on the next read edge. The core registers therefore
+hold a TRIM write until a read edge (``trim_slot``, one cycle after
+``dac_clk`` rises, or at once while the divider stands) and answer the
+access then, so that both fields of one TRIM reach every sample. That costs
+one register, where a copy of each channel's offset beside its gain
+multiples would cost 48 in the DAC channels, which C0 and D0 fill.
 
 Memories
 ========
@@ -192,12 +205,36 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through its own
-synchronizer. The AHB side sees the core reset through a third synchronizer on
-its ungated branch. The AHB address-phase registers take ``ahb_hresetn``
+synchronizer. The AHB address-phase registers take ``ahb_hresetn``
 directly, whose release is synchronous to ``ahb_hclk`` and timed as an input, so
 an access in the first cycle after the reset is captured. The minimum reset
 lengths of the specification (80 ns) cover two synchronizer stages of the slower
 clock with margin.
+
+No register that one reset clears asynchronously reaches a register of the
+other reset, or a memory pin, through logic alone. The AHB side sees the core
+reset only through the crossing's core status: the core side's live flag,
+cleared by the core reset, crosses through a two-stage synchronizer that the
+AHB reset alone clears, so a waiting access ends with ERROR two ``ahb_hclk``
+edges after the reset falls. Were the core reset to clear that synchronizer
+directly, it would fall at any point of the ``ahb_hclk`` period and reach
+the crossing's request and the slave's ready and response registers through
+logic, so that one could see it on an edge and another not, and leave the
+access waiting for good.
+
+A sample-memory write must land whole in its own word or not at all when a
+core reset cuts it, since the host rewrites only the cut word. The channel
+therefore decides a host access one cycle ahead (never in the cycle before a
+read slot, ``sample_ahead``) and drives the macro from ``host_issued``, which
+the core reset clears at a clock edge, and from the core registers' access
+address, data and direction, which take no reset and change only when a new
+access arrives. A cut write then keeps its pins through the macro's edge, and
+no write starts once the reset has reached the channel. An access takes one
+more cycle (``host_wait``) so that the read data reaches ``read_word``. The
+state banks and the line and mask buffers are written from the units' own
+state, which the reset clears, so a cut write there can leave a corrupt word;
+the buffers are written whole before they are read, and the host writes
+STATE_INIT after a core reset (*ginseng-hdc interface*, Core reset).
 
 Size
 ====
@@ -683,6 +720,13 @@ latency asked at a macro pin (run ``b0-4``: the asked span stayed 350 ps).
 Other layout changes
 --------------------
 
+* State bank 0's read register is fenced in three rows in front of the
+  bank's pins (``flow/b0/macros.tcl``), as D0 fences the channels', and
+  every memory read bus is marked dont_touch from the floorplan on. Left
+  free, the placer drew 13 of the register's bits into the DAC channel and
+  the repair buffered their buses (``b0-7``), and with the fence alone the
+  resizer after global placement still buffered one bus as a net over a
+  block (``b0-8``), which the clock plan forbids.
 * Every data port keeps the buffer or inverter that stands at it from the
   tree on, and a port that meets logic gets one
   (``flow/b0/port_buffers.tcl``). The repair after the tree in run ``b0-2``
@@ -1431,7 +1475,7 @@ often than their gate opens:
   when a word is offered. The workload sends 1,580 beats in 36,747 cycles.
 
 The rest of each channel (the read word, the gain multiples, the tokens
-and the host handshake, 132 registers) and of the streamer (the read
+and the host handshake, 133 registers) and of the streamer (the read
 registers and the control, 184) loads at every edge or nearly so, and we
 leave it as it is, because a gate there would need an enable that B1's RTL
 does not have.
@@ -2195,9 +2239,9 @@ Each channel ``c`` takes:
      - between the channel and the read
    * - nor2 or nor2b
      - ``clear`` = STATUS write and ``reg_wdata[12 + c]``: a nor2 of E0's
-       complements of both for bit 12, a nor2b of the write's complement and
-       the data bit for the others, which E0 has only true
-     - near the flop
+       complements of both where E0 has the data bit's complement, else a
+       nor2b of the write's complement and the data bit
+     - by the STATUS write's driver
    * - nor2b
      - ``keep`` = ``bit & ~clear``
      - near the flop
@@ -2222,8 +2266,8 @@ STATUS write is the one that clears LATE_CODES, ``reg_access & reg_write``
 with the address decode, where ``reg_access`` is a one-cycle pulse that the
 core reset clears, so an access held over a core reset never clears a bit.
 
-That is 28 spare cells: 7 gates in the channels, 4 flops, 12 gates near the
-flops, 4 muxes and the nand2 at the read (6 for channel 0, 7 for the
+That is 28 spare cells: 7 gates in the channels, 4 flops, 4 clears by the
+STATUS write, 8 gates near the flops, 4 muxes and the nand2 at the read (6 for channel 0, 7 for the
 others, and the shared nand2). A first count that took bit 14 into the
 event and built the logic from the lean clusters' gates alone came to 32 and
 more; the arithmetic above saves a gate in three channels, and the full
@@ -2243,59 +2287,50 @@ pin moved in metal to an ungated leaf: that leaf would drive one more
 register than the tree was built for, the frozen table would need a
 clock-tree exception, and the leaf's skew, hold and insertion would have to
 be measured again. The paths have slack to spare, so a farther flop costs
-only wire. The candidates near the channels, with their distances:
+only wire.
+
+The step takes, for each channel in turn, the free ungated flop nearest the
+centre of its event gate, its read register and the STATUS write, among
+those whose cluster still has its nor2b and or2, so that the keep and next
+gates stand beside the flop. Each clear stands by the STATUS write's driver,
+a size-1 gate that the four share. As built (run ``e1-6``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Spare flop
-     - Branch
-     - To the output stages
-     - To ``reg_rdata[13]``
-     - To its leaf driver
-   * - ``spare_235_flop``
-     - channel 1's output gate, runs only on output loads
-     - 13 um
-     - 617 um
-     - 19 um
-   * - ``spare_248_flop``
-     - the channels' gate, stops while the channels are idle
-     - 136 um
-     - 508 um
-     - 20 um
-   * - ``spare_131_flop`` (bit 12)
-     - ungated (leaf ``clknet_leaf_14_core_clk``)
-     - 439 um
-     - 182 um
-     - 98 um
-   * - ``spare_219_flop`` (bit 13)
-     - ungated (leaf ``clknet_leaf_22_core_clk``)
-     - 698 um
-     - 83 um
-     - 27 um
-   * - ``spare_206_flop`` (bit 14)
-     - ungated (leaf ``clknet_leaf_15_core_clk``)
-     - 711 um
-     - 179 um
-     - 26 um
-   * - ``spare_158_flop`` (bit 15)
-     - ungated (leaf ``clknet_leaf_20_core_clk``)
-     - 946 um
-     - 379 um
-     - 41 um
+   * - Bit
+     - Flop, leaf
+     - To ``reg_rdata``
+     - To the event gate
+     - Clock at slow, fast
+   * - 12
+     - ``spare_135_flop``, ``clknet_leaf_16_core_clk``
+     - 125 um
+     - 240 um
+     - 1.545, 0.677 ns
+   * - 13
+     - ``spare_105_flop``, ``clknet_leaf_19_core_clk``
+     - 455 um
+     - 880 um
+     - 1.534, 0.679 ns
+   * - 14
+     - ``spare_143_flop``, ``clknet_leaf_19_core_clk``
+     - 479 um
+     - 994 um
+     - 1.535, 0.680 ns
+   * - 15
+     - ``spare_141_flop``, ``clknet_leaf_19_core_clk``
+     - 500 um
+     - 674 um
+     - 1.535, 0.680 ns
 
-The step takes, for each channel in turn, the ungated flop nearest the
-centre of its event gate, its read register and the STATUS write, among
-those that keep the flop reach (below). ``spare_131_flop`` is one of the 13
-spare flops of E0 that stand more than 80 um from their leaf driver (98 um,
-on a leaf of its own). Its clock pin sees a slew of 73 ps at the slow corner
-and 28 ps at the fast one, and its clock arrives 0.52 ns (slow) and 0.21 ns
-(fast) after the two sinks of the nearest branch point of the tree, at
-1.64 ns (slow), inside the 3.0 ns insertion cap. The other three arrive
-with their leaves (1.65 to 1.69 ns at slow, slews 42 to 80 ps). The flops'
-paths are timed with these arrivals (below). Each flop's reset pin moves
-from its cluster's tie to the nearest copy of the core reset that the
-sticky bits use, and each keeps its place in its scan chain (2, 3, 3 and 1).
+Each flop's clock arrives with its leaf's other sinks (within 2 ps), with a
+slew of 62 to 64 ps at the slow corner. Taken for the reach they kept, two
+flops of lean clusters left their nor2b and or2 370 um and more away and the
+clear's path 0.687 ns short (run ``e1-5``), and four clears beside their
+flops hung 211 fF on the shared STATUS write gate (``e1-4``). Each flop's
+reset pin moves from its cluster's tie to the nearest copy of the core reset
+that the sticky bits use, and each keeps its place in its scan chain.
 
 Because the flops run at every edge, a clamped sum held in a stopped offset
 stage would set a bit again on every output load if the offset token stayed
@@ -2322,10 +2357,10 @@ loads from them.
 Spares and their reach
 ----------------------
 
-Each spare is the nearest free one of its kind that keeps the cells around
-it within 80 um of another free spare of its class (gate, mux or flop),
-among those within 60 um of the nearest; where none does, the one that
-leaves the smallest gap. The spare cells stand about 76 um apart in each
+Each spare but the flops is the nearest free one of its kind that keeps the
+cells around it within 80 um of another free spare of its class (gate, mux
+or flop), among those within 60 um of the nearest; where none does, the one
+that leaves the smallest gap. The spare cells stand about 76 um apart in each
 kind's lattice, so taking a mux or a flop where no other covers its cells
 leaves a gap of 105 to 150 um, and the two changes take eight muxes and
 four flops near the core registers. After E1, measured on E0's placement
@@ -2346,10 +2381,10 @@ up to 1 mm of wire from a size-1 nor2 (about 0.17 fF/um, 170 fF, inside the
 4 ns, against about 5.5 ns from a token launched at 1.3 ns to a flop
 clocked at 1.65 ns. The read paths into ``reg_rdata`` keep 1.4 to 2.0 ns in
 E0 and lose the delay of one mux2 and its wire, 0.4 to 0.8 ns. Hold on the
-read paths falls by up to 0.04 ns where the mux's select is the faster
-path. The steps' timing records (run ``e1-3``, the platform's extraction
+read paths falls by up to 0.07 ns where the mux's select is the faster
+path. The steps' timing records (run ``e1-6``, the platform's extraction
 with 12% more wire capacitance at slow and 12% less at fast, which reads
-E0's worst hold at -0.014 ns where sign-off reads +0.053 ns):
+E0's worst hold at -0.035 ns where sign-off reads +0.029 ns):
 
 .. list-table::
    :header-rows: 1
@@ -2359,19 +2394,19 @@ E0's worst hold at -0.014 ns where sign-off reads +0.053 ns):
      - E1
    * - the four bits' D (event, clear), setup, slow
      - 
-     - +1.605 to +2.311 ns
+     - +1.407 to +2.170 ns
    * - ``reg_rdata[12]`` to ``[15]``'s D, setup, slow
-     - +1.690 to +2.038 ns
-     - +0.983 to +1.466 ns
+     - +1.532 to +1.537 ns
+     - +0.779 to +1.184 ns
    * - ``reg_rdata[8]`` to ``[11]``'s D, setup, slow
-     - +1.360 to +1.968 ns
-     - +0.710 to +1.416 ns
+     - +1.189 to +1.507 ns
+     - +0.607 to +1.071 ns
    * - the four bits' D, hold, fast
      - 
-     - +0.360 to +0.499 ns
+     - +0.329 to +0.414 ns
    * - ``reg_rdata[8]`` to ``[15]``'s D, hold, fast
-     - +0.277 to +0.355 ns
-     - +0.252 to +0.531 ns
+     - +0.228 to +0.300 ns
+     - +0.218 to +0.425 ns
 
 Sign-off's slew, capacitance, recovery and removal checks cover the long
 new nets and the flops' reset pins.

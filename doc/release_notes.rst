@@ -5,9 +5,17 @@ ginseng-hdc release notes
 A release of ginseng-hdc is declared on one commit once ``make signoff
 SIGNOFF_ARGS=--release``, run on a clean checkout of that commit with an empty
 ``build/`` and an empty home, has ended with exit 0. The SHA-256 digests of
-each release's DEFs are kept in ``runs/release-1.N.sha256``, and ``make
-signoff`` checks every rebuilt DEF against them, so a released layout that no
-longer rebuilds to the same DEF fails sign-off.
+each release's DEFs are kept in ``runs/release-1.N.sha256``. ``make
+signoff`` checks every rebuilt DEF against ``runs/layouts.sha256``, the
+digests of the layouts signed off last, so a layout that no longer rebuilds
+to the same DEF fails sign-off.
+
+Releases 1.0 to 1.6 carry three RTL faults that the present layouts mend: a
+TRIM write while printing could play one sample with the old GAIN and the
+new OFFSET, a core reset during a waiting AHB access could hold
+``ahb_hreadyout`` low until ``ahb_hresetn``, and a core reset in the cycle of
+a sample-memory write could land it in another word. Their layouts no longer
+rebuild from the present sources.
 
 .. list-table::
    :header-rows: 1

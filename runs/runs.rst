@@ -420,3 +420,102 @@ the fast corner.
      - 0
      - 568,123, 568,123, 560,459, 560,459, 559,082, 554,497, 574,272, 574,272
      - 15_e1
+   * - b0-7
+     - B0 on the first mend, placement
+     - not read
+     - not read
+     - not run
+     - 1
+     - not run
+     - not read
+     - 16_mends
+   * - b0-8
+     - B0, state bank 0's read register fenced; stopped at the tree step
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not read
+     - 16_mends
+   * - d0-5
+     - D0 on the first mend, placement
+     - not read
+     - not read
+     - not run
+     - 1 into the reserve, with free tracks
+     - not run
+     - not read
+     - 16_mends
+   * - route-7, b0-10, c0-4, d0-6, e0-7
+     - A0, B0, C0, D0, E0 on the mended RTL, routed; recording runs of the figures' groups
+     - +1.032, +0.143, +0.812, +0.815, +0.494
+     - 0
+     - +0.060, +0.067, +0.083, +0.048, +0.029
+     - 0 short of tracks; 1 to 2 edges into the reserve (B0, D0, E0)
+     - 0 (router)
+     - 565,837, 570,132, 561,849, 563,705, 575,914
+     - 16_mends
+   * - eco-3
+     - A1's ECO steps on route-7 (10 and 24 cells); sign-off failed port_buffers (mask_ready)
+     - +0.346
+     - 0
+     - +0.060
+     - 0 (ECO route)
+     - 0 (router)
+     - 565,837
+     - 16_mends
+   * - eco-4
+     - A1, the held beat's select behind mask_ready's port buffer
+     - see 16_mends
+     - 0
+     - see 16_mends
+     - 0 (ECO route)
+     - 0 (router)
+     - 565,837
+     - 16_mends
+   * - b1-4
+     - B1's ECO steps on b0-10 (4 and 27 cells)
+     - -0.003
+     - -0.003
+     - +0.069
+     - 0 (ECO route)
+     - 0 (router)
+     - 570,132
+     - 16_mends
+   * - b1-5
+     - B1, m' on the and4's fastest pins
+     - +0.010
+     - 0
+     - +0.069
+     - 0 (ECO route)
+     - 0 (router)
+     - 570,132
+     - 16_mends
+   * - e1-4
+     - E1's ECO steps on e0-7 (28 and 6 cells)
+     - -1.326
+     - -1.326
+     - +0.029
+     - 0 (ECO route)
+     - 0 (router)
+     - 575,914
+     - 16_mends
+   * - e1-5
+     - E1, clears by the STATUS write's driver
+     - -0.687
+     - -0.687
+     - +0.029
+     - 0 (ECO route)
+     - 0 (router)
+     - 575,914
+     - 16_mends
+   * - e1-6
+     - E1, clamp flops from full clusters
+     - +0.493
+     - 0
+     - +0.029
+     - 0 (ECO route)
+     - 0 (router)
+     - 575,914
+     - 16_mends
