@@ -360,15 +360,15 @@ layout-digests:
 # project's own checks on each, and the hand-off reports. Every level must
 # rebuild to the DEF of its signed-off run, whose digest runs/layouts.sha256
 # holds (make layout-digests writes it). A failing check fails the target
-# after all have run. The runs go side by side on a share of the cores each
-# (2 for A0 to D0, 3 for E0, 15 of 15), and E1's on 4 once A0's and A1's
-# have ended; but one after the other on more cores when they renew the
+# after all have run. The runs go in four streams side by side (A0, A1 and
+# E1; B0 and B1; C0 and D0; E0), 4 threads each and 3 for E0, 15 of 15:
+# eight side by side ran out of the machine's 48 GB, and the kernel killed
+# two. They go one after the other on more cores when they renew the
 # record, which all of them write. The own checks of A0 then A1, of B0 then
 # B1, of C0 then D0, and of E0 then E1 go in four streams side by side.
 SIGNOFF_LOGS := build/signoff
-SIGNOFF_SHARED_THREADS := 2
-SIGNOFF_DERIVATIVE_THREADS := 3
-SIGNOFF_LATE_THREADS := 4
+SIGNOFF_STREAM_THREADS := 4
+SIGNOFF_E0_THREADS := 3
 SIGNOFF_REVISIONS := a0 a1 b0 b1 c0 d0 e0 e1
 
 signoff:
@@ -396,17 +396,16 @@ signoff:
 		run $(E1_SIGNOFF_CONFIG) ginseng_hdc_e1 $(SIGNOFF_THREADS) || status=1; \
 	else \
 		rm -f $(SIGNOFF_LOGS)/late_runs.status; \
-		{ run $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_SHARED_THREADS) & a0=$$!; \
-		  run $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_SHARED_THREADS) || echo a1 >> $(SIGNOFF_LOGS)/late_runs.status; \
-		  wait $$a0 || echo a0 >> $(SIGNOFF_LOGS)/late_runs.status; \
-		  run $(E1_SIGNOFF_CONFIG) ginseng_hdc_e1 $(SIGNOFF_LATE_THREADS) || echo e1 >> $(SIGNOFF_LOGS)/late_runs.status; } & a0_a1_e1=$$!; \
-		run $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_SHARED_THREADS) & b0=$$!; \
-		run $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_SHARED_THREADS) & b1=$$!; \
-		run $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_SHARED_THREADS) & c0=$$!; \
-		run $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_SHARED_THREADS) & d0=$$!; \
-		run $(E0_SIGNOFF_CONFIG) ginseng_hdc_e0 $(SIGNOFF_DERIVATIVE_THREADS) & e0=$$!; \
-		wait $$a0_a1_e1; wait $$b0 || status=1; wait $$b1 || status=1; \
-		wait $$c0 || status=1; wait $$d0 || status=1; wait $$e0 || status=1; \
+		late() { run "$$@" || echo $$2 >> $(SIGNOFF_LOGS)/late_runs.status; }; \
+		{ late $(SIGNOFF_CONFIG) ginseng_hdc $(SIGNOFF_STREAM_THREADS); \
+		  late $(A1_SIGNOFF_CONFIG) ginseng_hdc_a1 $(SIGNOFF_STREAM_THREADS); \
+		  late $(E1_SIGNOFF_CONFIG) ginseng_hdc_e1 $(SIGNOFF_STREAM_THREADS); } & a_e1=$$!; \
+		{ late $(B0_SIGNOFF_CONFIG) ginseng_hdc_b0 $(SIGNOFF_STREAM_THREADS); \
+		  late $(B1_SIGNOFF_CONFIG) ginseng_hdc_b1 $(SIGNOFF_STREAM_THREADS); } & b=$$!; \
+		{ late $(C0_SIGNOFF_CONFIG) ginseng_hdc_c0 $(SIGNOFF_STREAM_THREADS); \
+		  late $(D0_SIGNOFF_CONFIG) ginseng_hdc_d0 $(SIGNOFF_STREAM_THREADS); } & c_d=$$!; \
+		late $(E0_SIGNOFF_CONFIG) ginseng_hdc_e0 $(SIGNOFF_E0_THREADS) & e0=$$!; \
+		wait $$a_e1; wait $$b; wait $$c_d; wait $$e0; \
 		test ! -s $(SIGNOFF_LOGS)/late_runs.status || status=1; \
 	fi; \
 	for name in ginseng_hdc ginseng_hdc_a1 ginseng_hdc_b0 ginseng_hdc_b1 ginseng_hdc_c0 ginseng_hdc_d0 ginseng_hdc_e0 ginseng_hdc_e1; do grep -E '^(FAIL|ERROR|figures|SIGNOFF)' $(SIGNOFF_LOGS)/$$name.log; done; \
