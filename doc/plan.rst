@@ -1679,41 +1679,43 @@ Checks
 As built
 --------
 
-Run ``d0-4`` is D0 (run record *D0: the low-power grade*). The layout is
+Run ``d0-6`` is D0 (run records *D0: the low-power grade* and *The three
+RTL mends, laid out in every level*). The layout is
 C0's, with one change the plan did not foresee: each channel's 64 read
 register bits are fenced in three rows in front of their memory's pins
 (``flow/d0/macros.tcl``). Without them the placer drew whole channels away
 from their memories, a DAC channel's 128 read buses left through its mouth,
 and global routing overflowed there (runs ``d0-2`` and ``d0-3``). With them
-both global routes read 0 overflow.
+the placement's global route reads 0 overflow and the final one leaves one
+gcell edge one track into the layer adjustments' reserve, with free tracks.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - C0 (``c0-2``)
-     - D0 (``d0-4``)
+     - C0 (``c0-4``)
+     - D0 (``d0-6``)
    * - sign-off ``power_mw``
-     - 12.13
-     - 8.02
+     - 12.41
+     - 8.09
    * - registers, tree buffers, gates, logic, memories (mW)
-     - 7.43, 4.01, 0.05, 0.42, 0.21
-     - 4.51, 2.78, 0.11, 0.42, 0.21
+     - 7.51, 4.16, 0.05, 0.48, 0.21
+     - 4.50, 2.83, 0.11, 0.44, 0.21
    * - full load and idle (mW), ratio
-     - 15.124, 1.591, 10.52%
-     - 9.655, 1.266, 13.11%
+     - 15.439, 1.404, 9.10%
+     - 9.697, 1.282, 13.23%
    * - setup (slow), hold (fast)
-     - +0.987, +0.043 ns
-     - +0.770, +0.079 ns
+     - +0.812, +0.083 ns
+     - +0.815, +0.048 ns
    * - tree buffers, clock gates
-     - 754, 20
-     - 849, 43
+     - 814, 20
+     - 881, 43
    * - insertion at the slow corner
-     - 1.347 ns
-     - 1.520 ns
+     - 1.448 ns
+     - 1.679 ns
 
-The changes saved what the plan estimated or more: 1.55 mW in the
-channels' registers, 1.15 mW in the streamer's, 1.20 mW in the tree and
+The changes saved what the plan estimated or more: 1.62 mW in the
+channels' registers, 1.15 mW in the streamer's, 1.33 mW in the tree and
 0.18 mW in the core registers and the line input, for 0.06 mW of new gates.
 
 
@@ -2086,9 +2088,9 @@ stand-in before E0's existed, these hooks gave 140 clusters (2.92% of the
 cell area) against D0's 101 (2.19%). On E0's own layout a greedy cover
 needed 215 clusters (4.17%, run ``e0-4``); the lean clusters are therefore
 placed by a lattice cover at 76 um over the open places, which is then
-shrunk place by place while every cell stays covered. That gives 162
-clusters (42 full, 120 lean), 17,832 um2 or 3.24% of the cell area, with
-gate, mux and flop reaches of 75.9, 77.7 and 77.1 um (run ``e0-5``). E0
+shrunk place by place while every cell stays covered. That gives 164
+clusters (42 full, 122 lean), 18,035 um2 or 3.25% of the cell area, with
+gate, mux and flop reaches of 76.1, 77.5 and 77.6 um (run ``e0-7``). E0
 therefore spends more than the specification's "about 2%" on spares: on a
 core this sparse the full reading cannot be held with less, and the plan
 keeps the reach. The floorplan check measures the three reaches on every
@@ -2117,7 +2119,8 @@ Checks
 As built
 --------
 
-Run ``e0-5`` is E0 (run record *E0: the 2,560-nozzle derivative*). It
+Run ``e0-7`` is E0 (run records *E0: the 2,560-nozzle derivative* and *The
+three RTL mends, laid out in every level*). It
 follows this plan with three changes that the runs called for:
 
 * The clock plan is asked before the placement's timing repair as well as
@@ -2138,39 +2141,40 @@ follows this plan with three changes that the runs called for:
 
    * - Figure
      - Plan
-     - E0 (``e0-5``)
+     - E0 (``e0-7``)
    * - worst read setup, slow (ns)
      - about +0.40
-     - +0.585 (``u_mask_buf1`` into the streamer)
+     - +0.494 (``u_mask_buf1`` into the streamer)
    * - hold, fast (ns)
      - positive
-     - +0.053
+     - +0.029
    * - lateness of the read registers over their branch (ns)
      - 0.7
-     - 0.74 to 0.84
+     - 0.67 to 0.82
    * - insertion at the slow corner, latest (ns)
      - 1.8 to 2.3
-     - 2.590, a line buffer's read register (mean 1.773)
+     - 2.438, a state bank's read register (mean 1.651)
    * - tree buffers and inverters, clock gates
      - about D0's 849, 43
-     - 983, 43
+     - 888, 43
    * - global route overflow, router markers
      - 0, 0
-     - 0, 0
+     - 2 gcell edges into the layer adjustments' reserve with free
+       tracks, 0
    * - spare clusters, share, gate/mux/flop reach
      - about 120 or more, about 3%
-     - 162, 3.24%, 75.9/77.7/77.1 um
+     - 164, 3.25%, 76.1/77.5/77.6 um
    * - ``power_mw``, idle share
      - no goal
-     - 10.00 mW, 13.47%
+     - 9.96 mW, 11.23%
    * - static IR drop
      - within 3%
      - 0.05%
 
 Insertion came out above the plan's range. The mean rose from 1.498 ns in
-``e0-3`` to 1.773 ns in ``e0-5``, whose 162 spare flops are held in their
-clusters across the die instead of moving to the tree, and the line
-buffers' read registers stand 0.84 ns behind their branch. It stays 0.41 ns
+``e0-3`` to 1.651 ns in ``e0-7``, whose 164 spare flops are held in their
+clusters across the die instead of moving to the tree, and the late read
+registers stand 0.80 to 0.82 ns behind their branch. It stays 0.56 ns
 inside the 3.0 ns cap. Power is 2 mW above D0's, since a line moves twice
 the nozzles through the lanes, the transposer and the memories in the same
 time, and the tree spans a die 45% larger.
@@ -2282,7 +2286,7 @@ load of its channel. The channels' stages sit behind D0's gates (the
 channels' branch and each stage's own gate), which stop when the channels
 are idle, and the core registers' configuration branch runs only while an
 access is in progress. So the flops must be on the ungated core clock, where
-E0 has 16 spare flops. A nearer flop on a gated branch would need its clock
+E0 has 17 spare flops. A nearer flop on a gated branch would need its clock
 pin moved in metal to an ungated leaf: that leaf would drive one more
 register than the tree was built for, the frozen table would need a
 clock-tree exception, and the leaf's skew, hold and insertion would have to
@@ -2363,11 +2367,11 @@ or flop), among those within 60 um of the nearest; where none does, the one
 that leaves the smallest gap. The spare cells stand about 76 um apart in each
 kind's lattice, so taking a mux or a flop where no other covers its cells
 leaves a gap of 105 to 150 um, and the two changes take eight muxes and
-four flops near the core registers. After E1, measured on E0's placement
-with the taken cells counted as cells (``make e1-free-reach``), every cell
-is within 75.9 um of a free spare gate, 147.7 um of a free mux and 127.6 um
-of a free flop, and the lanes and drop table within 252.1 um of a whole
-full cluster (34 of 42 remain whole). The mux, flop and full-cluster
+four flops in full clusters. After E1, measured on E0's placement with the
+taken cells counted as cells (``make e1-free-reach``), every cell is within
+76.1 um of a free spare gate, 147.0 um of a free mux and 105.9 um of a free
+flop, and the lanes and drop table within 156.1 um of a whole full cluster
+(34 of 42 remain whole). The mux, flop and full-cluster
 figures are over the 80 um that E0 holds, which four bits of CLAMPED and
 four tie-set bits of METAL_REVISION leave no way to keep; a later metal
 change there must reach farther.

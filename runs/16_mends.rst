@@ -1,6 +1,6 @@
-===========================================
+============================================
 The three RTL mends, laid out in every level
-===========================================
+============================================
 
 Three faults lay in RTL that every level shares: a TRIM write while
 printing could play one sample with the old GAIN and the new OFFSET, a core
