@@ -53,9 +53,10 @@ The block holds no revision register, and the two revisions answer every
 register access alike until SEGMENT_SHORT is first set. Software that must know
 the stepping takes it from the chip's own identification.
 
-A0 with its decap cells is signed off in run ``route-5`` and A1 in run
-``eco-1`` (run records of the sign-off of A0 and A1); ``make handoff`` copies
-their timing, IR and idle-power reports next to the views.
+A0 with its decap cells is signed off in run ``route-7`` and A1 in run
+``eco-4`` (run record *The three RTL mends, laid out in every level*);
+``make handoff`` copies their timing, IR and idle-power reports next to the
+views.
 
 Views
 =====
@@ -114,10 +115,8 @@ Cont between A0 and A1 and must show no difference.
 The read-back check (``flow/handoff_check.tcl``, once per revision) also holds
 A1's views to A0's. The abstract's outline and pin shapes must be the same
 text, and each timing view must hold the same pins and arcs with tables of the
-same size. ``make handoff-views`` found them so twice, with the same largest
-changes in A1's figures: for A0 of run ``route-4`` with A1 of ``make a1`` at
-commit 3f645d8, and for both revisions as rebuilt with A0's decap cells at
-commit 0ccec6c.
+same size. ``make handoff-views`` found them so for A0 of run ``route-7``
+with A1 of run ``eco-4``, with these largest changes in A1's figures:
 
 .. list-table::
    :header-rows: 1
@@ -127,22 +126,24 @@ commit 0ccec6c.
      - At
      - Largest pin capacitance change
    * - slow
-     - 0.069 ns
-     - ``mask_ready`` setup to ``core_clk``
-     - 0.1 fF (``core_clk``)
+     - 0.143 ns
+     - ``mask_valid`` clock-to-output from ``core_clk``
+     - 0.1 fF (``mask_plane[2]``)
    * - typical
-     - 0.042 ns
-     - ``mask_ready`` setup
-     - 0.1 fF
+     - 0.084 ns
+     - ``mask_valid`` clock-to-output
+     - 0.0 fF
    * - fast
-     - 0.023 ns
-     - ``mask_ready`` setup
-     - 0.1 fF
+     - 0.050 ns
+     - ``mask_valid`` clock-to-output
+     - 0.0 fF
 
-``mask_ready`` now also feeds SEGMENT_SHORT's event gate beside the output
-registers, so its setup inside the block grows from 1.085 to 1.154 ns at the
-slow corner (falling input). A chip that was timed with A0's views must be
-timed again with A1's.
+The ``mask_valid`` register now also drives SEGMENT_SHORT's spare multiplexer
+(``spare_54_mux2``), so its clock-to-output at the slow corner grows from
+1.865 to 2.007 ns (rising). ``mask_ready`` now also feeds SEGMENT_SHORT's
+event gate beside the output registers, so its setup inside the block grows
+from 1.413 to 1.434 ns at the slow corner (falling input). A chip that was
+timed with A0's views must be timed again with A1's.
 
 Building A1
 ===========
@@ -153,9 +154,9 @@ the patches in ``eco/`` to a copy of the RTL and testbench in
 steps, each on the routed database of the step before it: SEGMENT_SHORT on
 the routed A0, then the meniscus override. A step connects spare cells and
 ties by their pins, routes again only the nets that it changed, and fails if
-it adds, moves or resizes an instance or takes 30 spare cells or more. In the
-builds of commits 3f645d8 and 0ccec6c SEGMENT_SHORT takes 9 spare cells and
-the override 24 (three in each lane). The last step's DEF, GDS, netlist and parasitics become
+it adds, moves or resizes an instance or takes 30 spare cells or more. In run
+``eco-4`` SEGMENT_SHORT takes 10 spare cells and the override 24 (three in
+each lane). The last step's DEF, GDS, netlist and parasitics become
 A1's views in ``build/a1``, and its netlist is proved equal to the patched
 RTL. A1 is built again whenever A0's routed database changes.
 
@@ -291,11 +292,9 @@ its views into ``build/handoff/b1/`` and holds them to B0's:
      - B0's outline, pin shapes and pin order; the obstructions follow B1's
        metal
    * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same pins and the same 1,334 figures as B0's, with B1's own
-       values. Only ``scan_out[1]`` moves much: the bit's flop ends chain 1
-       and now also drives the bit's wires, so the clock-to-output of
-       ``scan_out[1]`` is 0.97 ns later at slow (0.54 ns at typical, 0.29 ns
-       at fast); every other figure moves by 8 ps or less at slow. A chip
+     - The same pins and the same 1,333 figures as B0's, with B1's own
+       values. The largest change is 3.2 ps at slow (``dac_clk``
+       clock-to-output), 1.8 ps at typical and 1.1 ps at fast. A chip
        timed with B0's views
        must be timed again with these
    * - ``func.sdc``, ``shift.sdc``
@@ -303,11 +302,11 @@ its views into ``build/handoff/b1/`` and holds them to B0's:
    * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
      - B1's own
    * - ``scan_chains.txt``
-     - B0's chains and order: the bit's flop (``spare_5_flop``) keeps its
-       place in chain 1, and no flop joins or leaves a chain
+     - B0's chains and order: the bit's flop (``spare_80_flop``) keeps its
+       place in chain 2, and no flop joins or leaves a chain
 
-The bit's flop is one of B0's spare flops and was already the last flop of
-chain 1, so the chains, their lengths and their order are B0's, and a B0
+The bit's flop is one of B0's spare flops and stands 441st of the 629 flops
+of chain 2, so the chains, their lengths and their order are B0's, and a B0
 test program shifts B1 unchanged. In capture the flop takes its functional value, so
 patterns that expect B0's spare flop to capture its tie (1) see the bit's
 next value in B1 instead; the chain's flush and shift are unchanged.
@@ -345,7 +344,7 @@ Pins
 ----
 
 The table gives the pin centres from the die's lower-left corner, as the final
-DEF of run ``c0-2`` places them. Buses run from bit 0 upwards, west to east on
+DEF of run ``c0-4`` places them. Buses run from bit 0 upwards, west to east on
 the north and south edges and south to north on the west and east edges. Every
 pin is a 0.20 x 0.72 um rectangle at the die edge, as in A0.
 
@@ -440,7 +439,7 @@ base-layer XOR, since every layer is C0's own.
        sides and pin order
      - The same, since B1 has A0's footprint
    * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same pins and the same 1,334 figures, with tables of the same
+     - The same pins and the same 1,333 figures, with tables of the same
        size and C0's own values (below)
      - As against A1
    * - ``func.sdc``
@@ -457,11 +456,11 @@ base-layer XOR, since every layer is C0's own.
      - C0's own order and lengths
 
 The port timing of C0's views was compared with that of A1's and B1's, each
-figure at the entry for the smallest slew and load of its table. There are 730
+figure at the entry for the smallest slew and load of its table. There are 729
 delay and constraint figures at each corner. C0's views were written by
-``make handoff-views`` from the final DEF of run ``c0-2`` (sha256 f2390290),
-and A1's and B1's from the layouts of release 1.2. The table gives the size of
-each change, whichever way it goes.
+``make handoff-views`` from the final DEF of run ``c0-4`` (sha256 7eca3764),
+and A1's and B1's from those of runs ``eco-4`` and ``b1-5``. The table gives
+the size of each change, whichever way it goes.
 
 .. list-table::
    :header-rows: 1
@@ -471,17 +470,17 @@ each change, whichever way it goes.
      - 90th percentile, against A1 and B1
      - Largest, against A1 and B1
    * - slow
-     - 0.089 and 0.129 ns
-     - 0.194 and 0.276 ns
-     - 0.732 and 0.989 ns
+     - 0.064 and 0.149 ns
+     - 0.205 and 0.262 ns
+     - 0.467 and 2.078 ns
    * - typical
-     - 0.049 and 0.092 ns
-     - 0.115 and 0.170 ns
-     - 0.431 and 0.610 ns
+     - 0.038 and 0.103 ns
+     - 0.121 and 0.160 ns
+     - 0.296 and 1.282 ns
    * - fast
-     - 0.028 and 0.069 ns
-     - 0.074 and 0.124 ns
-     - 0.267 and 0.402 ns
+     - 0.024 and 0.079 ns
+     - 0.079 and 0.118 ns
+     - 0.185 and 0.823 ns
 
 Some figures at the slow corner, rising edges except where noted:
 
@@ -493,51 +492,49 @@ Some figures at the slow corner, rising edges except where noted:
      - A1
      - B1
    * - ``mask_data[0]`` clock-to-output
-     - 1.718
-     - 1.839
-     - 1.903
+     - 1.816
+     - 1.714
+     - 1.990
    * - ``dac_sample[0]`` clock-to-output
-     - 1.915
-     - 1.894
-     - 1.910
+     - 1.902
+     - 1.784
+     - 2.026
    * - ``ahb_hrdata[0]`` clock-to-output
-     - 1.227
-     - 1.132
-     - 1.157
+     - 1.140
+     - 1.137
+     - 1.261
    * - ``line_data[0]`` setup
-     - -0.309
-     - -0.383
-     - -0.507
+     - -0.310
+     - -0.318
+     - -0.523
    * - ``mask_ready`` setup (falling input)
-     - 1.351
-     - 1.154
-     - 0.703
+     - 1.281
+     - 1.434
+     - 0.751
    * - ``ahb_hresetn`` setup
-     - 1.249
-     - 0.948
-     - 1.783
+     - 1.286
+     - 0.919
+     - 3.364
    * - ``core_clk`` insertion delay, latest
-     - 1.176
-     - 1.306
-     - 1.595
+     - 1.266
+     - 1.158
+     - 1.781
    * - ``scan_out[0]`` clock-to-output
-     - 1.661
-     - 2.393
-     - 2.642
+     - 2.114
+     - 1.954
+     - 2.529
 
-``scan_out[0]`` moves most, 0.73 ns earlier than A1's at slow, because the
-last flop of chain 0 lies about 490 um nearer its pin in C0 than in A1 and 460
-um nearer than in B1. It is the largest change at every corner except against
-B1 at slow, where ``scan_out[1]`` is 0.99 ns earlier and ``scan_out[0]`` 0.98
-ns. About 0.42 ns of each comes from C0's clock insertion delay, which is that
-much shorter than B1's. Against A1 the setup of a few ``ahb_haddr`` bits (up
-to 0.41 ns) comes next, then ``dac_sample[1]`` (0.33 ns later), the setup of
-``mask_ready`` (0.32 ns larger) and the setup and hold of ``ahb_hresetn`` and
-of a few ``ahb_hwdata`` bits (up to 0.31 ns). Against B1 the setup of
-``mask_ready`` (0.75 ns larger) and ``line_valid`` (0.70 ns larger) and the
-other ``scan_out`` bits (up to 0.65 ns earlier) come next. The input pin
-capacitances differ by 1.4 to 2.0 fF at the median, and by up to 22 fF
-(``mask_ready``) against A1 and 50 fF (``line_last``) against B1. A chip timed
+At slow the largest change against A1 is the setup of ``line_valid``
+(falling input), 0.47 ns smaller, and against B1 the setup of
+``ahb_hresetn``, 2.078 ns smaller. Against A1 the setup of a few ``ahb_haddr``
+bits (up to 0.46 ns larger), the setup and hold of ``ahb_hwdata[24]`` (up to
+0.44 ns) and a few ``dac_sample`` bits (up to 0.42 ns later) come next.
+Against B1 the setup of ``mask_ready`` (up to 0.63 ns larger) and the
+``scan_out`` bits (up to 0.60 ns earlier, most of it from C0's clock
+insertion delay, 0.52 ns shorter than B1's) come next. ``scan_out[0]`` is
+0.16 ns later than A1's. The input pin capacitances differ by 1.6 to 1.7 fF
+at the median, and by up to 31.5 fF against A1 and 65.0 fF against B1
+(``core_clk`` in both). A chip timed
 with A1's or B1's views must be timed again with C0's.
 
 Test and supplies
@@ -545,7 +542,7 @@ Test and supplies
 
 C0 keeps the eight chains with their ports, clocks and shift rate, stitched
 along its own placement, so the tester must take the order from C0's
-``scan_chains.txt``. The 4,500 flops are 4,399 registers and 101 spare flops.
+``scan_chains.txt``. The 4,500 flops are 4,402 registers and 98 spare flops.
 The SRAM test pins are tied as in A0, 1,218 BIST pins low and 10 ``A_DLY``
 pins high, and C0 shares each tie cell between nearby pins as B0 does (342
 tie cells).
@@ -573,20 +570,20 @@ tie cells).
      - ``ahb_hclk``
    * - Flops
      - 628
+     - 627
      - 629
-     - 629
+     - 628
      - 627
      - 627
-     - 627
-     - 622
-     - 111
+     - 625
+     - 109
 
 The supply scheme is A0's. ``VDD`` and ``VSS`` are TopMetal1 straps at A0's
 pitch of 75.6 um, 23 full-height ``VDD`` straps and 24 ``VSS`` straps across
 the narrower core where A0 has 26 of each, with Metal5 straps over the SRAM
 strips and Metal1 rails below. TopMetal2 stays free for the chip grid. C0's
-own sign-off run on the layout of run ``c0-2`` gives a worst static drop of
-0.06% on ``VDD`` and 0.05% on ``VSS``.
+own sign-off run on the layout of run ``c0-4`` gives a worst static drop of
+0.05% on ``VDD`` and 0.05% on ``VSS``.
 
 D0, the low-power grade
 =======================
@@ -609,9 +606,9 @@ D0's views
 read-back check holds D0's abstract to C0's: the same outline, pins, pin
 shapes and order, obstructions aside. The chip floorplan therefore needs no
 change for D0; its timing does. The port timing of D0's views against C0's,
-each figure at the entry for the smallest slew and load of its table, 730
-delay and constraint figures at each corner, D0's from run ``d0-4`` and
-C0's from run ``c0-2``:
+each figure at the entry for the smallest slew and load of its table, 729
+delay and constraint figures at each corner, D0's from run ``d0-6`` and
+C0's from run ``c0-4``:
 
 .. list-table::
    :header-rows: 1
@@ -621,17 +618,17 @@ C0's from run ``c0-2``:
      - 90th percentile
      - Largest
    * - slow
-     - 0.139 ns
-     - 0.285 ns
-     - 0.580 ns
+     - 0.200 ns
+     - 0.383 ns
+     - 0.626 ns
    * - typical
-     - 0.081 ns
-     - 0.165 ns
-     - 0.348 ns
+     - 0.128 ns
+     - 0.218 ns
+     - 0.388 ns
    * - fast
-     - 0.047 ns
-     - 0.100 ns
-     - 0.216 ns
+     - 0.079 ns
+     - 0.128 ns
+     - 0.263 ns
 
 .. list-table::
    :header-rows: 1
@@ -640,37 +637,39 @@ C0's from run ``c0-2``:
      - D0
      - C0
    * - ``mask_data[0]`` clock-to-output
-     - 1.858
-     - 1.718
+     - 2.120
+     - 1.816
    * - ``dac_sample[0]`` clock-to-output
-     - 2.379
-     - 1.915
+     - 2.228
+     - 1.902
    * - ``ahb_hrdata[0]`` clock-to-output
-     - 1.157
-     - 1.227
+     - 1.155
+     - 1.140
    * - ``line_data[0]`` setup
-     - -0.511
-     - -0.309
+     - -0.641
+     - -0.310
    * - ``mask_ready`` setup (falling input)
-     - 0.912
-     - 1.351
+     - 1.039
+     - 1.281
    * - ``scan_out[0]`` clock-to-output
-     - 2.241
-     - 1.661
+     - 2.304
+     - 2.114
 
-The DAC outputs move most, about 0.55 ns later at the slow corner, because
+The setup of ``core_rst_n`` moves most, 0.626 ns smaller at the slow corner.
+The DAC outputs are up to 0.62 ns later (``dac_sample[0]`` 0.33 ns), because
 ``dac_code`` now sits behind the channel's output gate on a branch of its
-own from the die centre, and ``scan_out[0]`` 0.58 ns later, whose last flop
-stands elsewhere. Both stay within the block's output budgets, which
-sign-off checks. A chip timed with C0's views must be timed again with D0's.
+own from the die centre, and ``scan_out[0]`` is 0.19 ns later, whose last
+flop stands elsewhere. The outputs stay within the block's output budgets,
+which sign-off checks. A chip timed with C0's views must be timed again
+with D0's.
 
 Power, test and supplies
 ------------------------
 
-D0 draws 8.02 mW on the testbench's workload at the typical corner (C0
-12.13 mW), 9.655 mW printing at full load and 1.266 mW idle (C0 15.124 and
-1.591 mW), from the sign-off run and the idle-power check on ``d0-4``. Its
-eight chains keep the ports, clocks and shift rate, with 4,500 flops in
+D0 draws 8.09 mW on the testbench's workload at the typical corner (C0
+12.41 mW), 9.697 mW printing at full load and 1.282 mW idle (C0 15.439 and
+1.404 mW), from the sign-off run and the idle-power check on ``d0-6``. Its
+eight chains keep the ports, clocks and shift rate, with 4,501 flops in
 D0's own order (``scan_chains.txt``); ``scan_en`` opens the 23 new gates as
 it opens the others. The SRAM test pins are tied as in C0 and the supply
 grid is C0's.
@@ -699,8 +698,8 @@ E0's views
 read-back check holds E0's abstract to D0's ports, pin edges and pin order
 (the outline and pin places differ by design). The port timing of E0's views
 against D0's, each figure at the entry for the smallest slew and load of
-its table, 730 delay and constraint figures at each corner, E0's from run
-``e0-5`` and D0's from run ``d0-4``:
+its table, 729 delay and constraint figures at each corner, E0's from run
+``e0-7`` and D0's from run ``d0-6``:
 
 .. list-table::
    :header-rows: 1
@@ -710,17 +709,17 @@ its table, 730 delay and constraint figures at each corner, E0's from run
      - 90th percentile
      - Largest
    * - slow
-     - 0.196 ns
-     - 0.324 ns
-     - 1.039 ns
+     - 0.067 ns
+     - 0.268 ns
+     - 0.741 ns
    * - typical
-     - 0.141 ns
-     - 0.223 ns
-     - 0.706 ns
+     - 0.044 ns
+     - 0.175 ns
+     - 0.472 ns
    * - fast
-     - 0.104 ns
-     - 0.169 ns
-     - 0.496 ns
+     - 0.040 ns
+     - 0.124 ns
+     - 0.324 ns
 
 .. list-table::
    :header-rows: 1
@@ -729,36 +728,38 @@ its table, 730 delay and constraint figures at each corner, E0's from run
      - E0
      - D0
    * - ``mask_data[0]`` clock-to-output
-     - 2.223
-     - 1.858
+     - 2.100
+     - 2.120
    * - ``dac_sample[0]`` clock-to-output
-     - 2.159
-     - 2.379
+     - 2.112
+     - 2.228
    * - ``ahb_hrdata[0]`` clock-to-output
-     - 1.314
-     - 1.157
+     - 1.242
+     - 1.155
    * - ``line_data[0]`` setup, hold
-     - -0.764, 0.955
-     - -0.511, 0.661
+     - -0.644, 0.854
+     - -0.641, 0.800
    * - ``mask_ready`` setup (falling input)
-     - 1.020
-     - 0.912
+     - 0.967
+     - 1.039
    * - ``scan_out[0]`` clock-to-output
-     - 2.504
-     - 2.241
+     - 2.427
+     - 2.304
 
 The core clock's tree is deeper on the larger die (insertion at the slow
-corner up to 2.590 ns, D0's up to 1.520 ns), so clock-to-output and input
-hold grow with it; every port stays within the block's budgets, which sign-off
-checks. A chip must be timed with E0's own views.
+corner up to 2.438 ns, D0's up to 1.679 ns). Input hold and the ``ahb_hclk``
+outputs grow, while most ``core_clk`` outputs (``mask_data[0]`` and
+``dac_sample[0]`` among them) are a little earlier. Every port stays within
+the block's budgets, which sign-off checks. A chip must be timed with E0's
+own views.
 
 Power, test and supplies
 ------------------------
 
-E0 draws 10.00 mW on the testbench's workload at the typical corner (D0
-8.02 mW), 12.082 mW printing at full load and 1.628 mW idle, from the
-sign-off run and the idle-power check on ``e0-5``. Its eight chains keep
-the ports, clocks and shift rate, with 4,570 flops in E0's own order
+E0 draws 9.96 mW on the testbench's workload at the typical corner (D0
+8.09 mW), 12.081 mW printing at full load and 1.356 mW idle, from the
+sign-off run and the idle-power check on ``e0-7``. Its eight chains keep
+the ports, clocks and shift rate, with 4,575 flops in E0's own order
 (``scan_chains.txt``). The grid is D0's scheme over the larger core:
 TopMetal1 straps at 75.6 um (29 VDD and 28 VSS pin shapes), Metal5 over the
 memories; the static drop at sign-off is 0.05%. The memories' test pins are
@@ -796,17 +797,17 @@ its views into ``build/handoff/e1/`` and holds them to E0's:
      - E0's outline, 267 signal pins and pin order; the obstructions follow
        E1's metal
    * - ``ginseng_hdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - The same pins and the same 1,334 figures as E0's, with E1's own
-       values; the largest change is 0.020 ns at slow (``dac_sample[3]``'s
-       clock-to-output, 0.012 ns at typical, 0.007 ns at fast)
+     - The same pins and the same 1,333 figures as E0's, with E1's own
+       values; the largest change is 0.015 ns at slow (``dac_clk``'s
+       clock-to-output, 0.009 ns at typical, 0.005 ns at fast)
    * - ``func.sdc``, ``shift.sdc``
      - E0's
    * - ``ginseng_hdc.gds``, ``ginseng_hdc.v``, ``_slow.spef``, ``_fast.spef``
      - E1's own
    * - ``scan_chains.txt``
-     - E0's chains and order: the four CLAMPED flops (``spare_131_flop``,
-       ``spare_219_flop``, ``spare_206_flop``, ``spare_158_flop``) keep their
-       places in chains 2, 3, 3 and 1, and no flop joins or leaves a chain
+     - E0's chains and order: the four CLAMPED flops (``spare_135_flop``,
+       ``spare_105_flop``, ``spare_143_flop``, ``spare_141_flop``) keep their
+       places in chains 2, 2, 1 and 1, and no flop joins or leaves a chain
 
 A chip timed with E0's views is within 0.02 ns of E1 at every port, but
 must be timed again with E1's views. The CLAMPED flops stood on the ungated
@@ -896,9 +897,8 @@ directly. ``scan_en`` and ``test_mode`` must be low in functional use.
 Chain 7 holds the ``ahb_hclk`` flops, the others the ``core_clk`` flops. No
 chain inverts between ``scan_in`` and ``scan_out``. The chains of A1 are those
 of A0, flop for flop, including the two spare flops that SEGMENT_SHORT uses.
-The table comes from the final layouts of run ``route-4`` (A0) and of ``make
-a1`` at commit 3f645d8 (A1). Both revisions as rebuilt with A0's decap cells
-at commit 0ccec6c give the same order:
+The table comes from the final layouts of runs ``route-7`` (A0) and ``eco-4``
+(A1), which give the same order:
 
 .. list-table::
    :header-rows: 1
@@ -911,46 +911,46 @@ at commit 0ccec6c give the same order:
      - Last (at ``scan_out``)
    * - 0
      - ``core_clk``
-     - 626
-     - ``u_nozzle_select.bank_read_data1[4]$_DFF_P_``
-     - ``u_nozzle_select.line_read_data0[4]$_DFF_P_``
+     - 629
+     - ``u_nozzle_select.bank_read_data1[6]$_DFF_P_``
+     - ``u_nozzle_select.bank_read_data1[18]$_DFF_P_``
    * - 1
      - ``core_clk``
-     - 628
-     - ``u_nozzle_select.line_read_data1[1]$_DFF_P_``
-     - ``u_reg_crossing.u_request_sync.q$_DFF_PP0_``
+     - 629
+     - ``u_nozzle_select.line_read_data0[8]$_DFF_P_``
+     - ``u_reg_crossing.core_live[1]$_DFF_PP0_``
    * - 2
      - ``core_clk``
-     - 628
+     - 627
      - ``u_reg_crossing.acknowledge$_DFFE_PP0P_``
-     - ``u_reg_crossing.response[9]$_DFFE_PP_``
+     - ``u_reg_crossing.reg_wdata[25]$_DFFE_PP_``
    * - 3
      - ``core_clk``
-     - 626
-     - ``u_reg_crossing.response[24]$_DFFE_PP_``
-     - ``u_reg_crossing.response[27]$_DFFE_PP_``
+     - 627
+     - ``u_reg_crossing.reg_wdata[24]$_DFFE_PP_``
+     - ``u_reg_crossing.response[23]$_DFFE_PP_``
    * - 4
      - ``core_clk``
-     - 626
+     - 630
      - ``spare_0_flop``
      - ``u_mask_streamer.read_data1[19]$_DFF_P_``
    * - 5
      - ``core_clk``
-     - 626
-     - ``u_mask_transposer.collection[307]$_DFFE_PP_``
-     - ``u_mask_streamer.read_data1[37]$_DFF_P_``
+     - 627
+     - ``u_mask_streamer.read_data1[20]$_DFF_P_``
+     - ``u_mask_streamer.read_data1[38]$_DFF_P_``
    * - 6
      - ``core_clk``
-     - 624
+     - 622
      - ``u_mask_streamer.read_data1[39]$_DFF_P_``
-     - ``u_mask_streamer.read_data1[52]$_DFF_P_``
+     - ``u_mask_streamer.read_data1[51]$_DFF_P_``
    * - 7
      - ``ahb_hclk``
-     - 111
-     - ``u_reg_crossing.u_core_up_sync.meta$_DFF_PN0_``
-     - ``u_reg_crossing.held_wdata[31]$_DFFE_PP_``
+     - 109
+     - ``u_ahb_reset_sync.meta$_DFF_PN0_``
+     - ``u_ahb_slave.ahb_hrdata[18]$_DFFE_PN0P_``
 
-The 4,495 flops are the 4,396 registers of the design and 99 spare flops. The
+The 4,500 flops are the 4,399 registers of the design and 101 spare flops. The
 full order is ``scan_chains.txt`` in each revision's hand-off folder. It is
 generated by ``flow/scan_order.tcl``, which traces each chain through the
 final DEF from ``scan_in`` to ``scan_out``, across port buffers, hold delays

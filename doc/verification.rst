@@ -13,8 +13,9 @@ response. A watchdog ends a run that hangs.
 Runs
 ====
 
-Each run is one plusargs entry of ``design.json``; all eleven take about 12 s
-in Verilator.
+Each run is one plusargs entry of ``design.json``; all twelve take about 7 s
+in Verilator. The other levels' benches chain the trim run after their last
+run (``+then_trim``), since the sign-off takes at most twelve.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,9 @@ in Verilator.
    * - ``access_reset``
      - An 80 ns core reset in each cycle of a sample write, a register write
        and a register read, each followed by an access in the next cycle,
-       from a random start state
+       from a random start state; ERROR unless the reset began within the
+       access's final cycle or the two before it, which the core status
+       takes to reach the slave
    * - ``restart``
      - Start from a random power-up, stop in mid-sheet, a new sheet from the
        newest state bank, START and STOP in one write
@@ -56,20 +59,34 @@ in Verilator.
    * - ``registers``
      - Reset values, read-only and unused bits, unmapped addresses, other
        sizes, W1C bits, 60 pipelined transfers
+   * - ``trim``
+     - All four channels printing while each takes 32 TRIM writes, every move
+       between two trims in each of the eight half-cycles of a DAC period, so
+       that the core takes a write on each of the four edges of a DAC period
+       and every pipeline stage meets one. Codes are drawn so that the old
+       trim, the new one and both mixtures give four different codes; each
+       played code must come from the old or the new trim, and never the old
+       after the new. One pair per channel clips, above 4,095 or below 0,
+       and on E1 STATUS[15:12] is read each round. On the RTL before the
+       mend the run failed with 97 mixed samples on A0 and 96 on E1, where
+       three CLAMPED bits were set by a trim that was never written
 
 Coverage and mutants
 ====================
 
-The runs reach 100% of the RTL's lines and 98.8% of its branches (run
-``route-4``). The four branches not reached are a SELECT_MAX write in the same
+The runs reach 100% of the RTL's lines and 98.9% of its branches (run
+``route-7``). The four branches not reached are a SELECT_MAX write in the same
 cycle as a selection ends (``core_regs``), the hold branches of the drop table
 and of the line input's input registers, which their clock gates never clock
 without a load, and the reset synchronizer's ``test_mode`` bypass.
 
-Of the mutants that the sign-off check draws, 29 of 30 and 19 of 20 in
-control logic are caught (run ``route-4``). Two more were proved to change no
-output and replaced: the sequence gate's enable stuck at 1, and an address bit
-of a TRIM write decode. Two survive, and no legal input shows them:
+Of the mutants that the sign-off check draws, 29 of 30 and 20 of 20 in
+control logic are caught (run ``route-7``). One more was proved to change no
+output and replaced: the sequence gate's enable stuck at 1. ``rest_level``
+without reset was set aside by sign-off's rule and redrawn. It acts only when
+a DAC output loads, and after a reset the divider stays stopped until the
+clearing strobe, whose edge sets it. One survives, and no legal input shows
+it:
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +100,6 @@ of a TRIM write decode. Two survive, and no legal input shows them:
        the bus holds no new transfer. The one visible case is an AHB reset
        cutting a write as the core picks it up, where the specification
        allows the write to land or not.
-   * - ``rest_level`` without reset
-     - It acts only when a DAC output loads. After a reset the divider stays
-       stopped until the clearing strobe, and that edge sets it.
 
 A1
 ==
@@ -181,6 +195,28 @@ fail, as the last column says.
      - ``topmetal2``
      - No TopMetal2 shape in the GDS, so TM2.bR has nothing to hold
      - a copy of the GDS with one TopMetal2 box added
+   * - ``tb/reset_cut_ahb_tb.sv``
+     - ``reset-cut``, and on each level's sources in its own checks
+     - The slave, the crossing and the reset synchronizers as the top wires
+       them, 0.3 ns on ``link_ready``, ``core_down``, ``host_done`` and
+       ``host_error`` into the slave and unequal delays on the reset paths;
+       ``core_rst_n`` falls from 2 ns before to 1 ns after an ``ahb_hclk``
+       edge in 10 ps steps at four core clock phases (1,204 times) while a
+       STATUS read waits. The read must end with the two-cycle ERROR within
+       16 cycles of its address phase, and a new read must then complete
+     - the RTL before the mend: 116 times failed, at 340 to 60 ps before the
+       edge, with ``ahb_hreadyout`` still low 4 us after the reset
+   * - ``tb/reset_cut_sample_tb.sv``, ``tb/reset_cut_sram.sv``
+     - ``reset-cut``, as above
+     - The whole top with memory stand-ins that delay each pin by its own
+       amount (0.15 to 0.85 ns) and treat a pin that moves inside a 0.2 ns
+       setup and 0.1 ns hold window as corrupting every word it named; the
+       reset swept from 3 ns before to 2 ns after the edge that takes a
+       SAMPLES write, idle and while printing (1,002 times). Every other
+       word keeps its contents, the cut word is old or new, and no write
+       lands after the first core edge with the synchronized reset low
+     - the RTL before the mend: 72 times failed, with other words of the
+       channel overwritten (the macro saw addresses partly cleared)
 
    * - ``checks/scan_chains.tcl``, ``tb/scan_shift_tb.sv``
      - ``scan-shift``
@@ -237,6 +273,31 @@ fail, as the last column says.
        report, a stale idle-power log; a moved pin shape, a removed setup
        arc, two swapped flops in the order file, swapped SRAM ties
 
+On the final layouts of A0 and A1 the clock-insertion check fails:
+``spare_58_flop`` is behind a clock gate while an ungated register
+(``u_core_regs.select_max[13]``) lies 79.5 um from it.
+
+Weaknesses of the trim run and the reset benches, none failing a check:
+
+* The core edge at which a TRIM write lands cannot be seen at the ports. The
+  trim run's coverage of the four edges and five stages rests on where it
+  places each address phase and on the crossing's fixed delay in a
+  zero-delay simulation, and a sample read up to two edges after the access
+  ends may play either trim, so a mend that took effect late inside that
+  window would pass. CLAMPED is judged only at STATUS reads, and no
+  ``mask_ready`` stall or sample write runs beside the TRIM writes.
+* The reset benches run the RTL with delays chosen by hand, not from the
+  layout, and no flop goes metastable. The second way into the bus hang
+  that the fault's analysis names (``pending`` and ``sent`` cleared while
+  ``ahb_hresp`` misses the error) needs flops of one register set to see
+  the reset on different edges, which they do not show. The memory window
+  (0.2 ns setup, 0.1 ns hold) is assumed, not read from the macro's views.
+* A write whose pins are up when the reset begins still lands, whole, at
+  the next core edge, up to one cycle after ``core_rst_n`` fell; the
+  sample bench allows exactly that. Writes to the state banks and the line
+  and mask buffers that the reset cuts are counted, not judged, since the
+  interface lets them leave a corrupt word.
+
 B0's own checks add these (figures in the run records):
 
 .. list-table::
@@ -290,13 +351,13 @@ B0 with ``REV=b0``.
 
 Weaknesses of B0 that no check fails on:
 
-* 111 of B0's 113 spare flops are on gated branches, because each takes its
+* 110 of B0's 113 spare flops are on gated branches, because each takes its
   nearest leaf. A metal change that needs a register in every state moves the
   flop's clock pin to the ungated branch, whose leaves lie in the top strip,
   the centre column and the pin channel.
 * Where every nearer leaf already drives eight registers, mostly in the DAC
-  channel, a spare flop takes a leaf farther off: in run ``b0-6`` eleven
-  spare flops stand more than 80 um from their leaf (the farthest 304 um).
+  channel, a spare flop takes a leaf farther off: in run ``b0-10`` the
+  farthest stands 148.6 um from its leaf.
   The spare-leaf check passes them, since no leaf with room is nearer.
 * The ECO steps of A1 told a free spare gate by its cluster's single low tie
   net; B0's clusters have three tie nets. The test now takes all three (B1).
@@ -424,13 +485,14 @@ Weaknesses of B1 that no check fails on:
 * The bench's ``print_sheet`` (A0's) stops the line source when its stop task
   is called, so in ``boundaries``, ``lines`` and ``registers`` most lines
   after the second are selected blank; B1's sheets wait for their lines.
-* After B1 only 22 full clusters keep their and4, or2 and nor2b together, and
-  the farthest cell of the lanes and the drop table is 263.1 um from one
-  (``make b1-free-reach``); the free spares alone still reach every cell
-  within 77.3 um.
-* B1's worst setup path (+0.196 ns) and the lanes' new paths run through
-  spare gates up to 241 um from the nets they join; the margin at 165 MHz
-  is smaller than B0's (+0.395 ns).
+* On an earlier layout, ``make b1-free-reach`` found only 22 full clusters
+  that kept their and4, or2 and nor2b together after B1, the farthest cell of
+  the lanes and the drop table 263.1 um from one, and every cell within
+  77.3 um of the free spares alone. It was not run on ``b1-5``.
+* B1's worst setup path (+0.010 ns) and the lanes' new paths run through
+  spare gates, and B1's changes take gates with pins up to 631 um from their
+  nets (``spare_21_inv``); the margin at 165 MHz is smaller than B0's
+  (+0.143 ns).
 
 The SDC sets no clock-path slew limit, so no clock-slew check of the project's
 own is needed; the sign-off command holds clock-pin slew at the typical corner.
@@ -440,12 +502,11 @@ C0
 
 C0's RTL and bench are B1's, unchanged: the twelve runs of B1's bench, the
 mutant draw and coverage run in C0's sign-off with the core clock at
-7.272 ns (run ``c0-2``). All twelve runs pass, with 213 selection cycles for
-eight lanes. The draw caught 29 of 30 and 19 of 20 in control logic; the
-survivors are A0's two, ``host_start`` stuck at 1 and ``rest_level``
-without reset, whose reasons stand in the table above. B1's draw had proved
-the second equivalent and C0's did not decide it, which is why its control
-figure is 95% where B1's is 100%. Coverage is 100% of lines and 98.9% of
+7.272 ns (run ``c0-4``). All twelve runs pass, with 213 selection cycles for
+eight lanes. The draw caught 29 of 30 and 20 of 20 in control logic. The
+one survivor is A0's ``host_start`` stuck at 1, whose reason stands in the
+table above, and ``rest_level`` without reset was proved equivalent, as in
+B1's draw. Coverage is 100% of lines and 98.9% of
 branches, with the four branches that B1's run left uncovered.
 
 Both netlists of C0 are proved equal to B1's RTL: the synthesized one
@@ -459,7 +520,7 @@ between 63% and 64%, 1.4:1 to 1.6:1, die at most 2,150,000 um2), clock
 insertion with the ungated spare flop of the core registers and of each
 lane, TopMetal2, idle power with C0's own activity, the shift of every
 chain, the spare-leaf check and the free-spare test on C0's routed
-database (all 631 spare cells read free). The ungated-flop condition failed
+database (all 610 spare cells read free). The ungated-flop condition failed
 on each of two bad inputs (a layout copy with the core registers' flop moved
 to a gated leaf, and one with the drop table's registers named into the
 core registers), and it failed lane 4 on the final layout while it still
@@ -469,27 +530,27 @@ kept in the repository.
 
 Known weaknesses of C0's checks:
 
-* The lanes' ungated flops stand 11 to 69 um from their registers' centre,
+* The lanes' ungated flops stand 6.0 to 61.1 um from their registers' centre,
   and a lane's registers lie in two groups, so the centre is a weak proxy
   for what a metal change in a lane would need.
-* Nine spare flops lie more than 80 um from their clock leaf (the farthest
-  219.5 um); no check limits that distance.
+* The spare flops on gated branches stand up to 87.0 um from their clock
+  leaf; no check limits that distance.
 
 D0
 ==
 
 D0's RTL is B1's with ``eco/d0_power.patch``, and its bench is B1's,
-unchanged. In D0's sign-off (run ``d0-4``, core clock at 7.272 ns) all
+unchanged. In D0's sign-off (run ``d0-6``, core clock at 7.272 ns) all
 twelve runs pass on the RTL, and all of them on the synthesized and final
 netlists from three random starts and from all ones (gatesim, 24 items),
-with 213 selection cycles for eight lanes. The draw caught 29 of 30 (27
-failed runs, 2 hangs) and 20 of 20 in control logic (18 and 2). The one
+with 213 selection cycles for eight lanes. The draw caught 29 of 30 (29
+failed runs, 0 hangs) and 20 of 20 in control logic (20 and 0). The one
 survivor is A0's ``host_start`` stuck at 1, whose reason stands in the
-table above; ``rest_level`` without reset, which C0's draw left undecided,
-was proved equivalent here. One control mutant, an entry register's own
+table above, and ``rest_level`` without reset was proved equivalent, as in
+C0's draw. One control mutant, an entry register's own
 enable stuck at 1 inside its gated branch, was set aside by sign-off's
 rule, since the gate in front of it already opens on exactly that
-condition. Coverage is 100% of lines and 97.4% of branches (343 of 352), with
+condition. Coverage is 100% of lines and 97.5% of branches (351 of 360), with
 C0's four uncovered branches and five new ones. The new ones are
 the ``else`` arms of the enables that the gated registers keep (the
 channels' product, scale, offset and output stages and the streamer's
@@ -514,14 +575,17 @@ The proofs:
 ``make own-checks REV=d0`` runs A0's own checks on D0 with C0's outline
 targets: the four-state reset check, the floorplan check (which now also
 follows ``scan_en`` to every clock gate's test enable, 43 of 43, and failed
-a copy with one gate's test enable on a tie), clock insertion (1.520 ns)
+a copy with one gate's test enable on a tie), clock insertion (1.679 ns)
 with the ungated spare flop of the core registers and of each lane, TopMetal2,
-idle power with D0's own activity (13.11%), the shift of all eight chains
+idle power with D0's own activity (13.23%), the shift of all eight chains
 through the new branches, the spare-leaf check and the free-spare test on
 D0's routed database. The ungated-flop rule now also measures a lane from
 the nearest point outside the memory keep-outs when the centre of its
 registers falls under a line buffer; it failed lane 4 of D0's layout before
 that, and it fails a copy of the layout with two lanes' flops renamed away.
+On D0's final layout the clock-insertion check fails on two lanes: no free
+ungated flop lies within 80 um of lane 3, whose nearest, ``spare_90_flop``,
+is lane 1's, and lane 4's ``spare_92_flop`` stands 82.9 um away.
 
 CI (``.ci/run``, ``make ci``) now also synthesizes D0, proves its netlist
 against D0's RTL and B1's, places it with the floorplan check and runs
@@ -533,8 +597,8 @@ Known weaknesses of D0's checks:
 
 * Capture through the new branches is not simulated; the shift of every
   chain and sign-off's shift-mode timing are.
-* At placement every cell is within 76.4 um of a spare gate or flop but up
-  to 89.5 um of a spare flop (C0 89.6 um); the floorplan check holds the
+* At placement every cell is within 76.8 um of a spare gate or flop but up
+  to 94.3 um of a spare flop (C0 94.2 um); the floorplan check holds the
   first and only reports the second.
 * 19 spare flops hang on leaves behind D0's new gates, which open one edge
   in four or less.
@@ -556,20 +620,15 @@ hold no head size and are unchanged. A copy of E0's bench that kept D0's end
 window failed the boundaries test (219 errors) and the A1 test (6), and
 E0's bench fails on D0's RTL.
 
-In E0's sign-off (run ``e0-5``, core clock at 7.272 ns) all twelve runs
+In E0's sign-off (run ``e0-7``, core clock at 7.272 ns) all twelve runs
 pass on the RTL, and on the synthesized and final netlists from three random
 starts and from all ones (gatesim, 24 items), with 413 selection cycles
-for eight lanes (``bench_select_cycles``). The runs take 51 to 61 s
-together in sign-off's build, over its advice of 40 s, since every line is
-twice as long. The draw caught 29 of 30 (27 failed runs, 2 hangs) and 18 of
-20 in control logic (16 and 2). The survivors:
+for eight lanes (``bench_select_cycles``). The runs take 3.9 s
+together in sign-off's build. The draw caught 29 of 30 (29 failed runs, 0
+hangs) and 19 of 20 in control logic (19 and 0), and ``rest_level`` without
+reset was set aside by sign-off's rule, as in A0's draw. The survivors:
 
 * ``host_start`` stuck at 1 (all), A0's, whose reason stands above.
-* ``u_fire_sequencer.rest_level`` without its reset (control), A0's
-  second, which C0's draw also left standing and B1's and D0's proved
-  equivalent; its reason stands in the table above (it acts only when a DAC
-  output loads, and after a reset the divider stays stopped until the
-  clearing strobe, whose edge sets it).
 * In ``sram_512x16``, ``write`` stuck at 0 in the read enable of line
   buffer 1 (control), which makes the macro read on its write cycles too.
   The line input writes only a free buffer, and selection reads only a full
@@ -577,7 +636,7 @@ twice as long. The draw caught 29 of 30 (27 failed runs, 2 hangs) and 18 of
   written; its read register is loaded but never used until selection
   reads the buffer again. No test at the ports can tell the two apart.
 
-Coverage is 100% of lines (852 of 852) and 97.4% of branches (343 of 352),
+Coverage is 100% of lines (860 of 860) and 97.5% of branches (351 of 360),
 the same nine uncovered branches as D0's: C0's four and the five ``else``
 arms of the enables that D0's gated registers keep.
 
@@ -593,14 +652,14 @@ The proofs:
 
 ``make own-checks REV=e0`` runs A0's own checks on E0 with A0's outline
 targets: the four-state reset check, the floorplan check (start utilization
-51.9%, 1.497:1, and the three spare reaches 75.9, 77.7 and 77.1 um, each
+51.9%, 1.497:1, and the three spare reaches 76.1, 77.5 and 77.6 um, each
 held to 80 um; a copy of a stand-in layout with one cluster's flop taken
-out failed the flop reach at 110.3 um), clock insertion (2.590 ns),
-TopMetal2, idle power with E0's own activity (13.47%), the shift of all
+out failed the flop reach at 110.3 um), clock insertion (2.438 ns),
+TopMetal2, idle power with E0's own activity (11.23%), the shift of all
 eight chains through D0's gates, the spare-leaf check with the 512-word
 memories' read-register leaves closed to spares (a copy of the final DEF
 with a spare flop moved onto such a leaf failed it), the free-spare test
-of E0's routed database (936 spare cells free), and B0's clock-plan check on
+of E0's routed database (946 spare cells free), and B0's clock-plan check on
 the six 512-word memories, holding each read register 0.6 to 0.85 ns over
 its branch (with the band at 0.6 to 0.8 ns it failed 136 of ``e0-5``'s
 registers, at up to 0.84 ns). On A0 to D0 the floorplan check now also
@@ -618,14 +677,10 @@ idle machine in 1,273 s (21.2 minutes), a little over the 20-minute aim.
 
 Known weaknesses of E0's checks:
 
-* The shift of every chain passes, but the simulator reports 41 setup
-  misses at the data input of ``u_reg_crossing.u_request_sync.meta``, the
-  request synchronizer's first stage, whose data comes from the AHB side; in
-  shift its scan mux takes the scan input.
 * Capture through D0's gates is not simulated, as in D0.
-* 13 spare flops stand over 80 um from their clock leaf, the farthest
-  155.7 um (D0 151.3 um), where the nearest leaves are full or late.
-* The spares take 3.24% of the cell area, more than the specification's
+* The spare flops on gated branches stand up to 127.6 um from their clock
+  leaf (D0 72.5 um), where the nearest leaves are full or late.
+* The spares take 3.25% of the cell area, more than the specification's
   "about 2%" (design plan, E0, Spare cells).
 
 E1
@@ -665,13 +720,15 @@ instead took the twelve runs from about 70 s to 5.5 s in sign-off's build,
 with the simulator's logs unchanged. The ``e1`` run fails on E0's RTL (514
 errors).
 
-In E1's sign-off (run ``e1-3``, with ``--record``) all twelve runs pass on
+In E1's sign-off (run ``e1-6``, its record from separate runs with
+``--only`` and ``--record``) all twelve runs pass on
 the RTL, and on the synthesized and final netlists from three random starts
 and from all ones (gatesim), with 413 selection cycles for eight lanes. The
 draw caught 29 of 30 and 19 of 20 in control logic. The survivors are E0's:
 ``host_start`` stuck at 1 (all, A0's, whose reason stands above) and line
 buffer 1's read enable with ``write`` stuck at 0 (control, E0's, whose
-reason stands under E0). The draw fell on none of E1's new logic. Coverage
+reason stands under E0). The draw's one mutant of E1's new logic,
+``clamped[2]`` stuck at 1, was caught. Coverage
 is 100% of lines and 97.5% of branches.
 
 45 mutants of the new logic were made by hand in copies of the patched RTL
@@ -705,10 +762,10 @@ The proofs:
   proof.
 
 ``make own-checks REV=e1`` runs E0's own checks on E1's layout (four-state
-reset, E0's floorplan check on its placement, clock insertion 2.594 ns
-(E0 2.590 ns; the latest register is a line buffer's read register in
-both), TopMetal2, idle power at 13.45% of full load
-(1.629 of 12.113 mW), the shift of all eight chains with 4,570 flops, the
+reset, E0's floorplan check on its placement, clock insertion 2.440 ns
+(E0 2.438 ns; the latest register is a state bank's read register,
+``bank_read_data1[31]``, in both), TopMetal2, idle power at 11.20% of full
+load (1.357 of 12.112 mW), the shift of all eight chains with 4,575 flops, the
 spare-leaf and clock-plan checks), the free-spare test, the base-layer XOR
 against E0 through Cont, the masked proof, and the free reach, which
 reports the spares that E1 left free (run record *E1: CLAMPED and
@@ -744,6 +801,10 @@ run of commit dad9e3e:
 
 In the last, the second stream ended after 671 s and A0 to B1 set the
 time. E1's bench itself runs in 5.5 s in sign-off's build.
+
+With the reset benches in both streams, a whole CI run on a clean clone of
+commit 1703a5b, with an empty home, passed in 565 s at lowered priority
+beside the sign-off runs of A1, B1, E0 and E1.
 
 Known weaknesses of E1's checks:
 
