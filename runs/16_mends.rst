@@ -190,7 +190,10 @@ record's figures, ``--record``):
      - 26,551
 
 The ECO steps rerouted 28 and 80 nets on A1, 14 and 79 on B1, 74 and 19 on
-E1, with no route marker, antenna or wiring fault. A build of every level
+E1, with no route marker, antenna or wiring fault. The whole sign-off run of
+each level gives SIGNOFF PASS (A0 30 passed, the others 31); B1's and E0's
+were run alone after the kernel had killed them for memory beside six
+others. A build of every level
 from a clean clone of ``9e11546`` gave DEFs equal to the cache's, before B1's
 and E1's last steps changed.
 
@@ -204,6 +207,12 @@ What was not checked or stays weak
 * E1's clamp flops stand 455 to 500 um from the read muxes of bits 13 to 15,
   and its clears by the STATUS write's driver, so each clear drives one long
   wire to its keep gate.
+* The own clock check misses on A0 and A1 (``spare_58_flop`` on a gated
+  branch, 79.5 um from the ungated ``u_core_regs.select_max[13]``; the flow
+  decides from the cluster's centre with 78 um, the check from the flop
+  with 80 um) and on D0 (lanes 3 and 4 without a free ungated spare flop
+  within 80 um of their registers' centre, lane 4's cluster legalized
+  82.9 um away).
 * The placement check and the routing stage now let a gcell edge reach into
   the layer adjustments' reserve where it still has free tracks; the
   detailed router left no marker on any of them.

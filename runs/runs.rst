@@ -466,10 +466,10 @@ the fast corner.
      - 565,837
      - 16_mends
    * - eco-4
-     - A1, the held beat's select behind mask_ready's port buffer
-     - see 16_mends
+     - A1, the held beat's select behind mask_ready's port buffer; whole sign-off
+     - +0.346
      - 0
-     - see 16_mends
+     - +0.060
      - 0 (ECO route)
      - 0 (router)
      - 565,837
