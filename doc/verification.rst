@@ -485,10 +485,11 @@ Weaknesses of B1 that no check fails on:
 * The bench's ``print_sheet`` (A0's) stops the line source when its stop task
   is called, so in ``boundaries``, ``lines`` and ``registers`` most lines
   after the second are selected blank; B1's sheets wait for their lines.
-* On an earlier layout, ``make b1-free-reach`` found only 22 full clusters
-  that kept their and4, or2 and nor2b together after B1, the farthest cell of
-  the lanes and the drop table 263.1 um from one, and every cell within
-  77.3 um of the free spares alone. It was not run on ``b1-5``.
+* On ``b1-5``, ``make b1-free-reach`` finds only 21 full clusters that keep
+  their and4, or2 and nor2b together after B1, the farthest cell of the
+  lanes and the drop table 314.7 um from one, and every cell within 76.5 um
+  of a free spare gate or flop (110.3 um of a free mux, 120.2 um of a free
+  flop).
 * B1's worst setup path (+0.010 ns) and the lanes' new paths run through
   spare gates, and B1's changes take gates with pins up to 631 um from their
   nets (``spare_21_inv``); the margin at 165 MHz is smaller than B0's
