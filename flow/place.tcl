@@ -32,4 +32,45 @@ detailed_placement
 
 # Spares for cells that legalization and the repairs left out of reach
 spares::cover_far_cells $lean_cells
+
+# Ungated leaf of each spare flop, from the flop's own place
+# The clusters chose their branch from their centres with the spare reach,
+# before legalization reordered them, and a spare flop then stood on a gated
+# branch 79.5 um from an ungated register (run route-7). Each spare flop now
+# takes the ungated branch where an ungated register lies within the reach
+# of 80 um and a margin of 10 um for the moves of the tree's and the repairs'
+# legalizations. More spare flops on the ungated branch cost idle power only.
+proc ungated_spare_flops {radius} {
+  set block [ord::get_db_block]
+  set registers {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    if {[string match spare_*_flop [$inst getName]]} {
+      lappend flops $inst
+    } elseif {[clock_source $clock_pin] eq "core_clk" && [spares::is_ungated $clock_pin]} {
+      lappend registers [list [$clock_pin getNet] {*}[flop_location $inst]]
+    }
+  }
+  set moved 0
+  set ungated 0
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    if {[spares::is_ungated $clock_pin]} {
+      incr ungated
+      continue
+    }
+    lassign [spares::nearest_leaf $registers {*}[flop_location $flop]] net distance
+    if {$net ne "" && $distance <= $radius} {
+      $clock_pin connect $net
+      incr moved
+      incr ungated
+    }
+  }
+  utl::info FLW 936 "Spares: $ungated of [llength $flops] spare flops on the ungated branch, $moved moved there from their own places."
+}
+ungated_spare_flops [expr {90.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 spares::report
