@@ -23,9 +23,56 @@ source [file join $b0_dir spares.tcl]
 # its own at the centre of its registers, and the cluster's flop goes onto
 # the core clock ahead of any gate, so that the tree brings an ungated leaf
 # to it.
+# Where a unit's registers lie on both sides of a memory, their centre falls
+# on the memory or its 40 um halo, and legalization then moved the cluster
+# up to 83 um from the nearest open point (run d0-6, lanes 3 and 4). Such a
+# cluster goes to the nearest point outside every memory and its halo, 4 um
+# clear of the edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_clock [[$block findBTerm core_clk] getNet]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {44.0 * $dbu}]
+    lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc inside_keepouts {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+proc outside_keepouts {x y keepouts core} {
+  set best ""
+  foreach box $keepouts {
+    lassign $box left bottom right top
+    if {!($x > $left && $x < $right && $y > $bottom && $y < $top)} {
+      continue
+    }
+    foreach point [list [list $left $y] [list $right $y] [list $x $bottom] [list $x $top]] {
+      lassign $point px py
+      if {[inside_keepouts $px $py $keepouts] || $px < [$core xMin] || $px > [$core xMax]
+          || $py < [$core yMin] || $py > [$core yMax]} {
+        continue
+      }
+      set distance [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance {*}$point]
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 972 "Ungated spares: no open point beside the keep-out at ($x, $y) in database units."
+  }
+  return [lrange $best 1 2]
+}
 set ungated_units [list u_core_regs {^u_core_regs\.}]
 for {set lane 0} {$lane < 8} {incr lane} {
   lappend ungated_units "lane $lane" "^u_nozzle_select\\.g_lane\\\\?\\\[$lane\\\\?\\\]\\."
@@ -46,11 +93,19 @@ foreach {unit pattern} $ungated_units {
     utl::error FLW 970 "Ungated spares: no registers of $unit found."
   }
   set index $spares::count
-  spares::add_cluster $index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $full_cells
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set where "at the centre of its $count registers"
+  if {[inside_keepouts $x $y $keepouts]} {
+    lassign [outside_keepouts $x $y $keepouts [$block getCoreArea]] x y
+    set where [format "beside the keep-out over the centre of its %d registers (%.1f, %.1f um)" \
+      $count [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  }
+  spares::add_cluster $index $x $y $full_cells
   incr spares::count
   [[$block findInst "spare_${index}_flop"] findITerm CLK] connect $core_clock
-  utl::info FLW 971 [format "Ungated spare: spare_%d_flop for %s, at the centre of its %d registers (%.1f, %.1f um)." \
-    $index $unit $count [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  utl::info FLW 971 [format "Ungated spare: spare_%d_flop for %s, %s (%.1f, %.1f um)." \
+    $index $unit $where [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 detailed_placement
 
