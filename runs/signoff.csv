@@ -1,38 +1,38 @@
 name,figure,value
 ginseng_hdc,bench_lanes,8
 ginseng_hdc,bench_select_cycles,213
-ginseng_hdc,cell_area_um2,565837
+ginseng_hdc,cell_area_um2,565011
 ginseng_hdc,core_area_um2,2.51798e+06
 ginseng_hdc,die_area_um2,2.58863e+06
 ginseng_hdc,excepted_endpoints,2884
 ginseng_hdc,exceptions,18
-ginseng_hdc,hold_slack_ns,0.059796
+ginseng_hdc,hold_slack_ns,0.05128
 ginseng_hdc,max_delays_ns,47.272
 ginseng_hdc,multicycles,5
 ginseng_hdc,period_ns,7.272
-ginseng_hdc,power_mw,12.5784
+ginseng_hdc,power_mw,12.5019
 ginseng_hdc,select_cycles_per_lane_budget,1704
-ginseng_hdc,setup_slack_ns,1.03228
+ginseng_hdc,setup_slack_ns,0.716902
 ginseng_hdc,synth_cells,26607
 ginseng_hdc,timed_endpoints,22493
-ginseng_hdc,wire_length_um,2.55015e+06
+ginseng_hdc,wire_length_um,2.56307e+06
 ginseng_hdc_a1,bench_lanes,8
 ginseng_hdc_a1,bench_select_cycles,213
-ginseng_hdc_a1,cell_area_um2,565837
+ginseng_hdc_a1,cell_area_um2,565011
 ginseng_hdc_a1,core_area_um2,2.51798e+06
 ginseng_hdc_a1,die_area_um2,2.58863e+06
 ginseng_hdc_a1,excepted_endpoints,2888
 ginseng_hdc_a1,exceptions,18
-ginseng_hdc_a1,hold_slack_ns,0.059936
+ginseng_hdc_a1,hold_slack_ns,0.051255
 ginseng_hdc_a1,max_delays_ns,47.272
 ginseng_hdc_a1,multicycles,5
 ginseng_hdc_a1,period_ns,7.272
-ginseng_hdc_a1,power_mw,12.5842
+ginseng_hdc_a1,power_mw,12.5072
 ginseng_hdc_a1,select_cycles_per_lane_budget,1704
-ginseng_hdc_a1,setup_slack_ns,0.345756
+ginseng_hdc_a1,setup_slack_ns,0.146241
 ginseng_hdc_a1,synth_cells,26385
 ginseng_hdc_a1,timed_endpoints,22501
-ginseng_hdc_a1,wire_length_um,2.57081e+06
+ginseng_hdc_a1,wire_length_um,2.5836e+06
 ginseng_hdc_b0,bench_lanes,8
 ginseng_hdc_b0,bench_select_cycles,213
 ginseng_hdc_b0,cell_area_um2,570132
@@ -69,38 +69,38 @@ ginseng_hdc_b1,timed_endpoints,22533
 ginseng_hdc_b1,wire_length_um,2.64004e+06
 ginseng_hdc_c0,bench_lanes,8
 ginseng_hdc_c0,bench_select_cycles,213
-ginseng_hdc_c0,cell_area_um2,561849
+ginseng_hdc_c0,cell_area_um2,560176
 ginseng_hdc_c0,core_area_um2,2.06977e+06
 ginseng_hdc_c0,die_area_um2,2.13386e+06
 ginseng_hdc_c0,excepted_endpoints,2890
 ginseng_hdc_c0,exceptions,18
-ginseng_hdc_c0,hold_slack_ns,0.083091
+ginseng_hdc_c0,hold_slack_ns,0.038057
 ginseng_hdc_c0,max_delays_ns,47.272
 ginseng_hdc_c0,multicycles,5
 ginseng_hdc_c0,period_ns,7.272
-ginseng_hdc_c0,power_mw,12.4131
+ginseng_hdc_c0,power_mw,12.2905
 ginseng_hdc_c0,select_cycles_per_lane_budget,1704
-ginseng_hdc_c0,setup_slack_ns,0.812455
+ginseng_hdc_c0,setup_slack_ns,0.567948
 ginseng_hdc_c0,synth_cells,26349
 ginseng_hdc_c0,timed_endpoints,22505
-ginseng_hdc_c0,wire_length_um,2.52206e+06
+ginseng_hdc_c0,wire_length_um,2.51933e+06
 ginseng_hdc_d0,bench_lanes,8
 ginseng_hdc_d0,bench_select_cycles,213
-ginseng_hdc_d0,cell_area_um2,563705
+ginseng_hdc_d0,cell_area_um2,558471
 ginseng_hdc_d0,core_area_um2,2.06977e+06
 ginseng_hdc_d0,die_area_um2,2.13386e+06
 ginseng_hdc_d0,excepted_endpoints,2904
 ginseng_hdc_d0,exceptions,18
-ginseng_hdc_d0,hold_slack_ns,0.048192
+ginseng_hdc_d0,hold_slack_ns,0.059527
 ginseng_hdc_d0,max_delays_ns,47.272
 ginseng_hdc_d0,multicycles,5
 ginseng_hdc_d0,period_ns,7.272
-ginseng_hdc_d0,power_mw,8.08875
+ginseng_hdc_d0,power_mw,8.05787
 ginseng_hdc_d0,select_cycles_per_lane_budget,1704
-ginseng_hdc_d0,setup_slack_ns,0.815053
+ginseng_hdc_d0,setup_slack_ns,0.981659
 ginseng_hdc_d0,synth_cells,26472
 ginseng_hdc_d0,timed_endpoints,22553
-ginseng_hdc_d0,wire_length_um,2.38614e+06
+ginseng_hdc_d0,wire_length_um,2.38514e+06
 ginseng_hdc_e0,bench_lanes,8
 ginseng_hdc_e0,bench_select_cycles,413
 ginseng_hdc_e0,cell_area_um2,575914
