@@ -349,7 +349,11 @@ the memory strips, so that every cell lies within 80 um of one. A full cluster
 lane, the streamer and the core registers; a lean one (nand2, nor2, inv, mux2
 and a scan flop) serves elsewhere. Each spare flop is clocked from its nearest
 leaf, on the ungated branch where an ungated register lies within 80 um (see
-Gating), and stitched into a chain. In run ``route-4`` the count came to 99
+Gating), and stitched into a chain. The flow decides the branch from each
+flop's own place after the last legalization, and counts 90 um there, since
+the tree's and the repairs' legalizations still move flops and registers by
+a few um. A cluster's centre is no guide: legalization reorders its cells,
+and a flop can end up more than half the cluster's width from it. In run ``route-4`` the count came to 99
 clusters (10 full, 89 lean), 10,386 um2 or 1.9% of the cell area, with every
 cell within 77.2 um and 15 spare flops on the ungated branch:
 
@@ -1347,7 +1351,11 @@ because B0's spare flops sit on their nearest leaves, nearly all gated. C0
 therefore places one more full cluster at the centre of the registers of
 ``u_core_regs`` and of each of the eight lanes, and puts its flop on
 ``core_clk`` ahead of every gate before the tree is built, so that the tree
-brings an ungated leaf to it. Every other spare flop takes its nearest leaf
+brings an ungated leaf to it. Where a lane's registers lie on both sides of a
+memory, their centre falls on the memory or its 40 um halo, where no cell
+stands, and legalization can carry a cluster placed there more than 80 um
+away. Such a cluster goes to the nearest point outside every memory and its
+halo instead, 4 um clear of the edge. Every other spare flop takes its nearest leaf
 with room after the tree, as in B0. The memories' ties are shared as in B0,
 so a metal change that moves a memory pin off a tie finds a tie net of its
 own to cut. In run ``c0-2`` this came to 101 clusters (42 full), 11,634 um2 or
@@ -2067,7 +2075,8 @@ from its gates on D0. E0 removes both:
   a spare (``flow/e0/spares.tcl``).
 * B0's full clusters over the lanes and the drop table stay, C0's ungated
   clusters beside the core registers and each lane stay, with their flops on
-  the free clock, and the lean clusters are placed by a cover counted from
+  the free clock, placed at the centre of their registers and held there
+  (C0 and D0 move one that falls on a memory's keep-out), and the lean clusters are placed by a cover counted from
   each place at 77 um, 3 um inside the limit for the cluster's own size. A
   last pass at placement, after the repairs there, gives any cell more than
   78 um from the nearest spare gate, mux or flop (each kind counted alone) a
