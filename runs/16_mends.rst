@@ -124,12 +124,90 @@ something; all others are of the mend as built.
    * - ``e1-6``
      - each clamp flop from a full cluster
      - setup +0.493 ns, the worst path E0's
+   * - ``route-8``
+     - A0, each spare flop's clock branch decided from its own place
+     - Routed, 0 markers; the clock check passes (16 of 101 spare flops
+       ungated)
+   * - ``eco-5``
+     - A1's steps on ``route-8``
+     - 10 and 24 cells, proved; setup +0.146 ns
+   * - ``c0-5``, ``d0-7``
+     - C0 and D0, a unit's ungated cluster placed beside the keep-out over
+       its registers' centre
+     - Routed, 0 markers; every lane keeps a free ungated spare flop
+       within 20 um
+
+Spare flops on the plan's rule
+==============================
+
+The first layouts on the mend passed sign-off, but the project's clock
+check missed on three levels. On A0 (and so A1), ``spare_58_flop`` stood
+on a gated branch 79.5 um from the ungated ``u_core_regs.select_max[13]``.
+The plan puts a spare flop on the ungated branch wherever an ungated
+register lies within 80 um, but the flow decided this when the cluster went
+in, from the cluster's centre and with the cover's 78 um. Legalization then
+reordered the cluster's cells, so the flop ended up elsewhere in its row.
+On D0 the check found no free ungated spare flop within 80 um of lanes 3
+and 4. Both lanes' registers lie on both sides of a memory, so their
+centre falls under the memory, where the flow had put each cluster, and
+legalization carried lane 4's cluster 82.9 um from the nearest open point.
+Lane 3's nearest flop was then taken by lane 2, whose own had gone the same
+way.
+
+Two changes to the placement scripts mend it, and the RTL and constraints
+are unchanged:
+
+* A0's placement moves each spare flop onto the ungated clock net after the
+  last legalization wherever an ungated register lies within 90 um of the
+  flop itself. That is the check's 80 um with 10 um for the tree's and the
+  repairs' later moves (``FLW-0936 Spares: 16 of 101 spare flops on the
+  ungated branch, 4 moved there from their own places``).
+* C0's placement, which D0 shares, puts a unit's ungated cluster at the
+  nearest point outside every memory and its 40 um halo, 4 um clear of it,
+  where the centre of the unit's registers falls inside. E0's clusters are
+  held in place from the start and keep their centres (E0 passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before (``route-7``, ``d0-6``)
+     - After (``route-8``, ``d0-7``)
+   * - A0's and A1's spare flops behind a gate within 80 um of an ungated
+       register
+     - 1 (``spare_58_flop``)
+     - 0, with 16 of 101 ungated
+   * - D0's lanes without a free ungated flop within 80 um
+     - lanes 3 and 4 (82.9 um)
+     - none, farthest 19.4 um (lane 4)
+   * - C0's farthest lane flop
+     - 61.1 um (lane 4)
+     - 18.7 um (lane 5)
+   * - A0's idle share of full load
+     - 9.26%
+     - 10.00%
+   * - Setup, slow (A0, A1, C0, D0)
+     - +1.032, +0.346, +0.812, +0.815 ns
+     - +0.717, +0.146, +0.568, +0.982 ns
+
+A1's worst setup path now runs in lane 2's meniscus override
+(``table_index[2]`` to ``result[6]``), whose gates the ECO step took from
+the full cluster ``spare_59``, 140 to 144 um from their nets. With the new
+tree, A0's idle power rose from 1.452 to 1.556 mW, within the 15% limit.
+B0, B1, E0 and E1 were not laid out again. Their own checks had passed,
+and their scripts did not change.
+
+.. image:: 16_a0_routed.png
+   :width: 600
+
+A0 routed (run ``route-8``).
 
 Figures
 =======
 
 From each level's recording run (``--only`` the groups that give the
-record's figures, ``--record``):
+record's figures, ``--record``), and for A0 and A1 from their whole runs
+with ``--record``:
 
 .. list-table::
    :header-rows: 1
@@ -141,16 +219,16 @@ record's figures, ``--record``):
      - Power (mW)
      - Synthesized cells
    * - A0
-     - ``route-7``
-     - +1.032
-     - +0.060
-     - 12.58
+     - ``route-8``
+     - +0.717
+     - +0.051
+     - 12.50
      - 26,607
    * - A1
-     - ``eco-4``
-     - +0.346
-     - +0.060
-     - 12.58
+     - ``eco-5``
+     - +0.146
+     - +0.051
+     - 12.51
      - 26,385
    * - B0
      - ``b0-10``
@@ -165,16 +243,16 @@ record's figures, ``--record``):
      - 14.45
      - 26,436
    * - C0
-     - ``c0-4``
-     - +0.812
-     - +0.083
-     - 12.41
+     - ``c0-5``
+     - +0.568
+     - +0.038
+     - 12.29
      - 26,349
    * - D0
-     - ``d0-6``
-     - +0.815
-     - +0.048
-     - 8.09
+     - ``d0-7``
+     - +0.982
+     - +0.060
+     - 8.06
      - 26,472
    * - E0
      - ``e0-7``
@@ -190,10 +268,15 @@ record's figures, ``--record``):
      - 26,551
 
 The ECO steps rerouted 28 and 80 nets on A1, 14 and 79 on B1, 74 and 19 on
-E1, with no route marker, antenna or wiring fault. The whole sign-off run of
-each level gives SIGNOFF PASS (A0 30 passed, the others 31); B1's and E0's
-were run alone after the kernel had killed them for memory beside six
-others. A build of every level
+E1, with no route marker, antenna or wiring fault. The whole sign-off runs
+of ``route-7``, ``eco-4``, ``b0-10``, ``b1-5``, ``c0-4``, ``d0-6``, ``e0-7``
+and ``e1-6`` gave SIGNOFF PASS (A0 30 passed, the others 31); B1's and
+E0's were run alone after the kernel had killed them for memory beside six
+others. Those of ``route-8`` and ``eco-5``, with ``--record``, gave SIGNOFF
+PASS (29 and 30 passed, the record check not applicable while it writes).
+Those of ``c0-5`` and ``d0-7`` passed every check but the record, which still
+held the figures of ``c0-4`` and ``d0-6``, and was renewed by their
+recording runs after them. A build of every level
 from a clean clone of ``9e11546`` gave DEFs equal to the cache's, before B1's
 and E1's last steps changed.
 
@@ -201,18 +284,13 @@ What was not checked or stays weak
 ==================================
 
 * B1's setup margin is 10 ps, at lane 0's index path through the dry
-  downgrade's gates; A1's fell from A0's +1.032 ns to +0.346 ns, on the
-  SEGMENT_SHORT clear, whose gates stand in the full cluster 212 um from
+  downgrade's gates. A1's is +0.146 ns (A0's +0.717 ns), on lane 2's
+  meniscus override, whose gates stand 140 to 144 um from their nets.
+  SEGMENT_SHORT's clear takes its gates from the full cluster 212 um from
   the core registers.
 * E1's clamp flops stand 455 to 500 um from the read muxes of bits 13 to 15,
   and its clears by the STATUS write's driver, so each clear drives one long
   wire to its keep gate.
-* The own clock check misses on A0 and A1 (``spare_58_flop`` on a gated
-  branch, 79.5 um from the ungated ``u_core_regs.select_max[13]``; the flow
-  decides from the cluster's centre with 78 um, the check from the flop
-  with 80 um) and on D0 (lanes 3 and 4 without a free ungated spare flop
-  within 80 um of their registers' centre, lane 4's cluster legalized
-  82.9 um away).
 * The placement check and the routing stage now let a gcell edge reach into
   the layer adjustments' reserve where it still has free tracks; the
   detailed router left no marker on any of them.

@@ -519,3 +519,21 @@ the fast corner.
      - 0 (router)
      - 575,914
      - 16_mends
+   * - route-8, c0-5, d0-7
+     - A0's spare flops on the ungated branch by their own places; C0's and D0's unit clusters beside the keep-outs; routed
+     - +0.717, +0.568, +0.982
+     - 0
+     - +0.051, +0.038, +0.060
+     - 0 short of tracks; 3 and 2 edges into the reserve (A0, C0)
+     - 0 (router)
+     - 565,011, 560,176, 558,471
+     - 16_mends
+   * - eco-5
+     - A1's ECO steps on route-8 (10 and 24 cells); whole sign-off
+     - +0.146
+     - 0
+     - +0.051
+     - 0 (ECO route)
+     - 0 (router)
+     - 565,011
+     - 16_mends
