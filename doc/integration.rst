@@ -53,8 +53,8 @@ The block holds no revision register, and the two revisions answer every
 register access alike until SEGMENT_SHORT is first set. Software that must know
 the stepping takes it from the chip's own identification.
 
-A0 with its decap cells is signed off in run ``route-7`` and A1 in run
-``eco-4`` (run record *The three RTL mends, laid out in every level*);
+A0 with its decap cells is signed off in run ``route-8`` and A1 in run
+``eco-5`` (run record *The three RTL mends, laid out in every level*);
 ``make handoff`` copies their timing, IR and idle-power reports next to the
 views.
 
@@ -115,8 +115,8 @@ Cont between A0 and A1 and must show no difference.
 The read-back check (``flow/handoff_check.tcl``, once per revision) also holds
 A1's views to A0's. The abstract's outline and pin shapes must be the same
 text, and each timing view must hold the same pins and arcs with tables of the
-same size. ``make handoff-views`` found them so for A0 of run ``route-7``
-with A1 of run ``eco-4``, with these largest changes in A1's figures:
+same size. ``make handoff-views`` found them so for A0 of run ``route-8``
+with A1 of run ``eco-5``, with these largest changes in A1's figures:
 
 .. list-table::
    :header-rows: 1
@@ -126,23 +126,23 @@ with A1 of run ``eco-4``, with these largest changes in A1's figures:
      - At
      - Largest pin capacitance change
    * - slow
-     - 0.143 ns
+     - 0.124 ns
      - ``mask_valid`` clock-to-output from ``core_clk``
-     - 0.1 fF (``mask_plane[2]``)
+     - 0.1 fF (``mask_data[35]``)
    * - typical
-     - 0.084 ns
+     - 0.073 ns
      - ``mask_valid`` clock-to-output
-     - 0.0 fF
+     - 0.1 fF (``mask_data[62]``)
    * - fast
-     - 0.050 ns
+     - 0.044 ns
      - ``mask_valid`` clock-to-output
-     - 0.0 fF
+     - 0.1 fF (``mask_data[49]``)
 
 The ``mask_valid`` register now also drives SEGMENT_SHORT's spare multiplexer
 (``spare_54_mux2``), so its clock-to-output at the slow corner grows from
-1.865 to 2.007 ns (rising). ``mask_ready`` now also feeds SEGMENT_SHORT's
+1.874 to 1.998 ns (rising). ``mask_ready`` now also feeds SEGMENT_SHORT's
 event gate beside the output registers, so its setup inside the block grows
-from 1.413 to 1.434 ns at the slow corner (falling input). A chip that was
+from 1.261 to 1.281 ns at the slow corner (falling input). A chip that was
 timed with A0's views must be timed again with A1's.
 
 Building A1
@@ -155,7 +155,7 @@ steps, each on the routed database of the step before it: SEGMENT_SHORT on
 the routed A0, then the meniscus override. A step connects spare cells and
 ties by their pins, routes again only the nets that it changed, and fails if
 it adds, moves or resizes an instance or takes 30 spare cells or more. In run
-``eco-4`` SEGMENT_SHORT takes 10 spare cells and the override 24 (three in
+``eco-5`` SEGMENT_SHORT takes 10 spare cells and the override 24 (three in
 each lane). The last step's DEF, GDS, netlist and parasitics become
 A1's views in ``build/a1``, and its netlist is proved equal to the patched
 RTL. A1 is built again whenever A0's routed database changes.
@@ -344,7 +344,7 @@ Pins
 ----
 
 The table gives the pin centres from the die's lower-left corner, as the final
-DEF of run ``c0-4`` places them. Buses run from bit 0 upwards, west to east on
+DEF of run ``c0-5`` places them. Buses run from bit 0 upwards, west to east on
 the north and south edges and south to north on the west and east edges. Every
 pin is a 0.20 x 0.72 um rectangle at the die edge, as in A0.
 
@@ -458,8 +458,8 @@ base-layer XOR, since every layer is C0's own.
 The port timing of C0's views was compared with that of A1's and B1's, each
 figure at the entry for the smallest slew and load of its table. There are 729
 delay and constraint figures at each corner. C0's views were written by
-``make handoff-views`` from the final DEF of run ``c0-4`` (sha256 7eca3764),
-and A1's and B1's from those of runs ``eco-4`` and ``b1-5``. The table gives
+``make handoff-views`` from the final DEF of run ``c0-5`` (sha256 5d3a4f71),
+and A1's and B1's from those of runs ``eco-5`` and ``b1-5``. The table gives
 the size of each change, whichever way it goes.
 
 .. list-table::
@@ -470,17 +470,17 @@ the size of each change, whichever way it goes.
      - 90th percentile, against A1 and B1
      - Largest, against A1 and B1
    * - slow
-     - 0.064 and 0.149 ns
-     - 0.205 and 0.262 ns
-     - 0.467 and 2.078 ns
+     - 0.067 and 0.159 ns
+     - 0.195 and 0.273 ns
+     - 0.502 and 2.008 ns
    * - typical
-     - 0.038 and 0.103 ns
-     - 0.121 and 0.160 ns
-     - 0.296 and 1.282 ns
+     - 0.040 and 0.105 ns
+     - 0.129 and 0.173 ns
+     - 0.323 and 1.244 ns
    * - fast
-     - 0.024 and 0.079 ns
-     - 0.079 and 0.118 ns
-     - 0.185 and 0.823 ns
+     - 0.025 and 0.080 ns
+     - 0.090 and 0.125 ns
+     - 0.201 and 0.801 ns
 
 Some figures at the slow corner, rising edges except where noted:
 
@@ -492,49 +492,49 @@ Some figures at the slow corner, rising edges except where noted:
      - A1
      - B1
    * - ``mask_data[0]`` clock-to-output
-     - 1.816
-     - 1.714
+     - 1.752
+     - 1.713
      - 1.990
    * - ``dac_sample[0]`` clock-to-output
-     - 1.902
-     - 1.784
+     - 1.996
+     - 1.849
      - 2.026
    * - ``ahb_hrdata[0]`` clock-to-output
-     - 1.140
-     - 1.137
+     - 1.131
+     - 1.158
      - 1.261
    * - ``line_data[0]`` setup
-     - -0.310
-     - -0.318
+     - -0.226
+     - -0.289
      - -0.523
    * - ``mask_ready`` setup (falling input)
+     - 1.450
      - 1.281
-     - 1.434
      - 0.751
    * - ``ahb_hresetn`` setup
-     - 1.286
-     - 0.919
+     - 1.356
+     - 1.145
      - 3.364
    * - ``core_clk`` insertion delay, latest
-     - 1.266
-     - 1.158
+     - 1.326
+     - 1.161
      - 1.781
    * - ``scan_out[0]`` clock-to-output
-     - 2.114
-     - 1.954
+     - 2.089
+     - 1.982
      - 2.529
 
-At slow the largest change against A1 is the setup of ``line_valid``
-(falling input), 0.47 ns smaller, and against B1 the setup of
-``ahb_hresetn``, 2.078 ns smaller. Against A1 the setup of a few ``ahb_haddr``
-bits (up to 0.46 ns larger), the setup and hold of ``ahb_hwdata[24]`` (up to
-0.44 ns) and a few ``dac_sample`` bits (up to 0.42 ns later) come next.
-Against B1 the setup of ``mask_ready`` (up to 0.63 ns larger) and the
-``scan_out`` bits (up to 0.60 ns earlier, most of it from C0's clock
-insertion delay, 0.52 ns shorter than B1's) come next. ``scan_out[0]`` is
-0.16 ns later than A1's. The input pin capacitances differ by 1.6 to 1.7 fF
-at the median, and by up to 31.5 fF against A1 and 65.0 fF against B1
-(``core_clk`` in both). A chip timed
+At slow the largest change against A1 is the setup of ``ahb_haddr[5]``,
+0.50 ns larger, and against B1 the setup of ``ahb_hresetn``, 2.008 ns
+smaller. Against A1 the setup of a few more ``ahb_haddr`` bits (up to
+0.47 ns larger), the setup and hold of ``scan_in[5]`` and ``ahb_hwdata[24]``
+(up to 0.44 ns) and a few ``dac_sample`` bits (up to 0.40 ns later) come
+next. Against B1 the setup of ``mask_ready`` and ``line_valid`` (up to
+0.81 ns larger) and the ``scan_out`` bits (up to 0.59 ns earlier, most of
+it from C0's clock insertion delay, 0.46 ns shorter than B1's) come next.
+``scan_out[0]`` is 0.11 ns later than A1's. The input pin capacitances
+differ by 1.5 to 1.9 fF at the median, and by up to 27.5 fF against A1
+(``mask_ready``) and 17.8 fF against B1 (``core_clk``). A chip timed
 with A1's or B1's views must be timed again with C0's.
 
 Test and supplies
@@ -582,8 +582,8 @@ The supply scheme is A0's. ``VDD`` and ``VSS`` are TopMetal1 straps at A0's
 pitch of 75.6 um, 23 full-height ``VDD`` straps and 24 ``VSS`` straps across
 the narrower core where A0 has 26 of each, with Metal5 straps over the SRAM
 strips and Metal1 rails below. TopMetal2 stays free for the chip grid. C0's
-own sign-off run on the layout of run ``c0-4`` gives a worst static drop of
-0.05% on ``VDD`` and 0.05% on ``VSS``.
+own sign-off run on the layout of run ``c0-5`` gives a worst static drop of
+0.06% on ``VDD`` and 0.05% on ``VSS``.
 
 D0, the low-power grade
 =======================
@@ -607,8 +607,8 @@ read-back check holds D0's abstract to C0's: the same outline, pins, pin
 shapes and order, obstructions aside. The chip floorplan therefore needs no
 change for D0; its timing does. The port timing of D0's views against C0's,
 each figure at the entry for the smallest slew and load of its table, 729
-delay and constraint figures at each corner, D0's from run ``d0-6`` and
-C0's from run ``c0-4``:
+delay and constraint figures at each corner, D0's from run ``d0-7`` and
+C0's from run ``c0-5``:
 
 .. list-table::
    :header-rows: 1
@@ -618,17 +618,17 @@ C0's from run ``c0-4``:
      - 90th percentile
      - Largest
    * - slow
-     - 0.200 ns
-     - 0.383 ns
-     - 0.626 ns
+     - 0.156 ns
+     - 0.317 ns
+     - 0.592 ns
    * - typical
-     - 0.128 ns
-     - 0.218 ns
-     - 0.388 ns
+     - 0.093 ns
+     - 0.182 ns
+     - 0.340 ns
    * - fast
-     - 0.079 ns
-     - 0.128 ns
-     - 0.263 ns
+     - 0.054 ns
+     - 0.108 ns
+     - 0.205 ns
 
 .. list-table::
    :header-rows: 1
@@ -637,38 +637,38 @@ C0's from run ``c0-4``:
      - D0
      - C0
    * - ``mask_data[0]`` clock-to-output
-     - 2.120
-     - 1.816
+     - 1.936
+     - 1.752
    * - ``dac_sample[0]`` clock-to-output
-     - 2.228
-     - 1.902
+     - 2.136
+     - 1.996
    * - ``ahb_hrdata[0]`` clock-to-output
-     - 1.155
-     - 1.140
+     - 1.189
+     - 1.131
    * - ``line_data[0]`` setup
-     - -0.641
-     - -0.310
+     - -0.583
+     - -0.226
    * - ``mask_ready`` setup (falling input)
-     - 1.039
-     - 1.281
+     - 0.910
+     - 1.450
    * - ``scan_out[0]`` clock-to-output
-     - 2.304
-     - 2.114
+     - 2.199
+     - 2.089
 
-The setup of ``core_rst_n`` moves most, 0.626 ns smaller at the slow corner.
-The DAC outputs are up to 0.62 ns later (``dac_sample[0]`` 0.33 ns), because
-``dac_code`` now sits behind the channel's output gate on a branch of its
-own from the die centre, and ``scan_out[0]`` is 0.19 ns later, whose last
-flop stands elsewhere. The outputs stay within the block's output budgets,
-which sign-off checks. A chip timed with C0's views must be timed again
-with D0's.
+The clock-to-output of ``scan_out[5]`` moves most, 0.592 ns later at the
+slow corner. The DAC outputs are up to 0.56 ns later (``dac_sample[0]``
+0.14 ns), because ``dac_code`` now sits behind the channel's output gate on
+a branch of its own from the die centre, and ``scan_out[0]`` is 0.11 ns
+later, whose last flop stands elsewhere. The outputs stay within the
+block's output budgets, which sign-off checks. A chip timed with C0's views
+must be timed again with D0's.
 
 Power, test and supplies
 ------------------------
 
-D0 draws 8.09 mW on the testbench's workload at the typical corner (C0
-12.41 mW), 9.697 mW printing at full load and 1.282 mW idle (C0 15.439 and
-1.404 mW), from the sign-off run and the idle-power check on ``d0-6``. Its
+D0 draws 8.06 mW on the testbench's workload at the typical corner (C0
+12.29 mW), 9.662 mW printing at full load and 1.233 mW idle (C0 15.296 and
+1.393 mW), from the sign-off run and the idle-power check on ``d0-7``. Its
 eight chains keep the ports, clocks and shift rate, with 4,501 flops in
 D0's own order (``scan_chains.txt``); ``scan_en`` opens the 23 new gates as
 it opens the others. The SRAM test pins are tied as in C0 and the supply
@@ -699,7 +699,7 @@ read-back check holds E0's abstract to D0's ports, pin edges and pin order
 (the outline and pin places differ by design). The port timing of E0's views
 against D0's, each figure at the entry for the smallest slew and load of
 its table, 729 delay and constraint figures at each corner, E0's from run
-``e0-7`` and D0's from run ``d0-6``:
+``e0-7`` and D0's from run ``d0-7``:
 
 .. list-table::
    :header-rows: 1
@@ -709,17 +709,17 @@ its table, 729 delay and constraint figures at each corner, E0's from run
      - 90th percentile
      - Largest
    * - slow
-     - 0.067 ns
-     - 0.268 ns
-     - 0.741 ns
+     - 0.093 ns
+     - 0.256 ns
+     - 0.807 ns
    * - typical
-     - 0.044 ns
-     - 0.175 ns
-     - 0.472 ns
+     - 0.071 ns
+     - 0.166 ns
+     - 0.520 ns
    * - fast
-     - 0.040 ns
-     - 0.124 ns
-     - 0.324 ns
+     - 0.061 ns
+     - 0.117 ns
+     - 0.353 ns
 
 .. list-table::
    :header-rows: 1
@@ -729,27 +729,28 @@ its table, 729 delay and constraint figures at each corner, E0's from run
      - D0
    * - ``mask_data[0]`` clock-to-output
      - 2.100
-     - 2.120
+     - 1.936
    * - ``dac_sample[0]`` clock-to-output
      - 2.112
-     - 2.228
+     - 2.136
    * - ``ahb_hrdata[0]`` clock-to-output
      - 1.242
-     - 1.155
+     - 1.189
    * - ``line_data[0]`` setup, hold
      - -0.644, 0.854
-     - -0.641, 0.800
+     - -0.583, 0.742
    * - ``mask_ready`` setup (falling input)
      - 0.967
-     - 1.039
+     - 0.910
    * - ``scan_out[0]`` clock-to-output
      - 2.427
-     - 2.304
+     - 2.199
 
 The core clock's tree is deeper on the larger die (insertion at the slow
-corner up to 2.438 ns, D0's up to 1.679 ns). Input hold and the ``ahb_hclk``
-outputs grow, while most ``core_clk`` outputs (``mask_data[0]`` and
-``dac_sample[0]`` among them) are a little earlier. Every port stays within
+corner up to 2.438 ns, D0's up to 1.607 ns). Input hold and the ``ahb_hclk``
+outputs grow, and so do most ``core_clk`` outputs (183 of the 254 figures,
+``mask_data[0]`` by 0.164 ns), while ``dac_sample[0]`` is 0.024 ns earlier.
+Every port stays within
 the block's budgets, which sign-off checks. A chip must be timed with E0's
 own views.
 
@@ -757,7 +758,7 @@ Power, test and supplies
 ------------------------
 
 E0 draws 9.96 mW on the testbench's workload at the typical corner (D0
-8.09 mW), 12.081 mW printing at full load and 1.356 mW idle, from the
+8.06 mW), 12.081 mW printing at full load and 1.356 mW idle, from the
 sign-off run and the idle-power check on ``e0-7``. Its eight chains keep
 the ports, clocks and shift rate, with 4,575 flops in E0's own order
 (``scan_chains.txt``). The grid is D0's scheme over the larger core:
@@ -897,7 +898,7 @@ directly. ``scan_en`` and ``test_mode`` must be low in functional use.
 Chain 7 holds the ``ahb_hclk`` flops, the others the ``core_clk`` flops. No
 chain inverts between ``scan_in`` and ``scan_out``. The chains of A1 are those
 of A0, flop for flop, including the two spare flops that SEGMENT_SHORT uses.
-The table comes from the final layouts of runs ``route-7`` (A0) and ``eco-4``
+The table comes from the final layouts of runs ``route-8`` (A0) and ``eco-5``
 (A1), which give the same order:
 
 .. list-table::

@@ -75,13 +75,13 @@ Coverage and mutants
 ====================
 
 The runs reach 100% of the RTL's lines and 98.9% of its branches (run
-``route-7``). The four branches not reached are a SELECT_MAX write in the same
+``route-8``). The four branches not reached are a SELECT_MAX write in the same
 cycle as a selection ends (``core_regs``), the hold branches of the drop table
 and of the line input's input registers, which their clock gates never clock
 without a load, and the reset synchronizer's ``test_mode`` bypass.
 
 Of the mutants that the sign-off check draws, 29 of 30 and 20 of 20 in
-control logic are caught (run ``route-7``). One more was proved to change no
+control logic are caught (run ``route-8``). One more was proved to change no
 output and replaced: the sequence gate's enable stuck at 1. ``rest_level``
 without reset was set aside by sign-off's rule and redrawn. It acts only when
 a DAC output loads, and after a reset the divider stays stopped until the
@@ -115,9 +115,10 @@ covers). All 12 runs pass with both changes and with SEGMENT_SHORT alone. The
 ``a1`` run fails on the A0 RTL (98 errors), and each of its checks failed on
 one of 13 wrongly built models in a scratch build.
 
-The sign-off's mutant draw on A1's RTL (a scratch run before the A1 sign-off)
-caught 29 of 30 and 20 of 20 in control logic; the survivor is A0's
-``host_start`` above. None of the 50 fell in SEGMENT_SHORT, so 13 mutants of
+The sign-off's mutant draw on A1's RTL (run ``eco-5``) caught 29 of 30 and
+19 of 20 in control logic. The survivors are A0's ``host_start`` above and
+``rest_level`` without reset, which A0's draw set aside and whose reason
+stands above. None of the 50 fell in SEGMENT_SHORT, so 13 mutants of
 the new logic were made by hand from the patched RTL; 10 are caught and three
 survive every run:
 
@@ -273,9 +274,9 @@ fail, as the last column says.
        report, a stale idle-power log; a moved pin shape, a removed setup
        arc, two swapped flops in the order file, swapped SRAM ties
 
-On the final layouts of A0 and A1 the clock-insertion check fails:
-``spare_58_flop`` is behind a clock gate while an ungated register
-(``u_core_regs.select_max[13]``) lies 79.5 um from it.
+On the final layouts of A0 and A1 the clock-insertion check passes
+(1.328 ns). Of the 101 spare flops, 16 are on the ungated branch, and no
+spare flop behind a gate lies within 80 um of an ungated register.
 
 Weaknesses of the trim run and the reset benches, none failing a check:
 
@@ -503,7 +504,7 @@ C0
 
 C0's RTL and bench are B1's, unchanged: the twelve runs of B1's bench, the
 mutant draw and coverage run in C0's sign-off with the core clock at
-7.272 ns (run ``c0-4``). All twelve runs pass, with 213 selection cycles for
+7.272 ns (run ``c0-5``). All twelve runs pass, with 213 selection cycles for
 eight lanes. The draw caught 29 of 30 and 20 of 20 in control logic. The
 one survivor is A0's ``host_start`` stuck at 1, whose reason stands in the
 table above, and ``rest_level`` without reset was proved equivalent, as in
@@ -531,17 +532,17 @@ kept in the repository.
 
 Known weaknesses of C0's checks:
 
-* The lanes' ungated flops stand 6.0 to 61.1 um from their registers' centre,
+* The lanes' ungated flops stand 6.1 to 18.7 um from their registers' centre,
   and a lane's registers lie in two groups, so the centre is a weak proxy
   for what a metal change in a lane would need.
-* The spare flops on gated branches stand up to 87.0 um from their clock
+* The spare flops on gated branches stand up to 92.5 um from their clock
   leaf; no check limits that distance.
 
 D0
 ==
 
 D0's RTL is B1's with ``eco/d0_power.patch``, and its bench is B1's,
-unchanged. In D0's sign-off (run ``d0-6``, core clock at 7.272 ns) all
+unchanged. In D0's sign-off (run ``d0-7``, core clock at 7.272 ns) all
 twelve runs pass on the RTL, and all of them on the synthesized and final
 netlists from three random starts and from all ones (gatesim, 24 items),
 with 213 selection cycles for eight lanes. The draw caught 29 of 30 (29
@@ -576,17 +577,19 @@ The proofs:
 ``make own-checks REV=d0`` runs A0's own checks on D0 with C0's outline
 targets: the four-state reset check, the floorplan check (which now also
 follows ``scan_en`` to every clock gate's test enable, 43 of 43, and failed
-a copy with one gate's test enable on a tie), clock insertion (1.679 ns)
+a copy with one gate's test enable on a tie), clock insertion (1.607 ns)
 with the ungated spare flop of the core registers and of each lane, TopMetal2,
-idle power with D0's own activity (13.23%), the shift of all eight chains
+idle power with D0's own activity (12.77%), the shift of all eight chains
 through the new branches, the spare-leaf check and the free-spare test on
 D0's routed database. The ungated-flop rule now also measures a lane from
 the nearest point outside the memory keep-outs when the centre of its
 registers falls under a line buffer; it failed lane 4 of D0's layout before
 that, and it fails a copy of the layout with two lanes' flops renamed away.
-On D0's final layout the clock-insertion check fails on two lanes: no free
-ungated flop lies within 80 um of lane 3, whose nearest, ``spare_90_flop``,
-is lane 1's, and lane 4's ``spare_92_flop`` stands 82.9 um away.
+On D0's final layout the clock-insertion check passes, with 12 of the 99
+spare flops on the ungated branch. The core registers' flop stands 11.2 um
+from their centre, and the lanes' flops 11.1, 7.3, 9.6, 16.1, 19.4, 14.6,
+14.2 and 9.3 um (lanes 0 to 7) from their registers' centre, or for lanes
+0 to 4 from the nearest point outside the memory keep-outs.
 
 CI (``.ci/run``, ``make ci``) now also synthesizes D0, proves its netlist
 against D0's RTL and B1's, places it with the floorplan check and runs
@@ -601,7 +604,7 @@ Known weaknesses of D0's checks:
 * At placement every cell is within 76.8 um of a spare gate or flop but up
   to 94.3 um of a spare flop (C0 94.2 um); the floorplan check holds the
   first and only reports the second.
-* 19 spare flops hang on leaves behind D0's new gates, which open one edge
+* 14 spare flops hang on leaves behind D0's new gates, which open one edge
   in four or less.
 
 E0
@@ -680,7 +683,7 @@ Known weaknesses of E0's checks:
 
 * Capture through D0's gates is not simulated, as in D0.
 * The spare flops on gated branches stand up to 127.6 um from their clock
-  leaf (D0 72.5 um), where the nearest leaves are full or late.
+  leaf (D0 100.9 um), where the nearest leaves are full or late.
 * The spares take 3.25% of the cell area, more than the specification's
   "about 2%" (design plan, E0, Spare cells).
 

@@ -283,7 +283,7 @@ and E1's last steps changed.
 What was not checked or stays weak
 ==================================
 
-* B1's setup margin is 10 ps, at lane 0's index path through the dry
+* B1's setup margin is 10 ps, at lane 1's index path through the dry
   downgrade's gates. A1's is +0.146 ns (A0's +0.717 ns), on lane 2's
   meniscus override, whose gates stand 140 to 144 um from their nets.
   SEGMENT_SHORT's clear takes its gates from the full cluster 212 um from
