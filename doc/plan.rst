@@ -243,8 +243,8 @@ The specification estimates about 32,000 cells. The plan keeps that estimate
 and sets the planned ceiling, the specification's planned size of 64,000
 cells, at twice it, because synthesis settings alone move the count by half;
 the sign-off's size check allows 1.5 times the ceiling. The synthesized
-netlist holds 23,993 cells without buffers and ties (26,342 in all, run
-``route-4``).
+netlist holds 24,129 cells without buffers and ties (26,607 in all, run
+``route-8``).
 
 Floorplan
 =========
@@ -353,9 +353,9 @@ Gating), and stitched into a chain. The flow decides the branch from each
 flop's own place after the last legalization, and counts 90 um there, since
 the tree's and the repairs' legalizations still move flops and registers by
 a few um. A cluster's centre is no guide: legalization reorders its cells,
-and a flop can end up more than half the cluster's width from it. In run ``route-4`` the count came to 99
-clusters (10 full, 89 lean), 10,386 um2 or 1.9% of the cell area, with every
-cell within 77.2 um and 15 spare flops on the ungated branch:
+and a flop can end up more than half the cluster's width from it. In run ``route-8`` the count came to 101
+clusters (10 full, 91 lean), 10,589 um2 or 2.0% of the cell area, with every
+cell within 77.3 um and 16 spare flops on the ungated branch:
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +369,9 @@ cell within 77.2 um and 15 spare flops on the ungated branch:
      - 6
      - 1
    * - Selection (west), transposer (east)
-     - 29
+     - 31
      - 12
-     - 27
+     - 28
    * - Lower memory rows
      -
      - 7
@@ -382,7 +382,7 @@ cell within 77.2 um and 15 spare flops on the ungated branch:
      - 5
    * - South memory row
      -
-     - 3
+     - 2
      -
 
 Power grid
@@ -517,6 +517,9 @@ The layout holds ``job_active``, which is set on reset, as its complement, and
      - Function
    * - nor2
      - ``idle = ~fetch_valid & ~word_valid``
+   * - mux2, where synthesis left no held-beat gate
+     - ``held = mask_ready ? 0 : mask_valid``, from the cluster's tie low and
+       a copy of ``mask_ready`` behind its port buffer
    * - inv
      - ``taken`` = the output register's load enable, from its held-beat net
    * - and4
@@ -527,8 +530,11 @@ The layout holds ``job_active``, which is set on reset, as its complement, and
      - the registered event, reset pin from the tie to the core reset
    * - **Gates (beside the core registers)**
      - 
-   * - and4 with a tie high
-     - clear: the STATUS decode, the register write and ``reg_wdata[10]``
+   * - mux2, or an and4 with a tie high
+     - clear: where the clears of bits 8 and 9 share one active-low net of
+       the STATUS decode and the register write, the mux2 passes
+       ``reg_wdata[10]`` while that net is low and the tie low otherwise;
+       else the and4 of the decode, the write and ``reg_wdata[10]``
    * - nor2b
      - hold: the bit and not the clear
    * - or2
@@ -537,15 +543,17 @@ The layout holds ``job_active``, which is set on reset, as its complement, and
      - the bit, on the ungated core clock, its reset pin moved from the tie
        to the synchronized core reset
 
-That is 9 spare cells. The bit's flop output replaces the tie on the
+In run ``eco-5`` that is 10 spare cells, with both mux2s. The bit's flop output replaces the tie on the
 STATUS[10] read net, which A0 keeps for this (``u_segment_short_tie`` in the
 synthesized netlist, a tie of the layout's tie repair on the a22oi of the
 STATUS read decode in the routed A0). The tie cell stays in place,
 unconnected. The same decode net and the register write also gate the clears
 of bits 8 and 9, which is how the step finds them. Both flops keep their scan
 connections. The event's gates come from the streamer's full cluster and
-lean clusters beside it, the bit's from the core registers' full cluster, so
-the first change keeps every lane's cluster.
+lean clusters beside it. The bit's flop and clear come from the lean cluster
+nearest the STATUS read gate, and its nor2b and or2 from the nearest full
+cluster (``spare_80``, 213 um from their nets in ``eco-5``), so the first
+change keeps every lane's cluster.
 
 Implementation and checks
 -------------------------
@@ -622,8 +630,9 @@ them is the macro's clock-to-output, so no placement helps them. The floorplan
 of A0 is therefore kept as it is: outline, memory places and orientations,
 channels, the drop table's fence, keep-outs and the power grid. That also
 keeps A0's routability and its drop figures as the starting point. The
-synthesized netlist holds 26,202 cells, and the floorplan check holds the
-start utilization within a point of 52% on the frozen outline.
+synthesized netlist holds 26,429 cells (run ``b0-10``), and the floorplan
+check holds the start utilization within a point of 52% on the frozen
+outline.
 
 Clock plan at the memories
 --------------------------
@@ -673,15 +682,15 @@ read at about 0.3 ns. What the other paths give up:
 ``A_DOUT`` pin reaches the data input of exactly one scan flop, whose reset is
 tied off, and the step fails otherwise) and asks the latency at their clock
 pins before the tree is built; the tree step builds it as skew and takes the
-annotation off. In run ``b0-6`` the tree builder reported the asked
-latencies spanning 350 ps and its tree off them by at most 40 ps. Because
+annotation off. In run ``b0-10`` the tree builder reported the asked
+latencies spanning 350 ps and its tree off them by at most 26 ps. Because
 nothing in the final database marks the read registers, an own check
 (``make b0-clock-plan``) finds them again on the final layout and holds each
 one at least 0.2 ns after
 its memory's ``A_CLK`` and 0.35 +/- 0.15 ns after the other registers of its
 branch, and every other register within 0.15 ns of its branch's mean.
 
-The figures at sign-off in run ``b0-6`` (B0 as built), slow corner for setup
+The figures at sign-off in run ``b0-10`` (B0 as built), slow corner for setup
 and fast for hold, against ``b0-1`` without the plan:
 
 .. list-table::
@@ -689,33 +698,33 @@ and fast for hold, against ``b0-1`` without the plan:
 
    * - Memory
      - Read setup, ``b0-1`` (ns)
-     - Read setup, ``b0-6`` (ns)
-     - Next stage setup, ``b0-6`` (ns)
+     - Read setup, ``b0-10`` (ns)
+     - Next stage setup, ``b0-10`` (ns)
      - Into the memory, setup / hold (ns)
    * - ``u_mask_buf0``, ``u_mask_buf1``
      - 0.047, 0.017
-     - 0.409, 0.404
-     - 3.432, 2.824
-     - 0.710 / 0.105, 1.016 / 0.086
+     - 0.441, 0.423
+     - 3.417, 3.010
+     - 1.347 / 0.069, 0.971 / 0.094
    * - ``u_sample_mem0`` to ``u_sample_mem3``
      - 0.111 to 0.117
-     - 0.395 to 0.411
-     - 1.036 to 1.399
-     - 0.931 to 1.538 / 0.091 to 0.096
+     - 0.433 to 0.486
+     - 0.703 to 1.408
+     - 1.742 to 2.259 / 0.082 to 0.162
    * - ``u_state_bank0``, ``u_state_bank1``
      - 0.115, 0.131
-     - 0.469, 0.445
-     - 1.692, 2.569
-     - 2.573 / 0.079, 3.047 / 0.117
+     - 0.372, 0.385
+     - 1.954, 2.452
+     - 3.041 / 0.067, 3.311 / 0.078
    * - ``u_line_buf0``, ``u_line_buf1``
      - 0.333, 0.296
-     - 0.600, 0.558
-     - 3.105, 3.268
-     - 2.724 / 0.127, 2.955 / 0.122
+     - 0.516, 0.498
+     - 3.453, 2.739
+     - 2.393 / 0.074, 2.785 / 0.071
 
-In ``b0-6`` the read registers' hold at the fast corner was 1.482 ns or
-more, their scan inputs' hold 0.108 ns or more, and their next stages' hold
-0.166 ns or more.
+In ``b0-10`` the read registers' hold at the fast corner was 1.485 ns or
+more, their scan inputs' hold 0.081 ns or more, and their next stages' hold
+0.155 ns or more.
 
 Moving the memories' clocks earlier instead would cost the paths into them,
 whose setup is as low as 0.57 ns, and the tree step did not build a negative
@@ -737,7 +746,7 @@ Other layout changes
   folded ``line_last``'s inverter into the gate behind it, which sign-off
   fails.
 * A net that feeds memory inputs and logic as well gets a buffer for the
-  memory pins alone before the tree (169 nets in ``b0-6``), so that the hold
+  memory pins alone before the tree (164 nets in ``b0-10``), so that the hold
   delays that the memories need stay off the logic's setup paths. In run
   ``b0-3`` a 0.64 ns hold delay on ``sample_addr[0]``, put there for the bit
   masks of the sample memories that the bit decodes, sat at the head of the
@@ -746,7 +755,7 @@ Other layout changes
 Other paths at the faster clock
 -------------------------------
 
-In ``b0-6``, slow corner for setup and fast for hold:
+In ``b0-10``, slow corner for setup and fast for hold:
 
 .. list-table::
    :header-rows: 1
@@ -755,20 +764,20 @@ In ``b0-6``, slow corner for setup and fast for hold:
      - Setup (ns)
      - Hold (ns)
    * - ``line_valid`` into the line input and the capture gate's enable
-     - 1.397 (registers), 1.472 (gate)
-     - 0.199
+     - 1.255 (registers), 0.966 (gate)
+     - 0.265
    * - ``mask_ready`` into the output registers' load enable
-     - 0.511
-     - 0.124
+     - 0.389
+     - 0.120
    * - Clock gates' enables, all 18 gates
-     - 0.897 (``u_sample_mem1_gate`` from the sequencer's sample index)
-     - 0.407
+     - 1.511 (``u_mask_buf1_gate`` from the streamer's ``word_valid``)
+     - 0.425
    * - The core registers' read mux (``reg_rdata``)
-     - 0.492
+     - 0.143
      - 
    * - Worst of the block
-     - 0.395 (a read of ``u_sample_mem1``)
-     - 0.079 (into ``u_state_bank0``), the same in ``shift``
+     - 0.143 (``reg_rdata[6]`` from ``table_addr[0]``)
+     - 0.067 (into ``u_state_bank0``), the same in ``shift``
 
 Sign-off's slack check covers the gating checks of every clock gate in both
 modes.
@@ -814,13 +823,13 @@ own tie again, and they are shared after the first timing repair, because
 sharing them earlier left the selection channel over capacity at the
 placement's global route.
 
-In ``b0-6`` that came to 113 clusters (35 full, 78 lean), 12,625 um2 or
-2.34% of the cell area, every cell within 75.6 um of a spare gate or flop,
-each of the 866 cells of the lanes and the drop table within 76.8 um of a full
-cluster, 414 memory ties in place of 1,516, and no tie net over 8 loads. 111 of the 113 spare flops are on gated
-branches. Where every nearer leaf already drives eight registers, mostly in the DAC
-channel, eleven spare flops stand farther than 80 um from their leaf (the
-farthest 304 um).
+In ``b0-10`` that came to 113 clusters (34 full, 79 lean), 12,592 um2 or
+2.32% of the cell area, every cell within 76.5 um of a spare gate or flop,
+each of the 865 cells of the lanes and the drop table within 76.4 um of a full
+cluster, 414 memory ties in place of 1,516, and no tie net over 8 loads.
+110 of the 113 spare flops are on gated branches. Where every nearer leaf
+already drives eight registers, five spare flops stand farther than 80 um
+from their leaf (the farthest 149 um).
 
 Implementation and checks
 -------------------------
@@ -863,8 +872,8 @@ register crossing like the other THRESHOLDS fields. Its flop must see a clock
 edge at every THRESHOLDS write. The other fields sit behind the core
 registers' configuration gate (``u_core_regs.u_config_clock_gate``, enabled
 by ``reg_busy`` or the core reset), which runs while the crossing holds an
-access. Of B0's 113 spare flops, 111 are on gated branches, six of them
-behind the configuration gate and two on the ungated core clock. The candidates, with their
+access. Of B0's 113 spare flops, 110 are on gated branches, four of them
+behind the configuration gate and three on the ungated core clock. The candidates, with their
 distances to ``u_core_regs.cfg_dry[0]`` and to the centre of the eight lanes'
 index registers:
 
@@ -876,43 +885,49 @@ index registers:
      - To the THRESHOLDS registers
      - To the lanes
      - Clock pin
-   * - ``spare_67_flop``
-     - selection gate (leaf ``clknet_leaf_35__00583_``)
-     - 49.5 um
-     - about 400 um
+   * - ``spare_55_flop``
+     - access gate (leaf ``clknet_leaf_0__00570_``)
+     - 29.7 um
+     - 524.4 um
      - must move to a leaf that runs at every write
+   * - ``spare_80_flop``
+     - ungated core clock (leaf ``clknet_leaf_14_core_clk``)
+     - 100.0 um
+     - 632.4 um
+     - stays
+   * - ``spare_65_flop``
+     - configuration gate (leaf ``clknet_leaf_0__00571_``)
+     - 130.9 um
+     - 511.4 um
+     - stays
    * - ``spare_5_flop``
-     - ungated core clock (leaf ``clknet_leaf_13_core_clk``)
-     - 368.7 um
-     - 431.8 um
+     - ungated core clock (leaf ``clknet_leaf_21_core_clk``)
+     - 653.9 um
+     - 510.2 um
      - stays
-   * - ``spare_28_flop``
+   * - ``spare_112_flop``
      - ungated core clock (the same leaf)
-     - 307.3 um
-     - 516.2 um
-     - stays
-   * - ``spare_64_flop``
-     - configuration gate (leaf ``clknet_leaf_6__00571_``)
-     - 393.5 um
-     - 484.3 um
+     - 717.4 um
+     - 469.3 um
      - stays
 
-The nearest flop stands on the selection gate's branch, which runs only while
-a selection is in flight, so a write between sheets would be lost. Its clock
-pin could move in metal to a leaf of the configuration gate beside it, but that
+The nearest flop stands on the access gate's branch, which opens only in the
+cycles that load the crossing's copies of request and response, so the bit
+would depend on that gate's enable. Its clock pin could move in metal to an
+ungated leaf, but that
 leaf would then drive one more register than the tree was built and balanced
 for, the frozen table would need a clock-tree exception, and that leaf's skew,
 hold and insertion would have to be measured again at both corners. The bit
 is written rarely and read by paths with slack to spare, so a farther flop
-costs only wire. B1 takes ``spare_5_flop``: it needs no move, it is on the
-ungated core clock, which runs at every edge whatever the gates do, and of the
-flops that need no move it has the smallest sum of distances to the THRESHOLDS
-registers and to the lanes. Because its flop is on the ungated clock, the
+costs only wire. B1 takes ``spare_80_flop`` (run ``b1-5``): it needs no
+move, it is on the ungated core clock, which runs at every edge whatever the
+gates do, and of the ungated flops it stands nearest the midpoint between the
+THRESHOLDS registers and the lanes' centre. Because its flop is on the ungated clock, the
 RTL's DRY_DOWNGRADE register is on ``core_clk`` as well, with the THRESHOLDS
 write as its load enable, like the sticky status bits beside it. The flop's
 reset pin moves from its cluster's tie to the nearest copy of the core reset
 that the sticky bits use, so a core reset clears the bit. It keeps its place
-in scan chain 1.
+in scan chain 2.
 
 .. list-table::
    :header-rows: 1
@@ -997,7 +1012,7 @@ The bit reaches the eight lanes through three spare inverters: one at the
 middle of the way from the flop to the lanes, driving one at the middle of
 the and4s of lanes 0 to 3 and one at the middle of those of lanes 4 to 7
 (in B0 the first four lanes stand west of x = 300 um and the others east of
-x = 550 um). That is 24 gates in the lanes and 3 inverters, 27 spare cells.
+x = 420 um). That is 24 gates in the lanes and 3 inverters, 27 spare cells.
 The two changes are two ECO steps, 4 and 27 spare cells, each under the
 limit of 30, as A1's two are.
 
@@ -1019,43 +1034,45 @@ Timing budget
 The index path now runs from the bank select (``read_bank``) through the
 meniscus advance, the and4 and the nor2b or mux2 into the index register's
 load mux, or straight into the write-back register. At 6.06 ns and the slow
-corner, the ``m'`` nets had 0.69 to 1.79 ns of slack in B0 by the step's
+corner, the ``m'`` nets had 0.52 to 1.77 ns of slack in B0 by the step's
 timing records (the platform's extraction with 12% more wire capacitance),
-and the and4 and the gate beside each load take 0.5 to 0.7 ns of it:
+and the and4 and the gate beside each load take 0.46 to 1.09 ns of it:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (run ``b1-3``)
+   * - Path (run ``b1-5``)
      - B0
      - B1
    * - Worst setup of the block, sign-off
-     - +0.395 ns (a sample memory's read)
-     - +0.196 ns (lane 1's index, from ``read_bank``)
+     - +0.143 ns (the core registers' read mux)
+     - +0.010 ns (lane 1's index, from ``use_state``)
    * - Lanes' index registers, timing records
-     - 1.81 to 3.09 ns
-     - 0.020 to 0.994 ns
+     - 2.51 to 3.70 ns
+     - -0.190 to 1.189 ns
    * - Lanes' write-back registers, timing records
-     - 3.15 to 3.75 ns
-     - 0.123 to 1.216 ns
+     - 2.70 to 4.05 ns
+     - 0.065 to 1.332 ns
    * - The bit to the lanes (its flop's output)
      - 
-     - 0.938 ns
+     - 1.833 ns
    * - ``reg_rdata[12]``, the bit's read
-     - 0.894 ns
-     - 0.466 ns
+     - 1.430 ns
+     - 0.039 ns
    * - Worst hold of the block, sign-off, fast corner
-     - +0.079 ns
-     - +0.058 ns (lane 2's ``state_writeback[4]`` into ``u_state_bank0``)
+     - +0.067 ns
+     - +0.069 ns (``u_mask_transposer.collection[1015]`` into ``u_mask_buf0``)
 
 The timing records' extraction reads 0.1 to 0.2 ns worse than sign-off's on
-these paths, which is why the lanes' worst there (0.020 ns, lane 3's index)
-stands at +0.20 ns in sign-off. The bit itself is static in a line, and its
-path through three inverters and up to 500 um of wire per stage keeps
-0.94 ns. Hold on every changed path gains, since the gates only add delay
-ahead of the registers. The worst hold path of the block is untouched by the
-change; its driver's net lost 7 fF of coupling where the rerouted nets of
-lane 2 moved away, which took 21 ps off its hold.
+these paths, which is why the lanes' worst there (-0.190 ns, lane 0's index)
+reads +0.010 ns or more in sign-off, whose worst path is lane 1's index. The
+bit itself is static in a line, and its path through three inverters and up
+to 630 um of wire per stage keeps 1.83 ns. Hold on the lanes' changed paths
+gains, since the gates only add delay ahead of the registers, while
+``reg_rdata[12]``, which now reads the bit, loses 8 ps (0.288 ns at the fast
+corner). No gate of the change lies on the worst hold paths: B0's, into
+state bank 0, reads 2 ps more in B1, and B1's worst (+0.069 ns) runs from
+the transposer into mask buffer 0.
 
 
 Implementation and checks
@@ -1107,8 +1124,8 @@ limit of A0 and a die of at most 2,150,000 um2, 17% below A0's
 memories stay the kit's 256x16 and 256x64 macros. The ports, their sides and
 their order are A0's, so the chip's connections carry over, and the pins
 move with the new edges. C0 is a new layout on every layer, built by
-``make c0`` from a synthesis of B1's RTL against A0's constraints (26,205
-cells, 4,399 registers).
+``make c0`` from a synthesis of B1's RTL against A0's constraints (26,349
+cells, 4,402 registers, run ``c0-5``).
 
 Where A0's area goes
 --------------------
@@ -1258,7 +1275,7 @@ at any overflow. Should the column overflow, the fallback is the same area at
 1.6:1 (a core of about 1,820 x 1,137 um): a column of 251 um and 836
 tracks, paid for by 38 um of the west channels' height.
 
-At ``c0-2``'s global route after the tree, the regions hold (cells, then
+At ``c0-5``'s global route after the tree, the regions hold (cells, then
 the most routes across one cut against the tracks):
 
 .. list-table::
@@ -1268,27 +1285,27 @@ the most routes across one cut against the tracks):
      - Cells (um2), share
      - Routes across, most (tracks), share
    * - pin channel, west
-     - 18,725, 39.1%
-     - 149 (240), 62.1%
+     - 18,351, 38.3%
+     - 138 (240), 57.5%
    * - selection, west
-     - 147,574, 49.5%
-     - 1,041 (1,494), 69.7%
+     - 149,100, 50.0%
+     - 1,015 (1,494), 68.0%
    * - transposer, east
-     - 212,878, 48.5%
-     - 726 (2,200), 33.0%
+     - 218,730, 49.8%
+     - 789 (2,200), 35.9%
    * - DAC, west and east
-     - 33,329 and 34,082, 42 to 43%
-     - 304 and 303 (395), 77%
+     - 31,213 and 31,387, 40%
+     - 385 and 347 (395), 97.6% and 87.9%
    * - centre column
-     - 98,478, 43.8%
-     - 455 (638), 71.3%
+     - 98,146, 43.6%
+     - 488 (638), 76.5%
 
 The column kept 98,000 um2 and gave the rest to the channels' mouths, most
-of it to the transposer channel, and its worst cut carries 455 routes, not
+of it to the transposer channel, and its worst cut carries 488 routes, not
 A0's 591, because routes that took the wide column in A0 take the channels.
 The core registers do not stand under the north pins: the placer puts them
 by their loads, and the centre of their registers lies in the middle of the
-column (889, 561 um), with the AHB slave and the crossing near the pins.
+column (906, 504 um), with the AHB slave and the crossing near the pins.
 
 A0 reached no overflow only after five fixes, and C0 keeps each for its own
 reason:
@@ -1358,11 +1375,12 @@ away. Such a cluster goes to the nearest point outside every memory and its
 halo instead, 4 um clear of the edge. Every other spare flop takes its nearest leaf
 with room after the tree, as in B0. The memories' ties are shared as in B0,
 so a metal change that moves a memory pin off a tie finds a tie net of its
-own to cut. In run ``c0-2`` this came to 101 clusters (42 full), 11,634 um2 or
-2.20% of the cell area, with every cell within 76.6 um of a spare gate or
-flop; the core registers' ungated flop stands 12.5 um from their centre and
-the lanes' 11 to 69 um from theirs, since a lane's registers lie in two
-groups and its centre falls on a line buffer.
+own to cut. In run ``c0-5`` this came to 98 clusters (40 full), 11,264 um2 or
+2.12% of the cell area, with every cell within 76.9 um of a spare gate or
+flop; the core registers' ungated flop stands 9.5 um from their centre and
+the lanes' 6.1 to 18.7 um from theirs. For lanes 2 to 5, whose registers
+lie in two groups with the centre on a line buffer, that is measured from
+the nearest point outside the keep-outs.
 
 Checks
 ------
@@ -1603,9 +1621,9 @@ idle power. Behind the unit's gate they stop with it. The gates on the
 free clock (``select_max`` and the counts) take the core clock. Each enable
 reaches the row at the centre over up to 900 um and must arrive before the
 gate's clock, which comes well before the registers' own. Sign-off's
-gating checks hold them in both modes and at every corner; in ``d0-4`` none
-reads below the block's worst setup slack (+0.770 ns at the slow corner) or
-worst hold slack (+0.079 ns at the fast one).
+gating checks hold them in both modes and at every corner; in ``d0-7`` none
+reads below the block's worst setup slack (+0.982 ns at the slow corner) or
+worst hold slack (+0.060 ns at the fast one).
 
 With scan shifting, ``scan_en`` opens every gate through its test enable,
 as it does A0's, so every chain shifts through the new branches.
@@ -1687,44 +1705,43 @@ Checks
 As built
 --------
 
-Run ``d0-6`` is D0 (run records *D0: the low-power grade* and *The three
+Run ``d0-7`` is D0 (run records *D0: the low-power grade* and *The three
 RTL mends, laid out in every level*). The layout is
 C0's, with one change the plan did not foresee: each channel's 64 read
 register bits are fenced in three rows in front of their memory's pins
 (``flow/d0/macros.tcl``). Without them the placer drew whole channels away
 from their memories, a DAC channel's 128 read buses left through its mouth,
 and global routing overflowed there (runs ``d0-2`` and ``d0-3``). With them
-the placement's global route reads 0 overflow and the final one leaves one
-gcell edge one track into the layer adjustments' reserve, with free tracks.
+the placement's global route and the final one read 0 overflow.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - C0 (``c0-4``)
-     - D0 (``d0-6``)
+     - C0 (``c0-5``)
+     - D0 (``d0-7``)
    * - sign-off ``power_mw``
-     - 12.41
-     - 8.09
+     - 12.29
+     - 8.06
    * - registers, tree buffers, gates, logic, memories (mW)
-     - 7.51, 4.16, 0.05, 0.48, 0.21
-     - 4.50, 2.83, 0.11, 0.44, 0.21
+     - 7.48, 4.07, 0.05, 0.48, 0.21
+     - 4.51, 2.79, 0.11, 0.43, 0.21
    * - full load and idle (mW), ratio
-     - 15.439, 1.404, 9.10%
-     - 9.697, 1.282, 13.23%
+     - 15.296, 1.393, 9.10%
+     - 9.662, 1.233, 12.77%
    * - setup (slow), hold (fast)
-     - +0.812, +0.083 ns
-     - +0.815, +0.048 ns
+     - +0.568, +0.038 ns
+     - +0.982, +0.060 ns
    * - tree buffers, clock gates
-     - 814, 20
-     - 881, 43
+     - 750, 20
+     - 865, 43
    * - insertion at the slow corner
-     - 1.448 ns
-     - 1.679 ns
+     - 1.482 ns
+     - 1.607 ns
 
-The changes saved what the plan estimated or more: 1.62 mW in the
-channels' registers, 1.15 mW in the streamer's, 1.33 mW in the tree and
-0.18 mW in the core registers and the line input, for 0.06 mW of new gates.
+The changes saved what the plan estimated or more: 1.60 mW in the
+channels' registers, 1.15 mW in the streamer's, 1.27 mW in the tree and
+0.17 mW in the core registers and the line input, for 0.06 mW of new gates.
 
 
 E0, the 2,560-nozzle derivative
@@ -1946,7 +1963,8 @@ crossing lie in the centre column under the north pins.
 
 Channel widths follow from the memory buses, which E0 does not widen (a
 64-bit word, one more address bit), and from what C0's channel study
-measured at C0's global route (C0, Outline):
+measured at the global route of run ``c0-2``, on which E0 was planned (the
+present C0's figures are in C0, Outline):
 
 .. list-table::
    :header-rows: 1
