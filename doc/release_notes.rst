@@ -10,9 +10,9 @@ signoff`` checks every rebuilt DEF against ``runs/layouts.sha256``, the
 digests of the layouts signed off last, so a layout that no longer rebuilds
 to the same DEF fails sign-off.
 
-Releases 1.0 to 1.6 carry three RTL faults that the present layouts mend: a
-TRIM write while printing could play one sample with the old GAIN and the
-new OFFSET, a core reset during a waiting AHB access could hold
+Releases 1.0 to 1.6 carry three RTL faults that release 1.7 mends: a TRIM
+write while printing could play one sample with the old GAIN and the new
+OFFSET, a core reset during a waiting AHB access could hold
 ``ahb_hreadyout`` low until ``ahb_hresetn``, and a core reset in the cycle of
 a sample-memory write could land it in another word. Their layouts no longer
 rebuild from the present sources.
@@ -25,6 +25,11 @@ rebuild from the present sources.
      - Versions
      - Release run
      - DEF digests
+   * - 1.7
+     - 59ab548
+     - A0, A1, B0, B1, C0, D0, E0, E1
+     - 6,916 s
+     - ``runs/release-1.7.sha256`` (all eight)
    * - 1.6
      - dad9e3e
      - A0, A1, B0, B1, C0, D0, E0, E1
@@ -60,6 +65,76 @@ rebuild from the present sources.
      - A0, A1
      - 3,654 s
      - ``runs/release-1.0.sha256`` (A0, A1)
+
+Release 1.7
+===========
+
+Release 1.7 holds all eight versions again, each mended for the three RTL
+faults above, and is declared on commit 59ab548. The mends are in the RTL
+that every level shares and in the patches that carry the same files
+(*ginseng-hdc design plan*, Units and Resets):
+
+* The core registers hold a TRIM write until the next read edge of the
+  channels, so every sample plays with one trim, old or new. The output
+  latency, the strobe's edge and CLAMPED on the played sum are unchanged.
+* The crossing's core-status synchronizer takes the AHB reset alone, so a
+  waiting access sees a core reset through its two stages and ends with
+  ERROR within the 16 ``ahb_hclk`` cycles.
+* A host access to a sample memory is decided a cycle ahead, its enable is
+  cleared by the core reset only at a clock edge, and its address, data and
+  direction come from registers without a reset, so a cut write lands whole
+  in its own word or not at all.
+
+A0, B0, C0, D0 and E0 are new layouts of their mended sources, and A1, B1
+and E1 are again metal-only changes of the new A0, B0 and E0, made by their
+own ECO steps (10 and 24, 4 and 27, and 28 and 6 spare cells), each with
+its base layers, placement, clock tree, pins and outline kept. The ports,
+pin order and outlines of every version are those of release 1.6, so the
+chip floorplan needs no change; its timing does, with the new views. The
+host writes STATE_INIT after every core reset (*ginseng-hdc integration*,
+Bring-up).
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of that commit,
+with an empty ``build/``, an empty home and the locked files beside it,
+ended with exit 0 after 6,916 s (115 minutes, on 2026-12-28):
+
+* all eight DEFs equal to those of the runs signed off before it
+  (``runs/layouts.sha256``, now also ``runs/release-1.7.sha256``);
+* ``signoff run --release`` in four streams side by side (A0, A1 and E1; B0
+  and B1; C0 and D0; E0), on 4 threads each and 3 for E0: **SIGNOFF PASS
+  ginseng_hdc** (30 checks passed), **SIGNOFF PASS ginseng_hdc_a1** (31),
+  **SIGNOFF PASS ginseng_hdc_b0** (31), **SIGNOFF PASS ginseng_hdc_b1**
+  (31), **SIGNOFF PASS ginseng_hdc_c0** (31), **SIGNOFF PASS
+  ginseng_hdc_d0** (31), **SIGNOFF PASS ginseng_hdc_e0** (31) and
+  **SIGNOFF PASS ginseng_hdc_e1** (31), each with its lock check and its
+  record check against ``runs/signoff.csv``, and nothing pending;
+* every own check on the eight versions, the reset benches on each
+  version's sources among them, the base-layer XORs of A1, B1 and E1
+  through Cont (each empty), and the proofs of the eight netlists against
+  their RTL;
+* the hand-off (``build/handoff/``) of the eight versions, each read back
+  against the version it is held to.
+
+Setup at the slow corner reads +0.717, +0.146, +0.143, +0.010, +0.568,
++0.982, +0.494 and +0.493 ns (A0 to E1), hold at the fast corner +0.051,
++0.051, +0.067, +0.069, +0.038, +0.060, +0.029 and +0.029 ns, and D0's
+workload power is 8.06 mW. The run record *The three RTL mends, laid out in
+every level* gives the tests that fail before the mends and each run.
+
+Known limitations, none failing a check (*ginseng-hdc verification*):
+
+* B1's setup margin is 10 ps, on lane 1's index through the dry downgrade's
+  gates, and A1's is 0.146 ns, on lane 2's meniscus override, whose gates
+  stand 140 to 144 um from their nets.
+* The trim run and the reset benches check the mends at the ports and in
+  event simulation of the RTL; the reset benches' delays are chosen, not
+  extracted from a layout.
+* The state banks, line buffers and mask buffers can hold a corrupt word
+  after a cut write of their own; they are rewritten before they are read,
+  and the host writes STATE_INIT after a core reset.
+
+The limitations of releases 1.6 to 1.0 still hold, except where they name
+figures of their own layouts.
 
 Release 1.6
 ===========

@@ -276,7 +276,10 @@ others. Those of ``route-8`` and ``eco-5``, with ``--record``, gave SIGNOFF
 PASS (29 and 30 passed, the record check not applicable while it writes).
 Those of ``c0-5`` and ``d0-7`` passed every check but the record, which still
 held the figures of ``c0-4`` and ``d0-6``, and was renewed by their
-recording runs after them. A build of every level
+recording runs after them. The release run of 1.7, on a clean checkout of
+``59ab548``, rebuilt all eight DEFs to the same digests and gave SIGNOFF
+PASS for each with the record check (A0 30 passed, the others 31), and
+every own check passed. A build of every level
 from a clean clone of ``9e11546`` gave DEFs equal to the cache's, before B1's
 and E1's last steps changed.
 

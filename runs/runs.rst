@@ -537,3 +537,13 @@ the fast corner.
      - 0 (router)
      - 565,011
      - 16_mends
+   * - release-1.7
+     - clean checkout, make signoff with the release bars, A0, A1, B0, B1, C0,
+       D0, E0 and E1
+     - +0.717, +0.146, +0.143, +0.010, +0.568, +0.982, +0.494, +0.493
+     - 0
+     - +0.051, +0.051, +0.067, +0.069, +0.038, +0.060, +0.029, +0.029
+     - 0
+     - 0
+     - 565,011, 565,011, 570,132, 570,132, 560,176, 558,471, 575,914, 575,914
+     - 16_mends
