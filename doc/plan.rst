@@ -212,15 +212,15 @@ lengths of the specification (80 ns) cover two synchronizer stages of the slower
 clock with margin.
 
 No register that one reset clears asynchronously reaches a register of the
-other reset, or a memory pin, through logic alone. The AHB side sees the core
-reset only through the crossing's core status: the core side's live flag,
+other reset, or a sample-memory pin, through logic alone. The AHB side sees the
+core reset only through the crossing's core status: the core side's live flag,
 cleared by the core reset, crosses through a two-stage synchronizer that the
 AHB reset alone clears, so a waiting access ends with ERROR two ``ahb_hclk``
 edges after the reset falls. Were the core reset to clear that synchronizer
-directly, it would fall at any point of the ``ahb_hclk`` period and reach
-the crossing's request and the slave's ready and response registers through
-logic, so that one could see it on an edge and another not, and leave the
-access waiting for good.
+directly, it would fall at any point of the ``ahb_hclk`` period and reach the
+crossing's request and the slave's ready and response registers through logic,
+so that one could see it on an edge and another not, and leave the access
+waiting for good.
 
 A sample-memory write must land whole in its own word or not at all when a
 core reset cuts it, since the host rewrites only the cut word. The channel
